@@ -1,0 +1,612 @@
+Mandevilla-LQM specification
+============================
+
+Mandevilla-LQM watches the donor link of the repeater. It correlates the
+donor-receive stream against a delayed copy of the forwarded output to find
+the feedback path (lag and loop gain), measures the donor's SSS power, and
+drives the DFE's 6-bit attenuation command from a fast envelope guard that is
+capped by the loop-gain estimate. The chip carries two instances, one per
+carrier path, so the block is hardened once and handed over as GDS, LEF and
+Liberty.
+
+The block is one flat level, ``mandevilla_lqm``, in IHP SG13G2. It runs on
+``clk_core`` at 137.5 MHz (7.272 ns) and on ``clk_cfg`` at 50 MHz for the
+register port. The two clocks are asynchronous. Ports and registers are
+listed in the interface notes (*Mandevilla-LQM interface*). This document
+gives the behaviour, cycle by cycle where the reference model in ``model/``
+is exact, and the physical plan.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit (instance)
+     - Function
+     - Clock
+   * - ``lqm_ingress`` (``u_ingress``)
+     - DFE port registers, strobe check, donor scaling
+     - clk_core
+   * - ``lqm_refbuf`` (``u_refbuf``)
+     - Reference buffer (three 256x32 SRAM banks), head reads, reference scaling
+     - clk_core
+   * - ``lqm_corr`` (``u_corr``), ``lqm_corr_lane`` (``u_corr.g_lane[N].u_lane``)
+     - Sweep and pass control, delay and shadow lines, LANES lanes, dump
+     - clk_core
+   * - ``lqm_profile`` (``u_profile``)
+     - Lag profile (three 256x48 SRAM banks), peak search, loop-gain division, read-out
+     - clk_core
+   * - ``lqm_ssb`` (``u_ssb``)
+     - SSS sequence, correlation, energy, averaged RSRP, noise and SINR
+     - clk_core
+   * - ``lqm_backoff`` (``u_backoff``)
+     - Envelope guard, threshold table, attenuation state, breakpoint table and floor
+     - clk_core
+   * - ``lqm_cfg_bridge`` (``u_bridge``)
+     - Register port and the clk_cfg to clk_core handshake
+     - both
+   * - ``lqm_regs`` (``u_regs``)
+     - Read-data merge, identification and global registers
+     - clk_core
+
+The wrappers ``lqm_sram_256x32``, ``lqm_sram_256x48``, ``lqm_clock_gate``,
+``lqm_sync``, ``lqm_reset_sync`` and ``lqm_divider`` hold every macro, clock
+gate, synchronizer and the serial divider. ``LANES`` (4 to 8) is the top
+parameter. Its value is set once from the first synthesis count, as recorded
+in the run records.
+
+Conventions
+-----------
+
+Every register in the block updates on the rising edge of its clock. In this
+document an *edge* is a rising edge of clk_core unless it says clk_cfg. A
+statement such as "X updates at edge a+6" means that X holds its new value in
+the cycle that follows edge a+6. A value *seen* at an edge is its value just
+before that edge.
+
+Sample n is the n-th decimated strobe accepted since the end of the last core
+reset (n = 0, 1, 2 and so on). Its *accept edge* is called a(n). Most of the
+correlator timing is given as an offset from a(n).
+
+Scaling to 8 bits uses one rule everywhere. For a signed 16-bit value x and a
+shift s (a 4-bit field, values above 8 act as 8)::
+
+    y = x                                     when s = 0
+    y = (x + 2^(s-1)) >> s  (arithmetic)      when s > 0
+    scale8(x, s) = min(max(y, -128), 127)
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - func
+     - shift
+   * - clk_core
+     - 7.272 ns
+     - 40 ns
+   * - clk_cfg
+     - 20 ns, asynchronous to clk_core
+     - 40 ns
+
+Each reset input asserts asynchronously and deasserts through a two-flop
+reset synchronizer (``lqm_reset_sync``) in its own domain. When ``rst_core_n``
+rises before edge e, the core logic leaves reset after edge e+1, so edge e+2
+is the first edge at which it runs. The same holds for clk_cfg. A third
+synchronizer brings ``rst_cfg_n`` into clk_core for the bridge (see Register
+bridge). ``scan_mode`` bypasses every synchronizer.
+
+A core reset alone returns every clk_core register to its reset value except
+the bridge's core-side handshake, which is described below. The DFE strobes
+(``dfe_tap_valid``, ``dfe_dec_valid``, ``dfe_sss_valid``) are ignored while
+the core is in reset, and ``dfe_atten`` returns to 63. The fill counter is
+cleared, so the first sweep after a core reset waits for 768 new samples.
+The SRAMs keep their contents but are never read before they are rewritten.
+
+A clk_cfg reset alone returns the bridge's clk_cfg side to idle and clears
+``cfg_ack`` and ``cfg_rdata``. The core keeps running.
+
+The modes are ``func`` (``scan_mode`` = 0, ``scan_en`` = 0) and ``shift``
+(both 1). Every flip-flop becomes a scan flip-flop after the floorplan and is
+stitched into eight chains: chains 0 to 6 in clk_core and chain 7 in clk_cfg,
+each ordered by placement. No chain ends on the first stage of a
+synchronizer. In the RTL ``scan_out`` is tied low and ``scan_in`` is unused.
+
+Clock gates (``sg13g2_slgcp_1`` behind ``lqm_clock_gate``, test enable from
+``scan_en``) stop the correlator lanes when no sweep or result is in
+progress, the delay and shadow lines between samples, the SSB unit between
+bursts, the profile unit when it is idle, and each register bank except on a
+write to it. Gating never changes a value that the model gives.
+
+Ingress
+-------
+
+Every DFE input is registered at its pin on every edge (edge p for a value
+presented in the cycle before p). The valid bits of these port registers are
+held at 0 during a core reset.
+
+Decimated strobes
+~~~~~~~~~~~~~~~~~
+
+The forwarded-output (fwd) and donor (don) streams share ``dfe_dec_valid`` at
+30.72 Msps, which is one strobe every 4.48 clk_core cycles on average.
+Strobes at least 4 cycles apart are within specification. A strobe seen in
+the port register at edge p+1 is accepted when the previous accepted strobe
+was seen at edge p-3 or earlier (the first strobe after reset is always
+accepted). A strobe that comes sooner is dropped, the sticky overrun bit
+``IN_STATUS.overrun`` is set at edge p+1, and the spacing count is not
+restarted by it. Each accepted strobe increments ``IN_STROBES``.
+
+For an accepted strobe the accept edge is a(n) = p+1. At that edge the
+ingress registers the raw 16-bit fwd sample ``r[n]`` and the donor sample
+scaled to 8 bits, ``d[n] = scale8(dfe_don, don_shift)`` for I and Q, where
+``don_shift`` is the value latched at the start of the current sweep (see
+Sweep). The reference samples are scaled on the way into the delay line
+with ``fwd_shift``, latched at the same point, so one sweep never mixes two
+settings.
+
+Reference buffer
+----------------
+
+Sample n is written to bank (n mod 3) at address (n div 3) mod 256, with I in
+bits 31:16 and Q in bits 15:0, at edge a(n)+1. The three banks therefore hold
+the last 768 samples. The fill counter (``REF_STATUS.fill``) counts these
+writes up to 768 and is cleared by a core reset. The buffer is full when the
+counter reads 768.
+
+Each accepted sample also gives two head reads, so that every bank sees at
+most one access per edge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Access
+   * - a(n)+1
+     - write of r[n]; fill counter; sweep control for sample n
+   * - a(n)+2
+     - main head read r[n - main lag]
+   * - a(n)+3
+     - shadow head read r[n - shadow lag]
+   * - a(n)+3, a(n)+4
+     - read data of the main and shadow heads in the wrappers' registers
+   * - a(n)+4, a(n)+5
+     - main and shadow heads scaled to 8 bits (``scale8`` with ``fwd_shift``)
+   * - a(n)+6
+     - delay line and shadow line shift
+
+The main head read follows the write by one edge, so lag 0 reads the word
+that was just written and needs no bypass. Because strobes are at least four
+edges apart, the next write comes at a(n)+5 or later.
+
+Sweep and pass
+--------------
+
+Lag k of the profile is the complex correlation
+
+    c[k] = sum over the pass of d[n] * conj(rs[n-k])
+
+where ``rs`` is the scaled reference. With ``d = dI + j dQ`` and
+``rs = rI + j rQ`` each product is ``(dI rI + dQ rQ) + j (dQ rI - dI rQ)``.
+The lanes together hold T = 4 x LANES taps. A *pass* accumulates one group of
+T adjacent lags, k0 to k0+T-1, over ``PASS_LEN`` samples. A *sweep* steps the
+first lag of the pass through the window ``WINDOW.first`` to ``WINDOW.last``
+in steps of T, in ceil((last - first + 1) / T) passes. Lags above the window's
+last lag are computed and discarded.
+
+Sweep start
+~~~~~~~~~~~
+
+A sweep starts at the control edge a(n)+1 of a sample n for which the
+following all hold just before that edge: ``CORR_CTRL.enable`` is 1, the fill
+counter reads 768, no sweep is active, and no pass results are pending (see
+Result sequence). At that edge the correlator:
+
+- latches ``PASS_LEN``, ``WINDOW.first`` and ``WINDOW.last`` (the first lag
+  is clamped to 767, the last lag to 767 and then raised to the first lag if
+  it is below it), and ``IN_CTRL.fwd_shift`` and ``IN_CTRL.don_shift``;
+- clears ``PEAK_LAG``, ``PEAK_MAG`` and ``PEAK_POWER`` and the internal
+  peak-valid flag;
+- clears the pass index in ``CORR_STATUS`` and sets its active bit.
+
+Samples n to n+T-1 are the *preload*: they only fill the shadow line with the
+first pass's lags. Sample n+T is the first sample of the first pass. Passes
+then follow back to back, each ``PASS_LEN`` samples long, with no sample lost
+between them. The sweep ends after the last sample of its last pass.
+
+Delay line and shadow line
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After the shift at a(n)+6 of a sample n that belongs to a pass with first
+lag k0, tap j of the delay line holds rs[n-k0-j] (j = 0 to T-1), and the
+donor register that feeds the lanes holds d[n]. The shadow line meanwhile
+follows the next pass's lags, k0+T, so that at the first sample of the next
+pass the delay line takes the shadow line's contents and the passes run back
+to back. The shadow line needs T-1 samples to fill, which is why a sweep
+starts with a preload and why ``PASS_LEN`` is at least 64.
+
+The main head read of a sample uses the first lag of the pass that the
+sample belongs to, and the shadow head read uses that lag plus T. During the
+preload both heads read with the first pass's lag. The first
+sample of each pass is the exception: it reads with the lags of the pass
+before it, because the decision whether to repeat that pass (below) is not
+known at its read. At its shift the line then takes either the shadow line
+and shadow head (a new pass) or its own contents and main head (a repeated
+pass). In both cases the rule for tap j above holds.
+
+Lanes
+~~~~~
+
+Lane L owns taps 4L to 4L+3. In the four cycles after each shift it forms one
+8 x 8 complex product a cycle, tap 4L+t at edge a(n)+7+t, and adds it to the
+tap's accumulator at edge a(n)+8+t. The first sample of a pass loads the
+accumulator with its product instead of adding. Accumulators are 28 bits for
+I and for Q, which holds 2,048 products of at most 2^15 without overflow.
+The donor sample and the lane control reach the lanes through registered
+repeaters, and every lane works in the same cycles.
+
+Forward power and pass validity
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The forward power of a pass is summed at the head of the delay line over the
+same reference samples that the pass correlates::
+
+    P = sum over the pass of (rI[n-k0]^2 + rQ[n-k0]^2)        (27 bits)
+
+A pass is good when P >= ``PMIN``. The decision is taken at edge a(m)+8,
+where m is the pass's last sample:
+
+- A good pass is complete. Its results go to the profile and the peak
+  search, the pass index in ``CORR_STATUS`` increments, and the next sample
+  starts the next pass. After the last pass the sweep is complete and the
+  active bit clears at this edge.
+- A pass with P < ``PMIN`` is repeated with the same lags, starting with the
+  next sample. Its results are discarded and ``CORR_REPEATS`` increments. A
+  pass may be repeated twice. When its third attempt also has P < ``PMIN``
+  the sweep ends as invalid: the active bit clears and the skip count in
+  ``CORR_STATUS`` increments at this edge, and the estimate and the floor
+  keep their values.
+
+A repeat gives an idle gap in the downlink the chance to end within the same
+sweep, so that one empty pass does not discard a whole sweep.
+
+Stopping a sweep
+~~~~~~~~~~~~~~~~
+
+A sample n is taken by the sweep at its control edge a(n)+1 when the sweep
+is active and ``CORR_CTRL.enable`` is seen at 1 there. When the enable is seen
+at 0 at any edge while a sweep is active, the sweep stops at that edge. The
+pass in progress and its partial sums are discarded, and no further sample is
+taken. A pass whose last sample was
+taken before the stop is complete, and its results go through the result
+sequence as usual. When that pass was the last of the sweep the sweep is
+complete, and the loop gain and the floor update. A pass that fails its
+decision after the stop is dropped with no repeat, and neither
+``CORR_REPEATS`` nor the skip count changes. The next sweep starts only after every pending result
+has been written, and it clears the peak at its start.
+
+Result sequence
+~~~~~~~~~~~~~~~
+
+When the last sample m of a pass is taken, the pass's results become
+*pending* at edge a(m)+1. With E = a(m)+12:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Action
+   * - a(m)+1
+     - results pending; profile reads wait from here (``dump busy``)
+   * - a(m)+8
+     - pass decision (good, repeat, or invalid sweep); for a repeat or an invalid sweep the results are dropped, and dump busy and pending clear, here
+   * - E
+     - every tap's accumulator is captured into the dump line as 24-bit I and Q (accumulator bits 27:4)
+   * - E+1 to E+T
+     - one profile write an edge, in descending lag order, from lag k0+T-1 down to k0; lags above the window's last lag are skipped but keep their slot
+   * - E+T
+     - dump busy clears
+   * - E+80
+     - peak update
+   * - E+96
+     - after the last pass of a complete sweep: ``LOOP_GAIN``
+   * - E+97
+     - after the last pass of a complete sweep: attenuation floor; pending clears
+
+For every other good pass, pending clears at E+80. At E+97 of a complete
+sweep the sweep count in ``CORR_STATUS`` increments and its last-valid bit is
+set. An invalid sweep clears the last-valid bit at its final decision. Lag k is stored in bank
+(k mod 3) at address (k div 3), with I in bits 47:24 and Q in bits 23:0.
+
+Peak and loop gain
+~~~~~~~~~~~~~~~~~~
+
+The magnitude of a stored result (I, Q) is::
+
+    a = |I|, b = |Q|
+    mag = max(a, b) + (min(a, b) >> 2) + (min(a, b) >> 3)      (24 bits)
+
+Within a pass the winner is the written lag with the largest ``mag``, and on
+a tie the smaller lag. Across passes, whose forward power differs with the
+downlink load, the peak is the lag with the largest mag/P. At E+80 the pass
+winner (mag w, power Pw, lag kw) replaces the held peak (mag p, power Pp)
+when the peak-valid flag is clear or when::
+
+    w * Pp > p * Pw
+
+(exact products, 51 bits). A tie keeps the held peak. The cross products are
+formed by a serial multiplier in the profile unit, once a pass.
+
+At E+96 of a complete sweep the loop-gain estimate, 8.8 fixed point, is::
+
+    LOOP_GAIN = 0                                 when p < CMIN
+              = 0xFFFF                            when p >= CMIN and Pp = 0
+              = min(floor(p * 4096 / Pp), 0xFFFF) otherwise
+
+The factor 4096 is 256 for the fraction times 16 for the four low
+accumulator bits that the profile does not store. A peak below ``CMIN`` means
+that no path stands out of the noise, so the estimate reads 0 and the floor
+is released, instead of holding a stale value. Only the forward power
+decides whether a sweep is valid.
+
+At E+97 the backoff unit turns the estimate into the floor. The floor is the
+largest ``BP_VAL[i]`` over the eight breakpoints whose ``BP_GAIN[i]`` is at
+most ``LOOP_GAIN``, and 0 when there is none. The table is read at this edge
+only. An invalid or stopped-early sweep leaves ``LOOP_GAIN`` and the floor
+as they were.
+
+Profile read-out
+~~~~~~~~~~~~~~~~
+
+Software reads lag ``PROF_ADDR`` through ``PROF_DATA_I``. The read waits
+while dump busy is set, so it always returns the profile as it stands after
+the pass being dumped. The exact timing is given with the register bridge
+below. ``PROF_DATA_Q`` returns the Q half of the word that the last
+``PROF_DATA_I`` read fetched. The profile SRAMs are never reset. A lag that
+has not been written since power-up reads an undefined value.
+
+Envelope guard and backoff
+--------------------------
+
+The guard is the timing-critical loop. Each update completes in one cycle
+because full-rate tap samples can arrive back to back.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Register
+   * - 1
+     - tap port register (``dfe_tap_i``, ``dfe_tap_q``, ``dfe_tap_valid``)
+   * - 2
+     - magnitude ``mag = |I| + |Q|`` (17 bits) and its valid bit
+   * - 3
+     - envelope ``env`` (18 bits), when the magnitude is valid
+   * - 4
+     - attenuation state ``atten_state`` (6 bits), every edge
+   * - 5
+     - pipeline register toward the output pins
+   * - 6
+     - ``dfe_atten`` port register
+
+Envelope update, with x = mag << 1 and the shifts ``attack`` and ``decay``
+from ``GUARD_CTRL``::
+
+    if x > env:  env = env + ((x - env) >> attack)
+    else:        env = env - ((env - x) >> decay)
+
+State update, from the state s, the envelope seen at the same edge (so the
+previous cycle's envelope), thr = ``GUARD_TABLE[s >> 2]``, ``hyst`` and the
+floor f::
+
+    up   = env > thr
+    down = (env << hyst) < thr
+    cand = s + 1 if up, else s - 1 if down, else s
+    atten_state = max(f, min(63, cand))
+
+The floor is compared with each candidate in parallel in the logic, not after
+the step. The state, the pipeline register and ``dfe_atten`` reset to 63, and
+the envelope and magnitude to 0. A tap sample in the port register at edge 1
+can change the command at the pins after edge 6, which is the 6-cycle
+bound.
+
+The threshold table resets to 0. With a zero table the state never steps
+down, so the command stays at 63 until software loads the table.
+
+ECO revision
+~~~~~~~~~~~~
+
+The ECO revision adds ``GUARD_CTRL.step2_en``. With it set the state steps
+by two when the envelope exceeds its threshold by half again::
+
+    up2  = step2_en and env > thr + (thr >> 1)
+    cand = s + 2 if up2, else as in the base revision
+
+The sum is 19 bits wide, so it cannot wrap. In the base revision the bit is
+reserved: it reads 0 and a write to it has no effect. The logic compares in
+carry-save form (one 3:2 row over env, ~thr and ~(thr >> 1)) so that it adds
+about 0.8 ns to the loop.
+
+SSB measurement
+---------------
+
+SSS resource elements (REs) arrive on ``dfe_sss_i``, ``dfe_sss_q`` with
+``dfe_sss_valid``, 127 a burst, the first one marked by ``dfe_sss_first``.
+REs may arrive back to back. An RE in the port register at edge p is handled
+at edge p+1. The unit is enabled by ``SSB_CTRL.enable``. While it is clear
+every RE is ignored and a burst in progress is dropped without being
+counted.
+
+Burst rules:
+
+- A valid RE with ``dfe_sss_first`` starts a new burst, latching
+  ``SSB_CTRL.nid1`` and ``nid2``. A burst in progress that had fewer than 127
+  REs is discarded and counted in ``SSB_COUNT.cut`` at edge p+1.
+- A valid RE without ``dfe_sss_first`` extends the burst in progress and is
+  ignored when there is none.
+- The 127th RE completes the burst. Call its port edge t. The unit is busy
+  from edge t+1 until edge t+48, when every result register updates
+  together and ``SSB_COUNT.good`` increments.
+- A first RE whose port edge lies in t+1 to t+47 is dropped with its whole
+  burst, and ``SSB_COUNT.dropped`` increments at edge p+1. Its remaining REs
+  are ignored as REs without a burst.
+
+The SSS sequence of TS 38.211, section 7.4.2.3.1, is::
+
+    d(n) = (1 - 2 x0((n + m0) mod 127)) (1 - 2 x1((n + m1) mod 127))
+    m0 = 15 floor(nid1 / 112) + 5 nid2,   m1 = nid1 mod 112
+    x0(i+7) = (x0(i+4) + x0(i)) mod 2,    x1(i+7) = (x1(i+1) + x1(i)) mod 2
+    [x(6) ... x(0)] = [0 0 0 0 0 0 1] for both
+
+Per burst, over REs n = 0 to 126 with values (I, Q)::
+
+    CI = sum d(n) I,   CQ = sum d(n) Q                    (23 bits, signed)
+    En = sum (I^2 + Q^2)                                  (38 bits)
+    rsrp  = (CI >> 7)^2 + (CQ >> 7)^2                      (arithmetic shifts)
+    noise = max((En >> 7) - rsrp, 0)
+
+The averages use an IIR with shift ``alpha``. The first good burst after a
+core reset, or after the enable was clear, loads the averages directly::
+
+    avg = avg + ((x - avg) >> alpha)         (signed difference, arithmetic shift)
+
+and the SINR, 8.8 fixed point, comes from the averages::
+
+    SINR = 0xFFFF                                    when noise_avg = 0
+         = min(floor(rsrp_avg * 256 / noise_avg), 0xFFFF) otherwise
+
+Register bridge
+---------------
+
+The register port uses a four-phase handshake on clk_cfg. The controller
+raises ``cfg_req`` with ``cfg_we``, ``cfg_addr`` and ``cfg_wdata``, holds
+them until ``cfg_ack`` rises, then lowers ``cfg_req`` and waits for
+``cfg_ack`` to fall before the next request.
+
+clk_cfg side
+~~~~~~~~~~~~
+
+The cfg inputs are registered at their pins. The clk_cfg state machine:
+
+- IDLE: when the registered request is 1 and the synchronized core
+  acknowledge is 0, the held address, write flag and data load from the pin
+  registers, the request toward the core rises, and the machine goes to
+  WAIT.
+- WAIT: when the synchronized acknowledge is 1, the request falls,
+  ``cfg_ack`` rises, ``cfg_rdata`` loads the core's read-data register, and
+  the machine goes to DONE.
+- DONE: when the registered request is 0, ``cfg_ack`` falls and the machine
+  goes to IDLE.
+
+``cfg_rdata`` changes only when ``cfg_ack`` rises. The held address, write
+flag and data have no reset. Their values reach clk_core as a qualified
+crossing: they are stable from before the request rises until after the
+acknowledge returns.
+
+clk_core side
+~~~~~~~~~~~~~
+
+The request passes through a two-flop synchronizer. At the first edge L at
+which the synchronized request is 1, the core acknowledge is 0 and no access
+is in flight, the core launches the access on its internal bus:
+
+- A write takes effect at edge L+1.
+- A read samples the register at edge L+1, so it returns the value the
+  register held after edge L.
+- The core's read-data register and acknowledge update at edge L+2 (0 is
+  returned for a write).
+- A read of ``PROF_DATA_I`` issues its SRAM read at the first edge F >= L+1
+  at which dump busy is seen clear, and completes at edge F+3.
+
+The core acknowledge falls at the first edge at which the synchronized
+request is seen at 0. When the synchronized request falls while an access is
+in flight, the access is abandoned: it still finishes (a write still takes
+effect), but it raises no acknowledge and leaves the read-data register
+unchanged. This covers a clk_cfg reset that drops a request the core has
+already taken, so that a later request can never be acknowledged by an old
+access.
+
+Resets and the bridge
+~~~~~~~~~~~~~~~~~~~~~
+
+The core-side request synchronizer and acknowledge are reset only when both
+domains are in reset (power-up), and the core's read-data register has no
+reset. So:
+
+- A request that the core has not yet taken waits through a core reset and
+  is launched once after it, at the first edge at which the core runs.
+- An access in flight when a core reset asserts is lost with the reset. Its
+  request is still high, so it is launched again after the reset.
+- A transfer that the core has already acknowledged still completes with
+  its data, so ``cfg_ack`` can rise up to three clk_cfg cycles into a core
+  reset.
+- A clk_cfg reset returns the clk_cfg side to idle. The request toward the
+  core falls with it, so an access in flight is abandoned as above, and a new
+  request waits until the core acknowledge is seen at 0.
+
+No transfer completes twice, and no port accepts a transfer while the logic
+behind it is in reset.
+
+Floorplan
+---------
+
+The outline follows from the first netlist at the chosen LANES with every
+flop counted as a scan flop: core area = (standard-cell area + SRAM area) /
+0.52, with the width twice the height. It is fixed at RTL freeze.
+
+- The three reference banks are stacked at the west edge, flush with the
+  north edge, unrotated so that their pins face south. Bank 0 is at the
+  bottom, facing the reference logic and the head of the delay line.
+- The three profile banks are stacked the same way at the east edge, above
+  the profile unit.
+- Stacked banks are 60 um apart. A channel holds only its bank's wrapper
+  registers and routing, and the rest of it is blocked.
+- The lanes form a band below the SRAM columns, lane 0 at the west beside
+  the delay-line head. The guard group sits at the south-west by the tap
+  pins, at no more than 55% density so that the ECO fits without moving the
+  clock tree. The SSB unit sits by the SSS pins, and the bridge and register
+  merge in the north middle by the register port. Port registers sit within
+  50 um of their pins.
+- The power grid has Metal1 rails, TopMetal1 straps running north to south
+  over the whole core (the block's supply pins), and Metal5 straps crossing
+  each SRAM's Metal4 supply pins. Signals use Metal1 to Metal5 only, and
+  TopMetal2 is left to the chip grid.
+
+Pins are given in the interface notes. The tap pins are at the west end of
+the south edge and the command pins at the east end, about 1.9 mm apart,
+which is why the guard's output has a pipeline stage of its own.
+
+Timing budget
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Budget
+   * - clk_core period
+     - 7.272 ns, less 0.219 ns setup uncertainty and 5% OCV
+   * - DFE ports
+     - 2.9 ns input and output delay, one register at each pin
+   * - Register port
+     - 11 ns input and output delay on clk_cfg, registered at the pins
+   * - SRAM read
+     - 5.1 to 5.4 ns access at the slow corner, into a register at the pin edge
+   * - Guard loop
+     - one cycle, at least 2.2 ns of setup slack in the base revision
+   * - Lane
+     - multiply and accumulate in separate stages
+   * - Placement gate
+     - WNS at the slow corner no worse than -0.36 ns after global placement
+
+Throughput
+----------
+
+A pass of 2,048 samples at 30.72 Msps lasts 2048 x 137.5 / 30.72 = 9,167
+clk_core cycles. The passes run back to back, so a sweep of N passes takes
+N x 9,167 cycles plus the preload of T samples. The bench's workload run
+measures the mean cycles per pass over four passes, which must not exceed
+9,200.

@@ -1,0 +1,99 @@
+Mandevilla-LQM design review
+============================
+
+The architecture plan was reviewed before design work by readers who had
+only the requirements and the plan, each working concrete failing cases
+through it. A second review of the specification gave SR-1 to SR-5. Every finding
+below changed the plan or the specification, and each is covered by a
+testbench run (``+test=NAME``) or a flow run recorded in ``runs/``.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - Echo at lag 100 in pass 4 and 10 dB more forward power in pass 20. The noise lags of pass 20 have a larger raw \|c\| than the echo, so the wrong lag wins and the loop gain reads 12.5 dB low.
+     - high
+     - P is summed per pass at the delay-line head, and the peak is the largest \|c\|/P, compared by cross-multiplication.
+     - ``dr1_power``
+   * - DR-2
+     - An idle donor cell makes every c and P zero. The divider forms 0/0 and the floor jumps for one or two sweeps.
+     - high
+     - A sweep is valid only when every pass had P >= ``PMIN``. An invalid sweep holds the estimate and the floor and counts a skip. P = 0 has a defined result.
+     - ``dr2_idle``
+   * - DR-3
+     - The SRAMs are never reset and scan shift fills them with random data. A 744 to 767 window enabled right after reset multiplies stale words.
+     - high
+     - A fill counter, cleared by the core reset, holds off every sweep until 768 samples are written.
+     - ``dr3_fill``, gate-level runs from random and all-ones starts
+   * - DR-4
+     - Clearing the enable mid-pass leaves the previous pass's results half drained, and they land in the next sweep. A run that stops after the last pass never drains it.
+     - high
+     - The dump drains within a fixed time after each pass, a stop discards only the pass in progress, and pass length and window are latched at sweep start.
+     - ``dr4_stop``
+   * - DR-5
+     - The core acknowledges a read and a core reset follows. The acknowledge is already in the synchronizer, so ``cfg_ack`` rises with cleared data. The mirror case is a clk_cfg reset in the cycle the core takes the request.
+     - medium
+     - An acknowledged transfer completes with its data, a request not yet taken is done once after the reset, and the held request and read data have no reset.
+     - ``reset_core``, ``reset_cfg``
+   * - DR-6
+     - A burst cut after 100 REs is completed by the next burst, or the unit waits forever for the missing REs.
+     - medium
+     - ``dfe_sss_first`` always starts a burst, a cut burst is counted and discarded, and a burst is dropped only while results are computed.
+     - ``ssb``
+   * - DR-7
+     - The ECO's 18-bit adder and second compare put the guard loop at about -0.5 ns.
+     - high
+     - The floor is compared with each step candidate in parallel, the base loop keeps 2.2 ns of slack, and the ECO compare is written in carry-save form.
+     - Placement run with the guard loop reported, and the ECO timing trial before netlist freeze
+   * - DR-8
+     - The outline was sized before scan and before LANES was chosen, so it runs at 59.6% instead of 52%.
+     - high
+     - LANES is set from the first synthesis count, and the outline counts every flop as a scan flop.
+     - First synthesis record in ``runs/``, and the floorplan check in CI
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SR-1
+     - When the peak stays below ``CMIN`` the sweep would be invalid, so the floor is never released after the feedback path goes away.
+     - high
+     - Only the forward power decides validity. A valid sweep whose peak is below ``CMIN`` gives an estimate of 0, which releases the floor.
+     - ``dr2_idle``
+   * - SR-2
+     - One idle pass (a gap in the downlink) makes the whole sweep invalid, so a lightly loaded cell rarely gets a new estimate.
+     - medium
+     - A pass with P < ``PMIN`` is repeated with the same lags, up to twice, with its results kept out and counted in ``CORR_REPEATS``.
+     - ``dr2_idle``
+   * - SR-3
+     - After a clk_cfg reset, a profile read that was still waiting for a dump finishes and its acknowledge completes a new write.
+     - high
+     - The core abandons an access whose synchronized request falls before it finishes: the access completes without an acknowledge, and the clk_cfg side starts a request only once the old acknowledge is seen low.
+     - ``reset_cfg``
+   * - SR-4
+     - A re-enable during a dump puts the stopped sweep's result into the new sweep's peak.
+     - medium
+     - A sweep starts only when no results are pending, and it clears the peak at its start.
+     - ``dr4_stop``
+   * - SR-5
+     - With 64-sample passes, a serial multiplier per compare (4 x LANES compares a pass) does not finish before the next pass.
+     - medium
+     - The lags of one pass share P, so they are compared directly on \|c\|, and only the pass winner is cross-multiplied, once a pass.
+     - ``sweep`` (64-sample passes back to back), ``workload``

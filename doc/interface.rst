@@ -214,7 +214,7 @@ otherwise.
      - 0
    * - 0x26
      - ``PROF_ADDR``
-     - 9:0 lag to read; a write above 767 stores 767
+     - 9:0 lag to read; a write with wdata[9:0] above 767 stores 767
      - RW
      - 0
    * - 0x27

@@ -138,7 +138,8 @@ the port register at edge p+1 is accepted when the previous accepted strobe
 was seen at edge p-3 or earlier (the first strobe after reset is always
 accepted). A strobe that comes sooner is dropped, the sticky overrun bit
 ``IN_STATUS.overrun`` is set at edge p+1, and the spacing count is not
-restarted by it. Each accepted strobe increments ``IN_STROBES``.
+restarted by it. Each accepted strobe increments ``IN_STROBES`` at its accept
+edge.
 
 For an accepted strobe the accept edge is a(n) = p+1. At that edge the
 ingress registers the raw 16-bit fwd sample ``r[n]`` and the donor sample
@@ -468,8 +469,10 @@ Per burst, over REs n = 0 to 126 with values (I, Q)::
     rsrp  = (CI >> 7)^2 + (CQ >> 7)^2                      (arithmetic shifts)
     noise = max((En >> 7) - rsrp, 0)
 
-The averages use an IIR with shift ``alpha``. The first good burst after a
-core reset, or after the enable was clear, loads the averages directly::
+The averages use an IIR with shift ``alpha``. The first result update after
+a core reset, or after any edge at which the enable was seen at 0, loads the
+averages directly. A burst that completed before the enable was cleared still
+updates its results at t+48. Otherwise::
 
     avg = avg + ((x - avg) >> alpha)         (signed difference, arithmetic shift)
 
@@ -489,7 +492,8 @@ them until ``cfg_ack`` rises, then lowers ``cfg_req`` and waits for
 clk_cfg side
 ~~~~~~~~~~~~
 
-The cfg inputs are registered at their pins. The clk_cfg state machine:
+The cfg inputs are registered at their pins, and the request's pin register
+is held at 0 during a clk_cfg reset. The clk_cfg state machine:
 
 - IDLE: when the registered request is 1 and the synchronized core
   acknowledge is 0, the held address, write flag and data load from the pin
@@ -522,8 +526,9 @@ is in flight, the core launches the access on its internal bus:
   at which dump busy is seen clear, and completes at edge F+3.
 
 The core acknowledge falls at the first edge at which the synchronized
-request is seen at 0. When the synchronized request falls while an access is
-in flight, the access is abandoned: it still finishes (a write still takes
+request is seen at 0. When the synchronized request is seen at 0 at any edge
+while an access is in flight, its completing edge included, the access is
+abandoned: it still finishes (a write still takes
 effect), but it raises no acknowledge and leaves the read-data register
 unchanged. This covers a clk_cfg reset that drops a request the core has
 already taken, so that a later request can never be acknowledged by an old

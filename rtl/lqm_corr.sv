@@ -1,0 +1,558 @@
+// Correlator: sweep and pass control, delay and shadow lines, lanes and the result dump.
+module lqm_corr #(
+  parameter int LANES = 6
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+
+  input  logic        bus_valid,
+  input  logic        bus_we,
+  input  logic [7:0]  bus_addr,
+  input  logic [31:0] bus_wdata,
+  output logic        rd_valid,
+  output logic [31:0] rd_data,
+
+  input  logic        smp_valid,
+  input  logic [7:0]  smp_don_i,
+  input  logic [7:0]  smp_don_q,
+  input  logic        ref_full,
+  input  logic [7:0]  main_head_i,
+  input  logic [7:0]  main_head_q,
+  input  logic [7:0]  shadow_head_i,
+  input  logic [7:0]  shadow_head_q,
+  input  logic [3:0]  fwd_shift,
+  input  logic [3:0]  don_shift,
+
+  output logic [9:0]  main_lag,
+  output logic [9:0]  shadow_lag,
+  output logic [3:0]  fwd_shift_sweep,
+  output logic [3:0]  don_shift_sweep,
+  output logic        sweep_start,
+
+  output logic        dump_valid,
+  output logic [9:0]  dump_lag,
+  output logic [23:0] dump_i,
+  output logic [23:0] dump_q,
+  output logic        pass_good,
+  output logic [26:0] pass_power,
+  output logic        pass_final,
+  output logic        dump_busy,
+  output logic        corr_active,
+  output logic        corr_busy
+);
+
+  localparam int TAPS = 4 * LANES;
+
+  localparam logic [7:0] ADDR_CORR_CTRL    = 8'h18;
+  localparam logic [7:0] ADDR_PASS_LEN     = 8'h19;
+  localparam logic [7:0] ADDR_WINDOW       = 8'h1A;
+  localparam logic [7:0] ADDR_CORR_STATUS  = 8'h1B;
+  localparam logic [7:0] ADDR_CORR_REPEATS = 8'h1C;
+  localparam logic [7:0] ADDR_PMIN         = 8'h20;
+
+  localparam logic [9:0] MAX_LAG  = 10'd767;
+  localparam logic [9:0] TAPS_LAG = 10'(TAPS);
+
+  localparam logic [6:0] STEP_DECIDE   = 7'd7;           // seen at a(m)+8
+  localparam logic [6:0] STEP_CAPTURE  = 7'd9;           // lanes capture two repeater stages later, at E
+  localparam logic [6:0] STEP_E        = 7'd11;          // seen at E = a(m)+12
+  localparam logic [6:0] STEP_DUMP_END = 7'(11 + TAPS);  // seen at E+T
+  localparam logic [6:0] STEP_PEAK     = 7'd91;          // seen at E+80
+  localparam logic [6:0] STEP_FLOOR    = 7'd108;         // seen at E+97
+
+  // REGISTER BANK
+  logic        enable;
+  logic [11:0] pass_length;
+  logic [9:0]  window_first;
+  logic [9:0]  window_last;
+  logic [26:0] power_min;
+
+  logic write_ctrl;
+  logic write_pass_length;
+  logic write_window;
+  logic write_status;
+  logic write_repeats;
+  logic write_power_min;
+  logic register_clk;
+
+  assign write_ctrl        = bus_valid && bus_we && bus_addr == ADDR_CORR_CTRL;
+  assign write_pass_length = bus_valid && bus_we && bus_addr == ADDR_PASS_LEN;
+  assign write_window      = bus_valid && bus_we && bus_addr == ADDR_WINDOW;
+  assign write_status      = bus_valid && bus_we && bus_addr == ADDR_CORR_STATUS;
+  assign write_repeats     = bus_valid && bus_we && bus_addr == ADDR_CORR_REPEATS;
+  assign write_power_min   = bus_valid && bus_we && bus_addr == ADDR_PMIN;
+
+  lqm_clock_gate u_register_gate (
+    .clk         (clk),
+    .enable      (write_ctrl || write_pass_length || write_window || write_power_min),
+    .test_enable (scan_en),
+    .gated_clk   (register_clk)
+  );
+
+  always_ff @(posedge register_clk or negedge rst_n)
+    if (!rst_n) begin
+      enable       <= 1'b0;
+      pass_length  <= 12'd2048;
+      window_first <= 10'd0;
+      window_last  <= MAX_LAG;
+      power_min    <= 27'd1;
+    end else begin
+      if (write_ctrl)
+        enable <= bus_wdata[0];
+      if (write_pass_length) begin
+        if (bus_wdata[15:0] < 16'd64)
+          pass_length <= 12'd64;
+        else if (bus_wdata[15:0] > 16'd2048)
+          pass_length <= 12'd2048;
+        else
+          pass_length <= bus_wdata[11:0];
+      end
+      if (write_window) begin
+        window_first <= bus_wdata[9:0];
+        window_last  <= bus_wdata[25:16];
+      end
+      if (write_power_min)
+        power_min <= bus_wdata[26:0];
+    end
+
+  // SWEEP SETTINGS
+  logic       active;
+  logic       pending;
+  logic       start;
+  logic [9:0] first_clamped;
+  logic [9:0] last_limited;
+  logic [9:0] last_clamped;
+
+  assign start = smp_valid && enable && ref_full && !active && !pending;
+
+  assign first_clamped = (window_first > MAX_LAG) ? MAX_LAG : window_first;
+  assign last_limited  = (window_last > MAX_LAG) ? MAX_LAG : window_last;
+  assign last_clamped  = (last_limited < first_clamped) ? first_clamped : last_limited;
+
+  logic        sweep_clk;
+  logic [10:0] sweep_last_position;  // PASS_LEN - 1
+  logic [9:0]  sweep_last_lag;
+
+  lqm_clock_gate u_sweep_gate (
+    .clk         (clk),
+    .enable      (start),
+    .test_enable (scan_en),
+    .gated_clk   (sweep_clk)
+  );
+
+  always_ff @(posedge sweep_clk or negedge rst_n)
+    if (!rst_n) begin
+      sweep_last_position <= 11'd2047;
+      sweep_last_lag      <= MAX_LAG;
+      fwd_shift_sweep     <= 4'd8;
+      don_shift_sweep     <= 4'd8;
+    end else begin
+      sweep_last_position <= 11'(pass_length - 12'd1);
+      sweep_last_lag      <= last_clamped;
+      fwd_shift_sweep     <= fwd_shift;
+      don_shift_sweep     <= don_shift;
+    end
+
+  // SWEEP AND PASS CONTROL
+  logic        take;
+  logic        preload;
+  logic [4:0]  preload_count;
+  logic [10:0] pass_position;
+  logic [9:0]  pass_lag;        // first lag of the current pass
+  logic [1:0]  attempt;
+  logic        repeat_pass;
+  logic        first_sample;
+  logic        last_sample;
+  logic [6:0]  result_step;     // edges since a(m)+1 while results are pending
+  logic        decide;
+  logic        good;
+  logic        running;
+  logic        final_pass;
+  logic [26:0] power_sum;
+
+  // The sample after a pass's last one is taken before that pass is decided. It starts the
+  // next pass or the repeat either way, and is left unused when the decision ends the sweep.
+  assign take         = smp_valid && enable && active;
+  assign first_sample = pass_position == 11'd0;
+  assign last_sample  = pass_position == sweep_last_position;
+  assign decide       = pending && result_step == STEP_DECIDE;
+  assign good         = power_sum >= power_min;
+  assign running      = active && enable;
+  assign final_pass   = {1'b0, pass_lag} + {1'b0, TAPS_LAG} > {1'b0, sweep_last_lag};
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      active <= 1'b0;
+    else if (start)
+      active <= 1'b1;
+    else if (!enable)
+      active <= 1'b0;
+    else if (decide && (good ? final_pass : attempt == 2'd2))
+      active <= 1'b0;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      preload       <= 1'b0;
+      preload_count <= '0;
+      pass_position <= '0;
+      main_lag      <= '0;
+      shadow_lag    <= '0;
+    end else if (start) begin
+      preload       <= 1'b1;
+      preload_count <= 5'd1;
+      pass_position <= '0;
+      main_lag      <= first_clamped;
+      shadow_lag    <= first_clamped;
+    end else if (take) begin
+      if (preload) begin
+        preload_count <= preload_count + 5'd1;
+        if (preload_count == 5'(TAPS - 1))
+          preload <= 1'b0;
+      end else begin
+        pass_position <= last_sample ? 11'd0 : pass_position + 11'd1;
+        // A pass's first sample keeps the lags of the pass before, whose decision is still open.
+        if (!first_sample) begin
+          main_lag   <= pass_lag;
+          shadow_lag <= pass_lag + TAPS_LAG;
+        end
+      end
+    end
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      pass_lag    <= '0;
+      attempt     <= '0;
+      repeat_pass <= 1'b0;
+    end else if (start) begin
+      pass_lag    <= first_clamped;
+      attempt     <= '0;
+      repeat_pass <= 1'b0;
+    end else if (decide) begin
+      if (good) begin
+        pass_lag    <= pass_lag + TAPS_LAG;
+        attempt     <= '0;
+        repeat_pass <= 1'b0;
+      end else if (running && attempt != 2'd2) begin
+        attempt     <= attempt + 2'd1;
+        repeat_pass <= 1'b1;
+      end
+    end
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      sweep_start <= 1'b0;
+    else
+      sweep_start <= start;
+
+  // SAMPLE PIPELINE
+  // stage_*[k] is high in the cycle after edge a(n)+k.
+  logic [5:1] stage_taken;
+  logic [6:1] stage_pass;
+  logic [5:1] stage_first;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      stage_taken <= '0;
+      stage_pass  <= '0;
+      stage_first <= '0;
+    end else begin
+      stage_taken <= {stage_taken[4:1], start || take};
+      stage_pass  <= {stage_pass[5:1], take && !preload};
+      stage_first <= {stage_first[4:1], take && !preload && first_sample};
+    end
+
+  // DONOR AND LANE CONTROL REPEATERS
+  logic       donor_clk;
+  logic [7:0] donor_i;
+  logic [7:0] donor_q;
+  logic       lane_start;
+  logic       lane_first;
+  logic       lane_capture;
+  logic       lane_shift;
+
+  lqm_clock_gate u_donor_gate (
+    .clk         (clk),
+    .enable      (stage_pass[3]),
+    .test_enable (scan_en),
+    .gated_clk   (donor_clk)
+  );
+
+  // The donor is copied at a(n)+4, the last edge before the next accept can replace it.
+  always_ff @(posedge donor_clk) begin
+    donor_i <= smp_don_i;
+    donor_q <= smp_don_q;
+  end
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      lane_start   <= 1'b0;
+      lane_first   <= 1'b0;
+      lane_capture <= 1'b0;
+      lane_shift   <= 1'b0;
+    end else begin
+      lane_start   <= stage_pass[3];
+      if (stage_pass[3])
+        lane_first <= stage_first[3];
+      lane_capture <= pending && result_step == STEP_CAPTURE;
+      lane_shift   <= pending && result_step > STEP_CAPTURE && result_step < 7'(STEP_CAPTURE + TAPS);
+    end
+
+  // DELAY LINE AND SHADOW LINE
+  logic              line_clk;
+  logic              shadow_clk;
+  logic              transfer;
+  logic signed [7:0] head_i;
+  logic signed [7:0] head_q;
+  logic [7:0]        line_i [TAPS];
+  logic [7:0]        line_q [TAPS];
+  logic [7:0]        line_next_i [TAPS];
+  logic [7:0]        line_next_q [TAPS];
+  logic [7:0]        shadow_i [TAPS-1];
+  logic [7:0]        shadow_q [TAPS-1];
+  logic [14:0]       square_i;
+  logic [14:0]       square_q;
+
+  assign transfer = stage_first[5] && !repeat_pass;
+  assign head_i   = transfer ? shadow_head_i : main_head_i;
+  assign head_q   = transfer ? shadow_head_q : main_head_q;
+
+  // A new pass takes the shadow line and shadow head, a repeated pass its own line and main head.
+  always_comb begin
+    line_next_i[0] = head_i;
+    line_next_q[0] = head_q;
+    for (int tap = 1; tap < TAPS; tap++) begin
+      line_next_i[tap] = transfer ? shadow_i[tap - 1] : line_i[tap - 1];
+      line_next_q[tap] = transfer ? shadow_q[tap - 1] : line_q[tap - 1];
+    end
+  end
+
+  lqm_clock_gate u_line_gate (
+    .clk         (clk),
+    .enable      (stage_pass[5]),
+    .test_enable (scan_en),
+    .gated_clk   (line_clk)
+  );
+
+  lqm_clock_gate u_shadow_gate (
+    .clk         (clk),
+    .enable      (stage_taken[5]),
+    .test_enable (scan_en),
+    .gated_clk   (shadow_clk)
+  );
+
+  always_ff @(posedge line_clk) begin
+    line_i   <= line_next_i;
+    line_q   <= line_next_q;
+    square_i <= 15'(head_i * head_i);
+    square_q <= 15'(head_q * head_q);
+  end
+
+  always_ff @(posedge shadow_clk) begin
+    shadow_i[0] <= shadow_head_i;
+    shadow_q[0] <= shadow_head_q;
+    for (int tap = 1; tap < TAPS - 1; tap++) begin
+      shadow_i[tap] <= shadow_i[tap - 1];
+      shadow_q[tap] <= shadow_q[tap - 1];
+    end
+  end
+
+  // FORWARD POWER
+  // The sum is cleared at the line shift of a pass's first sample, one edge before that sample
+  // adds, so the adder has no load select in front. The previous pass was decided at its
+  // a(m)+8, which is never later than this shift.
+  logic power_clk;
+
+  lqm_clock_gate u_power_gate (
+    .clk         (clk),
+    .enable      (stage_pass[6] || stage_first[5]),
+    .test_enable (scan_en),
+    .gated_clk   (power_clk)
+  );
+
+  always_ff @(posedge power_clk)
+    if (stage_first[5])
+      power_sum <= '0;
+    else
+      power_sum <= power_sum + 27'(square_i) + 27'(square_q);
+
+  // LANES
+  // The dump chain runs from lane 0 toward the last lane, which feeds the profile.
+  logic [23:0] chain_i [LANES+1];
+  logic [23:0] chain_q [LANES+1];
+
+  assign chain_i[0] = '0;
+  assign chain_q[0] = '0;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    logic [31:0] lane_tap_i;
+    logic [31:0] lane_tap_q;
+
+    assign lane_tap_i = {line_i[4*lane + 3], line_i[4*lane + 2], line_i[4*lane + 1], line_i[4*lane]};
+    assign lane_tap_q = {line_q[4*lane + 3], line_q[4*lane + 2], line_q[4*lane + 1], line_q[4*lane]};
+
+    lqm_corr_lane u_lane (
+      .clk          (clk),
+      .rst_n        (rst_n),
+      .scan_en      (scan_en),
+      .donor_i      (donor_i),
+      .donor_q      (donor_q),
+      .sample_start (lane_start),
+      .sample_first (lane_first),
+      .dump_capture (lane_capture),
+      .dump_shift   (lane_shift),
+      .next_tap_i   (line_next_i[4*lane]),
+      .next_tap_q   (line_next_q[4*lane]),
+      .tap_i        (lane_tap_i),
+      .tap_q        (lane_tap_q),
+      .dump_in_i    (chain_i[lane]),
+      .dump_in_q    (chain_q[lane]),
+      .dump_out_i   (chain_i[lane + 1]),
+      .dump_out_q   (chain_q[lane + 1])
+    );
+  end
+
+  assign dump_i = chain_i[LANES];
+  assign dump_q = chain_q[LANES];
+
+  // RESULT SEQUENCE
+  logic       sweep_complete;
+  logic       sweep_invalid;
+  logic       dump_slot;
+  logic [9:0] dump_base_lag;
+  logic [9:0] next_dump_lag;
+
+  assign sweep_invalid  = decide && !good && running && attempt == 2'd2;
+  assign sweep_complete = pending && result_step == STEP_FLOOR && pass_final;
+  assign dump_slot      = pending && result_step >= STEP_E && result_step < STEP_DUMP_END;
+  assign next_dump_lag  = (result_step == STEP_E) ? dump_base_lag + TAPS_LAG - 10'd1 : dump_lag - 10'd1;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      pending     <= 1'b0;
+      dump_busy   <= 1'b0;
+      result_step <= '0;
+    end else if (take && !preload && last_sample) begin
+      pending     <= 1'b1;
+      dump_busy   <= 1'b1;
+      result_step <= 7'd1;
+    end else if (pending) begin
+      result_step <= result_step + 7'd1;
+      if (decide && !good) begin
+        pending     <= 1'b0;
+        dump_busy   <= 1'b0;
+        result_step <= '0;
+      end
+      if (result_step == STEP_DUMP_END)
+        dump_busy <= 1'b0;
+      if ((result_step == STEP_PEAK && !pass_final) || (result_step == STEP_FLOOR)) begin
+        pending     <= 1'b0;
+        result_step <= '0;
+      end
+    end
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      dump_base_lag <= '0;
+      pass_power    <= '0;
+      pass_final    <= 1'b0;
+    end else if (decide && good) begin
+      dump_base_lag <= pass_lag;
+      pass_power    <= power_sum;
+      pass_final    <= final_pass;
+    end
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      pass_good  <= 1'b0;
+      dump_valid <= 1'b0;
+      dump_lag   <= '0;
+    end else begin
+      pass_good  <= pending && result_step == STEP_E;
+      dump_valid <= dump_slot && next_dump_lag <= sweep_last_lag;
+      if (dump_slot)
+        dump_lag <= next_dump_lag;
+    end
+
+  // STATUS AND COUNTS
+  logic [7:0]  pass_index;
+  logic [7:0]  skip_count;
+  logic [7:0]  sweep_count;
+  logic [15:0] repeat_count;
+  logic        last_valid;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      pass_index   <= '0;
+      skip_count   <= '0;
+      sweep_count  <= '0;
+      repeat_count <= '0;
+      last_valid   <= 1'b0;
+    end else begin
+      if (start)
+        pass_index <= '0;
+      else if (decide && good)
+        pass_index <= pass_index + 8'd1;
+
+      if (write_status) begin
+        skip_count  <= '0;
+        sweep_count <= '0;
+      end else begin
+        if (sweep_invalid)
+          skip_count <= skip_count + 8'd1;
+        if (sweep_complete)
+          sweep_count <= sweep_count + 8'd1;
+      end
+
+      if (write_repeats)
+        repeat_count <= '0;
+      else if (decide && !good && running && attempt != 2'd2)
+        repeat_count <= repeat_count + 16'd1;
+
+      if (sweep_invalid)
+        last_valid <= 1'b0;
+      else if (sweep_complete)
+        last_valid <= 1'b1;
+    end
+
+  assign corr_active = active;
+  assign corr_busy   = active || pending;
+
+  // REGISTER READ
+  logic        owned;
+  logic [31:0] read_value;
+
+  assign owned = bus_addr == ADDR_CORR_CTRL || bus_addr == ADDR_PASS_LEN || bus_addr == ADDR_WINDOW
+              || bus_addr == ADDR_CORR_STATUS || bus_addr == ADDR_CORR_REPEATS || bus_addr == ADDR_PMIN;
+
+  always_comb
+    case (bus_addr)
+      ADDR_CORR_CTRL:    read_value = {31'd0, enable};
+      ADDR_PASS_LEN:     read_value = {20'd0, pass_length};
+      ADDR_WINDOW:       read_value = {6'd0, window_last, 6'd0, window_first};
+      ADDR_CORR_STATUS:  read_value = {sweep_count, skip_count, pass_index, 5'd0, last_valid, corr_busy, active};
+      ADDR_CORR_REPEATS: read_value = {16'd0, repeat_count};
+      ADDR_PMIN:         read_value = {5'd0, power_min};
+      default:           read_value = '0;
+    endcase
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      rd_valid <= 1'b0;
+      rd_data  <= '0;
+    end else begin
+      rd_valid <= bus_valid && owned;
+      rd_data  <= (bus_valid && owned && !bus_we) ? read_value : '0;
+    end
+
+  // CHECKS
+  // Passes are at least 64 samples long, so a pass ends only after the previous one has left
+  // the result sequence, and a first sample reaches its line shift only after the decision
+  // that chooses between the shadow line and a repeat.
+  single_pending: assert property (@(posedge clk) disable iff (!rst_n)
+    !(take && !preload && last_sample && pending));
+
+  decided_before_shift: assert property (@(posedge clk) disable iff (!rst_n)
+    !(stage_first[5] && pending && result_step <= STEP_DECIDE));
+
+endmodule

@@ -1,0 +1,125 @@
+import cmath
+import random
+
+from lqm_vectors import *
+
+PASS_SAMPLES = 128
+BREAKPOINTS = [(40, 10), (80, 20), (120, 30), (200, 40), (0xFFFF, 0), (0xFFFF, 0), (0xFFFF, 0), (0xFFFF, 0)]
+DEC_START = 8
+SHIFT = 6
+BASE_SIGMA = 4.0 * 64   # 4 after the shift of 6
+
+
+def main():
+    args = arguments("Forward power steps of 10 and 20 dB between passes, with the echo in a low-power pass")
+    scenario = Scenario("dr1_power", args, seed=7001)
+    cfg = scenario.cfg
+    traffic = scenario.traffic
+    taps = scenario.taps
+    last = 4 * taps - 1
+
+    # SAMPLE SCHEDULE
+    falls = traffic.strobe_falls(DEC_START, 6000)
+
+    def accept(n):
+        return falls[n] + 1
+
+    def ends(start):
+        return [start + taps + PASS_SAMPLES * (index + 1) - 1 for index in range(4)]
+
+    first_ends = ends(768)
+    stop_one = accept(first_ends[-1]) + 30
+    enable_two = stop_one + 400
+    while not reachable(enable_two):
+        enable_two += 1
+    second_start = next(n for n in range(first_ends[-1], len(falls)) if accept(n) >= enable_two + 1)
+    second_ends = ends(second_start)
+
+    # FORWARD POWER BY PASS
+    # The level of a sample follows the pass whose head reads it, so each
+    # pass's P comes from one level. Sweep 1 has 10, 0, 20 and 10 dB with the
+    # echo in the 0 dB pass; sweep 2 has 0, 20, 10 and 20 dB with the echo in
+    # the first pass.
+    plans = [(768, [10, 0, 20, 10], taps + 9), (second_start, [0, 20, 10, 20], 3)]
+
+    def plan_of(g):
+        return plans[1] if g >= second_start - taps else plans[0]
+
+    def level(g):
+        start, levels, _ = plan_of(g)
+        for index in range(4):
+            head = start + taps + PASS_SAMPLES * index - index * taps
+            if g < head + PASS_SAMPLES:
+                return levels[index]
+        return levels[-1]
+
+    data_rng = random.Random(7002)
+
+    def fwd(g):
+        return gaussian_pair(data_rng, BASE_SIGMA * 10 ** (level(g) / 20))
+
+    def don(g, history):
+        lag = plan_of(g)[2]
+        value = 0.5 * cmath.exp(-1.1j) * complex(*history[g - lag]) if g >= lag else 0j
+        value += complex(data_rng.gauss(0, 60), data_rng.gauss(0, 60))
+        return clip16(value.real), clip16(value.imag)
+
+    traffic.dec = DecStream(fwd, don)
+    traffic.dec_start = DEC_START
+
+    # SET-UP
+    for index, (gain, value) in enumerate(BREAKPOINTS):
+        cfg.add(Write(BP_BASE + index, bp_word(gain, value)))
+    for index in range(16):
+        cfg.add(Write(GUARD_TABLE_BASE + index, 0x3FFFF))
+    cfg.add(Write(IN_CTRL, SHIFT | SHIFT << 8), Write(PASS_LEN, PASS_SAMPLES), Write(WINDOW, window_word(0, last)),
+            Write(CORR_CTRL, 1))
+
+    def results(label):
+        return [Read(PEAK_LAG, label=f"{label} lag"), Read(PEAK_MAG, label=f"{label} mag"),
+                Read(PEAK_POWER, label=f"{label} power"), Read(LOOP_GAIN, label=f"{label} gain"),
+                Read(GUARD_STATUS, label=f"{label} guard")]
+
+    # Running peak after each pass of sweep 1
+    for end in first_ends[:3]:
+        cfg.add(WaitCore(accept(end) + 100), Read(PEAK_LAG), Read(PEAK_MAG), Read(PEAK_POWER))
+    cfg.add(Write(CORR_CTRL, 0, launch=stop_one), Poll(CORR_STATUS, lambda value: value >> 24 == 1),
+            *results("one"), Write(CORR_CTRL, 1, launch=enable_two))
+    for end in second_ends[:3]:
+        cfg.add(WaitCore(accept(end) + 100), Read(PEAK_LAG), Read(PEAK_MAG), Read(PEAK_POWER))
+    cfg.add(Write(CORR_CTRL, 0, launch=accept(second_ends[-1]) + 30),
+            Poll(CORR_STATUS, lambda value: value >> 24 == 2), *results("two"), Read(CORR_STATUS))
+    for lag in range(0, last + 1, 7):
+        cfg.add(Write(PROF_ADDR, lag), Read(PROF_DATA_I, label=f"i {lag}"), Read(PROF_DATA_Q, label=f"q {lag}"))
+
+    scenario.watch(CORR_STATUS)
+    scenario.run(limit=20000)
+
+    # MODEL ANSWERS AGAINST A DIRECT CORRELATION
+    sweep_starts = starts(scenario.watches[CORR_STATUS])
+    scenario.expect(sweep_starts == [accept(768) + 1, accept(second_start) + 1], f"sweep starts {sweep_starts}")
+    samples = accepted_samples(scenario)
+    profiles = []
+    for label, start, echo_lag in (("one", sweep_starts[0], plans[0][2]), ("two", sweep_starts[1], plans[1][2])):
+        profile, peak, gain = expected_sweep(samples, start, taps, PASS_SAMPLES, 0, last, SHIFT, SHIFT)
+        profiles.append(profile)
+        got = (cfg.value(f"{label} lag"), cfg.value(f"{label} mag"), cfg.value(f"{label} power"))
+        scenario.expect(got == peak, f"{label}: peak {got}, direct {peak}")
+        scenario.expect(peak[0] == echo_lag, f"{label}: peak at lag {peak[0]}, echo at {echo_lag}")
+        scenario.expect(cfg.value(f"{label} gain") == gain, f"{label}: loop gain {cfg.value(f'{label} gain')}, direct {gain}")
+        scenario.expect(cfg.value(f"{label} guard") >> 8 & 63 == floor_of(gain, BREAKPOINTS), f"{label}: floor")
+        strongest = max(profile, key=lambda lag: magnitude(profile[lag]))
+        print(f"dr1_power {label}: peak {peak}, loop gain {gain}, largest raw magnitude at lag {strongest} "
+              f"({magnitude(profile[strongest])} against {peak[1]})")
+        if label == "one":
+            scenario.expect(strongest != echo_lag, "the raw magnitude alone would also find the echo")
+    for lag in range(0, last + 1, 7):
+        want = tuple(value & 0xFFFFFFFF for value in profiles[1][lag])
+        scenario.expect((cfg.value(f"i {lag}"), cfg.value(f"q {lag}")) == want, f"lag {lag}")
+
+    scenario.write(args.out)
+    print(f"dr1_power: {scenario.core_cycles} core cycles, {scenario.cfg_cycles} cfg cycles")
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,119 @@
+import random
+
+from lqm_vectors import *
+
+# (fwd_shift, don_shift) for the one-pass sweeps; 9 to 15 act as 8
+SHIFTS = [(0, 0), (1, 2), (2, 1), (3, 4), (4, 3), (5, 6), (6, 5), (7, 8), (8, 7), (9, 12), (15, 10), (8, 8)]
+READ_LAGS = (0, 7)
+
+# Strobe falls with the gaps under test: 1, 2 and 3 cycles are dropped, 4 is taken,
+# and a dropped strobe does not restart the spacing count.
+OVERRUN_FALLS = [300, 301, 306, 308, 313, 316, 317, 330, 331, 332, 333, 334, 340, 344, 348, 360, 362, 364]
+OVERRUN_TAKEN = 11
+
+
+def log_uniform(rng):
+    value = rng.randint(-32768, 32767) >> rng.randint(0, 15)
+    return value
+
+
+def main():
+    args = arguments("Ingress: strobe spacing and overruns, scaling shifts, rounding and saturation")
+    scenario = Scenario("ingress", args, seed=5001)
+    cfg = scenario.cfg
+    traffic = scenario.traffic
+    rng = scenario.rng
+    taps = scenario.taps
+
+    # OVERRUNS
+    for k in OVERRUN_FALLS:
+        traffic.event(k, dfe_dec_valid=1, dfe_fwd_i=log_uniform(rng), dfe_fwd_q=log_uniform(rng),
+                      dfe_don_i=log_uniform(rng), dfe_don_q=log_uniform(rng))
+    for k in range(370, 420):
+        traffic.event(k, dfe_fwd_i=log_uniform(rng), dfe_don_q=log_uniform(rng))
+
+    # STREAM WITH EXTRA STROBES
+    # Every tenth strobe or so is followed 1 to 3 cycles later by one that must
+    # be dropped, with data of its own.
+    data_rng = random.Random(5002)
+    traffic.dec = DecStream(lambda g: (log_uniform(data_rng), log_uniform(data_rng)),
+                            lambda g, fwd: (log_uniform(data_rng), log_uniform(data_rng)))
+    traffic.dec_start = 700
+    extras = []
+
+    def core(k, values):
+        traffic(k, values)
+        if values["dfe_dec_valid"] and k > 700 and rng.random() < 0.1:
+            extra = k + rng.randint(1, 3)
+            extras.append(extra)
+            traffic.event(extra, dfe_dec_valid=1, dfe_fwd_i=log_uniform(rng), dfe_fwd_q=log_uniform(rng),
+                          dfe_don_i=log_uniform(rng), dfe_don_q=log_uniform(rng))
+        elif k > 700 and not values["dfe_dec_valid"] and rng.random() < 0.3:
+            values.update(dfe_fwd_i=log_uniform(rng), dfe_don_i=log_uniform(rng))
+
+    scenario.core_fn = core
+
+    # SET-UP AND OVERRUN READS
+    fwd_shift, don_shift = SHIFTS[0]
+    cfg.add(Write(IN_CTRL, fwd_shift | don_shift << 8), Write(PASS_LEN, 64),
+            Write(WINDOW, window_word(0, taps - 1)), Write(CMIN, 0), Read(IN_STROBES, label="strobes 0"),
+            Read(IN_STATUS, label="overrun 0"), WaitCore(450), Read(IN_STROBES, label="strobes 1"),
+            Read(IN_STATUS, label="overrun 1"), Read(GLOBAL_STATUS), Write(IN_STATUS, 1),
+            Read(IN_STATUS, label="overrun 2"), Write(CORR_CTRL, 1))
+
+    # ONE SWEEP A SETTING
+    # The shift is latched at a sweep start. Sweeps follow each other, so a
+    # setting written after sweep j completes is used by sweep j+2.
+    state = {"count": 0, "next": 1}
+
+    def after_sweep(value):
+        count = value >> 24 & 0xFF
+        if count == state["count"]:
+            return
+        state["count"] = count
+        ops = []
+        if state["next"] < len(SHIFTS):
+            fwd, don = SHIFTS[state["next"]]
+            ops.append(Write(IN_CTRL, fwd | don << 8))
+            state["next"] += 1
+        for lag in READ_LAGS:
+            ops += [Write(PROF_ADDR, lag), Read(PROF_DATA_I, label=f"sweep {count} i {lag}"),
+                    Read(PROF_DATA_Q, label=f"sweep {count} q {lag}")]
+        ops += [Read(PEAK_MAG), Read(IN_STROBES)]
+        cfg.insert_front(*ops)
+
+    cfg.add(Poll(CORR_STATUS, lambda value: (after_sweep(value), value >> 24 & 0xFF >= len(SHIFTS) + 1)[1],
+                 label="sweeps"),
+            Write(CORR_CTRL, 0), Read(IN_STATUS, label="overrun end"), Read(IN_STROBES), Read(REF_STATUS))
+
+    scenario.watch(CORR_STATUS)
+    scenario.watch(IN_CTRL)
+    scenario.run(limit=30000)
+
+    # MODEL ANSWERS
+    scenario.expect(cfg.value("strobes 1") == OVERRUN_TAKEN, f"accepted strobes {cfg.value('strobes 1')}")
+    scenario.expect(cfg.value("overrun 1") == 1 and cfg.value("overrun 2") == 0, "overrun bit")
+    scenario.expect(cfg.value("overrun end") == 1, "no overrun from the extra strobes")
+
+    # Profile words against a direct correlation of the accepted samples
+    samples = accepted_samples(scenario)
+    checked = 0
+    for count, start in enumerate(starts(scenario.watches[CORR_STATUS]), start=1):
+        setting = history_before(scenario.watches[IN_CTRL], start)
+        words = expected_pass(samples, start, taps, 64, 0, setting & 0xF, setting >> 8 & 0xF)
+        for lag in READ_LAGS:
+            try:
+                got = (cfg.value(f"sweep {count} i {lag}"), cfg.value(f"sweep {count} q {lag}"))
+            except KeyError:
+                continue
+            want = (words[lag][0] & 0xFFFFFFFF, words[lag][1] & 0xFFFFFFFF)
+            scenario.expect(got == want, f"sweep {count} lag {lag} shifts {setting:03X}: model {got}, correlation {want}")
+            checked += 1
+    scenario.expect(checked >= 2 * len(SHIFTS), f"only {checked} profile words checked")
+    print(f"ingress: {len(extras)} extra strobes, {state['count']} sweeps")
+    scenario.write(args.out)
+    print(f"ingress: {scenario.core_cycles} core cycles, {scenario.cfg_cycles} cfg cycles")
+
+
+if __name__ == "__main__":
+    main()

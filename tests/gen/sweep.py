@@ -1,0 +1,144 @@
+import cmath
+import random
+from collections import deque
+
+from lqm_vectors import *
+
+ECHO_LAG = 300
+GAINS = (0.2, 0.6)
+BREAKPOINTS = [(32, 12), (64, 24), (128, 36), (192, 48), (0xFFFF, 0), (0xFFFF, 0), (0xFFFF, 0), (0xFFFF, 0)]
+PASS_SAMPLES = 64
+SECOND_FIRST = 240
+DEC_START = 8
+
+
+def main():
+    args = arguments("Full short sweep, then a second sweep whose gain moves the ceiling; reads that meet dumps")
+    scenario = Scenario("sweep", args, seed=6001)
+    cfg = scenario.cfg
+    traffic = scenario.traffic
+    taps = scenario.taps
+    second_passes = 12
+    second_last = SECOND_FIRST + second_passes * taps - 1
+
+    # SAMPLE SCHEDULE
+    # Every stream strobe is accepted, so sample n is stream strobe n and the
+    # sweep boundaries follow from the strobe falls.
+    falls = traffic.strobe_falls(DEC_START, 8000)
+
+    def accept(n):
+        return falls[n] + 1
+
+    first_passes = -(-768 // taps)
+    first_end = 768 + taps + PASS_SAMPLES * first_passes - 1
+    second_start = first_end + 1
+    while accept(second_start) < accept(first_end) + 109:
+        second_start += 1
+    second_ends = [second_start + taps + PASS_SAMPLES * (index + 1) - 1 for index in range(second_passes)]
+
+    data_rng = random.Random(6002)
+
+    def don(g, fwd):
+        gain = GAINS[0] if g < second_start else GAINS[1]
+        value = gain * cmath.exp(0.4j) * complex(*fwd[g - ECHO_LAG]) if g >= ECHO_LAG else 0j
+        value += complex(data_rng.gauss(0, 300), data_rng.gauss(0, 300))
+        return clip16(value.real), clip16(value.imag)
+
+    traffic.dec = DecStream(lambda g: gaussian_pair(data_rng, 5000.0), don)
+    traffic.dec_start = DEC_START
+
+    # SET-UP
+    for index, (gain, value) in enumerate(BREAKPOINTS):
+        cfg.add(Write(BP_BASE + index, bp_word(gain, value)))
+    for index in range(16):
+        cfg.add(Write(GUARD_TABLE_BASE + index, 0x3FFFF))
+    cfg.add(Write(PASS_LEN, PASS_SAMPLES), Write(WINDOW, window_word(0, 767)), Write(CORR_CTRL, 1),
+            Read(GUARD_STATUS))
+
+    # PROFILE READS AGAINST DUMPS
+    # Offset 0 issues the SRAM read at a(m)+1 and goes first; later offsets
+    # wait for the dump, and 12+T is the first that does not. An offset that no
+    # cfg edge can launch is moved to the next pass. Offsets up to 0 return the
+    # old word, so they are placed in the second sweep, over lags the first wrote.
+    meets = []
+
+    def meet_reads(ends, first_lag, wanted, sweep):
+        wanted = deque(wanted)
+        exact = {0, 11 + taps, 12 + taps}
+        for index, end in enumerate(ends):
+            if not wanted:
+                break
+            offset = wanted[0]
+            if not reachable(accept(end) + offset):
+                if offset in exact:
+                    continue
+                while not reachable(accept(end) + offset):
+                    offset += 1
+            wanted.popleft()
+            lag = first_lag + index * taps + (index * 5) % taps
+            label = f"meet {sweep} {index}"
+            meets.append((lag, offset, label, sweep))
+            cfg.add(WaitCore(accept(end) - 60), Write(PROF_ADDR, lag),
+                    Read(PROF_DATA_I, launch=accept(end) + offset, label=label),
+                    Read(PROF_DATA_Q, label=f"{label} q"), Read(PEAK_LAG), Read(PEAK_MAG), Read(PEAK_POWER))
+        if wanted:
+            raise RuntimeError(f"sweep: no pass left for read offsets {list(wanted)}")
+
+    first_ends = [768 + taps + PASS_SAMPLES * (index + 1) - 1 for index in range(first_passes)]
+    meet_reads(first_ends[2:], 2 * taps, [1, 6, 12, 11 + taps, 12 + taps, 40, 2, 11 + taps, 12 + taps], 1)
+    cfg.add(Write(WINDOW, window_word(SECOND_FIRST, second_last)), Read(WINDOW),
+            Read(LOOP_GAIN, label="gain 0"))
+    meet_reads(second_ends, SECOND_FIRST, [-1, 0, -2, 1], 2)
+    cfg.add(Read(LOOP_GAIN, label="gain 1"), Read(GUARD_STATUS, label="floor 1"))
+
+    # STOP AFTER THE LAST SAMPLE, THEN RESULTS
+    cfg.add(Write(CORR_CTRL, 0, launch=accept(second_ends[-1]) + 30),
+            Poll(CORR_STATUS, lambda value: value >> 24 == 2, label="second done"),
+            Read(PEAK_LAG, label="peak lag"), Read(PEAK_MAG, label="peak mag"),
+            Read(PEAK_POWER, label="peak power"), Read(LOOP_GAIN, label="gain 2"),
+            Read(GUARD_STATUS, label="floor 2"), Read(CORR_STATUS), Read(GLOBAL_STATUS))
+    lags = sorted({0, 1, 2, 23, 100, ECHO_LAG - 1, ECHO_LAG, ECHO_LAG + 1, 500, 766, 767}
+                  | {SECOND_FIRST, SECOND_FIRST + taps, second_last})
+    for lag in lags:
+        cfg.add(Write(PROF_ADDR, lag), Read(PROF_DATA_I, label=f"i {lag}"), Read(PROF_DATA_Q, label=f"q {lag}"))
+
+    scenario.watch(CORR_STATUS)
+    scenario.run(limit=30000)
+
+    # MODEL ANSWERS AGAINST A DIRECT CORRELATION
+    sweep_starts = starts(scenario.watches[CORR_STATUS])
+    scenario.expect(sweep_starts[:2] == [accept(768) + 1, accept(second_start) + 1],
+              f"sweep starts {sweep_starts[:2]}, schedule {accept(768) + 1} {accept(second_start) + 1}")
+    samples = accepted_samples(scenario)
+    first, _, gain1 = expected_sweep(samples, sweep_starts[0], taps, PASS_SAMPLES, 0, 767, 8, 8)
+    second, peak, gain2 = expected_sweep(samples, sweep_starts[1], taps, PASS_SAMPLES, SECOND_FIRST, second_last, 8, 8)
+    scenario.expect(cfg.value("gain 0") == 0, "loop gain before the first sweep ends")
+    scenario.expect(cfg.value("gain 1") == gain1, f"first loop gain {cfg.value('gain 1')}, direct {gain1}")
+    scenario.expect(cfg.value("gain 2") == gain2, f"second loop gain {cfg.value('gain 2')}, direct {gain2}")
+    scenario.expect((cfg.value("peak lag"), cfg.value("peak mag"), cfg.value("peak power")) == peak,
+              f"peak {cfg.value('peak lag')} {cfg.value('peak mag')} {cfg.value('peak power')}, direct {peak}")
+    floors = (cfg.value("floor 1") >> 8 & 63, cfg.value("floor 2") >> 8 & 63)
+    scenario.expect(floors == (floor_of(gain1, BREAKPOINTS), floor_of(gain2, BREAKPOINTS)) and floors[0] != floors[1],
+              f"floors {floors}")
+    scenario.expect(scenario.core_outputs[-1] == floors[1], "dfe_atten does not sit on the second floor")
+
+    final = dict(first)
+    final.update(second)
+    for lag in lags:
+        got = (cfg.value(f"i {lag}"), cfg.value(f"q {lag}"))
+        want = tuple(value & 0xFFFFFFFF for value in final[lag])
+        scenario.expect(got == want, f"lag {lag}: model {got}, direct {want}")
+    for lag, offset, label, sweep in meets:
+        old = first[lag][0] & 0xFFFFFFFF
+        new = (first if sweep == 1 else second)[lag][0] & 0xFFFFFFFF
+        got = cfg.value(label)
+        want = old if offset <= 0 else new
+        scenario.expect(got == want, f"{label} (offset {offset}): model 0x{got:X}, old 0x{old:X}, new 0x{new:X}")
+
+    print(f"sweep: gains {gain1} {gain2}, floors {floors}, peak {peak}")
+    scenario.write(args.out)
+    print(f"sweep: {scenario.core_cycles} core cycles, {scenario.cfg_cycles} cfg cycles")
+
+
+if __name__ == "__main__":
+    main()

@@ -347,7 +347,7 @@ Where requests meet
    * - Write to ``PMIN`` or ``CMIN`` during a sweep
      - Used at the next decision (``PMIN``) or loop-gain update (``CMIN``) that follows edge L+1.
    * - Write to ``SSB_CTRL`` during a burst
-     - ``nid1`` and ``nid2`` apply from the next first RE; ``alpha`` applies at the next result update; clearing ``enable`` drops the burst in progress.
+     - ``nid1`` and ``nid2`` apply from the next first RE; ``alpha`` applies to bursts that complete after the write; clearing ``enable`` drops the burst in progress.
    * - Register transfer in flight at a core reset
      - A request not yet taken is done once after the reset. An access in flight is lost and is done again after the reset. An acknowledged transfer completes with its data; ``cfg_ack`` may rise up to three clk_cfg cycles into the reset.
    * - Register transfer in flight at a clk_cfg reset

@@ -469,7 +469,8 @@ Per burst, over REs n = 0 to 126 with values (I, Q)::
     rsrp  = (CI >> 7)^2 + (CQ >> 7)^2                      (arithmetic shifts)
     noise = max((En >> 7) - rsrp, 0)
 
-The averages use an IIR with shift ``alpha``. The first result update after
+The averages use an IIR with shift ``alpha``, taken at the completing edge
+t+1 of each burst. The first result update after
 a core reset, or after any edge at which the enable was seen at 0, loads the
 averages directly. A burst that completed before the enable was cleared still
 updates its results at t+48. Otherwise::

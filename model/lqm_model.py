@@ -749,10 +749,11 @@ class Lqm:
             self._ssb_in_burst = 0
             self.ssb_busy = 1
             self._ssb_done_edge = edge + SSB_LATENCY
-            self._ssb_result = (self._ssb_sum_i, self._ssb_sum_q, self._ssb_energy)
+            self._ssb_result = (self._ssb_sum_i, self._ssb_sum_q, self._ssb_energy,
+                                self.ssb_alpha)
 
     def _ssb_update(self):
-        corr_i, corr_q, energy = self._ssb_result
+        corr_i, corr_q, energy, alpha = self._ssb_result
         self._ssb_done_edge = None
         self._ssb_result = None
         self.ssb_busy = 0
@@ -763,7 +764,6 @@ class Lqm:
             self.ssb_noise = noise
             self._ssb_first_avg = 0
         else:
-            alpha = self.ssb_alpha
             self.ssb_rsrp += (rsrp - self.ssb_rsrp) >> alpha
             self.ssb_noise += (noise - self.ssb_noise) >> alpha
         if self.ssb_noise == 0:

@@ -132,8 +132,9 @@ module lqm_backoff (
   end
 
   // FLOOR FROM LOOP GAIN
-  // The value compares need only the table, so they run beside the gain compares, and the
-  // largest picked value is found with one AND-OR level instead of a chain of maximum stages.
+  // Every value is compared with every other one straight from the table, beside the gain
+  // compares, which leaves one AND-OR level for the largest picked value instead of a chain
+  // of maximum stages.
   logic [7:0] bp_pick;
   logic [7:0] bp_wins;
   logic [5:0] floor_next;
@@ -152,7 +153,7 @@ module lqm_backoff (
     end
   end
 
-  // Equal values may win together, so OR-ing the winners is exact.
+  // Equal values can win together, and their OR is that same value.
   always_comb begin
     floor_next = 6'd0;
     for (int index = 0; index < 8; index++)
@@ -205,8 +206,8 @@ module lqm_backoff (
     end
 
   // ATTENUATION STATE LOOP
-  // The step candidates and their clamps depend only on the state and the floor, so they
-  // settle while the table mux and the compares run. Up and down select last.
+  // The step candidates and their clamps depend only on the state and the floor and settle
+  // while the table mux and the compares run. Up and down select last.
   logic [5:0]  atten_state;
   logic [15:0] group_select;                       // one-hot of atten_state[5:2]
   logic [17:0] thr;
@@ -260,7 +261,7 @@ module lqm_backoff (
     end
 
   // OUTPUT PIPELINE
-  // The command pins are at the far end of the south edge, so the state crosses in its own stage.
+  // The command pins sit about 1.9 mm from the tap pins, and this stage covers that distance.
   logic [5:0] atten_pipe;
 
   always_ff @(posedge clk or negedge rst_n)

@@ -259,9 +259,9 @@ module lqm_ssb (
     end
 
   // SQUARERS
-  // Each squarer splits its magnitude into bytes, so x^2 = hh << 16 + hl << 9 + ll with three
-  // 8x8 products in one stage and their sum in the next. After a burst the same squarers
-  // form the squares of the correlation sums.
+  // Each squarer splits its magnitude into bytes and forms x^2 = hh << 16 + hl << 9 + ll, with
+  // the three 8x8 products in one stage and their sum in the next. After a burst the same
+  // squarers take the correlation sums.
   logic [15:0] square_in_i;
   logic [15:0] square_in_q;
   logic [15:0] corr_top_i;
@@ -342,7 +342,7 @@ module lqm_ssb (
 
   // SINR DIVISION
   // Two divisions run back to back, the first on the new averages and the second on the
-  // burst values alone, so the SINR is ready for either outcome of load_next at t+48.
+  // burst values alone. The SINR is then ready for either value of load_next at t+48.
   logic        divide_start;
   logic        divide_load;
   logic [30:0] divide_rsrp;

@@ -1,0 +1,133 @@
+TOP     := mandevilla_lqm
+LANES   ?= 6
+THREADS ?= 8
+PYTHON  ?= python3
+CONFIG  := signoff/$(TOP).toml
+
+FUNC_SDC := constraints/$(TOP)_func.sdc
+
+# build/ is usually a link to a cache disk made by hand. A fresh checkout gets a plain folder.
+$(shell test -e build || mkdir build)
+
+include tools/tools.mk
+
+RTL_FILES := $(wildcard $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
+ifeq ($(RTL_FILES),)
+$(error design.json lists no RTL file that exists)
+endif
+
+export TOP LANES THREADS
+
+.PHONY: all synth eqcheck eqcheck-place floorplan place check-floorplan early bench ci ci-flow versions clean FORCE
+.DELETE_ON_ERROR:
+
+all: place
+
+# CONTENT STAMPS
+# A stage is redone when the content of its inputs or its settings changes, not their dates.
+# Each stamp holds a hash of both and is rewritten only when that hash changes.
+STAMPS := build/stamps
+
+define content_stamp
+$(STAMPS)/$(1).sha: $(2) FORCE
+	@mkdir -p $(STAMPS)
+	@{ echo '$(3)'; sha256sum $(2); } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv -f $$@.new $$@; fi
+endef
+
+FORCE:
+
+# SYNTHESIS
+SYNTH_DIR     := build/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+
+$(eval $(call content_stamp,synth,$(RTL_FILES) tools/synth.tcl tools/tools.mk $(FUNC_SDC),TOP=$(TOP) LANES=$(LANES)))
+
+$(SYNTH_NETLIST): $(STAMPS)/synth.sha
+	rm -rf $(SYNTH_DIR)
+	mkdir -p $(SYNTH_DIR)/reports
+	RTL_FILES="$(RTL_FILES)" SDC=$(FUNC_SDC) NETLIST=$@ STAGE_DIR=$(SYNTH_DIR)/stages REPORT_DIR=$(SYNTH_DIR)/reports \
+	  $(SYNTHESIZE) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	cp $(SYNTH_DIR)/reports/cell_count.txt $(SYNTH_DIR)/cell_count.txt
+	cat $(SYNTH_DIR)/cell_count.txt
+
+synth: $(SYNTH_NETLIST)
+
+eqcheck: $(SYNTH_NETLIST)
+	RTL_FILES="$(RTL_FILES)" $(EQUIVALENCE) rtl $(SYNTH_NETLIST) $(SYNTH_DIR)/stages build/eqcheck/synth
+
+# FLOORPLAN AND PLACEMENT
+# Each script reads its inputs and names its outputs through the environment. Layouts pass
+# from stage to stage as a database and a DEF, and the DEF is what the stamps hash. The thread
+# count is part of each stamp because placement results may depend on it.
+FLOOR_DIR := build/floorplan
+PLACE_DIR := build/place
+
+LAYOUT_ENV = NETLIST=$(SYNTH_NETLIST) SDC=$(FUNC_SDC) LANES=$(LANES) THREADS=$(THREADS)
+
+# $(call layout_stage,SCRIPT,INPUT_BASE,OUTPUT_BASE)
+define layout_stage
+	@mkdir -p $(dir $(3)) $(dir $(3))reports
+	$(LAYOUT_ENV) $(if $(2),IN_DB=$(2).odb IN_DEF=$(2).def) OUT_DB=$(3).odb OUT_DEF=$(3).def REPORT_DIR=$(dir $(3))reports \
+	  $(LAYOUT) $(1) > $(3).log 2>&1 || { tail -30 $(3).log; exit 1; }
+endef
+
+$(eval $(call content_stamp,floorplan,$(SYNTH_NETLIST) flow/floorplan.tcl $(FUNC_SDC) tools/tools.mk,LANES=$(LANES) THREADS=$(THREADS)))
+$(FLOOR_DIR)/1_floorplan.def: $(STAMPS)/floorplan.sha
+	$(call layout_stage,flow/floorplan.tcl,,$(FLOOR_DIR)/1_floorplan)
+
+$(eval $(call content_stamp,scan_swap,$(FLOOR_DIR)/1_floorplan.def flow/scan_swap.tcl tools/tools.mk,THREADS=$(THREADS)))
+$(FLOOR_DIR)/2_scan_swap.def: $(STAMPS)/scan_swap.sha
+	$(call layout_stage,flow/scan_swap.tcl,$(FLOOR_DIR)/1_floorplan,$(FLOOR_DIR)/2_scan_swap)
+
+$(eval $(call content_stamp,pdn,$(FLOOR_DIR)/2_scan_swap.def flow/pdn.tcl tools/tools.mk,THREADS=$(THREADS)))
+$(FLOOR_DIR)/3_pdn.def: $(STAMPS)/pdn.sha
+	$(call layout_stage,flow/pdn.tcl,$(FLOOR_DIR)/2_scan_swap,$(FLOOR_DIR)/3_pdn)
+
+$(eval $(call content_stamp,place,$(FLOOR_DIR)/3_pdn.def flow/place.tcl $(FUNC_SDC) tools/tools.mk,LANES=$(LANES) THREADS=$(THREADS)))
+$(PLACE_DIR)/4_place.def: $(STAMPS)/place.sha
+	$(call layout_stage,flow/place.tcl,$(FLOOR_DIR)/3_pdn,$(PLACE_DIR)/4_place)
+
+$(eval $(call content_stamp,scan_stitch,$(PLACE_DIR)/4_place.def flow/scan_stitch.tcl tools/tools.mk,THREADS=$(THREADS)))
+$(PLACE_DIR)/5_scan_stitch.def: $(STAMPS)/scan_stitch.sha
+	$(call layout_stage,flow/scan_stitch.tcl,$(PLACE_DIR)/4_place,$(PLACE_DIR)/5_scan_stitch)
+
+PLACED_DEF     := $(PLACE_DIR)/5_scan_stitch.def
+PLACED_NETLIST := $(PLACE_DIR)/$(TOP).v
+
+$(eval $(call content_stamp,placed_netlist,$(PLACED_DEF) tools/write_netlist.tcl,))
+$(PLACED_NETLIST): $(STAMPS)/placed_netlist.sha
+	IN_DB=$(PLACED_DEF:.def=.odb) NETLIST=$@ $(NETLIST_FROM_DB) > $(PLACE_DIR)/netlist.log 2>&1 || { tail -20 $(PLACE_DIR)/netlist.log; exit 1; }
+
+floorplan: $(FLOOR_DIR)/3_pdn.def
+
+place: $(PLACED_DEF) $(PLACED_NETLIST)
+
+check-floorplan: $(PLACED_DEF) $(SYNTH_NETLIST)
+	IN_DEF=$(PLACED_DEF) NETLIST=$(SYNTH_NETLIST) SDC=$(FUNC_SDC) LANES=$(LANES) REPORT_DIR=$(PLACE_DIR)/reports \
+	  $(PYTHON) flow/check_floorplan.py
+
+# The placed netlist is proved against the RTL in two steps: the synthesized netlist against
+# the RTL, then the placed netlist against the synthesized one with registers paired by name.
+eqcheck-place: eqcheck $(PLACED_NETLIST)
+	$(EQUIVALENCE) netlist $(SYNTH_NETLIST) $(PLACED_NETLIST) build/eqcheck/place
+
+# SIGN-OFF
+bench:
+	signoff run $(CONFIG) --only lock,design,bench --out build/signoff/bench
+
+early: $(PLACED_DEF)
+	signoff run $(CONFIG) --early $(PLACED_DEF) --out build/signoff/early
+
+# CONTINUOUS INTEGRATION
+ci:
+	signoff run $(CONFIG) --only lock,design,bench
+	$(MAKE) ci-flow
+
+ci-flow: place check-floorplan eqcheck-place early
+
+versions:
+	@$(TOOL_VERSIONS)
+
+clean:
+	rm -rf build/stamps build/synth build/floorplan build/place build/eqcheck build/signoff

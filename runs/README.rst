@@ -1,0 +1,30 @@
+Runs
+====
+
+One row per run that reached a stage worth recording. Timing is at the slow
+corner (1.08 V, 125 C) with 5% OCV and the specification's uncertainty.
+Records of the runs that decided something are beside this table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - r01
+     - aee075d
+     - synthesis, LANES 6 and 5
+     - -0.98 / -0.93 (pre-layout)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 621,197 / 569,832 std cells
+     - r01-first-synthesis.rst

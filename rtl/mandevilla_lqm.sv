@@ -1,6 +1,6 @@
 // Mandevilla-LQM donor-link quality and self-oscillation monitor.
 module mandevilla_lqm #(
-  parameter int LANES = 6
+  parameter int LANES = 5
 ) (
   input  logic        clk_core,
   input  logic        rst_core_n,

@@ -50,6 +50,8 @@ module tb_top;
   logic [7:0]  scan_in;
   logic [7:0]  scan_out;
 
+  // scan_out is not compared, because in the stitched netlist it carries the
+  // last flop of each chain.
   mandevilla_lqm dut (
     .clk_core      (clk_core),
     .rst_core_n    (rst_core_n),
@@ -98,7 +100,7 @@ module tb_top;
   int          core_total;
   int          cfg_total;
 
-  longint      core_cycle;   // last core falling edge, shared with the cfg replay
+  longint      core_cycle;   // last core falling edge, also read by the cfg replay
 
   // CLOCKS AND STARTING LEVELS
   // Every input is set at time 0 because gate-level runs start the bench's own

@@ -4,7 +4,7 @@ import random
 from lqm_vectors import *
 
 PASS_SAMPLES = 128
-BREAKPOINTS = [(40, 10), (80, 20), (120, 30), (200, 40), (0xFFFF, 0), (0xFFFF, 0), (0xFFFF, 0), (0xFFFF, 0)]
+BREAKPOINTS = [(40, 10), (80, 20), (120, 30), (150, 35), (200, 40), (0xFFFF, 0), (0xFFFF, 0), (0xFFFF, 0)]
 DEC_START = 8
 SHIFT = 6
 BASE_SIGMA = 4.0 * 64   # 4 after the shift of 6
@@ -16,7 +16,7 @@ def main():
     cfg = scenario.cfg
     traffic = scenario.traffic
     taps = scenario.taps
-    last = 4 * taps - 1
+    first, last = 1, 4 * taps
 
     # SAMPLE SCHEDULE
     falls = traffic.strobe_falls(DEC_START, 6000)
@@ -34,15 +34,26 @@ def main():
         enable_two += 1
     second_start = next(n for n in range(first_ends[-1], len(falls)) if accept(n) >= enable_two + 1)
     second_ends = ends(second_start)
+    stop_two = accept(second_ends[-1]) + 30
+    enable_three = stop_two + 1800
+    while not reachable(enable_three):
+        enable_three += 1
+    third_start = next(n for n in range(second_ends[-1], len(falls)) if accept(n) >= enable_three + 1)
+    third_ends = ends(third_start)
 
     # FORWARD POWER BY PASS
     # The level of a sample follows the pass whose head reads it, so each
     # pass's P comes from one level. Sweep 1 has 10, 0, 20 and 10 dB with the
     # echo in the 0 dB pass; sweep 2 has 0, 20, 10 and 20 dB with the echo in
-    # the first pass.
-    plans = [(768, [10, 0, 20, 10], taps + 9), (second_start, [0, 20, 10, 20], 3)]
+    # the first pass. Sweep 3 has an echo in every pass, with gains within 4%
+    # of each other, so the peak moves on close cross products.
+    plans = [(768, [10, 0, 20, 10], taps + 9), (second_start, [0, 20, 10, 20], 3),
+             (third_start, [20, 10, 0, 10], None)]
+    close = [(index * taps + 5 + 2 * index, gain) for index, gain in enumerate((0.40, 0.41, 0.395, 0.405))]
 
     def plan_of(g):
+        if g >= third_start - taps:
+            return plans[2]
         return plans[1] if g >= second_start - taps else plans[0]
 
     def level(g):
@@ -60,7 +71,10 @@ def main():
 
     def don(g, history):
         lag = plan_of(g)[2]
-        value = 0.5 * cmath.exp(-1.1j) * complex(*history[g - lag]) if g >= lag else 0j
+        if lag is None:
+            value = sum(gain * cmath.exp(-1.1j) * complex(*history[g - echo_lag]) for echo_lag, gain in close)
+        else:
+            value = 0.5 * cmath.exp(-1.1j) * complex(*history[g - lag]) if g >= lag else 0j
         value += complex(data_rng.gauss(0, 60), data_rng.gauss(0, 60))
         return clip16(value.real), clip16(value.imag)
 
@@ -72,7 +86,7 @@ def main():
         cfg.add(Write(BP_BASE + index, bp_word(gain, value)))
     for index in range(16):
         cfg.add(Write(GUARD_TABLE_BASE + index, 0x3FFFF))
-    cfg.add(Write(IN_CTRL, SHIFT | SHIFT << 8), Write(PASS_LEN, PASS_SAMPLES), Write(WINDOW, window_word(0, last)),
+    cfg.add(Write(IN_CTRL, SHIFT | SHIFT << 8), Write(PASS_LEN, PASS_SAMPLES), Write(WINDOW, window_word(first, last)),
             Write(CORR_CTRL, 1))
 
     def results(label):
@@ -87,25 +101,33 @@ def main():
             *results("one"), Write(CORR_CTRL, 1, launch=enable_two))
     for end in second_ends[:3]:
         cfg.add(WaitCore(accept(end) + 100), Read(PEAK_LAG), Read(PEAK_MAG), Read(PEAK_POWER))
-    cfg.add(Write(CORR_CTRL, 0, launch=accept(second_ends[-1]) + 30),
+    cfg.add(Write(CORR_CTRL, 0, launch=stop_two),
             Poll(CORR_STATUS, lambda value: value >> 24 == 2), *results("two"), Read(CORR_STATUS))
-    for lag in range(0, last + 1, 7):
+    for lag in range(first, last + 1, 7):
         cfg.add(Write(PROF_ADDR, lag), Read(PROF_DATA_I, label=f"i {lag}"), Read(PROF_DATA_Q, label=f"q {lag}"))
+    cfg.add(Write(CORR_CTRL, 1, launch=enable_three))
+    for end in third_ends[:3]:
+        cfg.add(WaitCore(accept(end) + 100), Read(PEAK_LAG), Read(PEAK_MAG), Read(PEAK_POWER))
+    cfg.add(Write(CORR_CTRL, 0, launch=accept(third_ends[-1]) + 30),
+            Poll(CORR_STATUS, lambda value: value >> 24 == 3), *results("three"))
 
     scenario.watch(CORR_STATUS)
-    scenario.run(limit=20000)
+    scenario.run(limit=30000)
 
     # MODEL ANSWERS AGAINST A DIRECT CORRELATION
     sweep_starts = starts(scenario.watches[CORR_STATUS])
-    scenario.expect(sweep_starts == [accept(768) + 1, accept(second_start) + 1], f"sweep starts {sweep_starts}")
+    scenario.expect(sweep_starts == [accept(768) + 1, accept(second_start) + 1, accept(third_start) + 1],
+                    f"sweep starts {sweep_starts}")
     samples = accepted_samples(scenario)
     profiles = []
-    for label, start, echo_lag in (("one", sweep_starts[0], plans[0][2]), ("two", sweep_starts[1], plans[1][2])):
-        profile, peak, gain = expected_sweep(samples, start, taps, PASS_SAMPLES, 0, last, SHIFT, SHIFT)
+    for label, start, echo_lag in (("one", sweep_starts[0], plans[0][2]), ("two", sweep_starts[1], plans[1][2]),
+                                   ("three", sweep_starts[2], None)):
+        profile, peak, gain = expected_sweep(samples, start, taps, PASS_SAMPLES, first, last, SHIFT, SHIFT)
         profiles.append(profile)
         got = (cfg.value(f"{label} lag"), cfg.value(f"{label} mag"), cfg.value(f"{label} power"))
         scenario.expect(got == peak, f"{label}: peak {got}, direct {peak}")
-        scenario.expect(peak[0] == echo_lag, f"{label}: peak at lag {peak[0]}, echo at {echo_lag}")
+        if echo_lag is not None:
+            scenario.expect(peak[0] == echo_lag, f"{label}: peak at lag {peak[0]}, echo at {echo_lag}")
         scenario.expect(cfg.value(f"{label} gain") == gain, f"{label}: loop gain {cfg.value(f'{label} gain')}, direct {gain}")
         scenario.expect(cfg.value(f"{label} guard") >> 8 & 63 == floor_of(gain, BREAKPOINTS), f"{label}: floor")
         strongest = max(profile, key=lambda lag: magnitude(profile[lag]))
@@ -113,7 +135,7 @@ def main():
               f"({magnitude(profile[strongest])} against {peak[1]})")
         if label == "one":
             scenario.expect(strongest != echo_lag, "the raw magnitude alone would also find the echo")
-    for lag in range(0, last + 1, 7):
+    for lag in range(first, last + 1, 7):
         want = tuple(value & 0xFFFFFFFF for value in profiles[1][lag])
         scenario.expect((cfg.value(f"i {lag}"), cfg.value(f"q {lag}")) == want, f"lag {lag}")
 

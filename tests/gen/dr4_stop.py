@@ -19,7 +19,10 @@ def main():
     cfg = scenario.cfg
     traffic = scenario.traffic
     taps = scenario.taps
-    windows = [(0, 3 * taps - 1), (2 * taps, 4 * taps - 1), (0, 2 * taps - 1)]
+    # First lags 0, 2T+2 and 1 give the heads every bank and address phase.
+    windows = [(0, 3 * taps - 1), (2 * taps + 2, 4 * taps + 1), (1, 2 * taps)]
+    after_two = sorted(set(range(2 * taps)) | set(range(2 * taps + 2, 4 * taps + 2)))
+    after_four = list(range(1, 2 * taps + 1))
 
     falls = traffic.strobe_falls(DEC_START, 9000)
 
@@ -75,7 +78,7 @@ def main():
                          Write(CORR_CTRL, 0, launch=plan["stop 3"]), Write(CORR_CTRL, 1, launch=plan["enable 4"]),
                          Read(CORR_STATUS), Read(PEAK_MAG),
                          Write(CORR_CTRL, 0, launch=plan["stop 4"]),
-                         Poll(CORR_STATUS, lambda value: value >> 24 == 2), *results("four", range(2 * taps)))
+                         Poll(CORR_STATUS, lambda value: value >> 24 == 2), *results("four", after_four))
 
     data_rng = random.Random(10002)
     traffic.dec = DecStream(lambda g: gaussian_pair(data_rng, 5000.0),
@@ -94,7 +97,7 @@ def main():
             Read(PEAK_LAG, label="one lag"), Read(PEAK_MAG, label="one mag"), Read(PEAK_POWER, label="one power"),
             Read(CORR_STATUS), Write(CORR_CTRL, 1, launch=plan["enable 2"]), Read(CORR_STATUS),
             Write(CORR_CTRL, 0, launch=plan["stop 2"]), Poll(CORR_STATUS, lambda value: value >> 24 == 1),
-            *results("two", range(4 * taps)), Write(WINDOW, window_word(*windows[2])), Call(plan_rest))
+            *results("two", after_two), Write(WINDOW, window_word(*windows[2])), Call(plan_rest))
 
     scenario.watch(CORR_STATUS)
     scenario.watch(PEAK_MAG)
@@ -112,12 +115,12 @@ def main():
     value = cfg.value
     profile = dict(first)
     profile.update(second)
-    for lag in range(4 * taps):
+    for lag in after_two:
         want = tuple(word & 0xFFFFFFFF for word in profile[lag])
         scenario.expect((value(f"two i {lag}"), value(f"two q {lag}")) == want, f"lag {lag} after sweep 2")
     profile.update(third)
     profile.update(fourth)
-    for lag in range(2 * taps):
+    for lag in after_four:
         want = tuple(word & 0xFFFFFFFF for word in profile[lag])
         scenario.expect((value(f"four i {lag}"), value(f"four q {lag}")) == want, f"lag {lag} after sweep 4")
     for label, peak, gain in (("two", peak2, gain2), ("four", peak4, gain4)):

@@ -4,6 +4,8 @@ from lqm_vectors import *
 
 GUARD_TABLE = [2000 * (index + 1) for index in range(16)]
 SECOND_TABLE = [1200 + 2600 * index for index in range(16)]
+# Every entry has bit 16 set, and the upper half bit 17 as well
+HIGH_TABLE = [65536 + 4000 * index for index in range(8)] + [196608 + 4000 * index for index in range(8)]
 BREAKPOINTS = [(16, 10), (48, 20), (96, 30), (160, 40), (0xFFFF, 0), (0xFFFF, 0), (0xFFFF, 0), (0xFFFF, 0)]
 ECHO_LAG = 5
 DEC_START = 8
@@ -44,14 +46,15 @@ def main():
     level = ramps([(800, 0.0), (2300, 20000.0), (2600, 20000.0), (3700, 0.0), (4000, 0.0),
                    (4800, 14000.0), (5500, 0.0), (5600, 0.0)])
     second = ramps([(7500, 0.0), (8300, 16000.0), (8500, 16000.0), (9400, 0.0), (9500, 0.0)])
+    third = ramps([(9600, 40000.0), (10800, 40000.0), (12800, 0.0), (13000, 0.0), (15000, 40000.0),
+                   (15200, 40000.0)])
 
     def tap(k):
-        sigma = level(k)
-        if sigma is None:
-            sigma = second(k)
-        if sigma is None:
-            return None
-        return gaussian_pair(rng, sigma)
+        for part in (level, second, third):
+            sigma = part(k)
+            if sigma is not None:
+                return gaussian_pair(rng, sigma)
+        return None
 
     traffic.tap = tap
     traffic.tap_start = 800
@@ -102,11 +105,22 @@ def main():
             Read(GUARD_STATUS), Read(GUARD_ENV), WaitCore(8800), Read(GUARD_STATUS), Read(GUARD_ENV),
             Write(GUARD_CTRL, guard_ctrl_word(15, 15, 2)), WaitCore(9100), Read(GUARD_ENV),
             Write(GUARD_CTRL, guard_ctrl_word(2, 3, 1)), WaitCore(9500),
-            Read(GUARD_STATUS, label="end"), Read(LOOP_GAIN, label="gain 3"))
+            Read(GUARD_STATUS), Read(LOOP_GAIN, label="gain 3"))
+
+    # FULL-SCALE TAPS AGAINST THRESHOLDS ABOVE 2^16
+    # A low table first takes the state to 63, then the high table makes it
+    # walk down as the level falls and up again as it rises. The breakpoints
+    # are cleared so that the next sweep releases the floor.
+    for index in range(16):
+        cfg.add(Write(GUARD_TABLE_BASE + index, 1000))
+    for index in range(8):
+        cfg.add(Write(BP_BASE + index, bp_word(0xFFFF, 0)))
+    cfg.add(WaitCore(10300), *[Write(GUARD_TABLE_BASE + index, value) for index, value in enumerate(HIGH_TABLE)],
+            Call(lambda: cfg.insert_front(*status_reads(15100, 250))), Read(GUARD_STATUS, label="end"))
 
     scenario.watch(GUARD_STATUS)
     scenario.watch(CORR_STATUS)
-    scenario.run(limit=20000)
+    scenario.run(limit=25000)
     scenario.check_probes()
 
     # MODEL ANSWERS
@@ -121,6 +135,9 @@ def main():
     scenario.expect(up >= set(range(16)) - {15} and down >= set(range(1, 16)),
               f"table entries without a step up {sorted(set(range(15)) - up)} or down {sorted(set(range(1, 16)) - down)}")
     scenario.expect(floors == [0, 20, 30], f"floors seen {floors}")
+    high = [(edge, value & 63) for edge, value in scenario.watches[GUARD_STATUS] if edge > 10300]
+    groups = {state >> 2 for _, state in high}
+    scenario.expect(groups >= set(range(16)), f"groups reached with the high table {sorted(groups)}")
 
     # First sweep against a direct correlation
     start = starts(scenario.watches[CORR_STATUS])[0]

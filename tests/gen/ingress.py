@@ -10,6 +10,7 @@ READ_LAGS = (0, 7)
 # and a dropped strobe does not restart the spacing count.
 OVERRUN_FALLS = [300, 301, 306, 308, 313, 316, 317, 330, 331, 332, 333, 334, 340, 344, 348, 360, 362, 364]
 OVERRUN_TAKEN = 11
+FULL_SCALE_SAMPLES = 640
 
 
 def log_uniform(rng):
@@ -36,12 +37,36 @@ def main():
     # Every tenth strobe or so is followed 1 to 3 cycles later by one that must
     # be dropped, with data of its own.
     data_rng = random.Random(5002)
-    traffic.dec = DecStream(lambda g: (log_uniform(data_rng), log_uniform(data_rng)),
-                            lambda g, fwd: (log_uniform(data_rng), log_uniform(data_rng)))
+    full_scale = {"on": False, "relation": 0}
+
+    # FULL-SCALE PASSES
+    # In the last sweep every sample is at full scale and the donor follows the
+    # reference at one lag a pass (gain +1, -1 and +j), so that the stored sums
+    # reach bit 21 with either sign.
+    relations = [(3, 1), (taps + 5, -1), (2 * taps + 7, 1j)]
+
+    def fwd(g):
+        if full_scale["on"]:
+            return data_rng.choice((32767, -32768)), data_rng.choice((32767, -32768))
+        return log_uniform(data_rng), log_uniform(data_rng)
+
+    def don(g, history):
+        if not full_scale["on"]:
+            return log_uniform(data_rng), log_uniform(data_rng)
+        lag, rotation = relations[full_scale["relation"]]
+        value = rotation * complex(*history[g - lag])
+        return clip16(value.real), clip16(value.imag)
+
+    traffic.dec = DecStream(fwd, don)
     traffic.dec_start = 700
     extras = []
 
     def core(k, values):
+        if full_scale["on"]:
+            status = scenario.model_reg(CORR_STATUS)
+            full_scale["relation"] = min(2, status >> 8 & 0xFF) if status & 1 else 0
+            traffic(k, values)
+            return
         traffic(k, values)
         if values["dfe_dec_valid"] and k > 700 and rng.random() < 0.1:
             extra = k + rng.randint(1, 3)
@@ -86,9 +111,23 @@ def main():
                  label="sweeps"),
             Write(CORR_CTRL, 0), Read(IN_STATUS, label="overrun end"), Read(IN_STROBES), Read(REF_STATUS))
 
+    def start_full_scale():
+        full_scale["on"] = True
+        full_scale["count"] = scenario.model_reg(CORR_STATUS) >> 24
+        full_scale["from"] = scenario.core_cycle
+
+    big_lags = [lag for lag, _ in relations] + [0, 2 * taps]
+    cfg.add(Call(start_full_scale), Write(IN_CTRL, 0x808), Write(PASS_LEN, FULL_SCALE_SAMPLES),
+            Write(WINDOW, window_word(0, 3 * taps - 1)), Write(CMIN, 16), Wait(30), Write(CORR_CTRL, 1),
+            Poll(CORR_STATUS, lambda value: value >> 8 & 0xFF == 3, label="full scale"), Write(CORR_CTRL, 0),
+            Poll(CORR_STATUS, lambda value: value >> 24 == full_scale["count"] + 1), Read(PEAK_LAG, label="big lag"), Read(PEAK_MAG, label="big mag"),
+            Read(PEAK_POWER, label="big power"), Read(LOOP_GAIN, label="big gain"))
+    for lag in big_lags:
+        cfg.add(Write(PROF_ADDR, lag), Read(PROF_DATA_I, label=f"big i {lag}"), Read(PROF_DATA_Q, label=f"big q {lag}"))
+
     scenario.watch(CORR_STATUS)
     scenario.watch(IN_CTRL)
-    scenario.run(limit=30000)
+    scenario.run(limit=40000)
 
     # MODEL ANSWERS
     scenario.expect(cfg.value("strobes 1") == OVERRUN_TAKEN, f"accepted strobes {cfg.value('strobes 1')}")
@@ -110,6 +149,17 @@ def main():
             scenario.expect(got == want, f"sweep {count} lag {lag} shifts {setting:03X}: model {got}, correlation {want}")
             checked += 1
     scenario.expect(checked >= 2 * len(SHIFTS), f"only {checked} profile words checked")
+
+    start = next(edge for edge in starts(scenario.watches[CORR_STATUS]) if edge > full_scale["from"])
+    profile, peak, gain = expected_sweep(samples, start, taps, FULL_SCALE_SAMPLES, 0, 3 * taps - 1, 8, 8)
+    value = cfg.value
+    scenario.expect((value("big lag"), value("big mag"), value("big power")) == peak and value("big gain") == gain,
+                    f"full-scale peak {peak}, loop gain {gain}")
+    for lag in big_lags:
+        want = tuple(word & 0xFFFFFFFF for word in profile[lag])
+        scenario.expect((value(f"big i {lag}"), value(f"big q {lag}")) == want, f"full-scale lag {lag}")
+    largest = [max(abs(word[0]), abs(word[1])) for word in (profile[lag] for lag, _ in relations)]
+    scenario.expect(min(largest) >= 1 << 20, f"full-scale sums {largest} stay below 2^20")
     print(f"ingress: {len(extras)} extra strobes, {state['count']} sweeps")
     scenario.write(args.out)
     print(f"ingress: {scenario.core_cycles} core cycles, {scenario.cfg_cycles} cfg cycles")

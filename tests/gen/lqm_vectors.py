@@ -720,7 +720,7 @@ def write_hex(path, banner, magic, cycles, words):
 
 def arguments(description):
     parser = argparse.ArgumentParser(description=description)
-    parser.add_argument("--lanes", type=int, default=6)
+    parser.add_argument("--lanes", type=int, default=5)
     parser.add_argument("--eco", action="store_true")
     parser.add_argument("--out", type=Path, default=ROOT / "tests" / "cases")
     return parser.parse_args()

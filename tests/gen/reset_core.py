@@ -26,9 +26,13 @@ def main():
     traffic.tap = lambda k: gaussian_pair(rng, 2500.0 * (1.0 + 0.8 * math.sin(k / 300.0)))
     traffic.tap_start = 500
     sequence = sss_sequence(77, 2)
+
+    def sss_elements(amplitude):
+        return [(clip16(amplitude * d + rng.gauss(0, 500)), clip16(-0.75 * amplitude * d + rng.gauss(0, 500)))
+                for d in sequence]
+
     for start in (1500, 2400, 3300, MID_RESET - 60, 5200, 6100):
-        traffic.burst(start, [(clip16(4000 * d + rng.gauss(0, 500)), clip16(-3000 * d + rng.gauss(0, 500)))
-                              for d in sequence])
+        traffic.burst(start, sss_elements(4000))
     scenario.core_reset_at(MID_RESET, MID_RESET_CYCLES)
 
     # Large tap samples up to the release, and none for a while after it. The
@@ -82,6 +86,24 @@ def main():
     for offset in OFFSETS:
         cfg.add(around_ack(offset, 0x5C000000 | (offset & 0xFF) << 8 | rng.randint(1, 255)))
     cfg.add(Wait(10), *[Read(addr) for addr in state])
+
+    # RESET IN THE MIDDLE OF A BURST
+    # A full burst after each reset must give results of its own alone.
+    def burst_then_reset(index):
+        def schedule():
+            start = scenario.core_cycle + 40
+            reset = start + 50 + 9 * index
+            traffic.burst(start, sss_elements(4000 + 1000 * index))
+            scenario.core_reset_at(reset, 4)
+            traffic.burst(start + 300, sss_elements(2500))
+            cfg.insert_front(WaitCore(reset + 6), Write(SSB_CTRL, ssb_ctrl_word(77, 2, 1, 1)),
+                             WaitCore(start + 300 + 126 + 50),
+                             *[Read(addr, label=f"burst {index} {addr:02X}") for addr in
+                               (SSB_CORR_I, SSB_CORR_Q, SSB_ENERGY, SSB_COUNT, SSB_RSRP, SSB_NOISE)])
+        return [Write(SSB_CTRL, ssb_ctrl_word(77, 2, 1, 1)), Call(schedule)]
+
+    for index in range(3):
+        cfg.add(burst_then_reset(index))
 
     scenario.watch(GUARD_STATUS)
     scenario.watch(CORR_STATUS)

@@ -153,7 +153,28 @@ def main():
     elements = sss_burst(rng, 300, 1, 2000, 900)
     t = traffic.burst(t + 250, elements)
     good("b22", elements, (300, 1), 2)
-    cfg.add(WaitCore(t + 50), *results("b22"), Read(GLOBAL_STATUS))
+    cfg.add(WaitCore(t + 50), *results("b22"), Read(GLOBAL_STATUS),
+            Write(SSB_CTRL, ssb_ctrl_word(5, 1, 0, 1)))
+
+    # SINR AT THE SATURATION BOUNDARY
+    # I = -64 d(n) gives rsrp 4096 with no noise, because the arithmetic shift
+    # of a negative sum rounds away from zero. Q on pairs of REs of opposite
+    # d adds energy only, which sets the noise to 0, 15, 16 or 17, so that
+    # rsrp * 256 / noise lands just above, on and just below 65536.
+    sequence = sss_sequence(5, 1)
+    plus = [n for n in range(127) if sequence[n] > 0]
+    minus = [n for n in range(127) if sequence[n] < 0]
+    for label, extra in (("b23", []), ("b24", [(40, 1), (38, 1)]), ("b25", [(32, 3)]), ("b26", [(56, 1)])):
+        elements = [(-64 * d, 0) for d in sequence]
+        pairs = 0
+        for value, count in extra:
+            for _ in range(count):
+                elements[plus[pairs]] = (elements[plus[pairs]][0], value)
+                elements[minus[pairs]] = (elements[minus[pairs]][0], value)
+                pairs += 1
+        t = traffic.burst(t + 250, elements)
+        good(label, elements, (5, 1), 0)
+        cfg.add(WaitCore(t + 50), *results(label))
 
     scenario.run(limit=20000)
 

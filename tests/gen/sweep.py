@@ -8,7 +8,8 @@ ECHO_LAG = 300
 GAINS = (0.2, 0.6)
 BREAKPOINTS = [(32, 12), (64, 24), (128, 36), (192, 48), (0xFFFF, 0), (0xFFFF, 0), (0xFFFF, 0), (0xFFFF, 0)]
 PASS_SAMPLES = 64
-SECOND_FIRST = 240
+SECOND_FIRST = 241
+TABLES = 48
 DEC_START = 8
 
 
@@ -102,8 +103,37 @@ def main():
     for lag in lags:
         cfg.add(Write(PROF_ADDR, lag), Read(PROF_DATA_I, label=f"i {lag}"), Read(PROF_DATA_Q, label=f"q {lag}"))
 
+    # BREAKPOINT TABLES BETWEEN ONE-PASS SWEEPS
+    # Each new table is written after a sweep completes. The floor must hold
+    # until the next sweep's floor update, which reads the whole table.
+    tables = []
+    table_rng = random.Random(6003)
+    cfg.add(Write(WINDOW, window_word(ECHO_LAG - 13, ECHO_LAG - 14 + taps)), Write(CORR_CTRL, 1))
+    # The systematic tables give entry e the value 2^b and one other entry
+    # 2^b - 1, so the floor depends on bit b of entry e alone in the search for
+    # the largest value. The random ones mix eligible and ineligible entries.
+    table_plan = []
+    for entry in range(8):
+        for bit in range(1, 6):
+            table = [(0xFFFF, table_rng.randint(0, 63)) for _ in range(8)]
+            table[entry] = (0, 1 << bit)
+            table[(entry + 1 + bit) % 8] = (table_rng.randint(0, 100), (1 << bit) - 1)
+            table_plan.append(table)
+    for _ in range(TABLES - len(table_plan)):
+        table_plan.append([(table_rng.choice((0, table_rng.randint(20, 150), table_rng.randint(150, 260))),
+                            table_rng.randint(0, 63)) for _ in range(8)])
+    for index, table in enumerate(table_plan):
+        tables.append(table)
+        cfg.add(Poll(CORR_STATUS, lambda value, count=3 + index: value >> 24 == count & 0xFF),
+                Read(LOOP_GAIN, label=f"table gain {index}"), Read(GUARD_STATUS, label=f"table floor {index}"),
+                *[Write(BP_BASE + entry, bp_word(*pair)) for entry, pair in enumerate(table)],
+                Read(GUARD_STATUS, label=f"table held {index}"))
+    cfg.add(Poll(CORR_STATUS, lambda value: value >> 24 == (3 + TABLES) & 0xFF),
+            Read(LOOP_GAIN, label=f"table gain {TABLES}"), Read(GUARD_STATUS, label=f"table floor {TABLES}"),
+            Write(CORR_CTRL, 0))
+
     scenario.watch(CORR_STATUS)
-    scenario.run(limit=30000)
+    scenario.run(limit=60000)
 
     # MODEL ANSWERS AGAINST A DIRECT CORRELATION
     sweep_starts = starts(scenario.watches[CORR_STATUS])
@@ -120,7 +150,14 @@ def main():
     floors = (cfg.value("floor 1") >> 8 & 63, cfg.value("floor 2") >> 8 & 63)
     scenario.expect(floors == (floor_of(gain1, BREAKPOINTS), floor_of(gain2, BREAKPOINTS)) and floors[0] != floors[1],
               f"floors {floors}")
-    scenario.expect(scenario.core_outputs[-1] == floors[1], "dfe_atten does not sit on the second floor")
+    second_read = next(read["core_cycle"] for read in cfg.reads if read["label"] == "floor 2")
+    scenario.expect(scenario.core_outputs[second_read] == floors[1], "dfe_atten does not sit on the second floor")
+    for index, table in enumerate(tables):
+        floor = cfg.value(f"table floor {index}") >> 8 & 63
+        scenario.expect(cfg.value(f"table held {index}") >> 8 & 63 == floor, f"table {index}: floor moved early")
+        gain = cfg.value(f"table gain {index + 1}")
+        scenario.expect(cfg.value(f"table floor {index + 1}") >> 8 & 63 == floor_of(gain, table),
+                        f"table {index}: floor {cfg.value(f'table floor {index + 1}') >> 8 & 63}, gain {gain}")
 
     final = dict(first)
     final.update(second)

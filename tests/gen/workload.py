@@ -93,6 +93,7 @@ def main():
     for addr in (SSB_RSRP, SSB_NOISE, SSB_SINR, SSB_COUNT, SSB_CORR_I, SSB_CORR_Q, SSB_ENERGY):
         cfg.add(Read(addr, label=f"ssb {addr:02X}"))
 
+    scenario.watch(CORR_STATUS)
     scenario.run(limit=60000)
     scenario.check_probes()
 
@@ -107,9 +108,12 @@ def main():
             ends.append(cycle)
     scenario.expect(len(ends) == 4, f"pass index changed {len(ends)} times in the sweep")
     pass_cycles = (ends[3] - start - taps * SAMPLE_CYCLES) / 4
-    scenario.expect(cfg.value("peak_lag") == ECHO_LAG, f"peak at lag {cfg.value('peak_lag')}")
-    gain = cfg.value("loop_gain")
-    floor = max([value for limit, value in BREAKPOINTS if limit <= gain] + [0])
+    _, peak, gain = expected_sweep(accepted_samples(scenario), starts(scenario.watches[CORR_STATUS])[0], taps,
+                                   2048, 0, 4 * taps - 1, 8, 8, cmin=64)
+    got = (cfg.value("peak_lag"), cfg.value("peak_mag"), cfg.value("peak_power"))
+    scenario.expect(got == peak and peak[0] == ECHO_LAG, f"peak {got}, direct correlation {peak}")
+    scenario.expect(cfg.value("loop_gain") == gain, f"loop gain {cfg.value('loop_gain')}, direct {gain}")
+    floor = floor_of(gain, BREAKPOINTS)
     scenario.expect(cfg.value("guard") >> 8 & 63 == floor, "floor does not follow the breakpoint table")
     scenario.expect(cfg.value("ssb 54") & 0xFF >= 9, "too few good SSB bursts")
     print(f"workload: loop gain {gain}, floor {floor}, pass cycles about {pass_cycles:.0f}, "

@@ -56,19 +56,33 @@ set_dont_touch $clock_gates
 
 read_sdc -read_dir /opt/signoff $::env(SDC)
 
+# GUARD LOOP RESERVE
+# The functional ECO lengthens the attenuation state loop, and the base revision must keep
+# 2.2 ns of setup slack on it after placement. Synthesis aims 2.6 ns inside the period on
+# those endpoints, which leaves 0.4 ns for the scan flops and the placed wires. Without the
+# margin the compare is built as a ripple chain with almost no slack.
+set guard_endpoints [get_cells {u_backoff.atten_state* u_backoff.group_select*}]
+if {[llength $guard_endpoints] != 22} {
+  error "synth: [llength $guard_endpoints] guard loop registers found, 22 expected"
+}
+set_path_margin 2.6 -to $guard_endpoints
+
 # BUILD
 synthesize -stages $::env(STAGE_DIR)
 write_netlist $::env(NETLIST)
 
 # REPORTS
+# The margin is taken back first, so every slack below is against the functional SDC.
+# Synthesis renames the registers, so they are looked up again.
+set guard_endpoints [get_cells {u_backoff.atten_state* u_backoff.group_select*}]
+unset_path_exceptions -to $guard_endpoints
 set reports $::env(REPORT_DIR)
 report_results > $reports/results.txt
 report_cell_usage > $reports/cell_usage.txt
 report_checks -path_count 5 > $reports/worst_paths.txt
 report_memories > $reports/memories.txt
 
-# The guard loop needs its own reserve, so its worst path is reported apart.
-report_checks -path_count 3 -to [get_cells u_backoff.atten_state*] > $reports/guard_loop.txt
+report_checks -path_count 3 -to $guard_endpoints > $reports/guard_loop.txt
 
 set counts [dict create cells 0 buffers 0 ties 0 macros 0 registers 0 clock_gates 0]
 set std_area 0.0

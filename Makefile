@@ -1,10 +1,11 @@
 TOP     := mandevilla_lqm
-LANES   ?= 6
+LANES   ?= 5
 THREADS ?= 8
 PYTHON  ?= python3
 CONFIG  := signoff/$(TOP).toml
 
-FUNC_SDC := constraints/$(TOP)_func.sdc
+FUNC_SDC    := constraints/$(TOP)_func.sdc
+RESERVE_SDC := constraints/$(TOP)_reserve.sdc
 
 # build/ is usually a link to a cache disk made by hand. A fresh checkout gets a plain folder.
 $(shell test -e build || mkdir build)
@@ -18,7 +19,7 @@ endif
 
 export TOP LANES THREADS
 
-.PHONY: all synth eqcheck eqcheck-place floorplan place check-floorplan early bench ci ci-flow versions clean FORCE
+.PHONY: all synth equivalence equivalence-place floorplan place check-floorplan picture-place early bench ci ci-flow versions clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -53,8 +54,8 @@ $(SYNTH_NETLIST): $(STAMPS)/synth.sha
 
 synth: $(SYNTH_NETLIST)
 
-eqcheck: $(SYNTH_NETLIST)
-	RTL_FILES="$(RTL_FILES)" $(EQUIVALENCE) rtl $(SYNTH_NETLIST) $(SYNTH_DIR)/stages build/eqcheck/synth
+equivalence: $(SYNTH_NETLIST)
+	RTL_FILES="$(RTL_FILES)" $(EQUIVALENCE) rtl $(SYNTH_NETLIST) $(SYNTH_DIR)/stages build/equivalence/synth
 
 # FLOORPLAN AND PLACEMENT
 # Each script reads its inputs and names its outputs through the environment. Layouts pass
@@ -63,7 +64,7 @@ eqcheck: $(SYNTH_NETLIST)
 FLOOR_DIR := build/floorplan
 PLACE_DIR := build/place
 
-LAYOUT_ENV = NETLIST=$(SYNTH_NETLIST) SDC=$(FUNC_SDC) LANES=$(LANES) THREADS=$(THREADS)
+LAYOUT_ENV = NETLIST=$(SYNTH_NETLIST) SDC=$(FUNC_SDC) RESERVE_SDC=$(RESERVE_SDC) LANES=$(LANES) THREADS=$(THREADS)
 
 # $(call layout_stage,SCRIPT,INPUT_BASE,OUTPUT_BASE)
 define layout_stage
@@ -84,7 +85,7 @@ $(eval $(call content_stamp,pdn,$(FLOOR_DIR)/2_scan_swap.def flow/pdn.tcl tools/
 $(FLOOR_DIR)/3_pdn.def: $(STAMPS)/pdn.sha
 	$(call layout_stage,flow/pdn.tcl,$(FLOOR_DIR)/2_scan_swap,$(FLOOR_DIR)/3_pdn)
 
-$(eval $(call content_stamp,place,$(FLOOR_DIR)/3_pdn.def flow/place.tcl $(FUNC_SDC) tools/tools.mk,LANES=$(LANES) THREADS=$(THREADS)))
+$(eval $(call content_stamp,place,$(FLOOR_DIR)/3_pdn.def flow/place.tcl $(FUNC_SDC) $(RESERVE_SDC) tools/tools.mk,LANES=$(LANES) THREADS=$(THREADS)))
 $(PLACE_DIR)/4_place.def: $(STAMPS)/place.sha
 	$(call layout_stage,flow/place.tcl,$(FLOOR_DIR)/3_pdn,$(PLACE_DIR)/4_place)
 
@@ -109,8 +110,24 @@ check-floorplan: $(PLACED_DEF) $(SYNTH_NETLIST)
 
 # The placed netlist is proved against the RTL in two steps: the synthesized netlist against
 # the RTL, then the placed netlist against the synthesized one with registers paired by name.
-eqcheck-place: eqcheck $(PLACED_NETLIST)
-	$(EQUIVALENCE) netlist $(SYNTH_NETLIST) $(PLACED_NETLIST) build/eqcheck/place
+equivalence-place: equivalence $(PLACED_NETLIST)
+	$(EQUIVALENCE) netlist $(SYNTH_NETLIST) $(PLACED_NETLIST) build/equivalence/place
+
+# SIMULATION CHECKS
+# Scan shift through every chain of the placed netlist, and four-state runs of the RTL and of
+# that netlist (sim-checks).
+include tools/checks.mk
+
+# CLOCK TREE, ROUTING AND FINISHING
+include flow/stages.mk
+
+# PICTURE OF THE PLACED LAYOUT
+$(eval $(call content_stamp,picture_place,$(PLACED_DEF) flow/picture.tcl,))
+$(PLACE_DIR)/placed.png: $(STAMPS)/picture_place.sha
+	IN_DEF=$(PLACED_DEF) OUT_PNG=$@ $(PICTURE) flow/picture.tcl > $(PLACE_DIR)/picture.log 2>&1 || { tail -20 $(PLACE_DIR)/picture.log; exit 1; }
+	test -s $@
+
+picture-place: $(PLACE_DIR)/placed.png
 
 # SIGN-OFF
 bench:
@@ -124,10 +141,10 @@ ci:
 	signoff run $(CONFIG) --only lock,design,bench
 	$(MAKE) ci-flow
 
-ci-flow: place check-floorplan eqcheck-place early
+ci-flow: place check-floorplan equivalence-place sim-checks early
 
 versions:
 	@$(TOOL_VERSIONS)
 
 clean:
-	rm -rf build/stamps build/synth build/floorplan build/place build/eqcheck build/signoff
+	rm -rf build/stamps build/synth build/floorplan build/place build/equivalence build/checks build/signoff

@@ -438,7 +438,7 @@ fence_chunks $north_chunks $north_pitch [expr {$y1 - $north_depth}] $y1
 # UNIT GROUPS
 # Registers keep their unit in their names, but most gates lose it in
 # synthesis. A gate joins a unit when every register it feeds is in that unit.
-set lanes [expr {[info exists ::env(LANES)] ? $::env(LANES) : 6}]
+set lanes $::env(LANES)
 set lane_names {}
 foreach inst [$block getInsts] {
   if {[regexp {^u_corr\.g_lane\[(\d+)\]} [plain_name $inst] -> lane]} {

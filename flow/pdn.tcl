@@ -29,6 +29,11 @@ add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 
 pdngen
 
+# The cells are not placed yet, so only the straps, rails and SRAM pins are checked here.
+foreach net {VDD VSS} {
+  check_power_grid -net $net -floorplanning
+}
+
 write_db $::env(OUT_DB)
 if {[info exists ::env(OUT_DEF)]} {
   write_def $::env(OUT_DEF)

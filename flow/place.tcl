@@ -6,6 +6,7 @@ foreach macro {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist} 
 }
 read_db $::env(IN_DB)
 read_sdc $::env(SDC)
+source $::env(RESERVE_SDC)           ;# flow only, sets guard_endpoints
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 
 set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
@@ -24,7 +25,10 @@ set_global_routing_layer_adjustment Metal4-Metal5 0.15
 set density 0.62
 
 # REPORTS
+# The guard loop reserve is taken back before each report, so that every figure is the
+# functional SDC's.
 proc report_stage {stage} {
+  unset_path_exceptions -to $::guard_endpoints
   set file $::report_dir/${stage}_timing.rpt
   estimate_parasitics -placement
   report_worst_slack -max > $file
@@ -32,22 +36,13 @@ proc report_stage {stage} {
   report_checks -path_delay max -group_path_count 10 -format end >> $file
   report_checks -path_delay max -group_path_count 3 -fields {slew capacitance fanout} >> $file
 
-  # Guard loop: the attenuation state register back to itself
-  set state {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match {u_backoff.atten_state*} [string map {\\ "" / .} [$inst getName]]]} {
-      lappend state [$inst getName]
-    }
-  }
-  if {[llength $state] == 0} {
-    error "place: no u_backoff atten_state register found"
-  }
-  set state_cells [get_cells $state]
+  # Guard loop: every path into atten_state and group_select
   set loop_file $::report_dir/${stage}_guard_loop.rpt
-  report_checks -path_delay max -from $state_cells -to $state_cells -format full > $loop_file
-  set loop_path [find_timing_paths -path_delay max -from $state_cells -to $state_cells]
+  report_checks -path_delay max -to $::guard_endpoints -group_path_count 3 -format full \
+    -fields {slew capacitance fanout} > $loop_file
+  set loop_path [find_timing_paths -path_delay max -to $::guard_endpoints]
   if {[llength $loop_path] == 0} {
-    error "place: no timed path from atten_state to itself"
+    error "place: no timed path into the guard loop registers"
   }
   set loop_slack [get_property [lindex $loop_path 0] slack]
 
@@ -61,7 +56,9 @@ report_stage global_place
 
 # REPAIR
 # Nets that the placer stretched after its last repair pass are buffered and
-# their drivers sized before legalization.
+# their drivers sized before legalization, with the reserve back in force.
+source $::env(RESERVE_SDC)
+
 # scan_en is held at 0 in this mode, and the repair leaves a constant net alone.
 # Its case analysis is lifted for the electrical repair, so the enable of
 # every scan flop and clock gate gets a buffer tree.
@@ -169,6 +166,9 @@ check_placement -verbose
 report_stage detail_place
 
 global_connect
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
 
 # OUTPUTS
 write_db $::env(OUT_DB)

@@ -448,6 +448,9 @@ close $report
 detailed_placement
 check_placement -verbose
 global_connect
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
 
 write_db $::env(OUT_DB)
 if {[info exists ::env(OUT_DEF)]} {

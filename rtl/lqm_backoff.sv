@@ -15,8 +15,8 @@ module lqm_backoff (
   input  logic [15:0] tap_q,
   input  logic        tap_valid,
 
-  input  logic        gain_update,
-  input  logic [15:0] loop_gain,
+  input  logic        gain_load,
+  input  logic [15:0] gain_next,
 
   output logic [5:0]  dfe_atten,
   output logic [5:0]  floor
@@ -138,6 +138,20 @@ module lqm_backoff (
   logic [7:0] bp_pick;
   logic [7:0] bp_wins;
   logic [5:0] floor_next;
+
+  // LOCAL ESTIMATE
+  logic [15:0] loop_gain;
+  logic        gain_update;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      loop_gain   <= '0;
+      gain_update <= 1'b0;
+    end else begin
+      gain_update <= gain_load;
+      if (gain_load)
+        loop_gain <= gain_next;
+    end
 
   always_comb begin
     for (int index = 0; index < 8; index++)

@@ -21,8 +21,8 @@ module lqm_profile (
   input  logic        pass_final,
   input  logic        dump_busy,
 
-  output logic        gain_update,
-  output logic [15:0] loop_gain
+  output logic        gain_load,
+  output logic [15:0] gain_next
 );
 
   // ADDRESSES
@@ -368,14 +368,22 @@ module lqm_profile (
     .done  (divide_done)
   );
 
+  // The backoff unit keeps its own copy of the estimate, loaded at the same edge as
+  // LOOP_GAIN, so the wire across the die carries no logic of the floor lookup.
+  logic        gain_update;
+  logic [15:0] loop_gain;
+
+  assign gain_load = divide_done;
+  assign gain_next = (peak_mag < cmin) ? 16'd0 : divide_quot;
+
   always_ff @(posedge work_clk or negedge rst_n)
     if (!rst_n) begin
       loop_gain   <= '0;
       gain_update <= 1'b0;
     end else begin
-      gain_update <= divide_done;
-      if (divide_done)
-        loop_gain <= (peak_mag < cmin) ? 16'd0 : divide_quot;
+      gain_update <= gain_load;
+      if (gain_load)
+        loop_gain <= gain_next;
     end
 
   // REGISTER READ

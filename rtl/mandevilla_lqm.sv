@@ -110,8 +110,8 @@ module mandevilla_lqm #(
 
   // PROFILE AND SSB OUTPUTS
 
-  logic        gain_update;
-  logic [15:0] loop_gain;
+  logic        gain_load;
+  logic [15:0] gain_next;
   logic        ssb_busy;
 
   // RESET SYNCHRONIZERS
@@ -326,8 +326,8 @@ module mandevilla_lqm #(
     .pass_power  (pass_power),
     .pass_final  (pass_final),
     .dump_busy   (dump_busy),
-    .gain_update (gain_update),
-    .loop_gain   (loop_gain)
+    .gain_load   (gain_load),
+    .gain_next   (gain_next)
   );
 
   // BACKOFF
@@ -345,8 +345,8 @@ module mandevilla_lqm #(
     .tap_i       (tap_i),
     .tap_q       (tap_q),
     .tap_valid   (tap_valid),
-    .gain_update (gain_update),
-    .loop_gain   (loop_gain),
+    .gain_load   (gain_load),
+    .gain_next   (gain_next),
     .dfe_atten   (dfe_atten),
     .floor       ()
   );

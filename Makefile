@@ -19,7 +19,7 @@ endif
 
 export TOP LANES THREADS
 
-.PHONY: all synth equivalence equivalence-place floorplan place check-floorplan picture-place early bench ci ci-flow versions clean FORCE
+.PHONY: cases model-test all synth equivalence equivalence-place floorplan place check-floorplan picture-place early bench ci ci-flow versions clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -129,6 +129,16 @@ $(PLACE_DIR)/placed.png: $(STAMPS)/picture_place.sha
 
 picture-place: $(PLACE_DIR)/placed.png
 
+# BENCH VECTORS
+# Each scenario drives the reference model and writes its expected traces into tests/cases.
+CASES := workload sweep guard ssb regs ingress reset_core reset_cfg dr1_power dr2_idle dr3_fill dr4_stop
+
+cases:
+	for name in $(CASES); do $(PYTHON) tests/gen/$$name.py --lanes $(LANES) || exit 1; done
+
+model-test:
+	cd model && $(PYTHON) -m unittest -q
+
 # SIGN-OFF
 bench:
 	signoff run $(CONFIG) --only lock,design,bench --out build/signoff/bench
@@ -138,7 +148,7 @@ early: $(PLACED_DEF)
 
 # CONTINUOUS INTEGRATION
 ci:
-	signoff run $(CONFIG) --only lock,design,bench
+	signoff run $(CONFIG) --only lock,design,bench,mutants
 	$(MAKE) ci-flow
 
 ci-flow: place check-floorplan equivalence-place sim-checks early

@@ -28,3 +28,13 @@ Records of the runs that decided something are beside this table.
      - n/a
      - 621,197 / 569,832 std cells
      - r01-first-synthesis.rst
+   * - r02
+     - c2262e8
+     - detailed placement, stitched, LANES 5
+     - +0.76 (-0.57 after global placement)
+     - 0 (-3.87 after global placement)
+     - n/a (ideal clocks)
+     - placer 0.099
+     - n/a
+     - 571,745 std cells
+     - r02-placement-five-lanes.rst

@@ -102,7 +102,10 @@ North edge, in the middle span between the SRAM columns, west to east:
 
 The east and west edges carry no signal pins. The register port's inputs are
 sampled on clk_cfg and its outputs change on clk_cfg, with 11 ns of input and
-output delay. The DFE ports have 2.9 ns.
+output delay. The DFE ports have 2.9 ns. The scan ports are budgeted at
+3.6 ns of input and output delay (half the clk_core period) on clk_core for
+chains 0 to 6 and on clk_cfg for chain 7, in both modes, because the
+specification leaves them to the block.
 
 Register map
 ------------

@@ -69,6 +69,14 @@ equal to the RTL in two steps, the scan shift simulation passed through all
 eight chains, the four-state runs passed, and the early sign-off run passed
 lock, constrained, exceptions and sdc.
 
+The floorplan check was also run once with one pin moved 20 um east along
+the south edge, and it failed as it should::
+
+    $ python3 flow/check_floorplan.py build/place/5_scan_stitch.def \
+        --netlist build/synth/mandevilla_lqm.v --move-pin 'dfe_tap_i[3]' 20
+    FAIL pin order: 1 order faults ['dfe_tap_i[4] not east of dfe_tap_i[3] on the south edge']
+    (exit 1)
+
 Not checked here: clock tree, routing, hold, parasitics and the channel
 mouths' routing capacity. A trial global route on the six-lane layout showed
 752 congested gcell edges at the west channel mouth, none above raw capacity.

@@ -38,3 +38,13 @@ Records of the runs that decided something are beside this table.
      - n/a
      - 571,745 std cells
      - r02-placement-five-lanes.rst
+   * - r03
+     - c2262e8
+     - ECO timing trial, detailed placement
+     - +0.67 (guard loop 3.24)
+     - 0
+     - n/a (ideal clocks)
+     - n/a
+     - n/a
+     - +142 cells
+     - r03-eco-timing-trial.rst

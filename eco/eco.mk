@@ -1,0 +1,59 @@
+# ECO REVISION
+# The patch goes onto a copy of rtl/, so the frozen design keeps building from its own sources.
+ifndef PLACED_DEF
+$(error eco/eco.mk must be included after the placement rules)
+endif
+
+ECO_DIR       := build/eco
+ECO_PATCH     := eco/step2_en.patch
+ECO_RTL_DIR   := $(ECO_DIR)/rtl
+ECO_RTL_FILES := $(patsubst rtl/%,$(ECO_RTL_DIR)/%,$(RTL_FILES))
+
+.PHONY: eco-rtl eco-trial
+
+# PATCHED RTL
+# With no fuzz a hunk whose context has moved fails instead of landing on a neighbouring line.
+$(ECO_RTL_FILES) &: $(RTL_FILES) $(ECO_PATCH)
+	rm -rf $(ECO_RTL_DIR)
+	mkdir -p $(ECO_RTL_DIR)
+	cp $(RTL_FILES) $(ECO_RTL_DIR)/
+	patch --directory=$(ECO_RTL_DIR) --strip=2 --fuzz=0 --batch --no-backup-if-mismatch < $(ECO_PATCH)
+
+eco-rtl: $(ECO_RTL_FILES)
+
+# TIMING TRIAL
+# The patched copy runs through the base's own rules and settings up to the stitched placement.
+# Only the RTL list and the output folders are changed, so the base's stamps and outputs stay.
+TRIAL_DIR    := $(ECO_DIR)/trial
+TRIAL_PLACED := $(TRIAL_DIR)/place/5_scan_stitch.def
+TRIAL_REPORT := $(TRIAL_DIR)/guard_loop.rpt
+
+TRIAL_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) RTL_FILES="$(ECO_RTL_FILES)" \
+  STAMPS=$(TRIAL_DIR)/stamps SYNTH_DIR=$(TRIAL_DIR)/synth FLOOR_DIR=$(TRIAL_DIR)/floorplan PLACE_DIR=$(TRIAL_DIR)/place
+
+# $(call trial_lines,TITLE,PATTERN,FILE)
+define trial_lines
+	echo '$(1)' >> $(TRIAL_REPORT).new
+	grep -h -e '$(2)' $(3) >> $(TRIAL_REPORT).new || { echo "eco-trial: no '$(2)' in $(3)"; exit 1; }
+endef
+
+# The report sets the trial beside the base: the worst guard loop path in synthesis, the cell
+# counts, the placement summaries and the chains. The trial fails when a section is missing or
+# when the guard loop has negative setup slack after detailed placement.
+eco-trial: $(ECO_RTL_FILES) $(SYNTH_NETLIST) $(PLACED_DEF)
+	$(TRIAL_MAKE) $(TRIAL_PLACED)
+	rm -f $(TRIAL_REPORT).new
+	$(call trial_lines,BASE SYNTHESIS,slack,$(SYNTH_DIR)/reports/guard_loop.txt)
+	$(call trial_lines,,cells\|flops,$(SYNTH_DIR)/cell_count.txt)
+	$(call trial_lines,ECO SYNTHESIS,slack,$(TRIAL_DIR)/synth/reports/guard_loop.txt)
+	$(call trial_lines,,cells\|flops,$(TRIAL_DIR)/synth/cell_count.txt)
+	$(call trial_lines,BASE PLACEMENT,^place: \|^floorplan: core,$(FLOOR_DIR)/1_floorplan.log $(PLACE_DIR)/4_place.log)
+	$(call trial_lines,ECO PLACEMENT,^place: \|^floorplan: core,$(TRIAL_DIR)/floorplan/1_floorplan.log $(TRIAL_DIR)/place/4_place.log)
+	$(call trial_lines,BASE CHAINS,^scan_stitch: chain,$(PLACE_DIR)/5_scan_stitch.log)
+	$(call trial_lines,ECO CHAINS,^scan_stitch: chain,$(TRIAL_DIR)/place/5_scan_stitch.log)
+	$(call trial_lines,ECO GUARD LOOP AFTER DETAILED PLACEMENT,,$(TRIAL_DIR)/place/reports/detail_place_guard_loop.rpt)
+	mv -f $(TRIAL_REPORT).new $(TRIAL_REPORT)
+	awk '/^place: detail_place/ { found = 1; slack = $$(NF - 1) } \
+	  END { if (!found) { print "eco-trial: no detailed placement summary"; exit 1 } \
+	        print "eco-trial: guard loop slack " slack " ns after detailed placement"; exit (slack < 0) }' \
+	  $(TRIAL_DIR)/place/4_place.log

@@ -158,3 +158,4 @@ versions:
 
 clean:
 	rm -rf build/stamps build/synth build/floorplan build/place build/equivalence build/checks build/signoff
+include eco/eco.mk

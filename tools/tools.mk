@@ -13,3 +13,6 @@ NETLIST_FROM_DB = $(LAYOUT) tools/write_netlist.tcl
 EQUIVALENCE = tools/eqcheck.sh
 
 TOOL_VERSIONS = gatesyn --version && laypnr --version && poppy --version && eqcheck --version
+
+# Settings of the router's own, sourced by the clock tree and routing stages.
+export LAYOUT_SETTINGS := tools/layout_settings.tcl

@@ -119,7 +119,7 @@ equivalence-place: equivalence $(PLACED_NETLIST)
 include tools/checks.mk
 
 # CLOCK TREE, ROUTING AND FINISHING
--include flow/stages.mk
+include flow/stages.mk
 
 # PICTURE OF THE PLACED LAYOUT
 $(eval $(call content_stamp,picture_place,$(PLACED_DEF) flow/picture.tcl,))

@@ -1,0 +1,238 @@
+# INPUTS
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set sram_masters {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist}
+
+# The SRAMs have no fast view at -40 C, so the fast corner takes theirs at -55 C.
+define_corners slow fast
+foreach corner {slow fast} cells {slow_1p08V_125C fast_1p32V_m40C} srams {slow_1p08V_125C fast_1p32V_m55C} {
+  read_liberty -corner $corner $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cells.lib
+  foreach macro $sram_masters {
+    read_liberty -corner $corner $kit/sg13g2_sram/lib/${macro}_$srams.lib
+  }
+}
+read_db $::env(IN_DB)
+read_sdc $::env(SDC)
+source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+
+set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
+set_thread_count $threads
+set report_dir $::env(REPORT_DIR)
+file mkdir $report_dir
+
+set block [ord::get_db_block]
+set stage_start [clock seconds]
+
+# SETTINGS
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+
+# Settings that only the team's router takes are kept with the tools and
+# named by LAYOUT_SETTINGS.
+if {[info exists ::env(LAYOUT_SETTINGS)] && $::env(LAYOUT_SETTINGS) ne ""} {
+  source $::env(LAYOUT_SETTINGS)
+}
+set_routing_layers -signal Metal2-Metal5
+
+# Liberty limits every net to a fanout of 8, clock nets included.
+set cluster_size 8
+set max_skew 0.1
+set hold_margin 0.1
+set sram_hold_extra 0.1
+set sdc_hold_uncertainty 0.05
+
+# PORT BUFFERS
+# A port that switches must meet a buffer, or a flop, before any logic. An
+# input may fan out to flops, but an output net must carry nothing else, not
+# even the scan input of the next flop in a chain. Ports that placement left
+# otherwise get a buffer at their pin. The clock ports are left to the tree.
+set port_buffer [[ord::get_db] findMaster sg13g2_buf_4]
+set clock_ports [lmap clock [all_clocks] {get_full_name [lindex [get_property $clock sources] 0]}]
+set core [$block getCoreArea]
+set row_height [[$port_buffer getSite] getHeight]
+set buffered {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$bterm getName] in $clock_ports} {
+    continue
+  }
+  set iterms [$net getITerms]
+  set logic [expr {[$bterm getIoType] ne "INPUT" && [llength $iterms] > 1}]
+  foreach iterm $iterms {
+    if {![regexp {^sg13g2_(buf|inv|dlygate|s?df)} [[[$iterm getInst] getMaster] getName]]} {
+      set logic 1
+    }
+  }
+  if {!$logic} {
+    continue
+  }
+  set base [string map {[ _ ] ""} [$bterm getName]]
+  set inner [odb::dbNet_create $block ${base}_port]
+  set buffer [odb::dbInst_create $block $port_buffer ${base}_port_buffer]
+  if {[$bterm getIoType] eq "INPUT"} {
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $inner
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $inner
+  } else {
+    $bterm disconnect
+    $bterm connect $inner
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $inner
+  }
+  set pin [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set y [expr {max([$core yMin], min(([$pin yMin] + [$pin yMax]) / 2, [$core yMax] - $row_height))}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  lappend buffered [$bterm getName]
+}
+global_connect
+detailed_placement
+puts "cts: port buffers added at [llength $buffered] ports: $buffered"
+
+# CLOCK TREE
+# Inverters are kept out of the tree. With them the skew came out about
+# 30 ps higher on this block, and a buffer-only tree keeps every branch upright.
+clock_tree_synthesis -sink_clustering_size $cluster_size -max_skew $max_skew -no_inverters
+report_cts -out_file $report_dir/cts_tree.rpt
+
+# BANK FENCE CELLS
+source [file join [file dirname [info script]] bank_cells.tcl]
+puts "cts: [adopt_bank_cells] tree cells moved into the bank fences"
+
+# The tree cells that feed a fence from below were sized for the short nets
+# they had before, and now drive a wire into the channel. They are set to
+# the strongest buffer, which keeps the fenced registers near the mean
+# clock arrival.
+set strong [[ord::get_db] findMaster sg13g2_buf_16]
+set resized 0
+foreach inst [$block getInsts] {
+  if {![regexp {^clkbuf_} [$inst getName]] || [bank_of $inst] eq ""} {
+    continue
+  }
+  foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+    set driver [$iterm getInst]
+    if {[$iterm isOutputSignal] && [bank_of $driver] eq "" && [$driver getMaster] ne $strong
+        && [regexp {^sg13g2_buf_} [[$driver getMaster] getName]]} {
+      $driver swapMaster $strong
+      incr resized
+    }
+  }
+}
+puts "cts: $resized tree cells below the fences resized"
+detailed_placement
+puts "cts: tree built in [expr {[clock seconds] - $stage_start}] s"
+
+# PROPAGATED CLOCKS
+# The port budgets count from the mean clock arrival, which the SDC can only
+# find once the tree stands, so it is read again here. The guard loop reserve
+# goes on top for the repairs and is taken back before the reports.
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+source $::env(RESERVE_SDC)
+estimate_parasitics -placement
+
+# REPAIR
+# The repair leaves a port net under case analysis alone, so the case
+# analysis of scan_en and scan_mode is lifted for it. That gives scan_en,
+# which reaches every scan flop and clock gate, a buffer tree.
+unset_case_analysis [get_ports {scan_en scan_mode}]
+repair_design
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+repair_timing -setup
+
+# Hold is repaired with scan_en and scan_mode free, so that the shift paths
+# from each flop to the next in its chain are padded as well. The SRAM inputs
+# get sram_hold_extra on top of the margin, through a clock uncertainty on
+# their clock pins that replaces the SDC's for the repair only. Their hold
+# times follow the slews at the pins, which the estimates foretell poorly.
+set sram_clock_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*" *] -filter "name == A_CLK"]
+if {[llength $sram_clock_pins] != 6} {
+  error "cts: found [llength $sram_clock_pins] SRAM clock pins, not 6"
+}
+unset_case_analysis [get_ports {scan_en scan_mode}]
+set_clock_uncertainty -hold [expr {$sdc_hold_uncertainty + $sram_hold_extra}] $sram_clock_pins
+repair_timing -hold -hold_margin $hold_margin
+unset_clock_uncertainty -hold $sram_clock_pins
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+
+puts "cts: [adopt_bank_cells] repair cells moved into the bank fences"
+detailed_placement
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+puts "cts: repaired in [expr {[clock seconds] - $stage_start}] s"
+
+# REPORTS
+unset_path_exceptions -to $guard_endpoints
+proc worst_slack {corner side} {
+  set worst ""
+  foreach path [find_timing_paths -path_delay $side -scenes $corner -group_path_count 1 -sort_by_slack] {
+    set slack [get_property $path slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  if {$worst eq ""} {
+    error "cts: no $side path at the $corner corner"
+  }
+  return $worst
+}
+
+set timing_file $report_dir/cts_timing.rpt
+set summary [open $timing_file w]
+foreach corner {slow fast} {
+  puts $summary [format "%s setup_wns %.3f hold_wns %.3f" $corner [worst_slack $corner max] [worst_slack $corner min]]
+}
+close $summary
+report_tns >> $timing_file
+report_tns -min >> $timing_file
+report_clock_skew -scenes slow >> $timing_file
+report_clock_skew -hold -scenes fast >> $timing_file
+report_checks -path_delay max -scenes slow -group_path_count 5 -format end >> $timing_file
+report_checks -path_delay min -scenes slow -group_path_count 5 -format end >> $timing_file
+report_checks -path_delay min -scenes fast -group_path_count 5 -format end >> $timing_file
+report_checks -path_delay max -scenes slow -format full_clock_expanded -fields {slew capacitance fanout} >> $timing_file
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing_file
+
+# Clock arrival at every register clock pin, early and late at each corner,
+# for the skew check.
+set latency [open $report_dir/cts_latency.tsv w]
+puts $latency "clock\tpin\tcorner\tearly_ns\tlate_ns"
+foreach clock [lmap clock [all_clocks] {get_name $clock}] {
+  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+    if {[get_property [get_cells -of_objects $pin] ref_name] in $sram_masters} {
+      continue
+    }
+    foreach corner {slow fast} {
+      with_output_to_variable text {report_arrival -scene $corner -digits 4 $pin}
+      if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+        error "cts: no rising arrival of $clock at [get_full_name $pin]: $text"
+      }
+      puts $latency "$clock\t[get_full_name $pin]\t$corner\t$early\t$late"
+    }
+  }
+}
+close $latency
+
+set guard_paths [find_timing_paths -path_delay max -scenes slow -to $guard_endpoints]
+if {[llength $guard_paths] == 0} {
+  error "cts: no timed path into the guard loop registers"
+}
+report_checks -path_delay max -scenes slow -to $guard_endpoints -format full -fields {slew capacitance fanout} \
+  > $report_dir/cts_guard_loop.rpt
+foreach corner {slow fast} {
+  puts [format "cts: %s  setup WNS %.3f ns  hold WNS %.3f ns" $corner [worst_slack $corner max] [worst_slack $corner min]]
+}
+puts [format "cts: guard loop slack %.3f ns at the slow corner" [get_property [lindex $guard_paths 0] slack]]
+puts "cts: [expr {[clock seconds] - $stage_start}] s"
+
+# OUTPUTS
+write_db $::env(OUT_DB)
+if {[info exists ::env(OUT_DEF)]} {
+  write_def $::env(OUT_DEF)
+}

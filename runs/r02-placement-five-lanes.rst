@@ -77,6 +77,20 @@ the south edge, and it failed as it should::
     FAIL pin order: 1 order faults ['dfe_tap_i[4] not east of dfe_tap_i[3] on the south edge']
     (exit 1)
 
+Two more bad inputs were tried once, and each failed as it should. With the
+six-lane netlist against the five-lane outline::
+
+    FAIL utilization: 54.97% of the 1987.68 x 994.14 um core from the netlist with scan
+    (std cells 725178 um2, SRAMs 361015 um2), 53.54% as placed
+
+With ``dfe_atten[5]`` moved onto the east edge in a copy of the DEF::
+
+    FAIL pin sides: 1 pins off their edge ['dfe_atten[5] on the east edge']
+    FAIL port registers: 1 registers beyond 50 um of their pin (worst 514 um, dfe_atten[5])
+
+Skew at the port registers is not checked by a script of ours, because the
+sign-off command's clocks check measures it on the routed block.
+
 Not checked here: clock tree, routing, hold, parasitics and the channel
 mouths' routing capacity. A trial global route on the six-lane layout showed
 752 congested gcell edges at the west channel mouth, none above raw capacity.

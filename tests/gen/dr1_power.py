@@ -7,11 +7,14 @@ PASS_SAMPLES = 128
 BREAKPOINTS = [(40, 10), (80, 20), (120, 30), (150, 35), (200, 40), (0xFFFF, 0), (0xFFFF, 0), (0xFFFF, 0)]
 DEC_START = 8
 SHIFT = 6
+TIE_LAG = 7
+TIE_SEED = 7003   # gives an odd tied magnitude, which the first cross-product step reads
 BASE_SIGMA = 4.0 * 64   # 4 after the shift of 6
 
 
 def main():
-    args = arguments("Forward power steps of 10 and 20 dB between passes, with the echo in a low-power pass")
+    args = arguments("Forward power steps of 10 and 20 dB between passes, with the echo in a low-power pass, "
+                     "and a pass that ties with the held peak")
     scenario = Scenario("dr1_power", args, seed=7001)
     cfg = scenario.cfg
     traffic = scenario.traffic
@@ -40,6 +43,12 @@ def main():
         enable_three += 1
     third_start = next(n for n in range(second_ends[-1], len(falls)) if accept(n) >= enable_three + 1)
     third_ends = ends(third_start)
+    stop_three = accept(third_ends[-1]) + 30
+    enable_four = stop_three + 600
+    while not reachable(enable_four):
+        enable_four += 1
+    fourth_start = next(n for n in range(third_ends[-1], len(falls)) if accept(n) >= enable_four + 1)
+    fourth_ends = ends(fourth_start)
 
     # FORWARD POWER BY PASS
     # The level of a sample follows the pass whose head reads it, so each
@@ -64,12 +73,44 @@ def main():
                 return levels[index]
         return levels[-1]
 
+    # TIED PEAK
+    # Pass 2 of sweep 4 repeats pass 0 at lags 2T higher. The donor repeats
+    # after two passes, and the reference after two passes less 2T samples, so
+    # both passes have the same products and the same P, and pass 2's winner
+    # ties with the held peak, which must stay. Pass 1 has no donor, and its
+    # reference is zero outside what it shares with pass 0, so its P is lower.
+    tie_first = fourth_start + taps
+    tie_period = 2 * PASS_SAMPLES - 2 * taps
+    tie_rng = random.Random(TIE_SEED)
+
+    def tie_fwd(g):
+        offset = g - tie_first
+        if -taps <= offset <= -2 or PASS_SAMPLES - 1 <= offset < tie_period - taps:
+            return 0, 0
+        if tie_period - taps <= offset <= tie_period + PASS_SAMPLES - 2:
+            return stream.fwd[g - tie_period]
+        return gaussian_pair(tie_rng, BASE_SIGMA * 10)
+
+    def tie_don(g, history):
+        offset = g - tie_first
+        if 0 <= offset < PASS_SAMPLES:
+            value = 0.5 * cmath.exp(0.3j) * complex(*history[g - TIE_LAG])
+            value += complex(tie_rng.gauss(0, 300), tie_rng.gauss(0, 300))
+            return clip16(value.real), clip16(value.imag)
+        if 2 * PASS_SAMPLES <= offset < 3 * PASS_SAMPLES:
+            return stream.don[g - 2 * PASS_SAMPLES]
+        return 0, 0
+
     data_rng = random.Random(7002)
 
     def fwd(g):
+        if g >= fourth_start - taps:
+            return tie_fwd(g)
         return gaussian_pair(data_rng, BASE_SIGMA * 10 ** (level(g) / 20))
 
     def don(g, history):
+        if g >= fourth_start - taps:
+            return tie_don(g, history)
         lag = plan_of(g)[2]
         if lag is None:
             value = sum(gain * cmath.exp(-1.1j) * complex(*history[g - echo_lag]) for echo_lag, gain in close)
@@ -78,7 +119,8 @@ def main():
         value += complex(data_rng.gauss(0, 60), data_rng.gauss(0, 60))
         return clip16(value.real), clip16(value.imag)
 
-    traffic.dec = DecStream(fwd, don)
+    stream = DecStream(fwd, don)
+    traffic.dec = stream
     traffic.dec_start = DEC_START
 
     # SET-UP
@@ -108,16 +150,18 @@ def main():
     cfg.add(Write(CORR_CTRL, 1, launch=enable_three))
     for end in third_ends[:3]:
         cfg.add(WaitCore(accept(end) + 100), Read(PEAK_LAG), Read(PEAK_MAG), Read(PEAK_POWER))
-    cfg.add(Write(CORR_CTRL, 0, launch=accept(third_ends[-1]) + 30),
+    cfg.add(Write(CORR_CTRL, 0, launch=stop_three),
             Poll(CORR_STATUS, lambda value: value >> 24 == 3), *results("three"))
+    cfg.add(Write(CORR_CTRL, 1, launch=enable_four), WaitCore(accept(fourth_ends[-1]) + 20), Write(CORR_CTRL, 0),
+            Poll(CORR_STATUS, lambda value: value >> 24 == 4), *results("four"))
 
     scenario.watch(CORR_STATUS)
     scenario.run(limit=30000)
 
     # MODEL ANSWERS AGAINST A DIRECT CORRELATION
     sweep_starts = starts(scenario.watches[CORR_STATUS])
-    scenario.expect(sweep_starts == [accept(768) + 1, accept(second_start) + 1, accept(third_start) + 1],
-                    f"sweep starts {sweep_starts}")
+    scenario.expect(sweep_starts == [accept(768) + 1, accept(second_start) + 1, accept(third_start) + 1,
+                                     accept(fourth_start) + 1], f"sweep starts {sweep_starts}")
     samples = accepted_samples(scenario)
     profiles = []
     for label, start, echo_lag in (("one", sweep_starts[0], plans[0][2]), ("two", sweep_starts[1], plans[1][2]),
@@ -138,6 +182,18 @@ def main():
     for lag in range(first, last + 1, 7):
         want = tuple(value & 0xFFFFFFFF for value in profiles[1][lag])
         scenario.expect((cfg.value(f"i {lag}"), cfg.value(f"q {lag}")) == want, f"lag {lag}")
+
+    # Each pass of sweep 4 on its own, as the first pass of a sweep started that many passes later
+    tied = []
+    for index in range(3):
+        start = accept(fourth_start + index * PASS_SAMPLES) + 1
+        k0 = first + index * taps
+        tied.append(expected_sweep(samples, start, taps, PASS_SAMPLES, k0, k0 + taps - 1, SHIFT, SHIFT, passes=1)[1])
+    _, peak, gain = expected_sweep(samples, sweep_starts[3], taps, PASS_SAMPLES, first, last, SHIFT, SHIFT)
+    got = (cfg.value("four lag"), cfg.value("four mag"), cfg.value("four power"))
+    scenario.expect(tied[2][1:] == tied[0][1:] and tied[2][0] == tied[0][0] + 2 * taps, f"sweep 4 passes {tied}")
+    scenario.expect(tied[1][2] < tied[0][2] and tied[0][1] & 1, f"sweep 4 needs P1 < P0 and an odd magnitude {tied}")
+    scenario.expect(got == peak == tied[0] and cfg.value("four gain") == gain, f"four: peak {got}, direct {peak}")
 
     scenario.write(args.out)
     print(f"dr1_power: {scenario.core_cycles} core cycles, {scenario.cfg_cycles} cfg cycles")

@@ -8,10 +8,13 @@ BREAKPOINTS = [(32, 8), (60, 16), (100, 24), (150, 32), (0xFFFF, 0), (0xFFFF, 0)
 DEC_START = 8
 ECHO_LAG = 11
 LOW_CMIN = 400
+GAP = 8
+PMIN_TOP = 0x7FFFFFF
 
 
 def main():
-    args = arguments("Idle forward output: an invalid sweep holds the floor, a repeated pass, a peak below CMIN")
+    args = arguments("Idle forward output: an invalid sweep holds the floor, a repeated pass, a peak below CMIN, "
+                     "PMIN writes just after a decision")
     scenario = Scenario("dr2_idle", args, seed=8001)
     cfg = scenario.cfg
     traffic = scenario.traffic
@@ -30,14 +33,31 @@ def main():
     def next_start(after_edge):
         return next(n for n in range(len(falls)) if accept(n) >= after_edge)
 
+    # PMIN WRITES AFTER A DECISION
+    # A write launched at L is seen by the pass logic from edge L+2, while the
+    # decision of the pass ending with sample m is taken at a(m)+8 and used at
+    # the line shift a(m+1)+6. The stream pauses after sample m so that some
+    # launch edge falls between the two.
+    def write_after_decision(m):
+        nonlocal falls
+        traffic.pause(falls[m] + 1, GAP)
+        falls = traffic.strobe_falls(DEC_START, 6000)
+        launch = accept(m) + 7
+        while not reachable(launch):
+            launch += 1
+        scenario.expect(launch + 2 <= accept(m + 1) + 5, f"no launch edge between the decision and the shift of {m}")
+        return launch
+
     sweep = {}
     sweep["A"] = 768
     end_a = sweep["A"] + taps + 2 * PASS_SAMPLES - 1
     sweep["B"] = next_start(accept(end_a) + 109)
     end_b = sweep["B"] + taps + 3 * PASS_SAMPLES - 1
     sweep["C"] = next_start(accept(end_b) + 8)
+    raise_c = write_after_decision(sweep["C"] + taps + PASS_SAMPLES - 1)
     end_c = sweep["C"] + taps + 2 * PASS_SAMPLES - 1
     sweep["D"] = next_start(accept(end_c) + 109)
+    lower_d = write_after_decision(sweep["D"] + taps + 2 * PASS_SAMPLES - 1)
     end_d = sweep["D"] + taps + 3 * PASS_SAMPLES - 1
     sweep["E"] = next_start(accept(end_d) + 109)
     end_e = sweep["E"] + taps + 2 * PASS_SAMPLES - 1
@@ -73,13 +93,29 @@ def main():
         return [WaitCore(edge), Read(LOOP_GAIN, label=f"{label} gain"), Read(GUARD_STATUS, label=f"{label} guard"),
                 Read(CORR_STATUS, label=f"{label} status"), Read(CORR_REPEATS, label=f"{label} repeats")]
 
+    pass_one = [taps, taps + 6, taps + 13, 2 * taps - 1]
+
+    def profile_reads(label):
+        ops = []
+        for lag in pass_one:
+            ops += [Write(PROF_ADDR, lag), Read(PROF_DATA_I, label=f"{label} i {lag}"),
+                    Read(PROF_DATA_Q, label=f"{label} q {lag}")]
+        return ops
+
     cfg.add(*results("A", accept(end_a) + 115))
     for attempt in range(3):
         cfg.add(WaitCore(accept(sweep["B"] + taps + PASS_SAMPLES * (attempt + 1) - 1) + 20),
                 Read(CORR_REPEATS), Read(GUARD_STATUS), Read(CORR_STATUS))
     cfg.add(*results("B", accept(end_b) + 12))
-    cfg.add(*results("C", accept(end_c) + 115))
-    cfg.add(*results("D", accept(end_d) + 115), Write(CMIN, LOW_CMIN))
+
+    # A PMIN above every pass's power, written after pass 0 of C was found
+    # good, must not turn pass 1 into a repeat. PMIN = 0, written after the
+    # first attempt of D's pass 1 failed, must not cancel the repeat. Either
+    # mistake shifts the delay line of pass 1, which the profile reads show.
+    cfg.add(Write(PMIN, PMIN_TOP, launch=raise_c), Write(PMIN, 1))
+    cfg.add(*results("C", accept(end_c) + 115), *profile_reads("C"))
+    cfg.add(Write(PMIN, 0, launch=lower_d), Write(PMIN, 1))
+    cfg.add(*results("D", accept(end_d) + 115), Write(CMIN, LOW_CMIN), *profile_reads("D"))
     cfg.add(Write(CORR_CTRL, 0, launch=accept(end_e) + 30), *results("E", accept(end_e) + 115),
             Read(PEAK_MAG, label="E peak"), Read(CMIN))
 
@@ -93,7 +129,10 @@ def main():
     scenario.expect(sweep_starts == predicted, f"sweep starts {sweep_starts}, schedule {predicted}")
     samples = accepted_samples(scenario)
     _, _, gain_a = expected_sweep(samples, sweep_starts[0], taps, PASS_SAMPLES, 0, last, 8, 8)
-    _, _, gain_c = expected_sweep(samples, sweep_starts[2], taps, PASS_SAMPLES, 0, last, 8, 8)
+    profile_c, _, gain_c = expected_sweep(samples, sweep_starts[2], taps, PASS_SAMPLES, 0, last, 8, 8)
+    # The repeat of D's pass 1 is pass 1 of a sweep started one pass later.
+    profile_d, _, _ = expected_sweep(samples, samples[sweep["D"] + PASS_SAMPLES][0] + 1, taps, PASS_SAMPLES,
+                                     0, last, 8, 8)
     value = cfg.value
 
     def floor(label):
@@ -106,6 +145,11 @@ def main():
     scenario.expect(value("C gain") == gain_c and floor("C") == floor_of(gain_c, BREAKPOINTS) and floor("C") != floor("A"),
               "sweep C")
     scenario.expect(value("D repeats") == 3 and value("D status") >> 24 == 3 and value("D status") & 4, "sweep D")
+    for label, profile in (("C", profile_c), ("D", profile_d)):
+        for lag in pass_one:
+            want = tuple(word & 0xFFFFFFFF for word in profile[lag])
+            scenario.expect((value(f"{label} i {lag}"), value(f"{label} q {lag}")) == want,
+                            f"sweep {label}: lag {lag} after the PMIN write")
     scenario.expect(value("E gain") == 0 and floor("E") == 0 and 16 <= value("E peak") < LOW_CMIN, "sweep E")
     history = scenario.watches[GUARD_STATUS]
     held = {history_before(history, predicted[1]) >> 8 & 63}

@@ -382,8 +382,9 @@ def echo(rng, lag, gain, noise, phase=0.0):
 class Traffic:
     """Core inputs of a scenario: timed events over running streams.
 
-    The decimated stream runs from dec_start, the tap stream from tap_start
-    outside the quiet stretches, and SSS bursts are queued as lists of REs.
+    The decimated stream runs from dec_start outside its pauses, the tap
+    stream from tap_start outside the quiet stretches, and SSS bursts are
+    queued as lists of REs.
     """
 
     def __init__(self, scenario):
@@ -397,7 +398,15 @@ class Traffic:
         self.tap_start = None
         self.tap_rate = TapRate()
         self.quiet = []
+        self.pauses = []
         self.sss = {}
+
+    def pause(self, k, cycles):
+        """Hold the decimated stream for some core cycles from k, a gap in the DFE's strobes."""
+        self.pauses.append((k, k + cycles))
+
+    def paused(self, k):
+        return any(start <= k < end for start, end in self.pauses)
 
     def event(self, k, **values):
         self.events.setdefault(k, {}).update(values)
@@ -420,13 +429,13 @@ class Traffic:
         falls = []
         k = start
         while len(falls) < count:
-            if pattern.step():
+            if not self.paused(k) and pattern.step():
                 falls.append(k)
             k += 1
         return falls
 
     def __call__(self, k, values):
-        if self.dec is not None and self.dec_start is not None and k >= self.dec_start:
+        if self.dec is not None and self.dec_start is not None and k >= self.dec_start and not self.paused(k):
             if self.strobes.step():
                 (fwd_i, fwd_q), (don_i, don_q) = self.dec.sample(self.strobe_count)
                 self.strobe_count += 1

@@ -9,7 +9,7 @@ GAINS = (0.2, 0.6)
 BREAKPOINTS = [(32, 12), (64, 24), (128, 36), (192, 48), (0xFFFF, 0), (0xFFFF, 0), (0xFFFF, 0), (0xFFFF, 0)]
 PASS_SAMPLES = 64
 SECOND_FIRST = 241
-TABLES = 48
+TABLES = 56
 DEC_START = 8
 
 
@@ -119,6 +119,10 @@ def main():
             table[entry] = (0, 1 << bit)
             table[(entry + 1 + bit) % 8] = (table_rng.randint(0, 100), (1 << bit) - 1)
             table_plan.append(table)
+    # With one entry at 63 and the other seven at 62, all eligible, every
+    # compare of a lower value against the largest one decides the floor.
+    for entry in range(8):
+        table_plan.append([(0, 63 if other == entry else 62) for other in range(8)])
     for _ in range(TABLES - len(table_plan)):
         table_plan.append([(table_rng.choice((0, table_rng.randint(20, 150), table_rng.randint(150, 260))),
                             table_rng.randint(0, 63)) for _ in range(8)])

@@ -148,7 +148,7 @@ early: $(PLACED_DEF)
 
 # CONTINUOUS INTEGRATION
 ci:
-	signoff run $(CONFIG) --only lock,design,bench,mutants
+	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage
 	$(MAKE) ci-flow
 
 ci-flow: place check-floorplan equivalence-place sim-checks early

@@ -120,6 +120,7 @@ include tools/checks.mk
 
 # CLOCK TREE, ROUTING AND FINISHING
 include flow/stages.mk
+include flow/views.mk
 
 # PICTURE OF THE PLACED LAYOUT
 $(eval $(call content_stamp,picture_place,$(PLACED_DEF) flow/picture.tcl,))

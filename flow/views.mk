@@ -1,0 +1,92 @@
+# HAND-OFF VIEWS
+# The views are written from the outputs of the finishing stage. VIEWS_FROM can
+# name another folder that holds the same files (8_finish.odb, 8_finish.def and
+# the GDS), which is then taken as it is.
+VIEWS_DIR     ?= build/views
+VIEWS_FROM    ?= $(FINISH_DIR)
+VIEWS_CORNERS ?= slow fast typ
+VIEWS_SDC     := constraints/$(TOP)_views.sdc
+SHIFT_SDC     := constraints/$(TOP)_shift.sdc
+VIEWS_REPORTS := $(VIEWS_DIR)/reports
+
+VIEWS_DB  := $(VIEWS_FROM)/8_finish.odb
+VIEWS_DEF := $(VIEWS_FROM)/8_finish.def
+VIEWS_GDS := $(VIEWS_FROM)/$(TOP).gds
+
+TECH_LEF ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
+STA      ?= sta -no_init -no_splash -exit
+
+VIEWS_LIBS  := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib)
+VIEWS_FILES := $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).lef $(VIEWS_LIBS) $(VIEWS_DIR)/$(TOP).v \
+  $(VIEWS_DIR)/$(TOP).spef $(VIEWS_DIR)/$(TOP)_func.sdc $(VIEWS_DIR)/$(TOP)_shift.sdc
+
+.PHONY: views clean-views
+
+# The finishing stage writes the database together with its DEF.
+$(VIEWS_DB): $(VIEWS_DEF)
+	@test -s $@
+
+# NETLIST AND PARASITICS
+$(eval $(call content_stamp,views_netlist,$(VIEWS_DB) flow/views.tcl,VIEWS_FROM=$(VIEWS_FROM)))
+$(VIEWS_DIR)/$(TOP).spef: $(STAMPS)/views_netlist.sha
+	@mkdir -p $(VIEWS_REPORTS)
+	VIEW=netlist IN_DB=$(VIEWS_DB) OUT_NETLIST=$(VIEWS_DIR)/$(TOP).v OUT_SPEF=$@ \
+	  $(LAYOUT) flow/views.tcl > $(VIEWS_REPORTS)/netlist.log 2>&1 || { tail -20 $(VIEWS_REPORTS)/netlist.log; exit 1; }
+
+$(VIEWS_DIR)/$(TOP).v: $(VIEWS_DIR)/$(TOP).spef
+	@test -s $@
+
+# ABSTRACT
+$(eval $(call content_stamp,views_lef,$(VIEWS_DB) flow/views.tcl,VIEWS_FROM=$(VIEWS_FROM)))
+$(VIEWS_DIR)/$(TOP).lef: $(STAMPS)/views_lef.sha
+	@mkdir -p $(VIEWS_REPORTS)
+	VIEW=lef IN_DB=$(VIEWS_DB) OUT_LEF=$@ \
+	  $(LAYOUT) flow/views.tcl > $(VIEWS_REPORTS)/lef.log 2>&1 || { tail -20 $(VIEWS_REPORTS)/lef.log; exit 1; }
+
+# TIMING MODELS
+# One session for each corner.
+$(foreach corner,$(VIEWS_CORNERS),$(eval $(call content_stamp,views_lib_$(corner),$(VIEWS_DB) $(VIEWS_DIR)/$(TOP).spef \
+  flow/views.tcl $(VIEWS_SDC) $(FUNC_SDC),VIEWS_FROM=$(VIEWS_FROM) CORNER=$(corner))))
+$(VIEWS_DIR)/$(TOP)_%.lib: $(STAMPS)/views_lib_%.sha
+	@mkdir -p $(VIEWS_REPORTS)
+	VIEW=lib CORNER=$* IN_DB=$(VIEWS_DB) IN_SPEF=$(VIEWS_DIR)/$(TOP).spef SDC=$(VIEWS_SDC) OUT_LIB=$@ \
+	  $(LAYOUT) flow/views.tcl > $(VIEWS_REPORTS)/lib_$*.log 2>&1 || { tail -20 $(VIEWS_REPORTS)/lib_$*.log; exit 1; }
+
+# LAYOUT AND CONSTRAINTS
+$(VIEWS_DIR)/$(TOP).gds: $(VIEWS_GDS)
+	@mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+$(VIEWS_DIR)/$(TOP)_func.sdc: $(FUNC_SDC)
+	@mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+$(VIEWS_DIR)/$(TOP)_shift.sdc: $(SHIFT_SDC)
+	@mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+# CHECKS
+# The abstract is read back by the router with the kit's technology LEF. The
+# timing models, and the netlist with its SPEF, are read by the open timer.
+$(VIEWS_REPORTS)/check_lef.txt: $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v flow/check_views.tcl
+	CHECK=lef REPORT=$@ NETLIST=$(VIEWS_DIR)/$(TOP).v TECH_LEF=$(TECH_LEF) LEF=$(VIEWS_DIR)/$(TOP).lef \
+	  $(LAYOUT) flow/check_views.tcl > $(VIEWS_REPORTS)/check_lef.log 2>&1 || { tail -20 $(VIEWS_REPORTS)/check_lef.log; exit 1; }
+	tail -1 $@
+
+$(VIEWS_REPORTS)/check_lib.txt: $(VIEWS_LIBS) $(VIEWS_DIR)/$(TOP).v $(VIEWS_SDC) $(FUNC_SDC) design.json flow/check_views.tcl
+	CHECK=lib REPORT=$@ NETLIST=$(VIEWS_DIR)/$(TOP).v SDC=$(VIEWS_SDC) \
+	  VIEWS="$(foreach corner,$(VIEWS_CORNERS),$(corner) $(VIEWS_DIR)/$(TOP)_$(corner).lib)" \
+	  $(STA) flow/check_views.tcl > $(VIEWS_REPORTS)/check_lib.log 2>&1 || { tail -20 $(VIEWS_REPORTS)/check_lib.log; exit 1; }
+	tail -1 $@
+
+$(VIEWS_REPORTS)/check_spef.txt: $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP).spef design.json flow/check_views.tcl
+	CHECK=spef REPORT=$@ NETLIST=$(VIEWS_DIR)/$(TOP).v SPEF=$(VIEWS_DIR)/$(TOP).spef \
+	  $(STA) flow/check_views.tcl > $(VIEWS_REPORTS)/check_spef.log 2>&1 || { tail -20 $(VIEWS_REPORTS)/check_spef.log; exit 1; }
+	tail -1 $@
+
+views: $(VIEWS_FILES) $(VIEWS_REPORTS)/check_lef.txt $(VIEWS_REPORTS)/check_lib.txt $(VIEWS_REPORTS)/check_spef.txt
+
+clean: clean-views
+
+clean-views:
+	rm -rf $(VIEWS_DIR) $(STAMPS)/views_*.sha

@@ -19,7 +19,7 @@ endif
 
 export TOP LANES THREADS
 
-.PHONY: cases model-test all synth equivalence equivalence-place floorplan place check-floorplan picture-place early bench ci ci-flow versions clean FORCE
+.PHONY: signoff cases model-test all synth equivalence equivalence-place floorplan place check-floorplan picture-place early bench ci ci-flow versions clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -146,6 +146,12 @@ bench:
 
 early: $(PLACED_DEF)
 	signoff run $(CONFIG) --early $(PLACED_DEF) --out build/signoff/early
+
+# WHOLE SIGN-OFF
+# Builds every stage from the RTL to the GDS and the hand-off views, runs the project's own
+# checks, then the sign-off command on the result.
+signoff: gds picture views check-floorplan sim-checks equivalence-place
+	signoff run $(CONFIG) --out build/signoff/full
 
 # CONTINUOUS INTEGRATION
 ci:

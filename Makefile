@@ -19,7 +19,7 @@ endif
 
 export TOP LANES THREADS
 
-.PHONY: signoff cases model-test all synth equivalence equivalence-place floorplan place check-floorplan picture-place early bench ci ci-flow versions clean FORCE
+.PHONY: check-clock signoff cases model-test all synth equivalence equivalence-place floorplan place check-floorplan picture-place early bench ci ci-flow versions clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -122,6 +122,19 @@ include tools/checks.mk
 include flow/stages.mk
 include flow/views.mk
 
+# CLOCK ARRIVALS
+# Insertion delay and skew at the port registers and the SRAMs, from the finished database
+# with its extracted parasitics, judged by flow/check_clock.py.
+CLOCK_TABLE := $(FINISH_DIR)/reports/clock_arrivals.tsv
+
+$(eval $(call content_stamp,clock_report,$(FINAL_DEF) flow/clock_report.tcl $(FUNC_SDC),))
+$(CLOCK_TABLE): $(STAMPS)/clock_report.sha
+	IN_DB=$(FINAL_DEF:.def=.odb) IN_SPEF=$(FINISH_DIR)/$(TOP).spef SDC=$(FUNC_SDC) OUT_TSV=$@ \
+	  $(LAYOUT) flow/clock_report.tcl > $(FINISH_DIR)/clock_report.log 2>&1 || { tail -20 $(FINISH_DIR)/clock_report.log; exit 1; }
+
+check-clock: $(CLOCK_TABLE)
+	$(PYTHON) flow/check_clock.py $(CLOCK_TABLE)
+
 # PICTURE OF THE PLACED LAYOUT
 $(eval $(call content_stamp,picture_place,$(PLACED_DEF) flow/picture.tcl,))
 $(PLACE_DIR)/placed.png: $(STAMPS)/picture_place.sha
@@ -150,7 +163,7 @@ early: $(PLACED_DEF)
 # WHOLE SIGN-OFF
 # Builds every stage from the RTL to the GDS and the hand-off views, runs the project's own
 # checks, then the sign-off command on the result.
-signoff: gds picture views check-floorplan sim-checks equivalence-place
+signoff: gds picture views check-floorplan check-clock sim-checks equivalence-place
 	signoff run $(CONFIG) --out build/signoff/full
 
 # CONTINUOUS INTEGRATION

@@ -74,7 +74,7 @@ four-state: $(RTL_FILES) $(FOUR_BENCH)
 four-state-gates: $(PLACED_NETLIST) $(FOUR_BENCH)
 	@mkdir -p $(CHECK_DIR)/four_state
 	$(call sim_pass,$(CHECK_DIR)/four_state/netlist.log,FOUR-STATE,\
-	  $(SIMULATE) --top four_state_tb $(FOUR_BENCH) $(PLACED_NETLIST) $(KIT_MODELS) +netlist)
+	  $(SIMULATE) --top four_state_tb $(FOUR_BENCH) $(PLACED_NETLIST) $(KIT_MODELS))
 
 four-state-bad: $(RTL_FILES) $(FOUR_BENCH) $(EARLY_FULL) $(PLACED_NETLIST)
 	@mkdir -p $(CHECK_DIR)/four_state
@@ -83,4 +83,4 @@ four-state-bad: $(RTL_FILES) $(FOUR_BENCH) $(EARLY_FULL) $(PLACED_NETLIST)
 	$(call sim_fail,$(CHECK_DIR)/four_state/rtl_early_full.log,FOUR-STATE,\
 	  $(SIMULATE) --top four_state_tb $(FOUR_BENCH) $(EARLY_FULL) $(RTL_FILES) $(KIT_MODELS) +window_first=700)
 	$(call sim_fail,$(CHECK_DIR)/four_state/netlist_tap_x.log,FOUR-STATE,\
-	  $(SIMULATE) --top four_state_tb $(FOUR_BENCH) $(PLACED_NETLIST) $(KIT_MODELS) +netlist +bad=tap_x)
+	  $(SIMULATE) --top four_state_tb $(FOUR_BENCH) $(PLACED_NETLIST) $(KIT_MODELS) +bad=tap_x)

@@ -107,8 +107,8 @@ Not covered
   watches ``GUARD_ENV`` and ``GUARD_STATUS`` as well. The netlist run covers
   the case at the pins.
 - ``scan_out`` is not compared by the bench, because the stitched netlist
-  drives it from the chains, and several chains end on registers without a
-  reset.
+  drives it from the chains. Every chain ends on a flop with a reset, so the
+  four-state run checks it on the netlist as well.
 - ``nid1`` values above 335 are not exercised.
 - The ECO revision's bench runs on the patched RTL outside CI, and its guard
   scenario still lacks the step-of-two boundary cases (run r03).

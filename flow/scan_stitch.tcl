@@ -238,11 +238,41 @@ foreach inst $flops {
 set chains [order_chains $core_units $core_chains]
 lappend chains {*}[order_chains $cfg_units 1]
 
+# A flop without a reset has its RESET_B on a tie cell, possibly behind buffers.
+# Repair can string long buffer chains on the tie net, so the walk goes deep.
+proc has_reset {inst} {
+  set net [[$inst findITerm RESET_B] getNet]
+  for {set depth 0} {$depth < 256} {incr depth} {
+    if {$net eq "NULL"} {
+      return 0
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return 0
+    }
+    set master [[$driver getMaster] getName]
+    if {[regexp {^sg13g2_tie} $master]} {
+      return 0
+    }
+    if {![regexp {^sg13g2_(buf|inv)_} $master]} {
+      return 1
+    }
+    set net [[single_input $driver] getNet]
+  }
+  error "scan_stitch: the reset of [$inst getName] is behind more than 256 buffers"
+}
+
 # A chain must not end on a flop that takes data from the other clock, a port
-# or a constant. Such a flop trades places with the nearest plain one, which
+# or a constant, nor on one without a reset, so that scan_out is known once the
+# reset has acted. Such a flop trades places with the nearest plain one, which
 # is never taken from between a pair of synchronizer stages.
 proc can_end {inst} {
-  expr {[data_source_kind $inst] eq "logic" && ![dict exists $::first_stage $inst]}
+  expr {[data_source_kind $inst] eq "logic" && ![dict exists $::first_stage $inst] && [has_reset $inst]}
 }
 
 set checked {}

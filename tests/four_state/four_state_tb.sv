@@ -97,18 +97,14 @@ module four_state_tb;
   // RUN OPTIONS
   // +bad=tap_x drives one unknown tap sample into the guard, and must make the run fail.
   // +window_first=N moves the sweep window.
-  // +netlist leaves scan_out unchecked, because after stitching it carries the last flop of
-  // each chain, and several of those have no reset.
   string bad;
   int    window_option;
-  logic  netlist;
 
   initial begin
     if (!$value$plusargs("bad=%s", bad))
       bad = "";
     if (!$value$plusargs("window_first=%d", window_option))
       window_option = 0;
-    netlist = $test$plusargs("netlist");
   end
 
   // CLOCKS
@@ -187,7 +183,7 @@ module four_state_tb;
       core_checked++;
       if ($isunknown(dfe_atten))
         unknown_seen($sformatf("core cycle %0d: dfe_atten is %b", core_cycle, dfe_atten));
-      if (!netlist && $isunknown(scan_out))
+      if ($isunknown(scan_out))
         unknown_seen($sformatf("core cycle %0d: scan_out is %b", core_cycle, scan_out));
     end
   end

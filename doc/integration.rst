@@ -39,3 +39,161 @@ chip's TopMetal2 straps cross our TopMetal1 straps of the same net. We assume
 a chip TopMetal2 pitch of 180 um, with one VDD and one VSS strap in each
 pitch. The drop of the chip grid down to those crossings adds to ours and
 must come out of the chip's own share of the supply budget.
+
+The feed points are listed under ``[power]`` in the sign-off configuration.
+``flow/power_sources.py`` writes them from the routed DEF, and must be run
+again when the grid or the outline changes. At the 180 um pitch there are
+198 VDD points and 165 VSS points. In run r04 the static drop inside the
+block was 2.79 mV (0.23%) on VDD and 2.31 mV (0.19%) on VSS, at 40.2 mW on
+the workload at the typical corner.
+
+Hand-off views
+--------------
+
+The views are made from the finished layout by ``make views`` and land in
+``build/views``. They are built files and are not committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+   * - ``mandevilla_lqm.gds``
+     - The stream of the finishing stage, as it is
+   * - ``mandevilla_lqm.lef``
+     - Abstract with the 235 signal pins on Metal4 at the north and south
+       edges, VDD and VSS on the TopMetal1 straps, and an obstruction over
+       the whole outline on Metal1 to Metal5 and TopMetal1
+   * - ``mandevilla_lqm_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - Timing model of functional mode at each corner
+   * - ``mandevilla_lqm.v``
+     - Final netlist without filler cells
+   * - ``mandevilla_lqm.spef``
+     - Parasitics of that netlist, extracted with the flow's rules
+   * - ``mandevilla_lqm_func.sdc``, ``_shift.sdc``
+     - The sign-off constraints of both modes
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Standard cells
+     - SRAMs
+   * - slow
+     - 1.08 V, 125 C
+     - 1.08 V, 125 C
+   * - typ
+     - 1.20 V, 25 C
+     - 1.20 V, 25 C
+   * - fast
+     - 1.32 V, -40 C
+     - 1.32 V, -55 C, because the SRAMs have no view at -40 C
+
+How they are made
+~~~~~~~~~~~~~~~~~
+
+- Each timing model is written in a session of its own, with only that
+  corner's Liberty files, the database, the SPEF of the views and
+  ``constraints/mandevilla_lqm_views.sdc``. A fast model written from a
+  session with both corners loaded took the slow minimum period of the
+  clocks (6.96 ns for 3.06 ns on clk_core), so corners are never mixed.
+- The view SDC is the functional SDC read without its ``set_driving_cell``
+  lines, because a model writer can count the driver of the clock port into
+  every arc. With our router the models came out the same either way at the
+  slow and fast corners.
+- A trial route left 33 internal nets with the name of an output port bit
+  (``cfg_ack`` and ``cfg_rdata``), which the netlist writer renamed and the
+  SPEF did not. The clock tree stage now keeps each port on its own net. The
+  views still rename any such net before the netlist and the SPEF are
+  written, so a timer that reads the pair always annotates the right nets.
+- The abstract blocks every layer that the block uses, so the chip can only
+  cross it on TopMetal2. The pins carry the router's antenna figures.
+- ``VIEWS_FROM`` can name another folder that holds a finished layout
+  (``8_finish.odb``, ``8_finish.def`` and the GDS). The default is the
+  output folder of the finishing stage.
+
+Using the timing models
+~~~~~~~~~~~~~~~~~~~~~~~
+
+- The arcs include the block's clock insertion, so the chip must time the
+  block with propagated clocks. With ideal clocks OpenSTA took the
+  insertion out of the arcs (the fast early clock-to-output of
+  ``dfe_atten[0]`` fell from 0.82 ns to 0.26 ns).
+- We compared one arc for on-chip variation. The fast early clock-to-output
+  of ``dfe_atten[0]`` is 0.82 ns in the model and in the block's own timing
+  without derates, and 0.78 ns with the 0.95 early derate. That arc carries
+  no derate, so the chip's 5% counts once on it. Other arcs were not
+  compared.
+- ``scan_en`` and ``scan_mode`` are held at 0 in functional mode and have no
+  arcs. The resets keep their setup side only, because their hold check is
+  cut in the constraints. Shift mode must be timed from the netlist, the
+  SPEF and the shift SDC.
+- The model writer leaves out exceptions given with ``-to`` or ``-through``
+  and warns that the models may then be tighter than the block's own
+  timing. In our constraints these are the bounds and hold cuts between the
+  two clocks, which lie inside the block.
+- Both SDC files source the helper of the sign-off command for their port
+  budgets, which count from the mean clock arrival at the registers.
+
+Checks
+~~~~~~
+
+``make views`` ends with three checks in ``build/views/reports``:
+
+- The router reads the abstract back with the kit's technology LEF. Every
+  netlist port must have a pin with the same direction, on a vertical layer
+  of Metal1 to Metal5 and on its edge (the DFE buses and ``dfe_atten`` south,
+  the rest north), with each bus rising from west to east. VDD and VSS must
+  be on TopMetal1 only, the outline must be blocked on Metal1 to Metal5 and
+  TopMetal1, and nothing may be blocked on TopMetal2.
+- OpenSTA reads all three models in one session, each at its own corner.
+  Each must have every netlist port and the two clock pins. Every input
+  must have a setup and a hold arc, except the clocks and the held scan
+  controls, which need none, and the resets, which need the setup arc only.
+  Every output must have a clock-to-output arc. The block sits in
+  a wrapper under the view SDC with propagated clocks, and the clock-to-output
+  of ``dfe_atten`` and ``cfg_rdata`` must fall from slow to typical to fast,
+  both late and early.
+- OpenSTA reads the netlist and the SPEF together. Every driver with a load
+  must be annotated.
+
+Each check was seen to fail on bad input. The LEF check found a pin moved to
+Metal3, an output moved to the south edge and VDD moved to TopMetal2. The
+Liberty check found a missing hold arc and the slow and fast models swapped.
+The SPEF check found the 33 flop outputs left without parasitics by the
+netlist and SPEF of a trial finishing stage.
+
+The figures below come from ``make views`` on the finished layout of run
+r04. The clock-to-output is the arrival at the pins with the constraints'
+loads and 5% on-chip variation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``dfe_atten`` late / early (ns)
+     - ``cfg_rdata`` late / early (ns)
+   * - slow
+     - 2.178 / 1.906
+     - 1.189 / 0.899
+   * - typ
+     - 1.398 / 1.215
+     - 0.762 / 0.576
+   * - fast
+     - 0.956 / 0.832
+     - 0.514 / 0.388
+
+What is not checked
+~~~~~~~~~~~~~~~~~~~
+
+- The layout these views come from has not passed sign-off, and the views
+  are only as good as it is.
+- The GDS is not checked here. Its rule and layout-versus-schematic checks
+  belong to sign-off.
+- The SPEF is one extraction with the flow's nominal rules, and every model
+  is made from it. Sign-off times the slow corner with maximum and the fast
+  corner with minimum RC, so the wire part of the slow models is slightly
+  optimistic and that of the fast models slightly pessimistic.
+- The abstract has not been tried in a chip grid, in particular vias from
+  TopMetal2 onto pins that lie under the TopMetal1 obstruction.
+- The models have been read by OpenSTA only.

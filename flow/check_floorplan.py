@@ -321,6 +321,8 @@ def run(def_path, netlist, move_pin):
         return report
 
     # SRAM columns
+    floorplan_text = (FLOW / "floorplan.tcl").read_text()
+    inset = float(re.search(r"set sram_inset (\S+)", floorplan_text).group(1))
     banks = {}
     for unit, (side, master) in COLUMNS.items():
         errors = []
@@ -336,21 +338,23 @@ def run(def_path, netlist, move_pin):
             if component["orient"] != "N":
                 errors.append(f"{name} is {component['orient']}, not R0")
             edge = box[0] - core[0] if side == "west" else core[2] - box[2]
-            if abs(edge) > 0.01:
-                errors.append(f"{name} is {edge:.2f} um from the {side} core edge")
+            if abs(edge - inset) > 0.01:
+                errors.append(f"{name} is {edge:.2f} um from the {side} core edge, not {inset:.2f}")
             if previous_top is not None and abs(box[1] - previous_top - CHANNEL_UM) > 0.01:
                 errors.append(f"channel under {name} is {box[1] - previous_top:.2f} um")
             previous_top = box[3]
         if previous_top is not None and abs(previous_top - core[3]) > 0.01:
             errors.append(f"bank 2 top is {core[3] - previous_top:.2f} um below the core")
-        report.check(f"column {unit}", not errors, "; ".join(errors) or f"three {master} at the {side} edge, R0, 60 um channels")
+        report.check(f"column {unit}", not errors,
+                     "; ".join(errors) or f"three {master} {inset:.0f} um in from the {side} edge, R0, 60 um channels")
 
     # Keep-outs
-    halo = float(re.search(r"set sram_halo (\S+)", (FLOW / "floorplan.tcl").read_text()).group(1))
-    pin_halo = float(re.search(r"set sram_pin_halo (\S+)", (FLOW / "floorplan.tcl").read_text()).group(1))
+    halo = float(re.search(r"set sram_halo (\S+)", floorplan_text).group(1))
+    pin_halo = float(re.search(r"set sram_pin_halo (\S+)", floorplan_text).group(1))
+    # North of a bank lies the channel of the bank above, which holds that bank's fence, or the core edge.
     keepouts = []
     for (unit, bank), box in banks.items():
-        keepouts.append((f"halo of {unit} bank {bank}", [box[0] - halo, box[1] - pin_halo, box[2] + halo, box[3] + halo], None))
+        keepouts.append((f"halo of {unit} bank {bank}", [box[0] - halo, box[1] - pin_halo, box[2] + halo, box[3] + pin_halo], None))
         if bank > 0:
             below = banks.get((unit, bank - 1))
             if below:

@@ -67,18 +67,19 @@ foreach bterm [$block getBTerms] {
   set base [string map {[ _ ] ""} [$bterm getName]]
   set inner [odb::dbNet_create $block ${base}_port]
   set buffer [odb::dbInst_create $block $port_buffer ${base}_port_buffer]
+  # The port keeps its own net in both directions. Sign-off joins a net to
+  # the port of the same name, so a port moved to a new net left its old net
+  # as a second driver of the port.
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $inner
+  }
   if {[$bterm getIoType] eq "INPUT"} {
-    foreach iterm $iterms {
-      $iterm disconnect
-      $iterm connect $inner
-    }
     [$buffer findITerm A] connect $net
     [$buffer findITerm X] connect $inner
   } else {
-    $bterm disconnect
-    $bterm connect $inner
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $inner
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm X] connect $net
   }
   set pin [[lindex [$bterm getBPins] 0] getBBox]
   set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
@@ -91,10 +92,61 @@ global_connect
 detailed_placement
 puts "cts: port buffers added at [llength $buffered] ports: $buffered"
 
+# The repairs remove buffers that look redundant, port buffers too, which left
+# both reset pins on their bypass muxes. Every buffer and inverter on a port
+# net is kept.
+set kept 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$bterm getName] in $clock_ports} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[regexp {^sg13g2_(buf|inv)_} [[[$iterm getInst] getMaster] getName]]} {
+      [$iterm getInst] setDoNotTouch 1
+      incr kept
+    }
+  }
+}
+puts "cts: $kept port buffers kept through the repairs"
+
+# CLOCK GATES
+# Placement leaves some clock gates at one end of their registers, which in
+# the narrow lane regions lie in lines up to 185 um long. Their branches then
+# reached the registers up to 0.39 ns after the mean arrival. Each gate is
+# moved to the middle of its registers before the tree is built.
+set gates_moved 0
+foreach inst [$block getInsts] {
+  if {![regexp {gcp} [[$inst getMaster] getName]] || [[$inst findITerm GCLK] getNet] eq "NULL"} {
+    continue
+  }
+  set x_sum 0
+  set y_sum 0
+  set loads 0
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      lassign [$iterm getAvgXY] found x y
+      incr x_sum $x
+      incr y_sum $y
+      incr loads
+    }
+  }
+  if {$loads > 0} {
+    $inst setLocation [expr {$x_sum / $loads}] [expr {$y_sum / $loads}]
+    incr gates_moved
+  }
+}
+detailed_placement
+puts "cts: $gates_moved clock gates moved to the middle of their registers"
+
 # CLOCK TREE
 # Inverters are kept out of the tree. With them the skew came out about
 # 30 ps higher on this block, and a buffer-only tree keeps every branch upright.
-clock_tree_synthesis -sink_clustering_size $cluster_size -max_skew $max_skew -no_inverters
+# The tree is built of buf_8 and buf_16 alone. With the smaller buffers the
+# builder drove some branches behind clock gates through buf_1 and buf_2 cells,
+# and their registers came out up to 0.52 ns after the mean arrival.
+clock_tree_synthesis -sink_clustering_size $cluster_size -max_skew $max_skew -no_inverters \
+  -buf_list {sg13g2_buf_8 sg13g2_buf_16}
 report_cts -out_file $report_dir/cts_tree.rpt
 
 # BANK FENCE CELLS

@@ -28,8 +28,13 @@ set margin_x 10.08                   ;# whole sites
 set margin_y 11.34                   ;# whole rows
 set row_height 3.78
 set site_width 0.48
-set sram_halo 10.0                   ;# east, west and north of each SRAM
-set sram_pin_halo 2.0                ;# south, in front of the pins
+# The wires of the upper banks pass the lowest bank beside its column, where
+# the SRAMs block Metal1 to Metal3 and most of Metal4. Each column therefore
+# stands in from its core edge and keeps a wide halo on both sides. With the
+# die margin that leaves a corridor of 45 um on either side of each bank.
+set sram_inset 35.0                  ;# east or west core edge to the column
+set sram_halo 45.0                   ;# east and west of each SRAM
+set sram_pin_halo 3.0                ;# north and south, in front of the pins
 set channel 60.0
 set bank_fence_rows 6
 set guard_density 0.50               ;# limit 55%, repair buffers join the group
@@ -155,7 +160,7 @@ foreach unit {refbuf profile} {
     }
     set width [um [$master getWidth]]
     set height [um [$master getHeight]]
-    set lx [expr {$side eq "west" ? $x0 : $x1 - $width}]
+    set lx [expr {$side eq "west" ? $x0 + $sram_inset : $x1 - $sram_inset - $width}]
     set ly [expr {$top - $height}]
     $inst setOrient R0
     $inst setLocation [dbu $lx] [dbu $ly]
@@ -172,7 +177,10 @@ cut_rows -halo_width_x $sram_halo -halo_width_y $sram_pin_halo
 # BANK FENCES AND CHANNELS
 # Each bank keeps its read data register in a fence just below its pins. The
 # rest of a channel is blocked, so the placer cannot fill it and its mouth
-# stays free for the bank's wires.
+# stays free for the bank's wires. The fence ends at least sram_pin_halo
+# below its bank. With 2 um the top bank's fence came within 2.2 um of the
+# SRAM, and the n-well of the cells below the middle of the SRAM broke rule
+# NW.b1 there.
 proc add_region {name type box insts} {
   set region [odb::dbRegion_create $::block $name]
   $region setRegionType $type
@@ -183,6 +191,29 @@ proc add_region {name type box insts} {
     $group addInst $inst
   }
   puts [format "floorplan: region %-14s %4d cells  %.1f %.1f %.1f %.1f" $name [llength $insts] $lx $ly $ux $uy]
+}
+
+proc cut_row_span {lx ly ux uy} {
+  foreach row [$::block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] >= [dbu $uy] || [$box yMax] <= [dbu $ly] || [$box xMin] >= [dbu $ux] || [$box xMax] <= [dbu $lx]} {
+      continue
+    }
+    set name [$row getName]
+    set site [$row getSite]
+    set orient [$row getOrient]
+    set spacing [$row getSpacing]
+    odb::dbRow_destroy $row
+    set west_sites [expr {([dbu $lx] - [$box xMin]) / $spacing}]
+    if {$west_sites > 0} {
+      odb::dbRow_create $::block ${name}_west $site [$box xMin] [$box yMin] $orient HORIZONTAL $west_sites $spacing
+    }
+    set east_x [expr {[$box xMin] + int(ceil(double([dbu $ux] - [$box xMin]) / $spacing)) * $spacing}]
+    set east_sites [expr {([$box xMax] - $east_x) / $spacing}]
+    if {$east_sites > 0} {
+      odb::dbRow_create $::block ${name}_east $site $east_x [$box yMin] $orient HORIZONTAL $east_sites $spacing
+    }
+  }
 }
 
 set bank_fence_height [expr {$bank_fence_rows * $row_height}]
@@ -215,8 +246,15 @@ foreach unit {refbuf profile} {
       }
     } else {
       set logic_top [expr {min($logic_top, $fence_ly)}]
+      set corridor_ly $fence_ly
     }
   }
+
+  # The corridors beside the column hold no rows from the foot of the lowest
+  # fence up. The grid then puts no rails there, and no via stacks under its
+  # straps to take the corridor's vertical tracks.
+  cut_row_span $blocked_lx $corridor_ly $lx $y1
+  cut_row_span $ux $corridor_ly $blocked_ux $y1
 }
 
 # PINS

@@ -17,7 +17,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -spacing 4.0 -pitch 60.0 -offset 20.0
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+# Each stack from a rail to a strap is held to four cuts across. With stacks
+# as wide as the strap, a gcell under a strap kept 5 of its 18 vertical
+# tracks, and the global router overflowed there.
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 4
 
 # SRAM GRIDS
 # The SRAM supplies are Metal4 pins running north to south. Metal5 straps

@@ -33,16 +33,12 @@ if {[info exists ::env(LAYOUT_SETTINGS)] && $::env(LAYOUT_SETTINGS) ne ""} {
 }
 set_routing_layers -signal Metal2-Metal5
 
-# The wires of the upper banks pass the lowest bank in the 10 um strips on
-# either side of each SRAM column. With the usual 0.65 on Metal2 the global
-# router left about 1,200 tracks of overflow in those strips. With 0.3 it
-# leaves a few tracks at the inner corners of the lowest banks, all on edges
-# that still have free tracks, so up to max_overflow tracks are let through
-# to the detailed router and anything more stops the run.
-set_global_routing_layer_adjustment Metal2 0.3
-set_global_routing_layer_adjustment Metal3 0.3
-set_global_routing_layer_adjustment Metal4-Metal5 0.15
-set max_overflow 20
+# With the planned 0.15 on Metal4 and Metal5 one track of overflow was left
+# at the foot of the west column's inner corridor after the hold repair. 0.1
+# is the smallest change found that leaves none before and after it.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-Metal5 0.1
 
 set hold_margin 0.1
 set sram_hold_extra 0.1
@@ -90,6 +86,9 @@ proc report_stage {stage} {
   source $::env(RESERVE_SDC)
 }
 
+# Detailed routing starts only from a global route without overflow. The
+# router writes the congestion report only when some gcell edge is over its
+# adjusted capacity, so a missing report counts as none.
 proc check_overflow {file} {
   set overflow 0
   set edges 0
@@ -102,10 +101,13 @@ proc check_overflow {file} {
       }
     }
     close $congestion
+    if {$edges == 0} {
+      error "route: no congested edge could be read from $file"
+    }
   }
   puts "route: global route overflow $overflow tracks on $edges gcell edges"
-  if {$overflow > $::max_overflow} {
-    error "route: global route overflow of $overflow tracks is over $::max_overflow"
+  if {$overflow > 0} {
+    error "route: global route left $overflow tracks of overflow"
   }
 }
 

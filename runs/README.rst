@@ -48,3 +48,13 @@ Records of the runs that decided something are beside this table.
      - n/a
      - +142 cells
      - r03-eco-timing-trial.rst
+   * - r04
+     - after b7a19b0
+     - finished GDS, whole sign-off run, failed checks rerun
+     - +0.440 (sign-off, func, slow)
+     - 0
+     - +0.095 (sign-off, fast)
+     - 0 (1,119 before the corridors)
+     - 0 (2 NW.b1 in the whole run, fixed)
+     - 750,897 (41,368 cells)
+     - r04-first-full-pass.rst

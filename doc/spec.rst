@@ -563,11 +563,16 @@ The outline follows from the first netlist at the chosen LANES with every
 flop counted as a scan flop: core area = (standard-cell area + SRAM area) /
 0.52, with the width twice the height. It is fixed at RTL freeze.
 
-- The three reference banks are stacked at the west edge, flush with the
-  north edge, unrotated so that their pins face south. Bank 0 is at the
-  bottom, facing the reference logic and the head of the delay line.
+- The three reference banks are stacked at the west edge, 35 um in from the
+  core edge and flush with the north edge, unrotated so that their pins face
+  south. Bank 0 is at the bottom, facing the reference logic and the head of
+  the delay line.
 - The three profile banks are stacked the same way at the east edge, above
   the profile unit.
+- Each column keeps a 45 um routing corridor on both sides. Every net
+  between the upper banks' interface registers and the logic passes the
+  lowest bank there, because the SRAMs block Metal1 to Metal3 and most of
+  Metal4 (up to 151 nets a column, about 2.5 tracks a micron).
 - Stacked banks are 60 um apart. A channel holds only its bank's wrapper
   registers and routing, and the rest of it is blocked.
 - The lanes form a band below the SRAM columns, lane 0 at the west beside
@@ -580,6 +585,24 @@ flop counted as a scan flop: core area = (standard-cell area + SRAM area) /
   over the whole core (the block's supply pins), and Metal5 straps crossing
   each SRAM's Metal4 supply pins. Signals use Metal1 to Metal5 only, and
   TopMetal2 is left to the chip grid.
+
+The outline was fixed at RTL freeze from the five-lane netlist (run r02):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Die
+     - 2007.84 x 1016.82 um, 2,041,612 um2
+   * - Core
+     - 1987.68 x 994.14 um, 1,976,032 um2
+   * - Standard cells with every flop as a scan flop
+     - 666,473 um2
+   * - SRAMs (three 256x32, three 256x48)
+     - 361,015 um2
+   * - Utilization at the outline
+     - 52.0%, rising to 56.0% with the clock tree, repair and hold buffers (run r04)
 
 Pins are given in the interface notes. The tap pins are at the west end of
 the south edge and the command pins at the east end, about 1.9 mm apart,

@@ -58,3 +58,13 @@ Records of the runs that decided something are beside this table.
      - 0 (2 NW.b1 in the whole run, fixed)
      - 750,897 (41,368 cells)
      - r04-first-full-pass.rst
+   * - r05
+     - a73acb6
+     - whole sign-off runs, recorded
+     - +0.440 (func, slow)
+     - 0
+     - +0.095 (fast)
+     - 0
+     - 0
+     - 750,897
+     - r05-whole-signoff.rst

@@ -559,6 +559,13 @@ behind it is in reset.
 Floorplan
 ---------
 
+The size is held by the lane count. Each lane costs about 2,800 logic cells,
+and at LANES 5 the netlist has 31,990 logic cells against the 32,000 planned,
+while six lanes gave 34,701 (run r01). The limit on the synthesized count
+(64,000 cells) is a ceiling that allows for synthesis settings moving the
+count by about half, so the planned size is held by the LANES choice and the
+count in the README's table, which comes from every synthesis run.
+
 The outline follows from the first netlist at the chosen LANES with every
 flop counted as a scan flop: core area = (standard-cell area + SRAM area) /
 0.52, with the width twice the height. It is fixed at RTL freeze.

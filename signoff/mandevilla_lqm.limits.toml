@@ -50,3 +50,7 @@ max = 9200
 [[goal]]
 figure = "bench_max_guard_latency_cycles"
 max = 6
+
+[[goal]]
+figure = "die_area_um2"
+max = 2041620

@@ -576,16 +576,19 @@ flop counted as a scan flop: core area = (standard-cell area + SRAM area) /
   the delay line.
 - The three profile banks are stacked the same way at the east edge, above
   the profile unit.
-- Each column keeps a 45 um routing corridor on both sides. Every net
-  between the upper banks' interface registers and the logic passes the
-  lowest bank there, because the SRAMs block Metal1 to Metal3 and most of
-  Metal4 (up to 151 nets a column, about 2.5 tracks a micron).
+- Each column keeps a routing corridor on both sides, 45 um on the outer
+  side and 55 um on the inner side, where most nets turn toward the logic.
+  Every net between the upper banks' interface registers and the logic
+  passes the lowest bank there, because the SRAMs block Metal1 to Metal3
+  and most of Metal4 (up to 151 nets a column, about 2.5 tracks a micron).
+  The rows stop 6 um short of the pin edge of each SRAM, and six free rows
+  separate the lowest fences from the logic band.
 - Stacked banks are 60 um apart. A channel holds only its bank's wrapper
   registers and routing, and the rest of it is blocked.
 - The lanes form a band below the SRAM columns, lane 0 at the west beside
   the delay-line head. The guard group sits at the south-west by the tap
-  pins, at no more than 55% density so that the ECO fits without moving the
-  clock tree. The SSB unit sits by the SSS pins, and the bridge and register
+  pins, placed at 47% density so that the ECO fits beside it (see the
+  reservation below). The SSB unit sits by the SSS pins, and the bridge and register
   merge in the north middle by the register port. Port registers sit within
   50 um of their pins.
 - The power grid has Metal1 rails, TopMetal1 straps running north to south

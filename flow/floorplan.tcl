@@ -31,17 +31,22 @@ set site_width 0.48
 # The wires of the upper banks pass the lowest bank beside its column, where
 # the SRAMs block Metal1 to Metal3 and most of Metal4. Each column therefore
 # stands in from its core edge and keeps a wide halo on both sides. With the
-# die margin that leaves a corridor of 45 um on either side of each bank.
+# die margin that leaves a corridor of 45 um on the outer side of each bank
+# and 55 um on the inner side, where most of the nets turn toward the logic.
+# With 45 um inside, and 3 um before the pins, the global route overflowed by
+# one to four tracks at the foot of a column once the guard region was made
+# larger for the ECO. A deeper strip before the pins and two more rows
+# between the fences and the logic below take the nets that turn there.
 set sram_inset 35.0                  ;# east or west core edge to the column
-set sram_halo 45.0                   ;# east and west of each SRAM
-set sram_pin_halo 3.0                ;# north and south, in front of the pins
+set sram_halo 55.0                   ;# east and west of each SRAM
+set sram_pin_halo 6.0                ;# north and south, in front of the pins
 set channel 60.0
 set bank_fence_rows 6
-set guard_density 0.50               ;# limit 55%, repair buffers join the group
+set guard_density 0.47               ;# room for the ECO: at most 55% with 400 more cells
 set band_density 0.60
 set unit_density 0.60
 set min_region_width 50.0
-set corridor_rows 4
+set corridor_rows 6
 set pin_layer Metal4
 
 # Flops become scan flops after the floorplan, so the outline is sized with

@@ -532,15 +532,20 @@ module tb_top;
     longint sweep_cycles;
     real    preload;
     int     pass_cycles;
+    string  scenario;
     wait (loaded);
     wait (core_done && cfg_done);
 
-    // These runs exist for their figures, so a missing one fails them.
+    // These runs exist for their figures, so a missing one fails them. The
+    // ECO revision's runs carry the prefix eco_.
+    scenario = test_name;
+    if (scenario.len() > 4 && scenario.substr(0, 3) == "eco_")
+      scenario = scenario.substr(4, scenario.len() - 1);
     if (probe_count > 0 && probe_missed == 0)
       $display("FIGURE guard_latency_cycles %0d", latency_max);
-    else if (test_name == "workload" || test_name == "guard")
+    else if (scenario == "workload" || scenario == "guard")
       mismatch("no guard probe in the vectors");
-    if (test_name == "workload" && !sweep_started)
+    if (scenario == "workload" && !sweep_started)
       mismatch("pass timing: the CORR_STATUS polls never saw the sweep start");
 
     if (sweep_started || status_seen) begin

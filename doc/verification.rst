@@ -88,6 +88,122 @@ reasons below come from reading the RTL, not from a proof.
      - the profile clock gate always open
      - Every register behind it holds its value whenever its enable is off.
 
+ECO revision
+------------
+
+The ECO revision runs the same bench on the patched RTL (``make eco-rtl``)
+with vectors of its own. ``make cases-eco`` runs every scenario with the
+model's step-of-two rule and writes ``eco_<scenario>`` beside the base
+vectors, which stay byte for byte as they were. In the ECO vectors the
+workload, ``reset_core`` and ``reset_cfg`` set ``step2_en`` with their guard
+settings, so the sustained four-pass run at full tap rate steps by two as
+well. ``regs`` expects bit 16 of ``GUARD_CTRL`` to be stored. The other
+scenarios give the same vectors as in the base.
+
+``eco_guard`` runs the base guard scenario and then the step-of-two cases
+below, from core cycle 15,300. They are written from the rule in the
+specification (Envelope guard and backoff, ECO revision). The scenario
+recomputes every state update of that stretch from the rule, apart from the
+model, and fails when they differ or when a case is not reached. Most cases
+use attack 1 and decay 0, so that a zero tap sample clears the envelope and
+the next sample sets it to its own magnitude, odd or even. The state then
+climbs from the floor to 63. The first cases meet the envelope that the base
+part's last ramp leaves (93179) while the mixed table is written. The table
+gives the cycle of the state update for ``LANES`` = 5, and ``dfe_atten``
+shows it three cycles later.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Thresholds and envelope
+     - Core cycle
+   * - envelope equal to thr + (thr >> 1), step of one
+     - 20000 and 30000 (even), 20001 and 30001 (odd)
+     - 15754, 15921
+   * - envelope one above the sum, step of two
+     - 20000 and 30001 (even), 20001 and 30002 (odd)
+     - 15919, 16086
+   * - envelope one below the sum, step of one
+     - 20002 and 30002 (even), 20001 and 30000 (odd)
+     - 16088, 15758
+   * - threshold 1, whose half is 0, step of two
+     - 1 and 5
+     - 16601
+   * - full-scale envelope against sums of 131071 (two), 131073 (one) and 150000 (one)
+     - 87381, 87382, 100000 and 131072
+     - 17305, 17307, 17311
+   * - step of two from 61 and from 62, both ending at 63
+     - 19999, envelopes 93179 and 30000
+     - 15664, 15809
+   * - step of two into a group with another threshold
+     - 20002 to 19999, envelope 93179
+     - 15554
+   * - step of two into the hysteresis band (hyst 1 and 3), and stepping down after it (hyst 0)
+     - 10000 and 30000 groups, envelope 20000
+     - 17867, 18149, 17963
+   * - ``step2_en`` written 0 to 1 and 1 to 0 while the state climbs
+     - 20000, envelope 40000
+     - 18806, 18955
+   * - floor rising under a step of two: to 24 from 0, to 26 from 24 (lands on it), to 29 from 26 and to 62 from 29
+     - 20000, envelope 40000
+     - 19401, 19884, 20368, 20851
+   * - step of two at floor 62, ending at 63
+     - 20000, envelope 40000
+     - 20852
+   * - core reset alone during a climb: ``GUARD_CTRL`` reads 0x162 in the first access after it, and the state steps by one until the bit is written again
+     - 20000, envelope 32768
+     - 21906
+   * - clk_cfg reset alone during a climb: the state keeps stepping by two, and ``step2_en`` reads 1 in the first access after it
+     - 20000, envelope 40000
+     - 22096
+
+Results on the ECO revision:
+
+- All twelve ECO runs pass on the patched RTL, and all twelve base runs pass
+  on the base RTL. The ECO workload measures 9,170 cycles a pass and a guard
+  latency of 6 cycles, as the base does. ``eco_guard``, ``eco_workload``,
+  ``eco_reset_core`` and ``eco_regs`` fail on the base RTL.
+- The sign-off command's design, bench and coverage checks pass with the ECO
+  design description (``design_eco.json``): 100% of lines (1,019) and 97.98%
+  of branches (486 of 496). The runs take about 2.4 s together.
+- Mutants with the default draw on the ECO revision: 29 of 30 over all
+  modules (one proved equivalent) and 19 of 20 in control logic. The two
+  survivors are the bridge ``held_load`` and ``winner_power`` mutants of the
+  base's default draw, for the reasons given above. A mutant in the
+  carry-save row was drawn and is caught by ``eco_guard``.
+- Seven hand faults of the ECO logic are kept in ``tests/faults`` as patches
+  on the patched copy. Four of them passed the guard scenario before these
+  cases. Each fails the ECO bench now:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Failing runs
+     - First mismatch in ``eco_guard``
+   * - ``eco_clamp_62`` (saturates only from 63)
+     - ``eco_guard``
+     - core cycle 8142, ``dfe_atten`` 30 for 63
+   * - ``eco_compare_ge`` (>= for >)
+     - ``eco_guard``
+     - core cycle 15757, 2 for 1
+   * - ``eco_group_of_up`` (threshold group of a step of one)
+     - ``eco_guard``, ``eco_workload``, ``eco_reset_core``
+     - core cycle 15558, 46 for 43
+   * - ``eco_no_floor`` (step of two not raised to the floor)
+     - ``eco_guard``
+     - core cycle 19404, 2 for 24
+   * - ``eco_no_plus_one`` (carry word without the +1)
+     - ``eco_guard``
+     - core cycle 15922, 1 for 2
+   * - ``eco_quarter`` (thr >> 2 for thr >> 1)
+     - ``eco_guard``, ``eco_workload``, ``eco_reset_core``
+     - core cycle 7785, 24 for 23
+   * - ``eco_reset_one`` (``step2_en`` resets to 1)
+     - ``eco_guard``, ``eco_regs``, ``eco_reset_core``
+     - ``GUARD_CTRL`` read at core cycle 21471, 0x10162 for 0x162
+
 Structural simulations
 ----------------------
 
@@ -110,5 +226,5 @@ Not covered
   drives it from the chains. Every chain ends on a flop with a reset, so the
   four-state run checks it on the netlist as well.
 - ``nid1`` values above 335 are not exercised.
-- The ECO revision's bench runs on the patched RTL outside CI, and its guard
-  scenario still lacks the step-of-two boundary cases (run r03).
+- The ECO revision's bench runs on the patched RTL outside CI (see ECO
+  revision).

@@ -558,8 +558,10 @@ class Scenario:
                                  self.probes)
         cfg_words = encode_cfg(self.cfg.inputs[:self.cfg_cycles], self.cfg.outputs[:self.cfg_cycles],
                                self.cfg.marks)
-        write_hex(out_dir / f"{self.name}.core.hex", banner, 0x4C514D43, self.core_cycles, core_words)
-        write_hex(out_dir / f"{self.name}.cfg.hex", banner, 0x4C514D46, self.cfg_cycles, cfg_words)
+        # The ECO revision's cases sit beside the base's under their own names.
+        stem = f"eco_{self.name}" if self.eco else self.name
+        write_hex(out_dir / f"{stem}.core.hex", banner, 0x4C514D43, self.core_cycles, core_words)
+        write_hex(out_dir / f"{stem}.cfg.hex", banner, 0x4C514D46, self.cfg_cycles, cfg_words)
 
 
 def accepted_samples(scenario, before=None):

@@ -31,7 +31,7 @@ def main():
         traffic.burst(start, [(clip16(2500 * d + rng.gauss(0, 900)), clip16(2500 * d + rng.gauss(0, 900)))
                               for d in sequence])
 
-    cfg.add(Write(GUARD_CTRL, guard_ctrl_word(1, 4, 2)),
+    cfg.add(Write(GUARD_CTRL, guard_ctrl_word(1, 4, 2, step2=int(args.eco))),
             *[Write(GUARD_TABLE_BASE + index, 2500 * (index + 1)) for index in range(16)],
             Write(SSB_CTRL, ssb_ctrl_word(300, 0, 2, 1)), Write(PASS_LEN, PASS_SAMPLES),
             Write(WINDOW, window_word(0, taps - 1)), Write(CORR_CTRL, 1))

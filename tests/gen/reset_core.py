@@ -44,7 +44,7 @@ def main():
         traffic.event(k, dfe_tap_valid=1, dfe_tap_i=30000, dfe_tap_q=-30000)
 
     def set_up():
-        ops = [Write(GUARD_CTRL, guard_ctrl_word(2, 5, 1))]
+        ops = [Write(GUARD_CTRL, guard_ctrl_word(2, 5, 1, step2=int(args.eco)))]
         ops += [Write(GUARD_TABLE_BASE + index, value) for index, value in enumerate(GUARD_TABLE)]
         ops += [Write(BP_BASE + index, bp_word(gain, value)) for index, (gain, value) in enumerate(BREAKPOINTS)]
         ops += [Write(SSB_CTRL, ssb_ctrl_word(77, 2, 1, 1)), Write(PASS_LEN, 64),

@@ -52,7 +52,7 @@ def main():
 
     # SET-UP
     cfg.add(Read(ID, mark=True, label="id"))
-    cfg.add(Write(GUARD_CTRL, guard_ctrl_word(2, 5, 1)))
+    cfg.add(Write(GUARD_CTRL, guard_ctrl_word(2, 5, 1, step2=int(args.eco))))
     for index, threshold in enumerate(GUARD_TABLE):
         cfg.add(Write(GUARD_TABLE_BASE + index, threshold))
     for index, (gain, value) in enumerate(BREAKPOINTS):

@@ -120,6 +120,7 @@ include tools/checks.mk
 
 # CLOCK TREE, ROUTING AND FINISHING
 include flow/stages.mk
+include flow/eco_room.mk
 include flow/views.mk
 
 # CLOCK ARRIVALS
@@ -179,3 +180,4 @@ versions:
 clean:
 	rm -rf build/stamps build/synth build/floorplan build/place build/equivalence build/checks build/signoff
 include eco/eco.mk
+include eco/eco_cases.mk

@@ -1,0 +1,28 @@
+# ECO ROOM
+# Room for the functional ECO on the routed database: the guard region's density, a clock leaf
+# and a scan chain near the new flop, and global route usage over the guard region and the
+# corridor to the dfe_atten port registers. The routed database is read and never written.
+# Limits can be changed from the environment: ECO_DENSITY_LIMIT (percent, 55), ECO_ADDED_CELLS
+# (400), ECO_RING (um, 30) and ECO_REACH (um, 100).
+ifndef ROUTED_DEF
+$(error flow/eco_room.mk must be included after flow/stages.mk)
+endif
+
+ECO_ROOM_DIR := build/eco_room
+
+.PHONY: eco-room clean-eco-room
+
+# The thread count is private so that a stage rebuilt for this target keeps its own.
+eco-room: private THREADS = 4
+eco-room: $(ROUTED_DEF)
+	@mkdir -p $(ECO_ROOM_DIR)
+	rm -f $(ECO_ROOM_DIR)/eco_room.txt
+	IN_DB=$(ROUTED_DEF:.def=.odb) REPORT_DIR=$(ECO_ROOM_DIR) \
+	  $(LAYOUT) flow/eco_room.tcl > $(ECO_ROOM_DIR)/eco_room.log 2>&1 \
+	  || { grep -h -e '^FAIL' -e '^RESULT' $(ECO_ROOM_DIR)/eco_room.log || tail -20 $(ECO_ROOM_DIR)/eco_room.log; exit 1; }
+	grep -h '^RESULT' $(ECO_ROOM_DIR)/eco_room.txt
+
+clean: clean-eco-room
+
+clean-eco-room:
+	rm -rf $(ECO_ROOM_DIR)

@@ -1,469 +1,10 @@
-include = "signoff/mandevilla_lqm.limits.toml"
+include = ["signoff/mandevilla_lqm.limits.toml", "signoff/mandevilla_lqm.common.toml"]
 design = "design.json"
 
 [files]
 synth = "build/synth/mandevilla_lqm.v"
 def = "build/finish/8_finish.def"
 gds = "build/finish/mandevilla_lqm.gds"
-
-# MODES
-[[mode]]
-name = "func"
-sdc = ["constraints/mandevilla_lqm_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/mandevilla_lqm_shift.sdc"]
-
-# MACROS
-[[macro]]
-name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
-
-# SCAN
-[[inserted]]
-hold = { scan_en = 0, scan_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops replace the plain flops after the floorplan and the chains are stitched after the first placement, so scan_in and scan_out are wired only in the layout"
-
-# PORTS
-# The functional budgets of the DFE and register ports also hold in shift mode.
-[[timing.port]]
-name = "dfe_*"
-modes = ["shift"]
-input_ns = [0.0, 2.9]
-output_ns = [0.0, 2.9]
-driver = "sg13g2_buf_2"
-load_ff = 10.0
-
-[[timing.port]]
-name = "cfg_*"
-modes = ["shift"]
-input_ns = [0.0, 11.0]
-output_ns = [0.0, 11.0]
-driver = "sg13g2_buf_4"
-load_ff = 30.0
-
-# Scan ports are budgeted at half the functional clk_core period outside the block, in both modes.
-[[timing.port]]
-name = "scan_*"
-input_ns = [0.0, 3.6]
-output_ns = [0.0, 3.6]
-driver = "sg13g2_buf_4"
-load_ff = 30.0
-
-[[timing.port]]
-name = "rst_*"
-driver = "sg13g2_buf_4"
-
-[[timing.port]]
-name = "clk_*"
-driver = "sg13g2_buf_8"
-
-# CROSSINGS
-[[crossing]]
-scheme = "reset"
-from = ["rst_core_n", "rst_cfg_n"]
-modes = ["func"]
-reason = "both resets assert asynchronously and are released through lqm_reset_sync in their own domain"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_core_n", "rst_cfg_n"]
-modes = ["shift"]
-reason = "scan_mode takes both resets straight from the pins, and the tester holds them inactive while it shifts"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_bridge.cfg_state[0]", "u_bridge.core_ack"]
-reason = "the register port request and acknowledge, each through its own lqm_sync"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_bridge.held_we", "u_bridge.held_addr", "u_bridge.held_wdata"]
-to = ["u_bridge.bus_we", "u_bridge.bus_addr", "u_bridge.bus_wdata"]
-reason = "the held request is stable from before the request rises until the acknowledge returns, and the core loads it on the launch that follows the request synchronizer"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_bridge.core_rdata"]
-to = ["u_bridge.cfg_rdata"]
-reason = "the core read data is loaded before the acknowledge rises, and clk_cfg takes it only after the acknowledge synchronizer"
-
-# POWER
-# Feed points where the chip's TopMetal2 straps are expected to cross our TopMetal1 straps.
-[power]
-# Written by flow/power_sources.py from the routed DEF; rerun it when the grid changes.
-sources.VDD = [
-  ["TopMetal1", 38.08, 45.00],
-  ["TopMetal1", 38.08, 225.00],
-  ["TopMetal1", 38.08, 405.00],
-  ["TopMetal1", 38.08, 585.00],
-  ["TopMetal1", 38.08, 765.00],
-  ["TopMetal1", 38.08, 945.00],
-  ["TopMetal1", 98.08, 45.00],
-  ["TopMetal1", 98.08, 225.00],
-  ["TopMetal1", 98.08, 405.00],
-  ["TopMetal1", 98.08, 585.00],
-  ["TopMetal1", 98.08, 765.00],
-  ["TopMetal1", 98.08, 945.00],
-  ["TopMetal1", 158.08, 45.00],
-  ["TopMetal1", 158.08, 225.00],
-  ["TopMetal1", 158.08, 405.00],
-  ["TopMetal1", 158.08, 585.00],
-  ["TopMetal1", 158.08, 765.00],
-  ["TopMetal1", 158.08, 945.00],
-  ["TopMetal1", 218.08, 45.00],
-  ["TopMetal1", 218.08, 225.00],
-  ["TopMetal1", 218.08, 405.00],
-  ["TopMetal1", 218.08, 585.00],
-  ["TopMetal1", 218.08, 765.00],
-  ["TopMetal1", 218.08, 945.00],
-  ["TopMetal1", 278.08, 45.00],
-  ["TopMetal1", 278.08, 225.00],
-  ["TopMetal1", 278.08, 405.00],
-  ["TopMetal1", 278.08, 585.00],
-  ["TopMetal1", 278.08, 765.00],
-  ["TopMetal1", 278.08, 945.00],
-  ["TopMetal1", 338.08, 45.00],
-  ["TopMetal1", 338.08, 225.00],
-  ["TopMetal1", 338.08, 405.00],
-  ["TopMetal1", 338.08, 585.00],
-  ["TopMetal1", 338.08, 765.00],
-  ["TopMetal1", 338.08, 945.00],
-  ["TopMetal1", 398.08, 45.00],
-  ["TopMetal1", 398.08, 225.00],
-  ["TopMetal1", 398.08, 405.00],
-  ["TopMetal1", 398.08, 585.00],
-  ["TopMetal1", 398.08, 765.00],
-  ["TopMetal1", 398.08, 945.00],
-  ["TopMetal1", 458.08, 45.00],
-  ["TopMetal1", 458.08, 225.00],
-  ["TopMetal1", 458.08, 405.00],
-  ["TopMetal1", 458.08, 585.00],
-  ["TopMetal1", 458.08, 765.00],
-  ["TopMetal1", 458.08, 945.00],
-  ["TopMetal1", 518.08, 45.00],
-  ["TopMetal1", 518.08, 225.00],
-  ["TopMetal1", 518.08, 405.00],
-  ["TopMetal1", 518.08, 585.00],
-  ["TopMetal1", 518.08, 765.00],
-  ["TopMetal1", 518.08, 945.00],
-  ["TopMetal1", 578.08, 45.00],
-  ["TopMetal1", 578.08, 225.00],
-  ["TopMetal1", 578.08, 405.00],
-  ["TopMetal1", 578.08, 585.00],
-  ["TopMetal1", 578.08, 765.00],
-  ["TopMetal1", 578.08, 945.00],
-  ["TopMetal1", 638.08, 45.00],
-  ["TopMetal1", 638.08, 225.00],
-  ["TopMetal1", 638.08, 405.00],
-  ["TopMetal1", 638.08, 585.00],
-  ["TopMetal1", 638.08, 765.00],
-  ["TopMetal1", 638.08, 945.00],
-  ["TopMetal1", 698.08, 45.00],
-  ["TopMetal1", 698.08, 225.00],
-  ["TopMetal1", 698.08, 405.00],
-  ["TopMetal1", 698.08, 585.00],
-  ["TopMetal1", 698.08, 765.00],
-  ["TopMetal1", 698.08, 945.00],
-  ["TopMetal1", 758.08, 45.00],
-  ["TopMetal1", 758.08, 225.00],
-  ["TopMetal1", 758.08, 405.00],
-  ["TopMetal1", 758.08, 585.00],
-  ["TopMetal1", 758.08, 765.00],
-  ["TopMetal1", 758.08, 945.00],
-  ["TopMetal1", 818.08, 45.00],
-  ["TopMetal1", 818.08, 225.00],
-  ["TopMetal1", 818.08, 405.00],
-  ["TopMetal1", 818.08, 585.00],
-  ["TopMetal1", 818.08, 765.00],
-  ["TopMetal1", 818.08, 945.00],
-  ["TopMetal1", 878.08, 45.00],
-  ["TopMetal1", 878.08, 225.00],
-  ["TopMetal1", 878.08, 405.00],
-  ["TopMetal1", 878.08, 585.00],
-  ["TopMetal1", 878.08, 765.00],
-  ["TopMetal1", 878.08, 945.00],
-  ["TopMetal1", 938.08, 45.00],
-  ["TopMetal1", 938.08, 225.00],
-  ["TopMetal1", 938.08, 405.00],
-  ["TopMetal1", 938.08, 585.00],
-  ["TopMetal1", 938.08, 765.00],
-  ["TopMetal1", 938.08, 945.00],
-  ["TopMetal1", 998.08, 45.00],
-  ["TopMetal1", 998.08, 225.00],
-  ["TopMetal1", 998.08, 405.00],
-  ["TopMetal1", 998.08, 585.00],
-  ["TopMetal1", 998.08, 765.00],
-  ["TopMetal1", 998.08, 945.00],
-  ["TopMetal1", 1058.08, 45.00],
-  ["TopMetal1", 1058.08, 225.00],
-  ["TopMetal1", 1058.08, 405.00],
-  ["TopMetal1", 1058.08, 585.00],
-  ["TopMetal1", 1058.08, 765.00],
-  ["TopMetal1", 1058.08, 945.00],
-  ["TopMetal1", 1118.08, 45.00],
-  ["TopMetal1", 1118.08, 225.00],
-  ["TopMetal1", 1118.08, 405.00],
-  ["TopMetal1", 1118.08, 585.00],
-  ["TopMetal1", 1118.08, 765.00],
-  ["TopMetal1", 1118.08, 945.00],
-  ["TopMetal1", 1178.08, 45.00],
-  ["TopMetal1", 1178.08, 225.00],
-  ["TopMetal1", 1178.08, 405.00],
-  ["TopMetal1", 1178.08, 585.00],
-  ["TopMetal1", 1178.08, 765.00],
-  ["TopMetal1", 1178.08, 945.00],
-  ["TopMetal1", 1238.08, 45.00],
-  ["TopMetal1", 1238.08, 225.00],
-  ["TopMetal1", 1238.08, 405.00],
-  ["TopMetal1", 1238.08, 585.00],
-  ["TopMetal1", 1238.08, 765.00],
-  ["TopMetal1", 1238.08, 945.00],
-  ["TopMetal1", 1298.08, 45.00],
-  ["TopMetal1", 1298.08, 225.00],
-  ["TopMetal1", 1298.08, 405.00],
-  ["TopMetal1", 1298.08, 585.00],
-  ["TopMetal1", 1298.08, 765.00],
-  ["TopMetal1", 1298.08, 945.00],
-  ["TopMetal1", 1358.08, 45.00],
-  ["TopMetal1", 1358.08, 225.00],
-  ["TopMetal1", 1358.08, 405.00],
-  ["TopMetal1", 1358.08, 585.00],
-  ["TopMetal1", 1358.08, 765.00],
-  ["TopMetal1", 1358.08, 945.00],
-  ["TopMetal1", 1418.08, 45.00],
-  ["TopMetal1", 1418.08, 225.00],
-  ["TopMetal1", 1418.08, 405.00],
-  ["TopMetal1", 1418.08, 585.00],
-  ["TopMetal1", 1418.08, 765.00],
-  ["TopMetal1", 1418.08, 945.00],
-  ["TopMetal1", 1478.08, 45.00],
-  ["TopMetal1", 1478.08, 225.00],
-  ["TopMetal1", 1478.08, 405.00],
-  ["TopMetal1", 1478.08, 585.00],
-  ["TopMetal1", 1478.08, 765.00],
-  ["TopMetal1", 1478.08, 945.00],
-  ["TopMetal1", 1538.08, 45.00],
-  ["TopMetal1", 1538.08, 225.00],
-  ["TopMetal1", 1538.08, 405.00],
-  ["TopMetal1", 1538.08, 585.00],
-  ["TopMetal1", 1538.08, 765.00],
-  ["TopMetal1", 1538.08, 945.00],
-  ["TopMetal1", 1598.08, 45.00],
-  ["TopMetal1", 1598.08, 225.00],
-  ["TopMetal1", 1598.08, 405.00],
-  ["TopMetal1", 1598.08, 585.00],
-  ["TopMetal1", 1598.08, 765.00],
-  ["TopMetal1", 1598.08, 945.00],
-  ["TopMetal1", 1658.08, 45.00],
-  ["TopMetal1", 1658.08, 225.00],
-  ["TopMetal1", 1658.08, 405.00],
-  ["TopMetal1", 1658.08, 585.00],
-  ["TopMetal1", 1658.08, 765.00],
-  ["TopMetal1", 1658.08, 945.00],
-  ["TopMetal1", 1718.08, 45.00],
-  ["TopMetal1", 1718.08, 225.00],
-  ["TopMetal1", 1718.08, 405.00],
-  ["TopMetal1", 1718.08, 585.00],
-  ["TopMetal1", 1718.08, 765.00],
-  ["TopMetal1", 1718.08, 945.00],
-  ["TopMetal1", 1778.08, 45.00],
-  ["TopMetal1", 1778.08, 225.00],
-  ["TopMetal1", 1778.08, 405.00],
-  ["TopMetal1", 1778.08, 585.00],
-  ["TopMetal1", 1778.08, 765.00],
-  ["TopMetal1", 1778.08, 945.00],
-  ["TopMetal1", 1838.08, 45.00],
-  ["TopMetal1", 1838.08, 225.00],
-  ["TopMetal1", 1838.08, 405.00],
-  ["TopMetal1", 1838.08, 585.00],
-  ["TopMetal1", 1838.08, 765.00],
-  ["TopMetal1", 1838.08, 945.00],
-  ["TopMetal1", 1898.08, 45.00],
-  ["TopMetal1", 1898.08, 225.00],
-  ["TopMetal1", 1898.08, 405.00],
-  ["TopMetal1", 1898.08, 585.00],
-  ["TopMetal1", 1898.08, 765.00],
-  ["TopMetal1", 1898.08, 945.00],
-  ["TopMetal1", 1958.08, 45.00],
-  ["TopMetal1", 1958.08, 225.00],
-  ["TopMetal1", 1958.08, 405.00],
-  ["TopMetal1", 1958.08, 585.00],
-  ["TopMetal1", 1958.08, 765.00],
-  ["TopMetal1", 1958.08, 945.00],
-]
-sources.VSS = [
-  ["TopMetal1", 30.08, 135.00],
-  ["TopMetal1", 30.08, 315.00],
-  ["TopMetal1", 30.08, 495.00],
-  ["TopMetal1", 30.08, 675.00],
-  ["TopMetal1", 30.08, 855.00],
-  ["TopMetal1", 90.08, 135.00],
-  ["TopMetal1", 90.08, 315.00],
-  ["TopMetal1", 90.08, 495.00],
-  ["TopMetal1", 90.08, 675.00],
-  ["TopMetal1", 90.08, 855.00],
-  ["TopMetal1", 150.08, 135.00],
-  ["TopMetal1", 150.08, 315.00],
-  ["TopMetal1", 150.08, 495.00],
-  ["TopMetal1", 150.08, 675.00],
-  ["TopMetal1", 150.08, 855.00],
-  ["TopMetal1", 210.08, 135.00],
-  ["TopMetal1", 210.08, 315.00],
-  ["TopMetal1", 210.08, 495.00],
-  ["TopMetal1", 210.08, 675.00],
-  ["TopMetal1", 210.08, 855.00],
-  ["TopMetal1", 270.08, 135.00],
-  ["TopMetal1", 270.08, 315.00],
-  ["TopMetal1", 270.08, 495.00],
-  ["TopMetal1", 270.08, 675.00],
-  ["TopMetal1", 270.08, 855.00],
-  ["TopMetal1", 330.08, 135.00],
-  ["TopMetal1", 330.08, 315.00],
-  ["TopMetal1", 330.08, 495.00],
-  ["TopMetal1", 330.08, 675.00],
-  ["TopMetal1", 330.08, 855.00],
-  ["TopMetal1", 390.08, 135.00],
-  ["TopMetal1", 390.08, 315.00],
-  ["TopMetal1", 390.08, 495.00],
-  ["TopMetal1", 390.08, 675.00],
-  ["TopMetal1", 390.08, 855.00],
-  ["TopMetal1", 450.08, 135.00],
-  ["TopMetal1", 450.08, 315.00],
-  ["TopMetal1", 450.08, 495.00],
-  ["TopMetal1", 450.08, 675.00],
-  ["TopMetal1", 450.08, 855.00],
-  ["TopMetal1", 510.08, 135.00],
-  ["TopMetal1", 510.08, 315.00],
-  ["TopMetal1", 510.08, 495.00],
-  ["TopMetal1", 510.08, 675.00],
-  ["TopMetal1", 510.08, 855.00],
-  ["TopMetal1", 570.08, 135.00],
-  ["TopMetal1", 570.08, 315.00],
-  ["TopMetal1", 570.08, 495.00],
-  ["TopMetal1", 570.08, 675.00],
-  ["TopMetal1", 570.08, 855.00],
-  ["TopMetal1", 630.08, 135.00],
-  ["TopMetal1", 630.08, 315.00],
-  ["TopMetal1", 630.08, 495.00],
-  ["TopMetal1", 630.08, 675.00],
-  ["TopMetal1", 630.08, 855.00],
-  ["TopMetal1", 690.08, 135.00],
-  ["TopMetal1", 690.08, 315.00],
-  ["TopMetal1", 690.08, 495.00],
-  ["TopMetal1", 690.08, 675.00],
-  ["TopMetal1", 690.08, 855.00],
-  ["TopMetal1", 750.08, 135.00],
-  ["TopMetal1", 750.08, 315.00],
-  ["TopMetal1", 750.08, 495.00],
-  ["TopMetal1", 750.08, 675.00],
-  ["TopMetal1", 750.08, 855.00],
-  ["TopMetal1", 810.08, 135.00],
-  ["TopMetal1", 810.08, 315.00],
-  ["TopMetal1", 810.08, 495.00],
-  ["TopMetal1", 810.08, 675.00],
-  ["TopMetal1", 810.08, 855.00],
-  ["TopMetal1", 870.08, 135.00],
-  ["TopMetal1", 870.08, 315.00],
-  ["TopMetal1", 870.08, 495.00],
-  ["TopMetal1", 870.08, 675.00],
-  ["TopMetal1", 870.08, 855.00],
-  ["TopMetal1", 930.08, 135.00],
-  ["TopMetal1", 930.08, 315.00],
-  ["TopMetal1", 930.08, 495.00],
-  ["TopMetal1", 930.08, 675.00],
-  ["TopMetal1", 930.08, 855.00],
-  ["TopMetal1", 990.08, 135.00],
-  ["TopMetal1", 990.08, 315.00],
-  ["TopMetal1", 990.08, 495.00],
-  ["TopMetal1", 990.08, 675.00],
-  ["TopMetal1", 990.08, 855.00],
-  ["TopMetal1", 1050.08, 135.00],
-  ["TopMetal1", 1050.08, 315.00],
-  ["TopMetal1", 1050.08, 495.00],
-  ["TopMetal1", 1050.08, 675.00],
-  ["TopMetal1", 1050.08, 855.00],
-  ["TopMetal1", 1110.08, 135.00],
-  ["TopMetal1", 1110.08, 315.00],
-  ["TopMetal1", 1110.08, 495.00],
-  ["TopMetal1", 1110.08, 675.00],
-  ["TopMetal1", 1110.08, 855.00],
-  ["TopMetal1", 1170.08, 135.00],
-  ["TopMetal1", 1170.08, 315.00],
-  ["TopMetal1", 1170.08, 495.00],
-  ["TopMetal1", 1170.08, 675.00],
-  ["TopMetal1", 1170.08, 855.00],
-  ["TopMetal1", 1230.08, 135.00],
-  ["TopMetal1", 1230.08, 315.00],
-  ["TopMetal1", 1230.08, 495.00],
-  ["TopMetal1", 1230.08, 675.00],
-  ["TopMetal1", 1230.08, 855.00],
-  ["TopMetal1", 1290.08, 135.00],
-  ["TopMetal1", 1290.08, 315.00],
-  ["TopMetal1", 1290.08, 495.00],
-  ["TopMetal1", 1290.08, 675.00],
-  ["TopMetal1", 1290.08, 855.00],
-  ["TopMetal1", 1350.08, 135.00],
-  ["TopMetal1", 1350.08, 315.00],
-  ["TopMetal1", 1350.08, 495.00],
-  ["TopMetal1", 1350.08, 675.00],
-  ["TopMetal1", 1350.08, 855.00],
-  ["TopMetal1", 1410.08, 135.00],
-  ["TopMetal1", 1410.08, 315.00],
-  ["TopMetal1", 1410.08, 495.00],
-  ["TopMetal1", 1410.08, 675.00],
-  ["TopMetal1", 1410.08, 855.00],
-  ["TopMetal1", 1470.08, 135.00],
-  ["TopMetal1", 1470.08, 315.00],
-  ["TopMetal1", 1470.08, 495.00],
-  ["TopMetal1", 1470.08, 675.00],
-  ["TopMetal1", 1470.08, 855.00],
-  ["TopMetal1", 1530.08, 135.00],
-  ["TopMetal1", 1530.08, 315.00],
-  ["TopMetal1", 1530.08, 495.00],
-  ["TopMetal1", 1530.08, 675.00],
-  ["TopMetal1", 1530.08, 855.00],
-  ["TopMetal1", 1590.08, 135.00],
-  ["TopMetal1", 1590.08, 315.00],
-  ["TopMetal1", 1590.08, 495.00],
-  ["TopMetal1", 1590.08, 675.00],
-  ["TopMetal1", 1590.08, 855.00],
-  ["TopMetal1", 1650.08, 135.00],
-  ["TopMetal1", 1650.08, 315.00],
-  ["TopMetal1", 1650.08, 495.00],
-  ["TopMetal1", 1650.08, 675.00],
-  ["TopMetal1", 1650.08, 855.00],
-  ["TopMetal1", 1710.08, 135.00],
-  ["TopMetal1", 1710.08, 315.00],
-  ["TopMetal1", 1710.08, 495.00],
-  ["TopMetal1", 1710.08, 675.00],
-  ["TopMetal1", 1710.08, 855.00],
-  ["TopMetal1", 1770.08, 135.00],
-  ["TopMetal1", 1770.08, 315.00],
-  ["TopMetal1", 1770.08, 495.00],
-  ["TopMetal1", 1770.08, 675.00],
-  ["TopMetal1", 1770.08, 855.00],
-  ["TopMetal1", 1830.08, 135.00],
-  ["TopMetal1", 1830.08, 315.00],
-  ["TopMetal1", 1830.08, 495.00],
-  ["TopMetal1", 1830.08, 675.00],
-  ["TopMetal1", 1830.08, 855.00],
-  ["TopMetal1", 1890.08, 135.00],
-  ["TopMetal1", 1890.08, 315.00],
-  ["TopMetal1", 1890.08, 495.00],
-  ["TopMetal1", 1890.08, 675.00],
-  ["TopMetal1", 1890.08, 855.00],
-  ["TopMetal1", 1950.08, 135.00],
-  ["TopMetal1", 1950.08, 315.00],
-  ["TopMetal1", 1950.08, 495.00],
-  ["TopMetal1", 1950.08, 675.00],
-  ["TopMetal1", 1950.08, 855.00],
-]
 
 # DECKS
 # The block has over 10,000 cells, so the extra rules are left out as at a release.

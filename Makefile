@@ -181,3 +181,4 @@ clean:
 	rm -rf build/stamps build/synth build/floorplan build/place build/equivalence build/checks build/signoff
 include eco/eco.mk
 include eco/eco_cases.mk
+include eco/eco_layout.mk

@@ -57,3 +57,57 @@ eco-trial: $(ECO_RTL_FILES) $(SYNTH_NETLIST) $(PLACED_DEF)
 	  END { if (!found) { print "eco-trial: no detailed placement summary"; exit 1 } \
 	        print "eco-trial: guard loop slack " slack " ns after detailed placement"; exit (slack < 0) }' \
 	  $(TRIAL_DIR)/place/4_place.log
+
+# ECO SYNTHESIS
+# The patched copy goes through the base's synthesis script and settings, with its own stamp
+# and folder, so the base's netlist and stamps stay as they are.
+ECO_SYNTH_DIR     := $(ECO_DIR)/synth
+ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/$(TOP).v
+ECO_STAMPS        := $(ECO_DIR)/stamps
+ECO_BASE_NETLIST  := $(FINISH_DIR)/$(TOP).v
+ECO_PATCH_JSON    := $(ECO_DIR)/patch.json
+ECO_PATCH_TOOL     = $(PYTHON) eco/patch.py --base $(ECO_BASE_NETLIST) --new $(ECO_SYNTH_NETLIST)
+
+BASE_STAMPS := $(STAMPS)
+STAMPS      := $(ECO_STAMPS)
+$(eval $(call content_stamp,eco_synth,$(ECO_RTL_FILES) tools/synth.tcl tools/tools.mk $(FUNC_SDC),TOP=$(TOP) LANES=$(LANES)))
+$(eval $(call content_stamp,eco_patch,$(ECO_SYNTH_NETLIST) $(ECO_BASE_NETLIST) eco/patch.py,))
+STAMPS      := $(BASE_STAMPS)
+
+$(ECO_SYNTH_NETLIST): $(ECO_STAMPS)/eco_synth.sha
+	rm -rf $(ECO_SYNTH_DIR)
+	mkdir -p $(ECO_SYNTH_DIR)/reports
+	RTL_FILES="$(ECO_RTL_FILES)" SDC=$(FUNC_SDC) NETLIST=$@ STAGE_DIR=$(ECO_SYNTH_DIR)/stages REPORT_DIR=$(ECO_SYNTH_DIR)/reports \
+	  $(SYNTHESIZE) > $(ECO_SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(ECO_SYNTH_DIR)/synth.log; exit 1; }
+	cp $(ECO_SYNTH_DIR)/reports/cell_count.txt $(ECO_SYNTH_DIR)/cell_count.txt
+	cat $(ECO_SYNTH_DIR)/cell_count.txt
+
+# The finished netlist is written by the finishing stage beside its DEF.
+$(ECO_BASE_NETLIST): $(FINAL_DEF)
+
+# FUNCTIONAL PATCH
+# The patch is the difference between the finished base netlist and the ECO synthesis, with
+# base logic reused wherever it computes the same function. The script checks the patched
+# netlist against the ECO synthesis by simulation and exits non-zero on any difference, and the
+# patched netlist it writes goes to the equivalence tool with the registers paired by name.
+$(ECO_PATCH_JSON): $(ECO_STAMPS)/eco_patch.sha
+	$(ECO_PATCH_TOOL) --out $@ --summary $(ECO_DIR)/patch.txt --netlist-out $(ECO_DIR)/$(TOP)_patched.v \
+	  > $(ECO_DIR)/patch.log 2>&1 || { tail -20 $(ECO_DIR)/patch.log; exit 1; }
+	grep -E '^(cells|registers|verification)' $(ECO_DIR)/patch.log
+
+.PHONY: eco-synth eco-patch eco-patch-bad eco-patch-equivalence
+
+eco-synth: $(ECO_SYNTH_NETLIST)
+
+eco-patch: $(ECO_PATCH_JSON)
+
+eco-patch-equivalence: $(ECO_PATCH_JSON)
+	$(EQUIVALENCE) netlist $(ECO_SYNTH_NETLIST) $(ECO_DIR)/$(TOP)_patched.v $(ECO_DIR)/equivalence
+
+# The nets of the first two reconnections are swapped, and the check must fail on it.
+eco-patch-bad: $(ECO_SYNTH_NETLIST) $(ECO_BASE_NETLIST)
+	@mkdir -p $(ECO_DIR)/bad
+	$(ECO_PATCH_TOOL) --out $(ECO_DIR)/bad/patch.json --inject-fault > $(ECO_DIR)/bad/patch.log 2>&1; status=$$?; \
+	  if [ $$status -eq 0 ] || ! grep -q '^verification FAIL' $(ECO_DIR)/bad/patch.log; then \
+	    tail -20 $(ECO_DIR)/bad/patch.log; echo "bad patch not caught (exit $$status): see $(ECO_DIR)/bad/patch.log"; exit 1; fi
+	grep -E '^(FAULT|verification FAIL)' $(ECO_DIR)/bad/patch.log

@@ -1,0 +1,58 @@
+# ECO LAYOUT
+# The netlist patch goes onto the base revision's finished database, which is read and never
+# written. The layout then passes through the base's own finishing stage and GDS merge, with
+# their outputs moved to the ECO's folders by the environment.
+ifndef ECO_PATCH_JSON
+$(error eco/eco_layout.mk must be included after eco/eco.mk)
+endif
+
+ECO_LAYOUT_PATCH ?= $(ECO_PATCH_JSON)
+ECO_LAYOUT_DIR   := $(ECO_DIR)/layout
+ECO_FINISH_DIR   := $(ECO_DIR)/finish
+
+ECO_LAYOUT_DEF := $(ECO_LAYOUT_DIR)/9_eco.def
+ECO_FINAL_DEF  := $(ECO_FINISH_DIR)/8_finish.def
+ECO_FINAL_GDS  := $(ECO_FINISH_DIR)/$(TOP).gds
+BASE_SPEF      := $(FINISH_DIR)/$(TOP).spef
+
+.PHONY: eco-layout eco-finish eco-gds clean-eco-layout
+
+# The finishing stage writes its SPEF together with its DEF.
+$(BASE_SPEF): $(FINAL_DEF)
+	@test -s $@
+
+# PATCHED LAYOUT
+$(ECO_LAYOUT_DEF): private export ECO_PATCH := $(ECO_LAYOUT_PATCH)
+$(ECO_LAYOUT_DEF): private export IN_SPEF := $(BASE_SPEF)
+$(ECO_LAYOUT_DEF): private export OUT_NETLIST := $(ECO_LAYOUT_DIR)/$(TOP).v
+$(eval $(call content_stamp,eco_layout,$(FINAL_DEF) $(BASE_SPEF) $(ECO_LAYOUT_PATCH) eco/eco_layout.tcl \
+  flow/bank_cells.tcl $(FUNC_SDC) $(LAYOUT_SETTINGS),THREADS=$(THREADS)))
+$(ECO_LAYOUT_DEF): $(STAMPS)/eco_layout.sha
+	$(call layout_stage,eco/eco_layout.tcl,$(FINISH_DIR)/8_finish,$(ECO_LAYOUT_DIR)/9_eco)
+	grep -h '^eco: [0-9]* cells added' $(ECO_LAYOUT_DIR)/9_eco.log
+
+# FINISHING
+# The folder holds the same file names as the base's, so the hand-off views can be written
+# from it with VIEWS_FROM=$(ECO_FINISH_DIR).
+$(ECO_FINAL_DEF): private export OUT_NETLIST := $(ECO_FINISH_DIR)/$(TOP).v
+$(ECO_FINAL_DEF): private export OUT_SPEF := $(ECO_FINISH_DIR)/$(TOP).spef
+$(eval $(call content_stamp,eco_finish,$(ECO_LAYOUT_DEF) flow/finish.tcl,))
+$(ECO_FINAL_DEF): $(STAMPS)/eco_finish.sha
+	$(call layout_stage,flow/finish.tcl,$(ECO_LAYOUT_DIR)/9_eco,$(ECO_FINISH_DIR)/8_finish)
+
+$(eval $(call content_stamp,eco_gds,$(ECO_FINAL_DEF) flow/gds.py,))
+$(ECO_FINAL_GDS): $(STAMPS)/eco_gds.sha
+	IN_DEF=$(ECO_FINAL_DEF) OUT_GDS=$@ $(GDS_PYTHON) flow/gds.py > $(ECO_FINISH_DIR)/gds.log 2>&1 \
+	  || { tail -20 $(ECO_FINISH_DIR)/gds.log; exit 1; }
+	tail -1 $(ECO_FINISH_DIR)/gds.log
+
+eco-layout: $(ECO_LAYOUT_DEF)
+
+eco-finish: $(ECO_FINAL_DEF)
+
+eco-gds: $(ECO_FINAL_GDS)
+
+clean: clean-eco-layout
+
+clean-eco-layout:
+	rm -rf $(ECO_LAYOUT_DIR) $(ECO_FINISH_DIR) $(STAMPS)/eco_layout.sha $(STAMPS)/eco_finish.sha $(STAMPS)/eco_gds.sha

@@ -42,7 +42,10 @@ set_keep_registers
 set_reset_inputs {rst_core_n rst_cfg_n}
 
 # DESIGN
-read_rtl -top $::env(TOP) -parameter LANES=$::env(LANES) {*}$::env(RTL_FILES)
+# Values that the RTL leaves open, such as a read select of the three reference banks at 3,
+# take the values that Yosys 0.68 gives them. The sign-off comparison reads the RTL with Yosys
+# and can't follow a value chosen freely there.
+read_rtl -undefined yosys68 -top $::env(TOP) -parameter LANES=$::env(LANES) {*}$::env(RTL_FILES)
 link_design
 
 # Clock gates stay even where an enable is constant.
@@ -68,7 +71,9 @@ if {[llength $guard_endpoints] != 22} {
 set_path_margin 2.6 -to $guard_endpoints
 
 # BUILD
-synthesize -stages $::env(STAGE_DIR)
+# Rewrites that can't be proved without the stage netlists are left out, because the sign-off
+# comparison gets none. The profile magnitude otherwise shares one adder under its compare.
+synthesize -provable -stages $::env(STAGE_DIR)
 write_netlist $::env(NETLIST)
 
 # REPORTS

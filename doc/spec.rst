@@ -587,7 +587,7 @@ flop counted as a scan flop: core area = (standard-cell area + SRAM area) /
   registers and routing, and the rest of it is blocked.
 - The lanes form a band below the SRAM columns, lane 0 at the west beside
   the delay-line head. The guard group sits at the south-west by the tap
-  pins, placed at 47% density so that the ECO fits beside it (see the
+  pins, placed at 46.5% density so that the ECO fits beside it (see the
   reservation below). The SSB unit sits by the SSS pins, and the bridge and register
   merge in the north middle by the register port. Port registers sit within
   50 um of their pins.

@@ -42,7 +42,7 @@ set sram_halo 55.0                   ;# east and west of each SRAM
 set sram_pin_halo 6.0                ;# north and south, in front of the pins
 set channel 60.0
 set bank_fence_rows 6
-set guard_density 0.47               ;# room for the ECO: at most 55% with 400 more cells
+set guard_density 0.465              ;# room for the ECO: at most 55% with 400 more cells
 set band_density 0.60
 set unit_density 0.60
 set min_region_width 50.0

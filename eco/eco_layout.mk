@@ -56,3 +56,11 @@ clean: clean-eco-layout
 
 clean-eco-layout:
 	rm -rf $(ECO_LAYOUT_DIR) $(ECO_FINISH_DIR) $(STAMPS)/eco_layout.sha $(STAMPS)/eco_finish.sha $(STAMPS)/eco_gds.sha
+
+# FROZEN OBJECTS
+# The sign-off's frozen table holds the tree, pins, outline and TopMetal1. The SRAM places and
+# the Metal5 supply shapes are compared here, base against ECO.
+.PHONY: check-frozen
+
+check-frozen: $(FINAL_DEF) $(ECO_FINAL_DEF)
+	$(PYTHON) flow/check_frozen.py $(FINAL_DEF) $(ECO_FINAL_DEF)

@@ -64,3 +64,20 @@ clean-eco-layout:
 
 check-frozen: $(FINAL_DEF) $(ECO_FINAL_DEF)
 	$(PYTHON) flow/check_frozen.py $(FINAL_DEF) $(ECO_FINAL_DEF)
+
+# SIMULATION CHECKS
+# Scan shift through every chain of the ECO netlist, with its own chain report, and the
+# four-state runs of the patched RTL and of that netlist, with the base's targets.
+.PHONY: eco-sim-checks
+
+eco-sim-checks: $(ECO_LAYOUT_DEF) $(ECO_RTL_FILES)
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) sim-checks SIM_NETLIST=$(ECO_LAYOUT_DIR)/$(TOP).v \
+	  SIM_RTL="$(ECO_RTL_FILES)" CHAIN_REPORT=$(ECO_LAYOUT_DIR)/reports/scan_chains.rpt CHECK_DIR=$(ECO_DIR)/checks
+
+# HAND-OFF VIEWS
+# The ECO revision's views go to their own folder, from its own finished layout.
+.PHONY: views-eco
+
+views-eco: $(ECO_FINAL_DEF) $(ECO_FINAL_GDS)
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) views VIEWS_FROM=$(ECO_FINISH_DIR) \
+	  VIEWS_DIR=$(ECO_DIR)/views VIEWS_TAG=eco_

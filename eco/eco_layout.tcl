@@ -953,6 +953,28 @@ puts "eco: [llength $unrouted] nets with pins and no wires [lrange $unrouted 0 9
 
 set chains_after [trace_chains]
 check_chains $chains_after
+
+# The chain report takes the form of the stitching stage's, for the scan shift simulation.
+set chain_report [open $::env(REPORT_DIR)/scan_chains.rpt w]
+set index 0
+foreach chain $chains_after {
+  set length 0.0
+  set last ""
+  foreach inst [lindex $chain 1] {
+    set point [center $inst]
+    if {$last ne ""} {
+      set length [expr {$length + abs([lindex $point 0] - [lindex $last 0]) + abs([lindex $point 1] - [lindex $last 1])}]
+    }
+    set last $point
+  }
+  puts $chain_report [format "chain %d  %s  %d flops  %.0f um" $index [lindex $chain 0] [llength [lindex $chain 1]] \
+    [expr {$length / [$block getDbUnitsPerMicron]}]]
+  foreach inst [lindex $chain 1] {
+    puts $chain_report "  [string map {\\ ""} [$inst getName]]"
+  }
+  incr index
+}
+close $chain_report
 for {set index 0} {$index < [llength $chains_after]} {incr index} {
   set port [$block findBTerm "scan_out\[$index\]"]
   if {[$port getNet] eq "NULL" || [net_driver [$port getNet]] eq ""} {

@@ -1,8 +1,10 @@
 # HAND-OFF VIEWS
 # The views are written from the outputs of the finishing stage. VIEWS_FROM can
 # name another folder that holds the same files (8_finish.odb, 8_finish.def and
-# the GDS), which is then taken as it is.
+# the GDS), which is then taken as it is. VIEWS_TAG keeps the stamps of such a
+# second set apart from the base's.
 VIEWS_DIR     ?= build/views
+VIEWS_TAG     ?=
 VIEWS_FROM    ?= $(FINISH_DIR)
 VIEWS_CORNERS ?= slow fast typ
 VIEWS_SDC     := constraints/$(TOP)_views.sdc
@@ -27,8 +29,8 @@ $(VIEWS_DB): $(VIEWS_DEF)
 	@test -s $@
 
 # NETLIST AND PARASITICS
-$(eval $(call content_stamp,views_netlist,$(VIEWS_DB) flow/views.tcl,VIEWS_FROM=$(VIEWS_FROM)))
-$(VIEWS_DIR)/$(TOP).spef: $(STAMPS)/views_netlist.sha
+$(eval $(call content_stamp,views_$(VIEWS_TAG)netlist,$(VIEWS_DB) flow/views.tcl,VIEWS_FROM=$(VIEWS_FROM)))
+$(VIEWS_DIR)/$(TOP).spef: $(STAMPS)/views_$(VIEWS_TAG)netlist.sha
 	@mkdir -p $(VIEWS_REPORTS)
 	VIEW=netlist IN_DB=$(VIEWS_DB) OUT_NETLIST=$(VIEWS_DIR)/$(TOP).v OUT_SPEF=$@ \
 	  $(LAYOUT) flow/views.tcl > $(VIEWS_REPORTS)/netlist.log 2>&1 || { tail -20 $(VIEWS_REPORTS)/netlist.log; exit 1; }
@@ -37,17 +39,17 @@ $(VIEWS_DIR)/$(TOP).v: $(VIEWS_DIR)/$(TOP).spef
 	@test -s $@
 
 # ABSTRACT
-$(eval $(call content_stamp,views_lef,$(VIEWS_DB) flow/views.tcl,VIEWS_FROM=$(VIEWS_FROM)))
-$(VIEWS_DIR)/$(TOP).lef: $(STAMPS)/views_lef.sha
+$(eval $(call content_stamp,views_$(VIEWS_TAG)lef,$(VIEWS_DB) flow/views.tcl,VIEWS_FROM=$(VIEWS_FROM)))
+$(VIEWS_DIR)/$(TOP).lef: $(STAMPS)/views_$(VIEWS_TAG)lef.sha
 	@mkdir -p $(VIEWS_REPORTS)
 	VIEW=lef IN_DB=$(VIEWS_DB) OUT_LEF=$@ \
 	  $(LAYOUT) flow/views.tcl > $(VIEWS_REPORTS)/lef.log 2>&1 || { tail -20 $(VIEWS_REPORTS)/lef.log; exit 1; }
 
 # TIMING MODELS
 # One session for each corner.
-$(foreach corner,$(VIEWS_CORNERS),$(eval $(call content_stamp,views_lib_$(corner),$(VIEWS_DB) $(VIEWS_DIR)/$(TOP).spef \
+$(foreach corner,$(VIEWS_CORNERS),$(eval $(call content_stamp,views_$(VIEWS_TAG)lib_$(corner),$(VIEWS_DB) $(VIEWS_DIR)/$(TOP).spef \
   flow/views.tcl $(VIEWS_SDC) $(FUNC_SDC),VIEWS_FROM=$(VIEWS_FROM) CORNER=$(corner))))
-$(VIEWS_DIR)/$(TOP)_%.lib: $(STAMPS)/views_lib_%.sha
+$(VIEWS_DIR)/$(TOP)_%.lib: $(STAMPS)/views_$(VIEWS_TAG)lib_%.sha
 	@mkdir -p $(VIEWS_REPORTS)
 	VIEW=lib CORNER=$* IN_DB=$(VIEWS_DB) IN_SPEF=$(VIEWS_DIR)/$(TOP).spef SDC=$(VIEWS_SDC) OUT_LIB=$@ \
 	  $(LAYOUT) flow/views.tcl > $(VIEWS_REPORTS)/lib_$*.log 2>&1 || { tail -20 $(VIEWS_REPORTS)/lib_$*.log; exit 1; }

@@ -16,7 +16,7 @@ gds = "build/eco/finish/mandevilla_lqm.gds"
 start = "build/finish/8_finish.def"
 keep = ["clock_tree", "pins", "pin_order", "outline"]
 layers = ["TopMetal1"]
-except = ["u_backoff.step2_en"]
+except = ["u_backoff.step2_en*"]
 reason = "step2_en is the one register that the ECO adds, and it joins an existing leaf of the GUARD_CTRL gated clock as a new sink"
 
 # GOALS

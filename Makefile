@@ -3,6 +3,7 @@ LANES   ?= 5
 THREADS ?= 8
 PYTHON  ?= python3
 CONFIG  := signoff/$(TOP).toml
+ECO_CONFIG := signoff/$(TOP)_eco.toml
 
 FUNC_SDC    := constraints/$(TOP)_func.sdc
 RESERVE_SDC := constraints/$(TOP)_reserve.sdc
@@ -162,10 +163,12 @@ early: $(PLACED_DEF)
 	signoff run $(CONFIG) --early $(PLACED_DEF) --out build/signoff/early
 
 # WHOLE SIGN-OFF
-# Builds every stage from the RTL to the GDS and the hand-off views, runs the project's own
-# checks, then the sign-off command on the result.
-signoff: gds picture views check-floorplan check-clock sim-checks equivalence-place
+# Builds both revisions from the RTL to the GDS and the hand-off views, runs the project's own
+# checks on each, then the sign-off command on the base and on the ECO revision.
+signoff: gds picture views check-floorplan check-clock sim-checks equivalence-place eco-room \
+  eco-gds check-frozen eco-sim-checks views-eco
 	signoff run $(CONFIG) --out build/signoff/full
+	signoff run $(ECO_CONFIG) --out build/signoff/eco
 
 # CONTINUOUS INTEGRATION
 ci:

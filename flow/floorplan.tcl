@@ -23,7 +23,6 @@ set dbu [[$db getTech] getDbUnitsPerMicron]
 
 # SETTINGS
 set utilization 0.52
-set aspect 2.0
 set margin_x 10.08                   ;# whole sites
 set margin_y 11.34                   ;# whole rows
 set row_height 3.78
@@ -106,11 +105,19 @@ foreach inst [$block getInsts] {
   set std_area [expr {$std_area + [cell_area $master]}]
 }
 
-set core_area [expr {($std_area + $sram_area) / $utilization}]
-set rows [expr {int(round(sqrt($core_area / $aspect) / $row_height))}]
+# The outline was sized from the netlist of the RTL freeze (run r02) and is
+# fixed since. A later netlist of the same RTL, from changed synthesis
+# settings, would give a core a site wider or narrower, so the frozen core is
+# kept and the utilization it gives is checked against the target instead.
+set rows 263
+set sites 4141
 set core_height [expr {$rows * $row_height}]
-set sites [expr {int(round($core_area / $core_height / $site_width))}]
 set core_width [expr {$sites * $site_width}]
+set sized_area [expr {($std_area + $sram_area) / $utilization}]
+if {abs($core_width * $core_height / $sized_area - 1.0) > 0.01} {
+  error [format "floorplan: the frozen core is %.1f%% off the area that %.0f%% utilization gives" \
+    [expr {100.0 * ($core_width * $core_height / $sized_area - 1.0)}] [expr {100.0 * $utilization}]]
+}
 
 set x0 $margin_x
 set y0 $margin_y

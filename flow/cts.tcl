@@ -40,9 +40,10 @@ set sram_hold_extra 0.1
 set sdc_hold_uncertainty 0.05
 
 # PORT BUFFERS
-# A port that switches must meet a buffer, or a flop, before any logic. An
-# input may fan out to flops, but an output net must carry nothing else, not
-# even the scan input of the next flop in a chain. Ports that placement left
+# A port that switches must meet a buffer, or a flop's data input, before any
+# logic. A reset pin counts as logic. An input may fan out to flops, but an
+# output net must carry nothing else, not even the scan input of the next
+# flop in a chain. Ports that placement left
 # otherwise get a buffer at their pin. The clock ports are left to the tree.
 set port_buffer [[ord::get_db] findMaster sg13g2_buf_4]
 set clock_ports [lmap clock [all_clocks] {get_full_name [lindex [get_property $clock sources] 0]}]
@@ -57,7 +58,9 @@ foreach bterm [$block getBTerms] {
   set iterms [$net getITerms]
   set logic [expr {[$bterm getIoType] ne "INPUT" && [llength $iterms] > 1}]
   foreach iterm $iterms {
-    if {![regexp {^sg13g2_(buf|inv|dlygate|s?df)} [[[$iterm getInst] getMaster] getName]]} {
+    set master [[[$iterm getInst] getMaster] getName]
+    set pin [[$iterm getMTerm] getName]
+    if {![regexp {^sg13g2_(buf|inv|dlygate)} $master] && !([regexp {^sg13g2_s?df} $master] && $pin in {D SCD})} {
       set logic 1
     }
   }

@@ -118,6 +118,7 @@ equivalence-place: equivalence $(PLACED_NETLIST)
 # Scan shift through every chain of the placed netlist, and four-state runs of the RTL and of
 # that netlist (sim-checks).
 include tools/checks.mk
+include tools/mutants.mk
 
 # CLOCK TREE, ROUTING AND FINISHING
 include flow/stages.mk

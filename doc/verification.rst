@@ -60,8 +60,25 @@ The figures below are from the mutant and coverage run on commit 971b1cd.
   equivalent) and 19 of 20 in control logic.
 
 Two mutants of the default draw survive, and five more of the draws with
-seeds 1 and 2. We looked for a legal stimulus for each and found none. The
-reasons below come from reading the RTL, not from a proof.
+seeds 1 and 2. We looked for a legal stimulus for each and found none.
+
+- The bridge ``held_load`` mutant is proved equal to the unchanged RTL at the
+  bridge's ports (``make mutant-proofs``, run r08). The proof runs from a
+  reset of both domains with the top's reset derivation, both resets free
+  afterwards, and at least two clk_core edges in every clk_cfg period, which
+  the specified clocks (7.272 ns and 20 ns) give. With slower core clocking
+  the mutant can be seen.
+- The ``winner_power`` mutant is not proved. Its proof over the ingress,
+  correlator and profile units ran out of its 1,200 s budget without an
+  answer, and the target fails on it. It stays a survivor, argued below.
+- The reasons for the other mutants below come from reading the RTL, not
+  from a proof.
+
+The same bridge proof without the clock-ratio assumption found a trace that
+the unchanged RTL follows too: after a clk_cfg reset, with clk_core stopped
+for several clk_cfg cycles, a new request can be acknowledged with the
+previous transfer's stale acknowledge before the core runs it. The
+specified clocks exclude it, and the bench does not test it.
 
 .. list-table::
    :header-rows: 1

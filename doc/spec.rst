@@ -614,6 +614,42 @@ The outline was fixed at RTL freeze from the five-lane netlist (run r02):
    * - Utilization at the outline
      - 52.0%, rising to 56.0% with the clock tree, repair and hold buffers (run r04)
 
+Room for the ECO
+~~~~~~~~~~~~~~~~
+
+The functional ECO goes onto the routed base with the clock tree, SRAMs,
+pins and grid frozen and at most 400 cells added or moved, so the base
+keeps room for it where the guard loop sits. ``make eco-room`` reports each
+item on the routed database and fails when one is missing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Reserved
+     - Why
+   * - Guard region density
+     - placed at 46.5%, 47.1% after the tree and repairs
+     - 400 more cells of the group's average size leave it at 54.5%, within
+       the 55% that keeps the new cells next to the loop
+   * - Clock leaves
+     - the four leaves of the ``GUARD_CTRL`` gated clock drive 2 to 3 sinks
+       each, against the limit of 8
+     - the new ``step2_en`` flop shares that gate and joins a leaf without a
+       change to the tree
+   * - Scan chains
+     - six clk_core chains of 913 flops and one of 914, chain 0 passing the
+       control registers
+     - the new flop joins chain 0 and the chains stay within one flop
+   * - Guard loop setup slack
+     - at least 2.2 ns in the base (synthesis margin and placement reserve)
+     - the step-of-two compare and its select add about 1.2 ns to the loop
+   * - Routing
+     - the global route is clean from 0.1 to 0.2 of reserve on Metal4 and
+       Metal5, and Metal2 to Metal5 are 39% to 84% used over the region
+       (adjustments counted as used)
+     - the patch's nets route in the region without touching other wires
+
 Pins are given in the interface notes. The tap pins are at the west end of
 the south edge and the command pins at the east end, about 1.9 mm apart,
 which is why the guard's output has a pipeline stage of its own.

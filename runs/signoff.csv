@@ -2,16 +2,16 @@ name,figure,value
 mandevilla_lqm,bench_cycles,41194
 mandevilla_lqm,bench_guard_latency_cycles,6
 mandevilla_lqm,bench_pass_cycles,9170
-mandevilla_lqm,cell_area_um2,750897
+mandevilla_lqm,cell_area_um2,750541
 mandevilla_lqm,core_area_um2,1.97603e+06
 mandevilla_lqm,die_area_um2,2.04161e+06
-mandevilla_lqm,excepted_endpoints,4564
+mandevilla_lqm,excepted_endpoints,4560
 mandevilla_lqm,exceptions,16
-mandevilla_lqm,hold_slack_ns,0.094916
+mandevilla_lqm,hold_slack_ns,0.105562
 mandevilla_lqm,max_delays_ns,7.272
 mandevilla_lqm,period_ns,7.272
-mandevilla_lqm,power_mw,40.18
-mandevilla_lqm,setup_slack_ns,0.440429
-mandevilla_lqm,synth_cells,33738
-mandevilla_lqm,timed_endpoints,31065
-mandevilla_lqm,wire_length_um,2.59762e+06
+mandevilla_lqm,power_mw,39.4379
+mandevilla_lqm,setup_slack_ns,1.03672
+mandevilla_lqm,synth_cells,33811
+mandevilla_lqm,timed_endpoints,31063
+mandevilla_lqm,wire_length_um,2.61573e+06

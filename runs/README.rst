@@ -68,3 +68,53 @@ Records of the runs that decided something are beside this table.
      - 0
      - 750,897
      - r05-whole-signoff.rst
+   * - r06
+     - 3d0d437
+     - clean-checkout ``make signoff`` of the r05 layout
+     - +0.440 (func, slow)
+     - 0
+     - +0.095 (fast)
+     - 0
+     - 0
+     - 750,897
+     - r06-clean-checkout.rst
+   * - r07
+     - 4e83f1b
+     - final base: ECO room, provable synthesis, whole sign-off recorded
+     - +1.037 (func, slow)
+     - 0
+     - +0.106 (fast)
+     - 0 (clean from 0.1 to 0.2 on Metal4 and Metal5)
+     - 0
+     - 750,541
+     - r07-base-closure.rst
+   * - r08
+     - e384275
+     - unit proofs of the surviving mutants
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - r08-mutant-proofs.rst
+   * - r09
+     - 894ac37
+     - ECO revision on the final base, whole sign-off recorded
+     - +1.037 (func, slow); guard loop 1.433
+     - 0
+     - +0.106 (fast)
+     - 0
+     - 0
+     - 752,992 (277 cells added, 0 moved)
+     - r09-eco-round.rst
+   * - r10
+     - 894ac37
+     - clean-checkout ``make signoff`` of both revisions
+     - +1.037 / +1.037 (base / ECO, func, slow)
+     - 0
+     - +0.106 / +0.106 (fast)
+     - 0
+     - 0
+     - 750,541 / 752,992
+     - r10-clean-checkout-both.rst

@@ -15,3 +15,20 @@ mandevilla_lqm,setup_slack_ns,1.03672
 mandevilla_lqm,synth_cells,33811
 mandevilla_lqm,timed_endpoints,31063
 mandevilla_lqm,wire_length_um,2.61573e+06
+mandevilla_lqm-eco,bench_cycles,41194
+mandevilla_lqm-eco,bench_guard_latency_cycles,6
+mandevilla_lqm-eco,bench_pass_cycles,9170
+mandevilla_lqm-eco,cell_area_um2,752992
+mandevilla_lqm-eco,core_area_um2,1.97603e+06
+mandevilla_lqm-eco,die_area_um2,2.04161e+06
+mandevilla_lqm-eco,eco_cells_added_or_moved,277
+mandevilla_lqm-eco,excepted_endpoints,4562
+mandevilla_lqm-eco,exceptions,16
+mandevilla_lqm-eco,hold_slack_ns,0.10558
+mandevilla_lqm-eco,max_delays_ns,7.272
+mandevilla_lqm-eco,period_ns,7.272
+mandevilla_lqm-eco,power_mw,39.49
+mandevilla_lqm-eco,setup_slack_ns,1.03672
+mandevilla_lqm-eco,synth_cells,34016
+mandevilla_lqm-eco,timed_endpoints,31069
+mandevilla_lqm-eco,wire_length_um,2.63147e+06

@@ -2,9 +2,43 @@ Mandevilla-LQM integration notes
 ================================
 
 The chip carries two instances of ``mandevilla_lqm``, one per carrier path.
-Each is hardened once and delivered as GDS, LEF, Liberty (slow and fast
-corners), the final netlist, SPEF and the constraints of both modes. These
-notes give what the chip level must provide around the block.
+The block is hardened once for each revision and delivered as GDS, LEF,
+Liberty (slow, typical and fast corners), the final netlist, SPEF and the
+constraints of both modes. These notes give what the chip level must
+provide around the block.
+
+Revisions
+---------
+
+Two revisions are delivered. They share the outline, the pins and their
+order, the clock tree, the SRAM places and the power grid, so either can be
+placed in the same slot of the chip floorplan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Guard rule
+     - Views
+     - Sign-off
+   * - Base
+     - the attenuation command steps by one; ``GUARD_CTRL`` bit 16 is
+       reserved, reads 0 and ignores writes
+     - ``make views``, in ``build/views``
+     - runs r07 and r10
+   * - ECO (``step2_en``)
+     - with ``GUARD_CTRL.step2_en`` (bit 16) set, the command steps by two
+       when the envelope exceeds its threshold by half again; the bit resets
+       to 0, and with it clear the block behaves as the base revision
+     - ``make views-eco``, in ``build/eco/views``
+     - runs r09 and r10
+
+Take the base revision until the operator has approved the step-of-two
+rule, and the ECO revision after. Both instances should take the same
+revision, so that software sees the same register map on both carrier
+paths. The ECO revision was made by an ECO on the base layout (run r09),
+and its timing differs from the base's only inside the guard loop: the
+models and the port timing below are the same for both.
 
 Placement and pins
 ------------------
@@ -43,15 +77,18 @@ must come out of the chip's own share of the supply budget.
 The feed points are listed under ``[power]`` in the sign-off configuration.
 ``flow/power_sources.py`` writes them from the routed DEF, and must be run
 again when the grid or the outline changes. At the 180 um pitch there are
-198 VDD points and 165 VSS points. In run r04 the static drop inside the
-block was 2.79 mV (0.23%) on VDD and 2.31 mV (0.19%) on VSS, at 40.2 mW on
-the workload at the typical corner.
+198 VDD points and 165 VSS points. In run r10 the static drop inside the
+block was 2.21 mV (0.18%) on VDD and 2.85 mV (0.24%) on VSS in both
+revisions, at 39.4 mW (base) and 39.5 mW (ECO revision) on the workload at
+the typical corner.
 
 Hand-off views
 --------------
 
 The views are made from the finished layout by ``make views`` and land in
-``build/views``. They are built files and are not committed.
+``build/views``, and those of the ECO revision by ``make views-eco`` in
+``build/eco/views``, with the same file names. They are built files and are
+not committed.
 
 .. list-table::
    :header-rows: 1
@@ -163,9 +200,10 @@ Liberty check found a missing hold arc and the slow and fast models swapped.
 The SPEF check found the 33 flop outputs left without parasitics by the
 netlist and SPEF of a trial finishing stage.
 
-The figures below come from ``make views`` on the finished layout of run
-r04. The clock-to-output is the arrival at the pins with the constraints'
-loads and 5% on-chip variation.
+The figures below come from ``make views`` and ``make views-eco`` in run
+r10, which gave the same figures for both revisions. The
+clock-to-output is the arrival at the pins with the constraints' loads and
+5% on-chip variation.
 
 .. list-table::
    :header-rows: 1
@@ -174,20 +212,21 @@ loads and 5% on-chip variation.
      - ``dfe_atten`` late / early (ns)
      - ``cfg_rdata`` late / early (ns)
    * - slow
-     - 2.178 / 1.906
-     - 1.189 / 0.899
+     - 1.999 / 1.749
+     - 1.198 / 0.901
    * - typ
-     - 1.398 / 1.215
-     - 0.762 / 0.576
+     - 1.286 / 1.117
+     - 0.768 / 0.577
    * - fast
-     - 0.956 / 0.832
-     - 0.514 / 0.388
+     - 0.876 / 0.761
+     - 0.517 / 0.389
 
 What is not checked
 ~~~~~~~~~~~~~~~~~~~
 
-- The layout these views come from has not passed sign-off, and the views
-  are only as good as it is.
+- The views are read back by the checks above and are only as good as the
+  layouts they come from, which passed the whole sign-off runs of r10 and
+  r09.
 - The GDS is not checked here. Its rule and layout-versus-schematic checks
   belong to sign-off.
 - The SPEF is one extraction with the flow's nominal rules, and every model

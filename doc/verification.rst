@@ -70,7 +70,8 @@ seeds 1 and 2. We looked for a legal stimulus for each and found none.
   the mutant can be seen.
 - The ``winner_power`` mutant is not proved. Its proof over the ingress,
   correlator and profile units ran out of its 1,200 s budget without an
-  answer, and the target fails on it. It stays a survivor, argued below.
+  answer, and the target fails on it. A run with a 3,600 s budget also ended
+  without an answer. It stays a survivor, argued below.
 - The reasons for the other mutants below come from reading the RTL, not
   from a proof.
 

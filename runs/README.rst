@@ -118,3 +118,13 @@ Records of the runs that decided something are beside this table.
      - 0
      - 750,541 / 752,992
      - r10-clean-checkout-both.rst
+   * - r11
+     - d952fb9
+     - clean-checkout ``make signoff`` of both revisions, release runs of 1.0
+     - +1.037 / +1.037 (base / ECO, func, slow)
+     - 0
+     - +0.106 / +0.106 (fast)
+     - 0
+     - 0
+     - 750,541 / 752,992
+     - r11-release.rst

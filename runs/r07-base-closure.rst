@@ -227,9 +227,10 @@ of the last run the check proves 20,358 of 20,695 points and leaves 337 to
 
     note: not a full proof: 337 of 20695 compare points rest on 20000 random cycles
 
-The clean-checkout run r10 rebuilt the same netlist and layout, and there
-the same check left 176 points, all of them lane products (160) and SSB
-products (16). The cause of the difference was not found (r10).
+The clean-checkout runs r10 and r11 rebuilt the same netlist and layout.
+The same check left 176 points in r10, all of them lane products (160) and
+SSB products (16), and 337 in r11, so the undecided set changes from run to
+run.
 
 The project's equivalence job in CI proves the same netlists completely,
 because it works on Yosys's word-level reference with the synthesis stage

@@ -100,7 +100,11 @@ Results
      - difference at ``bus_addr`` in frame 37, replayed in simulation
    * - Mutant 107 (``make mutant-proofs``)
      - proved, 20 s
-     - **no answer** after 1,131 s, budget used up (1,129 s in an earlier run)
+     - **no answer** after 1,131 s, budget used up (1,129 s and 1,124 s in
+       other runs)
+   * - Mutant 107, 3,600 s budget (by hand, during r11)
+     - proved
+     - **no answer** after 2,574 s, the search's share of the budget used up
    * - Bad input, loads in WAIT (``make mutant-proofs-bad``)
      - proved
      - difference at ``bus_we`` in frame 39, in 5 s
@@ -116,7 +120,9 @@ have no reset). A rerun by hand that lets those registers be chosen after the
 reset, which is a weaker claim, also ended without an answer after 1,133 s.
 The proof needs an invariant that ties the profile's ``sequence_count`` to the
 correlator's ``result_step`` and bounds the next pass end by the pass length
-and the strobe spacing, and the tool did not find one.
+and the strobe spacing, and the tool did not find one. Three times the budget
+on a faster machine ended the same way, so more time alone is not expected
+to settle it.
 
 What is proved and what is not
 ------------------------------

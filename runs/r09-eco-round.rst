@@ -192,12 +192,25 @@ stage's extracted timing.
      - complete: 39 outputs, 6,514 registers, 1,116 macro inputs
      - complete: 39 outputs, 6,515 registers, 1,116 macro inputs
    * - RTL comparison points resting on random cycles
-     - 176 of 20,695
-     - 338 of 20,698
+     - 176 of 20,695 (337 in r11)
+     - 338 of 20,698 (338 in r11)
 
 The equivalence of the ECO's final netlist to the synthesized patched RTL
 (``equiv``) proved every point. The RTL comparison (``rtl``) left 338
 points to random cycles with no difference found: the lane and SSB products
 as in the base, and the profile bank address from the lag times 683, which
-the base's run of r10 proved and this netlist's did not (r07 lists the
+the base's comparison proves in some runs and not in others (r07 lists the
 causes).
+
+The kit's full deck
+-------------------
+
+signoff/mandevilla_lqm_eco_drc_extra.toml runs the deck with
+``decks.extra_rules = true`` on the ECO revision's GDS, as r07 does for the
+base. With ``--only drc`` on the build of r10 (``build/signoff/eco-drc-extra``)::
+
+    PASS  drc          3 of 3 items passed, 1973 s
+    drc | deck | pass | ran 862 KLayout rules; markers in build/signoff/eco-drc-extra/drc
+
+All nine marker databases are empty. Density was not checked, and the SRAMs
+are black boxes to the deck.

@@ -41,10 +41,10 @@ of both revisions, the placed netlist's equivalence, ``make eco-room``,
 
 One figure differs from r07 without a change to the netlist: the base's RTL
 comparison left 176 points of 20,695 to random cycles (the lane and SSB
-products), where r07 left 337. The cause was not found. The netlist and
-layout are the same and the prover's limit is fixed at 3,000 conflicts. The
-sign-off command here is version 1.6d, and r07 did not record its version.
-The ECO revision's comparison left 338 of 20,698.
+products), where r07 left 337. The netlist and layout are the same, and
+the next clean-checkout run (r11) left 337 again, so the undecided set
+changes from run to run. Its cause was not looked into. The ECO revision's
+comparison left 338 of 20,698.
 
 Wall time by stage
 ------------------

@@ -54,3 +54,7 @@ max = 6
 [[goal]]
 figure = "die_area_um2"
 max = 2041620
+
+[[goal]]
+figure = "power_mw"
+max = 37.0

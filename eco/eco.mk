@@ -111,3 +111,31 @@ eco-patch-bad: $(ECO_SYNTH_NETLIST) $(ECO_BASE_NETLIST)
 	  if [ $$status -eq 0 ] || ! grep -q '^verification FAIL' $(ECO_DIR)/bad/patch.log; then \
 	    tail -20 $(ECO_DIR)/bad/patch.log; echo "bad patch not caught (exit $$status): see $(ECO_DIR)/bad/patch.log"; exit 1; fi
 	grep -E '^(FAULT|verification FAIL)' $(ECO_DIR)/bad/patch.log
+
+# ECO SYNTHESIS AGAINST THE PATCHED RTL
+# The same proof as the base's equivalence target, with the ECO synthesis stages as hints. With
+# eco-patch-equivalence (patched netlist against the ECO synthesis) and the sign-off comparison
+# of the final ECO netlist against the ECO synthesis, it ties the patched RTL to the routed ECO.
+.PHONY: eco-equivalence eco-equivalence-bad
+
+eco-equivalence: $(ECO_SYNTH_NETLIST) $(ECO_RTL_FILES)
+	RTL_FILES="$(ECO_RTL_FILES)" $(EQUIVALENCE) rtl $(ECO_SYNTH_NETLIST) $(ECO_SYNTH_DIR)/stages build/equivalence/eco_synth
+
+# The bad input is the patched RTL with the step of two saturating only from 63, so 62 + 2 wraps
+# to 0, a fault that the ECO bench also runs. Only a found difference (exit 1) counts as caught.
+# The compare fault (>= for >) was tried first and ended with no answer after 8 minutes, because
+# the tool finds no relation between the registers without a reset.
+ECO_BAD_FAULT   := tests/faults/eco_clamp_62.patch
+ECO_BAD_RTL_DIR := $(ECO_DIR)/rtl_clamp_62
+ECO_BAD_WORK    := build/equivalence/eco_synth_bad
+
+eco-equivalence-bad: $(ECO_SYNTH_NETLIST) $(ECO_RTL_FILES)
+	rm -rf $(ECO_BAD_RTL_DIR)
+	mkdir -p $(ECO_BAD_RTL_DIR)
+	cp $(ECO_RTL_FILES) $(ECO_BAD_RTL_DIR)/
+	patch --directory=$(ECO_BAD_RTL_DIR) --strip=4 --fuzz=0 --batch --no-backup-if-mismatch < $(ECO_BAD_FAULT)
+	@status=0; \
+	RTL_FILES="$(patsubst $(ECO_RTL_DIR)/%,$(ECO_BAD_RTL_DIR)/%,$(ECO_RTL_FILES))" \
+	  $(EQUIVALENCE) rtl $(ECO_SYNTH_NETLIST) $(ECO_SYNTH_DIR)/stages $(ECO_BAD_WORK) || status=$$?; \
+	if [ $$status -ne 1 ]; then echo "eco-equivalence-bad: the changed RTL was not refuted (exit $$status)"; exit 1; fi; \
+	echo "eco-equivalence-bad: the changed RTL was refuted"

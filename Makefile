@@ -167,7 +167,7 @@ early: $(PLACED_DEF)
 # Builds both revisions from the RTL to the GDS and the hand-off views, runs the project's own
 # checks on each, then the sign-off command on the base and on the ECO revision.
 signoff: gds picture views check-floorplan check-clock sim-checks equivalence-place eco-room \
-  eco-equivalence eco-equivalence-bad eco-patch-equivalence eco-gds check-frozen eco-sim-checks views-eco
+  eco-room-bad eco-equivalence eco-equivalence-bad eco-patch-equivalence eco-gds check-frozen eco-sim-checks views-eco
 	signoff run $(CONFIG) --out build/signoff/full
 	signoff run $(ECO_CONFIG) --out build/signoff/eco
 

@@ -145,38 +145,101 @@ puts "cts: $gates_moved clock gates moved to the middle of their registers"
 # CLOCK TREE
 # Inverters are kept out of the tree. With them the skew came out about
 # 30 ps higher on this block, and a buffer-only tree keeps every branch upright.
-# The tree is built of buf_8 and buf_16 alone. With the smaller buffers the
-# builder drove some branches behind clock gates through buf_1 and buf_2 cells,
-# and their registers came out up to 0.52 ns after the mean arrival.
+# Leaves and branches are sized for the pins and wire they drive, from buf_2 to
+# buf_16. buf_1 is left out because it can't drive a full leaf within the slew
+# aim. Release 1.0 built the tree of buf_8 and buf_16 alone, which took 10.7 of
+# its 39.4 mW.
 clock_tree_synthesis -sink_clustering_size $cluster_size -max_skew $max_skew -no_inverters \
-  -buf_list {sg13g2_buf_8 sg13g2_buf_16}
+  -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 report_cts -out_file $report_dir/cts_tree.rpt
 
 # BANK FENCE CELLS
 source [file join [file dirname [info script]] bank_cells.tcl]
+source [file join [file dirname [info script]] clock_balance.tcl]
 puts "cts: [adopt_bank_cells] tree cells moved into the bank fences"
 
 # The tree cells that feed a fence from below were sized for the short nets
-# they had before, and now drive a wire into the channel. They are set to
-# the strongest buffer, which keeps the fenced registers near the mean
-# clock arrival.
-set strong [[ord::get_db] findMaster sg13g2_buf_16]
-set resized 0
+# they had before, and now drive a wire into the channel. Each is sized until
+# the fenced registers arrive within 0.1 ns of the clock's mean. With buf_16 on
+# every feed they arrived 0.27 ns early.
+set feeds {}
 foreach inst [$block getInsts] {
   if {![regexp {^clkbuf_} [$inst getName]] || [bank_of $inst] eq ""} {
     continue
   }
   foreach iterm [[[$inst findITerm A] getNet] getITerms] {
     set driver [$iterm getInst]
-    if {[$iterm isOutputSignal] && [bank_of $driver] eq "" && [$driver getMaster] ne $strong
-        && [regexp {^sg13g2_buf_} [[$driver getMaster] getName]]} {
-      $driver swapMaster $strong
-      incr resized
+    if {[$iterm isOutputSignal] && [bank_of $driver] eq "" && [regexp {^sg13g2_buf_} [[$driver getMaster] getName]]
+        && [lsearch -exact $feeds $driver] < 0} {
+      lappend feeds $driver
     }
   }
 }
-puts "cts: $resized tree cells below the fences resized"
 detailed_placement
+estimate_parasitics -placement
+set feed_sizes [size_drivers_to_mean $feeds clk_core slow 0.1 0.2 3 $sram_masters]
+puts "cts: [llength $feeds] tree cells below the fences sized: $feed_sizes"
+
+# GATED BRANCHES
+report_gated_offsets clk_core slow $sram_masters
+balance_gated_branches clk_core slow 0.1 150 $sram_masters
+estimate_parasitics -placement
+report_gated_offsets clk_core slow $sram_masters
+report_gated_offsets clk_core fast $sram_masters
+detailed_placement
+
+# ECO CLOCK LEAF
+# The ECO hangs its new control register on the leaf of the first control
+# register by name (u_backoff.attack[0]), as eco/patch.py picks it, and may
+# not resize a tree cell. That leaf must keep a spare sink, and its driver is
+# sized here for one more clock pin at the ECO's 100 um reach. A probe flop
+# stands there for the estimate and is removed again.
+set eco_model ""
+foreach inst [$block getInsts] {
+  set key [lindex [split [string map {\\ ""} [$inst getName]] "$"] 0]
+  if {[regexp {^u_backoff\.(attack|decay|hyst)\[} $key] && [regexp {^sg13g2_s?df} [[$inst getMaster] getName]]
+      && ($eco_model eq "" || [string compare $key $eco_model_key] < 0)} {
+    set eco_model $inst
+    set eco_model_key $key
+  }
+}
+if {$eco_model eq ""} {
+  error "cts: no control register of u_backoff for the ECO's clock leaf"
+}
+set eco_leaf [[$eco_model findITerm CLK] getNet]
+set eco_driver [clock_net_driver $eco_leaf]
+if {$eco_driver eq "" || ![regexp {^clkbuf_} [$eco_driver getName]]} {
+  error "cts: the clock of $eco_model_key comes from no tree buffer"
+}
+if {[clock_net_loads $eco_leaf] >= $cluster_size} {
+  error "cts: the ECO's clock leaf [$eco_leaf getName] has [clock_net_loads $eco_leaf] sinks and no spare"
+}
+set eco_leaf_slew 0.16                   ;# ns at the slow corner, about 0.1 ns at the typical one
+set eco_reach 100.0                      ;# um
+set probe [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_sdfrbpq_1] eco_leaf_probe]
+lassign [$eco_driver getLocation] x y
+set reach [expr {int($eco_reach * [$block getDbUnitsPerMicron])}]
+$probe setLocation [expr {$x - $reach > [$core xMin] ? $x - $reach : $x + $reach}] $y
+$probe setPlacementStatus PLACED
+[$probe findITerm CLK] connect $eco_leaf
+set sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+while {1} {
+  estimate_parasitics -placement
+  set probe_slew [get_property [get_pins eco_leaf_probe/CLK] slew_max_rise]
+  set index [lsearch -exact $sizes [[$eco_driver getMaster] getName]]
+  if {$probe_slew <= $eco_leaf_slew || $index < 0 || $index == [llength $sizes] - 1} {
+    break
+  }
+  $eco_driver swapMaster [[ord::get_db] findMaster [lindex $sizes [expr {$index + 1}]]]
+}
+odb::dbInst_destroy $probe
+detailed_placement
+estimate_parasitics -placement
+puts [format "cts: ECO clock leaf %s of %s, %d sinks, driver %s, %.3f ns slew at the slow corner with a sink %.0f um away" \
+  [$eco_leaf getName] $eco_model_key [clock_net_loads $eco_leaf] [[$eco_driver getMaster] getName] $probe_slew $eco_reach]
+if {$probe_slew > $eco_leaf_slew} {
+  error "cts: the ECO's clock leaf would reach [format %.3f $probe_slew] ns of slew"
+}
 puts "cts: tree built in [expr {[clock seconds] - $stage_start}] s"
 
 # PROPAGATED CLOCKS

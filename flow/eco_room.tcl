@@ -1,6 +1,11 @@
 # INPUTS
 # The routed database is only read. Its wires are dropped in this session for
 # the global route below, and nothing is written back.
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+foreach macro {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist} {
+  read_liberty $kit/sg13g2_sram/lib/${macro}_typ_1p20V_25C.lib
+}
 read_db $::env(IN_DB)
 
 set block [ord::get_db_block]
@@ -26,6 +31,8 @@ set added_cells [setting ECO_ADDED_CELLS 400]
 set ring_width [setting ECO_RING 30.0]               ;# um
 set reach [setting ECO_REACH 100.0]                  ;# um
 set fanout_limit 8
+set clock_slew_limit 0.15                            ;# ns at the typical corner
+set skew_target 0.1                                  ;# ns, the tree's own target
 set guard_patterns {}
 foreach register {atten_state env mag g_table group_select hyst attack decay} {
   lappend guard_patterns "u_backoff.$register*"
@@ -84,6 +91,14 @@ proc box_um {box} {
 
 proc format_box {box} {
   format "(%.2f %.2f) (%.2f %.2f)" {*}$box
+}
+
+proc late_arrival {pin} {
+  with_output_to_variable text {report_arrival -digits 4 $pin}
+  if {![regexp {\^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} {
+    error "eco_room: no rising clock arrival at [get_full_name $pin]"
+  }
+  return $late
 }
 
 proc driver_of {net} {
@@ -421,15 +436,83 @@ if {[llength $ctrl_gates] != 1} {
     set held [expr {[dict exists $ctrl_leaves $net] ? [dict get $ctrl_leaves $net] : 0}]
     out "[leaf_line $net], $held control registers"
   }
-  lassign [nearest_spare $gated_leaves] best best_distance
-  if {$best eq ""} {
-    out "  no leaf of the gated clock has a spare sink"
-    lappend failures "clock: no leaf of the gated clock has fewer than $fanout_limit sinks"
+}
+
+# THE ECO'S LEAF
+# The ECO hangs the new register on the leaf of the first control register by
+# name, the register that eco/patch.py takes as its clock model, and may not
+# resize a tree cell. That leaf must have a spare sink and a driver within
+# reach, and must keep its slew and arrival with one more clock pin at the
+# reach. A probe flop stands there for the estimate. ECO_PATCH, where given, is
+# the patch, whose clock model must be that register.
+set model ""
+foreach inst $ctrl_registers {
+  set key [lindex [split [plain_name $inst] "$"] 0]
+  if {$model eq "" || [string compare $key $model_key] < 0} {
+    set model $inst
+    set model_key $key
+  }
+}
+if {$model ne ""} {
+  set leaf_net [[$model findITerm CLK] getNet]
+  out "  the ECO's leaf, that of $model_key:"
+  out "[leaf_line $leaf_net]"
+  if {[setting ECO_PATCH ""] ne ""} {
+    set handle [open $::env(ECO_PATCH)]
+    set patch_text [read $handle]
+    close $handle
+    set patch_models [regexp -all -inline {"clock_like": *"([^"]+)"} $patch_text]
+    if {[llength $patch_models] == 0} {
+      lappend failures "clock: the patch names no clock model"
+    }
+    foreach {match patch_model} $patch_models {
+      set patch_key [lindex [split $patch_model "$"] 0]
+      out "  the patch takes the clock of $patch_key"
+      if {$patch_key ne $model_key} {
+        lappend failures "clock: the patch hangs its register on the leaf of $patch_key, not of $model_key"
+      }
+    }
+  }
+  set leaf [dict get $leaves $leaf_net]
+  set leaf_driver [dict get $leaf driver]
+  if {$leaf_driver eq ""} {
+    lappend failures "clock: the ECO's leaf [$leaf_net getName] has no driver"
   } else {
-    out [format "  nearest gated leaf with a spare sink: %s, %d sinks, driver %.1f um from the site (reach %.0f um)" \
-      [$best getName] [dict get $leaves $best sinks] $best_distance $reach]
-    if {$best_distance > $reach} {
-      lappend failures [format "clock: the nearest gated leaf with a spare sink is %.1f um away, over %.0f um" $best_distance $reach]
+    set leaf_distance [distance $site [center [$leaf_driver getInst]]]
+    if {[dict get $leaf sinks] >= $fanout_limit} {
+      lappend failures "clock: the ECO's leaf [$leaf_net getName] has [dict get $leaf sinks] sinks, no spare under $fanout_limit"
+    }
+    if {$leaf_distance > $reach} {
+      lappend failures [format "clock: the ECO's leaf driver is %.1f um from the site, over %.0f um" $leaf_distance $reach]
+    }
+
+    read_sdc $::env(SDC)
+    set_propagated_clock [all_clocks]
+    source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+    estimate_parasitics -placement
+    set model_pin [get_pins [$model getName]/CLK]
+    set before_slew [get_property $model_pin slew_max_rise]
+    set before_arrival [late_arrival $model_pin]
+    set driver_inst [$leaf_driver getInst]
+    lassign [$driver_inst getLocation] x y
+    set offset [expr {int($reach * $dbu)}]
+    set core [$block getCoreArea]
+    set probe [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_sdfrbpq_1] eco_room_probe]
+    $probe setLocation [expr {$x - $offset > [$core xMin] ? $x - $offset : $x + $offset}] $y
+    $probe setPlacementStatus PLACED
+    [$probe findITerm CLK] connect $leaf_net
+    estimate_parasitics -placement
+    set probe_slew [get_property [get_pins eco_room_probe/CLK] slew_max_rise]
+    set after_arrival [late_arrival $model_pin]
+    odb::dbInst_destroy $probe
+    set shift [expr {$after_arrival - $before_arrival}]
+    out [format "  typical corner, with a sink %.0f um from the driver: slew %.3f ns (%.3f before, limit %.2f), arrival %+.3f ns (limit %.2f)" \
+      $reach $probe_slew $before_slew $clock_slew_limit $shift $skew_target]
+    if {$probe_slew > $clock_slew_limit} {
+      lappend failures [format "clock: the ECO's leaf reaches %.3f ns of slew with the new sink, over %.2f ns" $probe_slew $clock_slew_limit]
+    }
+    if {abs($shift) > $skew_target} {
+      lappend failures [format "clock: the new sink moves the leaf's arrival by %.3f ns, over %.2f ns" $shift $skew_target]
     }
   }
 }

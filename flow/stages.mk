@@ -19,7 +19,7 @@ PICTURE    ?= QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
 .PHONY: cts route finish gds picture clean-layout
 
 # The skew check reads the clock arrivals that the tree stage writes.
-$(eval $(call content_stamp,cts,$(PLACED_DEF) flow/cts.tcl flow/bank_cells.tcl flow/check_skew.py $(FUNC_SDC) $(RESERVE_SDC) design.json $(LAYOUT_SETTINGS),))
+$(eval $(call content_stamp,cts,$(PLACED_DEF) flow/cts.tcl flow/bank_cells.tcl flow/clock_balance.tcl flow/check_skew.py $(FUNC_SDC) $(RESERVE_SDC) design.json $(LAYOUT_SETTINGS),))
 $(CTS_DEF): $(STAMPS)/cts.sha
 	$(call layout_stage,flow/cts.tcl,$(PLACE_DIR)/5_scan_stitch,$(CTS_DIR)/6_cts)
 	$(PYTHON) flow/check_skew.py $(CTS_DIR)/reports/cts_latency.tsv design.json > $(CTS_DIR)/reports/check_skew.txt \

@@ -61,3 +61,24 @@ clean: clean-layout
 clean-layout:
 	rm -rf $(CTS_DIR) $(ROUTE_DIR) $(FINISH_DIR) $(STAMPS)/cts.sha $(STAMPS)/route.sha $(STAMPS)/finish.sha \
 	  $(STAMPS)/gds.sha $(STAMPS)/picture.sha
+
+# POWER
+# power-split gives the sign-off power table by kind of cell. power-estimate gives a quick
+# figure for a layout trial: a stage's DEF (POWER_DEF, the tree stage's by default) with the
+# pin activities of a sign-off run's power check (POWER_ACTIVITY), placement parasitics and the
+# typical corner. It reads above the sign-off figure by about 2% at the tree stage.
+POWER_TABLE    ?= build/signoff/full/power/instances.tsv
+POWER_DEF      ?= $(CTS_DEF)
+POWER_ACTIVITY ?= build/signoff/full/activity/activity.tcl
+POWER_ESTIMATE ?= QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
+
+.PHONY: power-split power-estimate
+
+power-split:
+	$(PYTHON) flow/power_split.py $(POWER_TABLE)
+
+power-estimate: $(POWER_DEF)
+	@mkdir -p build/power
+	IN_DEF=$(POWER_DEF) SDC=$(FUNC_SDC) ACTIVITY=$(POWER_ACTIVITY) OUT_TSV=build/power/estimate.tsv \
+	  $(POWER_ESTIMATE) flow/power_estimate.tcl > build/power/estimate.log 2>&1 || { tail -20 build/power/estimate.log; exit 1; }
+	$(PYTHON) flow/power_split.py build/power/estimate.tsv --label "estimate of $(POWER_DEF)"

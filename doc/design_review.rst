@@ -3,9 +3,11 @@ Mandevilla-LQM design review
 
 The architecture plan was reviewed before design work by readers who had
 only the requirements and the plan, each working concrete failing cases
-through it. A second review of the specification gave SR-1 to SR-5. Every finding
-below changed the plan or the specification, and each is covered by a
-testbench run (``+test=NAME``) or a flow run recorded in ``runs/``.
+through it. A second review of the specification gave SR-1 to SR-5, and a
+review of the power recovery of release 1.1 gave PR-1 to PR-3. Every finding
+below changed the plan, the specification or the flow, and each is covered by
+a testbench run (``+test=NAME``), a make target or a flow run recorded in
+``runs/``.
 
 First review
 ------------
@@ -97,3 +99,32 @@ Second review
      - medium
      - The lags of one pass share P, so they are compared directly on \|c\|, and only the pass winner is cross-multiplied, once a pass.
      - ``sweep`` (64-sample passes back to back), ``workload``
+
+Power recovery review
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - PR-1
+     - The room check passed when any leaf of the ``GUARD_CTRL`` gated clock near the site had a spare sink (``clknet_leaf_2__00466_`` in r07), while the ECO hangs ``step2_en`` on the leaf of the register that the patch takes as its clock model (``clknet_leaf_0__00466_`` in r09). With leaves clustered up to the fanout limit, the check passes and the ECO's leaf reaches 9 sinks, which stops the ECO.
+     - high
+     - The leaf is named once: that of the first control register by name (``u_backoff.attack[0]``), the rule of eco/patch.py. The tree stage keeps a spare sink on it, and ``make eco-room`` checks that leaf and fails when the patch names another register.
+     - ``make eco-room`` and ``make eco-room-bad`` in ``make signoff``, run r12
+   * - PR-2
+     - A tree sized for its loads can leave the ECO's leaf as a buf_1 or buf_2 for its own 2 or 3 sinks. The ECO may not resize a tree cell, and one more clock pin with up to 100 um of wire (about 18 fF) can take such a leaf past 150 ps of slew at the typical corner and move its arrival by tens of picoseconds.
+     - medium
+     - The tree stage puts a probe sink 100 um from the leaf's driver and sizes the driver until the probe's slew is at most 0.16 ns at the slow corner. ``make eco-room`` reports the leaf's slew and arrival shift with the probe at the typical corner against 150 ps and the tree's 0.1 ns skew target.
+     - Tree stage and ``make eco-room``, run r12
+   * - PR-3
+     - The power goal binds both configurations, and a pending row names one. One row for the block's name would stay on after the base met the goal, and a row under which nothing fails is itself a failure, or it would hide an ECO revision that misses.
+     - low
+     - One row a configuration (``mandevilla_lqm:goals:power_mw`` and ``mandevilla_lqm-eco:goals:power_mw``), each removed in the commit where its revision meets the goal.
+     - Whole sign-off of both configurations, run r12
+

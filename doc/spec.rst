@@ -629,14 +629,17 @@ item on the routed database and fails when one is missing.
      - Reserved
      - Why
    * - Guard region density
-     - placed at 46.5%, 47.1% after the tree and repairs
-     - 400 more cells of the group's average size leave it at 54.5%, within
+     - placed at 46.5%, 47.2% after the tree and repairs
+     - 400 more cells of the group's average size leave it at 54.6%, within
        the 55% that keeps the new cells next to the loop
-   * - Clock leaves
-     - the four leaves of the ``GUARD_CTRL`` gated clock drive 2 to 3 sinks
-       each, against the limit of 8
-     - the new ``step2_en`` flop shares that gate and joins a leaf without a
-       change to the tree
+   * - Clock leaf
+     - the leaf of the first control register by name
+       (``u_backoff.attack[0]``) on the ``GUARD_CTRL`` gated clock keeps a
+       spare sink, and its driver is sized for one more sink 100 um away
+     - the new ``step2_en`` flop shares that gate and joins that leaf, the
+       one the patch takes as its clock model, without a change to the tree;
+       with it the leaf stays under 150 ps of slew at the typical corner and
+       moves by less than the tree's 0.1 ns skew target
    * - Scan chains
      - six clk_core chains of 913 flops and one of 914, chain 0 passing the
        control registers

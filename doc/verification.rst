@@ -222,6 +222,52 @@ Results on the ECO revision:
      - ``eco_guard``, ``eco_regs``, ``eco_reset_core``
      - ``GUARD_CTRL`` read at core cycle 21471, 0x10162 for 0x162
 
+Equivalence
+-----------
+
+Each revision's final netlist is tied to its RTL by proofs without an
+undecided point, and by the sign-off command's own comparison, which is
+not complete:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Base
+     - ECO revision
+   * - RTL to synthesis
+     - ``make equivalence``: the synthesized netlist against the RTL, with the
+       synthesis stages as hints. Complete.
+     - ``make eco-equivalence``: the ECO synthesis against the patched RTL,
+       with its stages as hints. Complete (run r12).
+   * - Synthesis to layout
+     - ``make equivalence-place``: the placed netlist against the
+       synthesized one, registers paired by name. Complete.
+     - ``make eco-patch-equivalence``: the patched base netlist against the
+       ECO synthesis, register by register. Complete.
+   * - Final netlist
+     - sign-off ``equiv``: the final netlist against its synthesis. Complete.
+     - sign-off ``equiv``: the final ECO netlist against the ECO synthesis.
+       Complete.
+
+``make eco-equivalence-bad`` runs the ECO proof on the patched RTL with the
+step of two wrapping at 62 (``eco_clamp_62``), which must be refuted: it is,
+in about 3.5 minutes. The compare fault (``eco_compare_ge``) was tried first
+as the bad input and ended with no answer after 8 minutes, because the tool
+finds no relation between the registers without a reset. Both proofs run in
+``make signoff``.
+
+The sign-off command's ``rtl`` check compares the final netlist with the RTL
+directly. It proves every output, clock, reset and macro input, and leaves a
+few hundred register next-state points (lane and SSB products, and in some
+runs a profile bank address) to 64 random runs of 20,000 cycles, in which no
+difference was found. Over the recorded runs on the netlist of the current
+synthesis settings this was 176 to 337 of 20,695 points in the base (r07,
+r10, r11, r12) and 338 of 20,698 in the ECO revision (r09, r10, r11, r12).
+The count moves from run to run on byte-identical layouts, and its cause
+was not looked into. The table above, not this check, closes each
+revision's chain from the RTL to the final netlist.
+
 Structural simulations
 ----------------------
 

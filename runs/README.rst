@@ -128,3 +128,13 @@ Records of the runs that decided something are beside this table.
      - 0
      - 750,541 / 752,992
      - r11-release.rst
+   * - r12
+     - 5c4e92c
+     - clock tree sized for its loads, whole sign-off of both revisions recorded
+     - +0.905 / +0.905 (base / ECO, func, slow)
+     - 0
+     - +0.071 / +0.072 (fast)
+     - 0
+     - 0
+     - 736,723 / 739,163; power 36.50 / 36.55 mW
+     - r12-power-recovery.rst

@@ -43,3 +43,26 @@ mutant-proofs-bad:
 	$(MUTANT_PROOF) $(MUTANT_BAD) $(harness_held_load_in_wait) $(MUTANT_DIR)/bad || status=$$?; \
 	if [ $$status -ne 1 ]; then echo "mutant-proofs-bad: a changed design was not refuted (exit $$status)"; exit 1; fi; \
 	echo "mutant-proofs-bad: the changed design was refuted"
+
+# PROFILE ALONE
+# A second harness for m107_winner_power holds the profile unit alone, with its pass inputs driven
+# to the specified pass timing. Its job has not ended with a proof, so mutant-proofs keeps the
+# harness over the ingress, correlator and profile, and the two targets below are run by hand.
+# The bad input stops winner_power from ever loading, which the harness must show at its ports.
+MUTANT_ALONE_DIR     := build/mutproof-m107c
+MUTANT_ALONE_HARNESS := tests/mutants/profile_pass_harness.sv
+MUTANT_ALONE_BAD     := tests/mutants/bad/winner_power_never_loads.patch
+MUTANT_ALONE_PROOF    = RTL_FILES="$(RTL_FILES)" LANES=$(LANES) THREADS=4 PROOF_WALL_S=1800 tools/mutant_proof.sh
+
+.PHONY: mutant-proof-profile-alone mutant-proof-profile-alone-bad
+
+mutant-proof-profile-alone:
+	@$(MUTANT_ALONE_PROOF) tests/mutants/m107_winner_power.patch $(MUTANT_ALONE_HARNESS) $(MUTANT_ALONE_DIR)/m107 \
+	  || { echo "mutant-proof-profile-alone: no proof for m107_winner_power"; exit 1; }
+	@echo "mutant-proof-profile-alone: m107_winner_power proved equal"
+
+mutant-proof-profile-alone-bad:
+	@status=0; \
+	$(MUTANT_ALONE_PROOF) $(MUTANT_ALONE_BAD) $(MUTANT_ALONE_HARNESS) $(MUTANT_ALONE_DIR)/bad || status=$$?; \
+	if [ $$status -ne 1 ]; then echo "mutant-proof-profile-alone-bad: a changed design was not refuted (exit $$status)"; exit 1; fi; \
+	echo "mutant-proof-profile-alone-bad: the changed design was refuted"

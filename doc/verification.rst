@@ -71,7 +71,12 @@ seeds 1 and 2. We looked for a legal stimulus for each and found none.
 - The ``winner_power`` mutant is not proved. Its proof over the ingress,
   correlator and profile units ran out of its 1,200 s budget without an
   answer, and the target fails on it. A run with a 3,600 s budget also ended
-  without an answer. It stays a survivor, argued below.
+  without an answer. A third attempt holds the profile unit alone, with its
+  pass inputs driven to the specified timing (good decisions at least 256
+  edges apart), and also ended without an answer after 1,189 s of 1,800 s
+  (``make mutant-proof-profile-alone``, run r08). That harness does show a
+  ``winner_power`` that never loads, and shows the mutant itself when
+  decisions may come 82 edges apart. It stays a survivor, argued below.
 - The reasons for the other mutants below come from reading the RTL, not
   from a proof.
 

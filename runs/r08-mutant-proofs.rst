@@ -124,6 +124,86 @@ and the strobe spacing, and the tool did not find one. Three times the budget
 on a faster machine ended the same way, so more time alone is not expected
 to settle it.
 
+Mutant 107 on the profile alone
+-------------------------------
+
+Both runs of mutant 107 above put the ingress and the correlator in front of
+the profile, so the tool had to find the pass timing inside the correlator's
+own sequence. A third harness, ``profile_pass_harness``, leaves them out. It
+holds ``lqm_profile`` with the core reset synchronizer and drives the three
+pass inputs from a small model of the correlator's result sequence. The
+register bus, ``sweep_start``, the dump port and ``dump_busy`` are free, and
+the profile SRAMs are boxes compared at their pins, as before.
+
+The model assumes only what the specification states about these inputs:
+
+- A good pass decision loads ``pass_power`` and ``pass_final``, and nothing
+  else changes them (*Mandevilla-LQM specification*, Forward power and pass
+  validity).
+- ``pass_good`` is high after E = a(m)+12, four edges after the decision at
+  a(m)+8 (Result sequence).
+- Two good decisions are at least 256 edges apart, because accepted strobes
+  are at least four edges apart (Decimated strobes) and a pass holds at least
+  64 samples (Delay line and shadow line). A counter in the harness holds a
+  decision back until ``DECISION_SPACING`` edges (256) have passed since the
+  one before.
+- The first decision after a reset may come at any edge. The correlator
+  never does that, so the claim covers more than the top does.
+
+Under these rules ``pass_power`` holds from E-4 until the next decision at
+E+252 or later, and the profile reads ``winner_power`` only from E+40 to
+E+80. The mutant is then hidden by the profile unit alone, which is what the
+job has to prove.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Job (1,800 s budget a job)
+     - Unchanged RTL against netlist
+     - Mutated RTL against netlist
+   * - Mutant 107, ``DECISION_SPACING`` 256
+       (``make mutant-proof-profile-alone``, by hand)
+     - proved, under 3 s
+     - **no answer** after 1,189 s, the search's share of the budget used up
+       (1,213 s in an earlier run of the same job, and 1,191 s with a first
+       version of the harness)
+   * - Bad input, ``winner_power`` never loads
+       (``make mutant-proof-profile-alone-bad``, by hand)
+     - proved, 2 s
+     - difference at ``rd_data[11]`` in frame 182, in 5 s (``rd_data[0]``
+       and ``rd_data[10]``, also in frame 182, in earlier runs)
+   * - Mutant 107, ``DECISION_SPACING`` 82 (by hand, on a copy of the harness)
+     - proved, 3 s
+     - difference at ``rd_data[0]`` in frame 184, in 6 s
+
+The harness is not vacuous. The unchanged RTL is proved against its netlist,
+and a ``winner_power`` that never loads is refuted, so passes with a non-zero
+power reach the read port. The bad target itself was seen to fail when given
+the mutant 7 patch, which this harness cannot show (exit 0). The run at 82
+edges shows that the spacing is what hides the mutant. A decision 82 edges
+after the one before changes ``pass_power`` at E+78, the mutant takes the new
+value at E+79, and the peak update at E+80 stores it. From 83 edges on the
+reads end before the change. That bound comes from reading the RTL, and no job
+was run at 83.
+
+Two other bad inputs that come to mind are not visible under these rules, by
+the same reading, so they could not serve. A ``winner_power`` that loads at
+every profile edge holds the unchanged value whenever it is read, and a
+changed reset value is overwritten at the first ``pass_good`` before any
+read. We did not run them.
+
+The job again ended without a proof, and the tool again reported no relation
+between the registers. The relation that it needs ties ``sequence_count`` to
+the harness's decision counter, and the ``winner_power`` of each version to
+``pass_power`` while the count runs. We also tried, by hand on a copy of the
+job, to give the tool this relation as invariant hints. It read them but
+showed none of them, and on a two-counter example with a clock gate it did
+not show a true inductive invariant either. Its reference on hints is not
+installed on the machine, so we stopped there, and none of that work is kept.
+``make mutant-proofs`` therefore keeps the harness over the ingress,
+correlator and profile for mutant 107, and the two targets above are run by
+hand.
+
 What is proved and what is not
 ------------------------------
 
@@ -132,9 +212,13 @@ What is proved and what is not
   free afterwards, in the functional mode, and with at least two clk_core edges
   in every clk_cfg period. This covers the bridge in the top. It says nothing
   about glitches on clocks and resets, which the job does not look for.
-- Mutant 107 stays a survivor. The argument that ``pass_power`` changes only
-  at a later pass end, after the last read of ``winner_power`` at E+80, still
-  rests on reading alone.
-- ``make mutant-proofs`` fails today, on mutant 107 alone.
+- Mutant 107 stays a survivor. Neither harness gave a proof within its
+  budget. The argument that ``pass_power`` changes only at a later pass end,
+  after the last read of ``winner_power`` at E+80, still rests on reading.
+  The profile-alone runs add two checked facts: the mutant can be seen when
+  decisions may come 82 edges apart, and that harness shows a
+  ``winner_power`` that never loads.
+- ``make mutant-proofs`` fails today, on mutant 107 alone, and so does
+  ``make mutant-proof-profile-alone``.
 - The bridge fault of step 2 above was not pursued, since it needs clocks
   outside the specification.

@@ -25,18 +25,18 @@ placed in the same slot of the chip floorplan.
      - the attenuation command steps by one; ``GUARD_CTRL`` bit 16 is
        reserved, reads 0 and ignores writes
      - ``make views``, in ``build/views``
-     - runs r07 and r10
+     - run r12, and r13 for release 1.1
    * - ECO (``step2_en``)
      - with ``GUARD_CTRL.step2_en`` (bit 16) set, the command steps by two
        when the envelope exceeds its threshold by half again; the bit resets
        to 0, and with it clear the block behaves as the base revision
      - ``make views-eco``, in ``build/eco/views``
-     - runs r09 and r10
+     - run r12, and r13 for release 1.1
 
 Take the base revision until the operator has approved the step-of-two
 rule, and the ECO revision after. Both instances should take the same
 revision, so that software sees the same register map on both carrier
-paths. The ECO revision was made by an ECO on the base layout (run r09),
+paths. The ECO revision is made by an ECO on the base layout (runs r09 and r12),
 and its timing differs from the base's only inside the guard loop: the
 models and the port timing below are the same for both.
 
@@ -77,10 +77,11 @@ must come out of the chip's own share of the supply budget.
 The feed points are listed under ``[power]`` in the sign-off configuration.
 ``flow/power_sources.py`` writes them from the routed DEF, and must be run
 again when the grid or the outline changes. At the 180 um pitch there are
-198 VDD points and 165 VSS points. In run r10 the static drop inside the
-block was 2.21 mV (0.18%) on VDD and 2.85 mV (0.24%) on VSS in both
-revisions, at 39.4 mW (base) and 39.5 mW (ECO revision) on the workload at
-the typical corner.
+198 VDD points and 165 VSS points. In run r12 the static drop inside the
+block was 1.98 mV (0.17%) on VDD and 2.05 mV (0.17%) on VSS in both
+revisions, at 36.50 mW (base) and 36.55 mW (ECO revision) on the workload
+at the typical corner. These are the figures of release 1.1. Release 1.0,
+with a clock tree of buf_8 and buf_16 alone, drew 39.44 mW and 39.49 mW.
 
 Hand-off views
 --------------
@@ -201,7 +202,7 @@ The SPEF check found the 33 flop outputs left without parasitics by the
 netlist and SPEF of a trial finishing stage.
 
 The figures below come from ``make views`` and ``make views-eco`` in run
-r10, which gave the same figures for both revisions. The
+r12 (release 1.1), which gave the same figures for both revisions. The
 clock-to-output is the arrival at the pins with the constraints' loads and
 5% on-chip variation.
 
@@ -212,21 +213,20 @@ clock-to-output is the arrival at the pins with the constraints' loads and
      - ``dfe_atten`` late / early (ns)
      - ``cfg_rdata`` late / early (ns)
    * - slow
-     - 1.999 / 1.749
-     - 1.198 / 0.901
+     - 2.280 / 1.959
+     - 1.235 / 0.897
    * - typ
-     - 1.286 / 1.117
-     - 0.768 / 0.577
+     - 1.447 / 1.235
+     - 0.788 / 0.574
    * - fast
-     - 0.876 / 0.761
-     - 0.517 / 0.389
+     - 0.964 / 0.824
+     - 0.530 / 0.386
 
 What is not checked
 ~~~~~~~~~~~~~~~~~~~
 
 - The views are read back by the checks above and are only as good as the
-  layouts they come from, which passed the whole sign-off runs of r10 and
-  r09.
+  layouts they come from, which passed the whole sign-off runs of r12.
 - The GDS is not checked here. Its rule and layout-versus-schematic checks
   belong to sign-off.
 - The SPEF is one extraction with the flow's nominal rules, and every model

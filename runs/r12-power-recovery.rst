@@ -214,11 +214,18 @@ Metal5 supply shapes and SRAM places are unchanged (``make check-frozen``).
 The ECO's synthesis is now proved against the patched RTL as well (``make
 eco-equivalence``, complete), and the wrong-input run is refuted.
 
+Full DRC deck
+-------------
+
+The kit's full deck (``decks.extra_rules = true``, 862 rules) ran once on
+each final layout with ``--only drc``: 0 markers in all nine marker
+databases, in 1,711 s for the base (signoff/mandevilla_lqm_drc_extra.toml)
+and 1,596 s for the ECO revision (signoff/mandevilla_lqm_eco_drc_extra.toml).
+Density rules were not run.
+
 Not checked
 -----------
 
-- The kit's full DRC deck on both layouts is reported in the run table once
-  it has run.
 - The lanes' accumulator and dump groups stay up to 0.25 ns late at the slow
   corner. Every register is within the 0.3 ns bound, with 16 ps to spare at
   the tree stage.

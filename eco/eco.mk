@@ -140,9 +140,10 @@ eco-equivalence-bad: $(ECO_SYNTH_NETLIST) $(ECO_RTL_FILES)
 	if [ $$status -ne 1 ]; then echo "eco-equivalence-bad: the changed RTL was not refuted (exit $$status)"; exit 1; fi; \
 	echo "eco-equivalence-bad: the changed RTL was refuted"
 
-# The room check then also holds the patch's clock model to the leaf that it checks.
+# The room check then also holds the patch's clock model to the leaf that it checks. The patch
+# reaches it through the recipe in flow/eco_room.mk, not a target variable, which would pass on
+# to this target's prerequisites and replace the RTL patch there.
 eco-room: $(ECO_PATCH_JSON)
-eco-room: export ECO_PATCH := $(ECO_PATCH_JSON)
 
 # The bad input is a copy of the patch whose clock model is the last control register by name,
 # which the room check must refuse.
@@ -152,7 +153,7 @@ eco-room-bad: $(ROUTED_DEF) $(ECO_PATCH_JSON)
 	sed -E 's/"clock_like": *"u_backoff\.attack\[0\][^"]*"/"clock_like": "u_backoff.hyst[1]$$_DFFE_PP0P_"/' \
 	  $(ECO_PATCH_JSON) > $(ECO_ROOM_DIR)/bad/patch.json
 	@status=0; \
-	IN_DB=$(ROUTED_DEF:.def=.odb) SDC=$(FUNC_SDC) REPORT_DIR=$(ECO_ROOM_DIR)/bad ECO_PATCH=$(ECO_ROOM_DIR)/bad/patch.json \
+	IN_DB=$(ROUTED_DEF:.def=.odb) SDC=$(FUNC_SDC) REPORT_DIR=$(ECO_ROOM_DIR)/bad ECO_PATCH_JSON=$(ECO_ROOM_DIR)/bad/patch.json \
 	  $(LAYOUT) flow/eco_room.tcl > $(ECO_ROOM_DIR)/bad/eco_room.log 2>&1 || status=$$?; \
 	if [ $$status -eq 0 ] || ! grep -q 'clock: the patch hangs its register on the leaf of u_backoff.hyst\[1\]' $(ECO_ROOM_DIR)/bad/eco_room.log; then \
 	  echo "eco-room-bad: the wrong clock model was not refused (exit $$status)"; exit 1; fi; \

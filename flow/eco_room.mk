@@ -17,7 +17,7 @@ eco-room: private THREADS = 4
 eco-room: $(ROUTED_DEF)
 	@mkdir -p $(ECO_ROOM_DIR)
 	rm -f $(ECO_ROOM_DIR)/eco_room.txt
-	IN_DB=$(ROUTED_DEF:.def=.odb) SDC=$(FUNC_SDC) REPORT_DIR=$(ECO_ROOM_DIR) \
+	IN_DB=$(ROUTED_DEF:.def=.odb) SDC=$(FUNC_SDC) ECO_PATCH_JSON=$(ECO_PATCH_JSON) REPORT_DIR=$(ECO_ROOM_DIR) \
 	  $(LAYOUT) flow/eco_room.tcl > $(ECO_ROOM_DIR)/eco_room.log 2>&1 \
 	  || { grep -h -e '^FAIL' -e '^RESULT' $(ECO_ROOM_DIR)/eco_room.log || tail -20 $(ECO_ROOM_DIR)/eco_room.log; exit 1; }
 	grep -h '^RESULT' $(ECO_ROOM_DIR)/eco_room.txt

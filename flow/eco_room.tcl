@@ -443,7 +443,7 @@ if {[llength $ctrl_gates] != 1} {
 # name, the register that eco/patch.py takes as its clock model, and may not
 # resize a tree cell. That leaf must have a spare sink and a driver within
 # reach, and must keep its slew and arrival with one more clock pin at the
-# reach. A probe flop stands there for the estimate. ECO_PATCH, where given, is
+# reach. A probe flop stands there for the estimate. ECO_PATCH_JSON, where given, is
 # the patch, whose clock model must be that register.
 set model ""
 foreach inst $ctrl_registers {
@@ -457,8 +457,8 @@ if {$model ne ""} {
   set leaf_net [[$model findITerm CLK] getNet]
   out "  the ECO's leaf, that of $model_key:"
   out "[leaf_line $leaf_net]"
-  if {[setting ECO_PATCH ""] ne ""} {
-    set handle [open $::env(ECO_PATCH)]
+  if {[setting ECO_PATCH_JSON ""] ne ""} {
+    set handle [open $::env(ECO_PATCH_JSON)]
     set patch_text [read $handle]
     close $handle
     set patch_models [regexp -all -inline {"clock_like": *"([^"]+)"} $patch_text]

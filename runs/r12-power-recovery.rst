@@ -49,9 +49,14 @@ registers came out up to 0.52 ns late. It drew 27% of the block's power.
 
 The ECO revision splits the same way, with 0.05 mW more logic: 36.55 mW
 against 39.49 mW. The tree has 1,370 cells (1,087 leaves, 283 above them)
-against 1,399. The leaves' own wire and sink pins switch as before (2.9 mW),
-so the saving is in the buffers' internal power and in the input pins of
-the smaller leaves.
+against 1,399 (1,034 and 365). The leaves are more, not fewer: they drive
+6.0 sinks on average against 6.3, with the same cluster settings, and the
+cause was not looked into. Other sink cluster diameters (60, 120 and 200 um) gave
+as many leaves or more on clk_core (1,080 to 1,515 against 1,075), and the
+two wider ones put registers outside the 0.3 ns bound (Trials). The
+leaves' own wire and sink pins switch as before (2.9 mW), so the saving is
+in the buffers' internal power and in the input pins of the smaller
+leaves.
 
 What changed
 ------------

@@ -138,3 +138,13 @@ Records of the runs that decided something are beside this table.
      - 0
      - 736,723 / 739,163; power 36.50 / 36.55 mW
      - r12-power-recovery.rst
+   * - r13
+     - 4b6344c
+     - clean-checkout ``make signoff`` of both revisions, release runs of 1.1
+     - +0.905 / +0.905 (base / ECO, func, slow)
+     - 0
+     - +0.071 / +0.072 (fast)
+     - 0
+     - 0
+     - 736,723 / 739,163; power 36.50 / 36.55 mW
+     - r13-release-1.1.rst

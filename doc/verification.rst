@@ -244,12 +244,15 @@ not complete:
      - ``make equivalence``: the synthesized netlist against the RTL, with the
        synthesis stages as hints. Complete.
      - ``make eco-equivalence``: the ECO synthesis against the patched RTL,
-       with its stages as hints. Complete (run r12).
+       with its stages as hints. Complete: 39 outputs, 1,116 macro input
+       pins and 1,365 compare points, no difference, in 7 s (runs r12 and
+       r13).
    * - Synthesis to layout
      - ``make equivalence-place``: the placed netlist against the
        synthesized one, registers paired by name. Complete.
      - ``make eco-patch-equivalence``: the patched base netlist against the
-       ECO synthesis, register by register. Complete.
+       ECO synthesis, register by register. Complete: 20,907 compare points
+       (runs r12 and r13).
    * - Final netlist
      - sign-off ``equiv``: the final netlist against its synthesis. Complete.
      - sign-off ``equiv``: the final ECO netlist against the ECO synthesis.

@@ -25,13 +25,31 @@ set_thread_count $::env(THREADS)
 #   scan flops, which replace the plain flops one for one after the floorplan
 #   delay cells, which are left to hold repair
 #   the clock gate without a test enable, so every gate is the wrapped sg13g2_slgcp_1
-set_dont_use {
+set barred {
   sg13g2_dlhq_1 sg13g2_dlhr_1 sg13g2_dlhrq_1 sg13g2_dllr_1 sg13g2_dllrq_1
   sg13g2_ebufn_* sg13g2_einvn_* sg13g2_sighold
   sg13g2_sdf*
   sg13g2_dlygate4sd*
   sg13g2_lgcp_1
 }
+
+# SYNTH_CELLS, when set, lists the only gates that logic may be mapped onto: the spare types
+# of the metal-only ECO. Registers, the clock gate and the tie cells stay as they are.
+if {[info exists ::env(SYNTH_CELLS)] && [string trim $::env(SYNTH_CELLS)] ne ""} {
+  set kept_kinds {^sg13g2_(s?df|slgcp_1$|tie|fill|decap|antenna)}
+  foreach cell [get_lib_cells sg13g2_*] {
+    set name [get_property $cell name]
+    if {![regexp $kept_kinds $name] && [lsearch -exact $::env(SYNTH_CELLS) $name] < 0} {
+      lappend barred $name
+    }
+  }
+  foreach name $::env(SYNTH_CELLS) {
+    if {[llength [get_lib_cells -quiet $name]] != 1} {
+      error "synth: SYNTH_CELLS names $name, which the library lacks"
+    }
+  }
+}
+set_dont_use $barred
 
 # REGISTERS
 # Registers keep their RTL names and polarity, and none is merged or dropped as constant, so

@@ -20,7 +20,7 @@ endif
 
 export TOP LANES THREADS
 
-.PHONY: check-clock signoff cases model-test all synth equivalence equivalence-place floorplan place check-floorplan picture-place early bench ci ci-flow versions clean FORCE
+.PHONY: check-clock signoff cases model-test all synth equivalence equivalence-place floorplan place check-floorplan check-floorplan-bad picture-place early bench ci ci-flow versions clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -74,7 +74,7 @@ define layout_stage
 	  $(LAYOUT) $(1) > $(3).log 2>&1 || { tail -30 $(3).log; exit 1; }
 endef
 
-$(eval $(call content_stamp,floorplan,$(SYNTH_NETLIST) flow/floorplan.tcl $(FUNC_SDC) tools/tools.mk,LANES=$(LANES) THREADS=$(THREADS)))
+$(eval $(call content_stamp,floorplan,$(SYNTH_NETLIST) flow/floorplan.tcl flow/spare_mix.tcl $(FUNC_SDC) tools/tools.mk,LANES=$(LANES) THREADS=$(THREADS)))
 $(FLOOR_DIR)/1_floorplan.def: $(STAMPS)/floorplan.sha
 	$(call layout_stage,flow/floorplan.tcl,,$(FLOOR_DIR)/1_floorplan)
 
@@ -94,7 +94,16 @@ $(eval $(call content_stamp,scan_stitch,$(PLACE_DIR)/4_place.def flow/scan_stitc
 $(PLACE_DIR)/5_scan_stitch.def: $(STAMPS)/scan_stitch.sha
 	$(call layout_stage,flow/scan_stitch.tcl,$(PLACE_DIR)/4_place,$(PLACE_DIR)/5_scan_stitch)
 
-PLACED_DEF     := $(PLACE_DIR)/5_scan_stitch.def
+# SPARE CELLS
+# The spare fabric is added to the stitched placement. Its flops are tied and
+# join no chain.
+$(eval $(call content_stamp,spares,$(PLACE_DIR)/5_scan_stitch.def flow/spares.tcl flow/spare_mix.tcl $(FUNC_SDC) tools/tools.mk,THREADS=$(THREADS)))
+$(PLACE_DIR)/6_spares.def: $(STAMPS)/spares.sha
+	$(call layout_stage,flow/spares.tcl,$(PLACE_DIR)/5_scan_stitch,$(PLACE_DIR)/6_spares)
+	grep -h '^spares: ' $(PLACE_DIR)/6_spares.log
+
+PLACED_BASE    := $(PLACE_DIR)/6_spares
+PLACED_DEF     := $(PLACED_BASE).def
 PLACED_NETLIST := $(PLACE_DIR)/$(TOP).v
 
 $(eval $(call content_stamp,placed_netlist,$(PLACED_DEF) tools/write_netlist.tcl,))
@@ -108,6 +117,18 @@ place: $(PLACED_DEF) $(PLACED_NETLIST)
 check-floorplan: $(PLACED_DEF) $(SYNTH_NETLIST)
 	IN_DEF=$(PLACED_DEF) NETLIST=$(SYNTH_NETLIST) SDC=$(FUNC_SDC) LANES=$(LANES) REPORT_DIR=$(PLACE_DIR)/reports \
 	  $(PYTHON) flow/check_floorplan.py
+
+# The bad input is the placed DEF with the first spare flop renamed, so it is
+# a flop on no chain that the check no longer knows as a spare.
+check-floorplan-bad: $(PLACED_DEF) $(SYNTH_NETLIST)
+	@mkdir -p $(PLACE_DIR)/bad
+	flop=$$(grep -o -m1 -E 'spare_[A-Za-z0-9_]*_sdfrbpq_1' $(PLACED_DEF)); test -n "$$flop" || { echo "check-floorplan-bad: no spare flop"; exit 1; }; \
+	  sed "s/\b$$flop\b/u_lost_flop/g" $(PLACED_DEF) > $(PLACE_DIR)/bad/renamed_spare.def
+	@status=0; IN_DEF=$(PLACE_DIR)/bad/renamed_spare.def NETLIST=$(SYNTH_NETLIST) SDC=$(FUNC_SDC) LANES=$(LANES) \
+	  REPORT_DIR=$(PLACE_DIR)/bad $(PYTHON) flow/check_floorplan.py > $(PLACE_DIR)/bad/check_floorplan.txt 2>&1 || status=$$?; \
+	if [ $$status -eq 0 ] || ! grep -q 'flops in no chain, first u_lost_flop' $(PLACE_DIR)/bad/check_floorplan.txt; then \
+	  cat $(PLACE_DIR)/bad/check_floorplan.txt; echo "check-floorplan-bad: the renamed spare flop was not caught (exit $$status)"; exit 1; fi; \
+	echo "check-floorplan-bad: the renamed spare flop was caught"
 
 # The placed netlist is proved against the RTL in two steps: the synthesized netlist against
 # the RTL, then the placed netlist against the synthesized one with registers paired by name.

@@ -63,6 +63,9 @@ SCAN_EQUIVALENT = {
 }
 SCAN_FLOP = re.compile(r"^sg13g2_sdf")
 ANY_FLOP = re.compile(r"^sg13g2_s?df")
+SPARE_PREFIX = "spare_"
+TIE_CELL = re.compile(r"^sg13g2_tie")
+SPARE_FLOP_PINS = ("CLK", "D", "SCD", "SCE", "RESET_B")
 
 
 def expand(order):
@@ -360,7 +363,8 @@ def run(def_path, netlist, move_pin):
             if below:
                 channel = [min(box[0], below[0]) - halo, below[3], max(box[2], below[2]) + halo, box[1]]
                 keepouts.append((f"channel under {unit} bank {bank}", channel, f"u_{unit}.g_bank[{bank}].u_bank."))
-    # A bank's fence may also hold buffers and tie cells wired to that bank.
+    # A bank's fence may also hold buffers and tie cells wired to that bank, and
+    # spare cells as its members.
     fence_of = {}
     for group, entry in design["groups"].items():
         for member in entry["members"]:
@@ -374,7 +378,7 @@ def run(def_path, netlist, move_pin):
         for label, keepout, owner in keepouts:
             if not overlaps(box, keepout) or (owner and name.startswith(owner)):
                 continue
-            if owner and re.match(r"^sg13g2_(buf_|inv_|tie)", component["master"]):
+            if owner and (re.match(r"^sg13g2_(buf_|inv_|tie)", component["master"]) or name.startswith(SPARE_PREFIX)):
                 unit, bank = re.match(r"u_(\w+)\.g_bank\[(\d)\]", owner).groups()
                 if fence_of.get(name) == f"{unit}_bank{bank}":
                     continue
@@ -519,9 +523,19 @@ def run(def_path, netlist, move_pin):
     in_chains = [f for c in stitched for f in c]
     if len(set(in_chains)) != len(in_chains):
         errors.append("a flop is in two chains")
-    left_out = set(flops) - set(in_chains)
+    # A spare flop stays off the chains. It is known by its name, and every
+    # input of it must come from a tie cell.
+    def tied(comp):
+        for pin in SPARE_FLOP_PINS:
+            source = driver(net_of.get((comp, pin), ""))
+            if source is None or source[0] == "PIN" or not TIE_CELL.match(components[source[0]]["master"]):
+                return False
+        return True
+
+    spares = {f for f in flops if f.startswith(SPARE_PREFIX) and f not in in_chains and tied(f)}
+    left_out = set(flops) - set(in_chains) - spares
     if left_out:
-        errors.append(f"{len(left_out)} flops in no chain")
+        errors.append(f"{len(left_out)} flops in no chain, first {sorted(left_out)[0]}")
     domains = []
     for index, chain in enumerate(chains):
         if not chain:
@@ -544,7 +558,8 @@ def run(def_path, netlist, move_pin):
     if core_lengths and max(core_lengths) > (1 + CHAIN_SPREAD) * min(core_lengths):
         errors.append(f"clk_core chains range from {min(core_lengths)} to {max(core_lengths)} flops")
     report.check("scan chains", len(stitched) == CHAINS and not errors,
-                 f"{len(stitched)} chains {' '.join(domains)}; " + "; ".join(errors[:4]))
+                 f"{len(stitched)} chains {' '.join(domains)}, {len(in_chains)} flops on them, "
+                 f"{len(spares)} tied spare flops ({SPARE_PREFIX}*) on none; " + "; ".join(errors[:4]))
 
     # Guard region
     guard = design["groups"].get("guard")

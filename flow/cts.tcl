@@ -22,6 +22,12 @@ file mkdir $report_dir
 set block [ord::get_db_block]
 set stage_start [clock seconds]
 
+source [file join [file dirname [info script]] spare_check.tcl]
+set spares_start [spare_snapshot]
+if {[dict size $spares_start] == 0} {
+  error "cts: the placement holds no spare cells"
+}
+
 # SETTINGS
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 
@@ -152,6 +158,7 @@ puts "cts: $gates_moved clock gates moved to the middle of their registers"
 clock_tree_synthesis -sink_clustering_size $cluster_size -max_skew $max_skew -no_inverters \
   -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 report_cts -out_file $report_dir/cts_tree.rpt
+spare_compare $spares_start "after the tree"
 
 # BANK FENCE CELLS
 source [file join [file dirname [info script]] bank_cells.tcl]
@@ -192,8 +199,7 @@ detailed_placement
 # The ECO hangs its new control register on the leaf of the first control
 # register by name (u_backoff.attack[0]), as eco/patch.py picks it, and may
 # not resize a tree cell. That leaf must keep a spare sink, and its driver is
-# sized here for one more clock pin at the ECO's 100 um reach. A probe flop
-# stands there for the estimate and is removed again.
+# sized here for one more clock pin at the ECO's 100 um reach.
 set eco_model ""
 foreach inst [$block getInsts] {
   set key [lindex [split [string map {\\ ""} [$inst getName]] "$"] 0]
@@ -211,35 +217,88 @@ set eco_driver [clock_net_driver $eco_leaf]
 if {$eco_driver eq "" || ![regexp {^clkbuf_} [$eco_driver getName]]} {
   error "cts: the clock of $eco_model_key comes from no tree buffer"
 }
+# A full leaf hands the sink nearest to a sibling leaf of the same clock, one
+# with room, to that leaf.
+if {[clock_net_loads $eco_leaf] >= $cluster_size && [regexp {^clknet_leaf_[0-9]+_(.*)$} [$eco_leaf getName] -> leaf_clock]} {
+  set best ""
+  foreach net [$block getNets] {
+    if {$net eq $eco_leaf || ![string match "clknet_leaf_*_$leaf_clock" [$net getName]]
+        || [clock_net_loads $net] >= $cluster_size - 1} {
+      continue
+    }
+    lassign [[clock_net_driver $net] getLocation] dx dy
+    foreach iterm [$eco_leaf getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getInst] eq $eco_model} {
+        continue
+      }
+      lassign [[$iterm getInst] getLocation] sx sy
+      set distance [expr {hypot($sx - $dx, $sy - $dy)}]
+      if {$best eq "" || $distance < [lindex $best 0]} {
+        set best [list $distance $iterm $net]
+      }
+    }
+  }
+  if {$best ne ""} {
+    lassign $best distance iterm net
+    $iterm disconnect
+    $iterm connect $net
+    puts [format "cts: %s moved from the full ECO leaf to %s, %.1f um from its driver" \
+      [[$iterm getInst] getName] [$net getName] [expr {$distance / double([$block getDbUnitsPerMicron])}]]
+  }
+}
 if {[clock_net_loads $eco_leaf] >= $cluster_size} {
   error "cts: the ECO's clock leaf [$eco_leaf getName] has [clock_net_loads $eco_leaf] sinks and no spare"
 }
 set eco_leaf_slew 0.16                   ;# ns at the slow corner, about 0.1 ns at the typical one
 set eco_reach 100.0                      ;# um
-set probe [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_sdfrbpq_1] eco_leaf_probe]
+
+# The metal-only change makes one of the spare flops within the leaf's reach
+# its new register, so at least two must lie there. The leaf is sized with the
+# farthest of them on its clock in place of the tie, which is restored after.
 lassign [$eco_driver getLocation] x y
 set reach [expr {int($eco_reach * [$block getDbUnitsPerMicron])}]
-$probe setLocation [expr {$x - $reach > [$core xMin] ? $x - $reach : $x + $reach}] $y
-$probe setPlacementStatus PLACED
-[$probe findITerm CLK] connect $eco_leaf
+set leaf_spares {}
+foreach inst [$block getInsts] {
+  if {![string match ${spare_prefix}* [$inst getName]] || [[$inst getMaster] getName] ne $spare_flop} {
+    continue
+  }
+  lassign [$inst getLocation] sx sy
+  set distance [expr {hypot($sx - $x, $sy - $y)}]
+  if {$distance <= $reach} {
+    lappend leaf_spares [list $distance $inst]
+  }
+}
+if {[llength $leaf_spares] < 2} {
+  error "cts: [llength $leaf_spares] spare flops within $eco_reach um of the ECO leaf driver [$eco_driver getName], 2 needed"
+}
+lassign [lindex [lsort -real -index 0 $leaf_spares] end] probe_distance probe
+set probe_pin [$probe findITerm CLK]
+set probe_tie [$probe_pin getNet]
+$probe_tie setDoNotTouch 0
+$probe_pin disconnect
+$probe_pin connect $eco_leaf
 set sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 while {1} {
   estimate_parasitics -placement
-  set probe_slew [get_property [get_pins eco_leaf_probe/CLK] slew_max_rise]
+  set probe_slew [get_property [get_pins [$probe getName]/CLK] slew_max_rise]
   set index [lsearch -exact $sizes [[$eco_driver getMaster] getName]]
   if {$probe_slew <= $eco_leaf_slew || $index < 0 || $index == [llength $sizes] - 1} {
     break
   }
   $eco_driver swapMaster [[ord::get_db] findMaster [lindex $sizes [expr {$index + 1}]]]
 }
-odb::dbInst_destroy $probe
+$probe_pin disconnect
+$probe_pin connect $probe_tie
+$probe_tie setDoNotTouch 1
 detailed_placement
 estimate_parasitics -placement
-puts [format "cts: ECO clock leaf %s of %s, %d sinks, driver %s, %.3f ns slew at the slow corner with a sink %.0f um away" \
-  [$eco_leaf getName] $eco_model_key [clock_net_loads $eco_leaf] [[$eco_driver getMaster] getName] $probe_slew $eco_reach]
+puts [format "cts: ECO clock leaf %s of %s, %d sinks, driver %s, %.3f ns slew at the slow corner with spare flop %s %.1f um away (%d spare flops within %.0f um)" \
+  [$eco_leaf getName] $eco_model_key [clock_net_loads $eco_leaf] [[$eco_driver getMaster] getName] $probe_slew \
+  [$probe getName] [expr {$probe_distance / double([$block getDbUnitsPerMicron])}] [llength $leaf_spares] $eco_reach]
 if {$probe_slew > $eco_leaf_slew} {
   error "cts: the ECO's clock leaf would reach [format %.3f $probe_slew] ns of slew"
 }
+spare_compare $spares_start "after the ECO leaf sizing"
 puts "cts: tree built in [expr {[clock seconds] - $stage_start}] s"
 
 # PROPAGATED CLOCKS
@@ -259,7 +318,9 @@ estimate_parasitics -placement
 unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
+spare_compare $spares_start "after the electrical repair"
 repair_timing -setup
+spare_compare $spares_start "after the setup repair"
 
 # Hold is repaired with scan_en and scan_mode free, so that the shift paths
 # from each flop to the next in its chain are padded as well. The SRAM inputs
@@ -275,11 +336,13 @@ set_clock_uncertainty -hold [expr {$sdc_hold_uncertainty + $sram_hold_extra}] $s
 repair_timing -hold -hold_margin $hold_margin
 unset_clock_uncertainty -hold $sram_clock_pins
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
+spare_compare $spares_start "after the hold repair"
 
 puts "cts: [adopt_bank_cells] repair cells moved into the bank fences"
 detailed_placement
 estimate_parasitics -placement
 repair_design
+spare_compare $spares_start "after the last electrical repair"
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

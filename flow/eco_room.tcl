@@ -276,13 +276,23 @@ if {[llength $guard_boxes] > 0} {
     incr ring_free [expr {[lindex [site_count $outer] 1] - $box_free}]
   }
 
+  # Spare cells count in the density. The ECO's cells are sized by the
+  # average of the other cells, which are larger than the spares.
   set group_cells 0
   set group_area 0.0
+  set spare_cells 0
+  set spare_area 0.0
   foreach group [$guard_region getGroups] {
     foreach inst [$group getInsts] {
-      incr group_cells
       set master [$inst getMaster]
-      set group_area [expr {$group_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+      set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+      if {[string match spare_* [$inst getName]]} {
+        incr spare_cells
+        set spare_area [expr {$spare_area + $area}]
+      } else {
+        incr group_cells
+        set group_area [expr {$group_area + $area}]
+      }
     }
   }
   set average_cell [expr {$group_cells > 0 ? $group_area / $group_cells : 0.0}]
@@ -293,7 +303,8 @@ if {[llength $guard_boxes] > 0} {
   out [format "  row sites %d, free sites %d (%.0f um2)" $row_sites $free_sites [expr {$free_sites * $site_area}]]
   out [format "  free sites in a %.0f um ring around it %d (%.0f um2), outside blockages and other fences" \
     $ring_width $ring_free [expr {$ring_free * $site_area}]]
-  out [format "  group cells %d, %.0f um2, average %.2f um2" $group_cells $group_area $average_cell]
+  out [format "  group cells %d, %.0f um2, average %.2f um2, and %d spare cells, %.0f um2" \
+    $group_cells $group_area $average_cell $spare_cells $spare_area]
   out [format "  density %.1f%% now, %.1f%% with %d more cells of average size (limit %.1f%%)" \
     $density $eco_density $added_cells $density_limit]
   set room [expr {int(floor(($density_limit / 100.0 * $row_area - $cell_area) / $average_cell))}]
@@ -442,8 +453,7 @@ if {[llength $ctrl_gates] != 1} {
 # The ECO hangs the new register on the leaf of the first control register by
 # name, the register that eco/patch.py takes as its clock model, and may not
 # resize a tree cell. That leaf must have a spare sink and a driver within
-# reach, and must keep its slew and arrival with one more clock pin at the
-# reach. A probe flop stands there for the estimate. ECO_PATCH_JSON, where given, is
+# reach, and must keep its slew and arrival with one more clock pin. ECO_PATCH_JSON, where given, is
 # the patch, whose clock model must be that register.
 set model ""
 foreach inst $ctrl_registers {
@@ -496,18 +506,44 @@ if {$model ne ""} {
     set driver_inst [$leaf_driver getInst]
     lassign [$driver_inst getLocation] x y
     set offset [expr {int($reach * $dbu)}]
-    set core [$block getCoreArea]
-    set probe [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_sdfrbpq_1] eco_room_probe]
-    $probe setLocation [expr {$x - $offset > [$core xMin] ? $x - $offset : $x + $offset}] $y
-    $probe setPlacementStatus PLACED
-    [$probe findITerm CLK] connect $leaf_net
-    estimate_parasitics -placement
-    set probe_slew [get_property [get_pins eco_room_probe/CLK] slew_max_rise]
-    set after_arrival [late_arrival $model_pin]
-    odb::dbInst_destroy $probe
+
+    # The metal-only ECO's register is one of the spare flops within reach of
+    # the driver. Two must lie there, and the farthest stands on the leaf for
+    # the estimate.
+    set leaf_spares {}
+    foreach inst [$block getInsts] {
+      if {[string match spare_* [$inst getName]] && [[$inst getMaster] getName] eq "sg13g2_sdfrbpq_1"} {
+        lassign [$inst getLocation] sx sy
+        set spare_distance [expr {hypot($sx - $x, $sy - $y)}]
+        if {$spare_distance <= $offset} {
+          lappend leaf_spares [list $spare_distance $inst]
+        }
+      }
+    }
+    out [format "  spare flops within %.0f um of the driver: %d" $reach [llength $leaf_spares]]
+    if {[llength $leaf_spares] < 2} {
+      lappend failures [format "clock: %d spare flops within %.0f um of the ECO leaf's driver, 2 needed" [llength $leaf_spares] $reach]
+    }
+    if {[llength $leaf_spares] > 0} {
+      lassign [lindex [lsort -real -index 0 $leaf_spares] end] probe_distance probe
+      set probe_pin [$probe findITerm CLK]
+      set probe_tie [$probe_pin getNet]
+      if {$probe_tie ne "NULL"} {
+        $probe_tie setDoNotTouch 0
+      }
+      $probe_pin disconnect
+      $probe_pin connect $leaf_net
+      estimate_parasitics -placement
+      set probe_slew [get_property [get_pins [$probe getName]/CLK] slew_max_rise]
+      set after_arrival [late_arrival $model_pin]
+      out [format "  spare flop %s on the leaf, %.1f um from the driver" [$probe getName] [expr {$probe_distance / $dbu}]]
+    } else {
+      set probe_slew $before_slew
+      set after_arrival $before_arrival
+    }
     set shift [expr {$after_arrival - $before_arrival}]
-    out [format "  typical corner, with a sink %.0f um from the driver: slew %.3f ns (%.3f before, limit %.2f), arrival %+.3f ns (limit %.2f)" \
-      $reach $probe_slew $before_slew $clock_slew_limit $shift $skew_target]
+    out [format "  typical corner, with that flop on the leaf: slew %.3f ns (%.3f before, limit %.2f), arrival %+.3f ns (limit %.2f)" \
+      $probe_slew $before_slew $clock_slew_limit $shift $skew_target]
     if {$probe_slew > $clock_slew_limit} {
       lappend failures [format "clock: the ECO's leaf reaches %.3f ns of slew with the new sink, over %.2f ns" $probe_slew $clock_slew_limit]
     }

@@ -23,6 +23,9 @@ set report_dir $::env(REPORT_DIR)
 file mkdir $report_dir
 set stage_start [clock seconds]
 
+source [file join [file dirname [info script]] spare_check.tcl]
+set spares_start [spare_snapshot]
+
 # SETTINGS
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 
@@ -151,6 +154,7 @@ proc repair_hold {} {
 }
 
 repair_hold
+spare_compare $spares_start "after the hold repair"
 estimate_parasitics -global_routing
 report_stage global_route_repaired
 
@@ -158,6 +162,7 @@ report_stage global_route_repaired
 # The margin keeps repaired nets clear of the limit for the wire that
 # detailed routing adds to the guides.
 repair_antennas sg13g2_antennanp -ratio_margin 30
+spare_compare $spares_start "after the antenna repair"
 check_placement -verbose
 set antennas_global [check_antennas -report_file $report_dir/global_route_antennas.rpt]
 puts "route: $antennas_global antenna violations on the global routes"
@@ -184,6 +189,7 @@ report_stage detailed_route
 file delete $report_dir/hold_eco_timing.rpt
 if {[worst_slack slow min] < 0 || [worst_slack fast min] < 0} {
   repair_hold
+  spare_compare $spares_start "after the hold ECO"
   route_and_extract
   report_stage hold_eco
 }

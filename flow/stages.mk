@@ -19,14 +19,14 @@ PICTURE    ?= QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
 .PHONY: cts route finish gds picture clean-layout
 
 # The skew check reads the clock arrivals that the tree stage writes.
-$(eval $(call content_stamp,cts,$(PLACED_DEF) flow/cts.tcl flow/bank_cells.tcl flow/clock_balance.tcl flow/check_skew.py $(FUNC_SDC) $(RESERVE_SDC) design.json $(LAYOUT_SETTINGS),))
+$(eval $(call content_stamp,cts,$(PLACED_DEF) flow/cts.tcl flow/spare_check.tcl flow/spare_mix.tcl flow/bank_cells.tcl flow/clock_balance.tcl flow/check_skew.py $(FUNC_SDC) $(RESERVE_SDC) design.json $(LAYOUT_SETTINGS),))
 $(CTS_DEF): $(STAMPS)/cts.sha
-	$(call layout_stage,flow/cts.tcl,$(PLACE_DIR)/5_scan_stitch,$(CTS_DIR)/6_cts)
+	$(call layout_stage,flow/cts.tcl,$(PLACED_BASE),$(CTS_DIR)/6_cts)
 	$(PYTHON) flow/check_skew.py $(CTS_DIR)/reports/cts_latency.tsv design.json > $(CTS_DIR)/reports/check_skew.txt \
 	  || { cat $(CTS_DIR)/reports/check_skew.txt; exit 1; }
 	tail -1 $(CTS_DIR)/reports/check_skew.txt
 
-$(eval $(call content_stamp,route,$(CTS_DEF) flow/route.tcl flow/bank_cells.tcl $(FUNC_SDC) $(RESERVE_SDC) $(LAYOUT_SETTINGS),))
+$(eval $(call content_stamp,route,$(CTS_DEF) flow/route.tcl flow/spare_check.tcl flow/spare_mix.tcl flow/bank_cells.tcl $(FUNC_SDC) $(RESERVE_SDC) $(LAYOUT_SETTINGS),))
 $(ROUTED_DEF): $(STAMPS)/route.sha
 	$(call layout_stage,flow/route.tcl,$(CTS_DIR)/6_cts,$(ROUTE_DIR)/7_route)
 

@@ -25,7 +25,7 @@ $(BASE_SPEF): $(FINAL_DEF)
 $(ECO_LAYOUT_DEF): private export ECO_PATCH := $(ECO_LAYOUT_PATCH)
 $(ECO_LAYOUT_DEF): private export IN_SPEF := $(BASE_SPEF)
 $(ECO_LAYOUT_DEF): private export OUT_NETLIST := $(ECO_LAYOUT_DIR)/$(TOP).v
-$(eval $(call content_stamp,eco_layout,$(FINAL_DEF) $(BASE_SPEF) $(ECO_LAYOUT_PATCH) eco/eco_layout.tcl \
+$(eval $(call content_stamp,eco_layout,$(FINAL_DEF) $(BASE_SPEF) $(ECO_LAYOUT_PATCH) eco/eco_layout.tcl flow/spare_check.tcl \
   flow/bank_cells.tcl $(FUNC_SDC) $(LAYOUT_SETTINGS),THREADS=$(THREADS)))
 $(ECO_LAYOUT_DEF): $(STAMPS)/eco_layout.sha
 	$(call layout_stage,eco/eco_layout.tcl,$(FINISH_DIR)/8_finish,$(ECO_LAYOUT_DIR)/9_eco)

@@ -26,6 +26,10 @@ set block [ord::get_db_block]
 set dbu [[$db getTech] getDbUnitsPerMicron]
 set stage_start [clock seconds]
 
+# The spare fabric is no part of the patch, and the stage leaves it as it is.
+source [file join [file dirname [info script]] .. flow spare_check.tcl]
+set spares_start [spare_snapshot]
+
 # SETTINGS
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 
@@ -417,6 +421,25 @@ proc legalize {} {
   set held [lock_base]
   detailed_placement
   unlock $held
+  moved_check legalize
+}
+
+# Base cells that kept their master must keep their place too.
+proc moved_check {step} {
+  set moved {}
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {[[$inst getMaster] getType] eq "CORE_SPACER" || ![dict exists $::base_cells $name]} {
+      continue
+    }
+    lassign [dict get $::base_cells $name] x y orient master
+    if {$master eq [[$inst getMaster] getName] && [list $x $y $orient] ne [list {*}[$inst getLocation] [$inst getOrient]]} {
+      lappend moved $name
+    }
+  }
+  if {[llength $moved] > 0} {
+    puts "eco: after $step [llength $moved] unchanged cells moved: [lrange $moved 0 4]"
+  }
 }
 
 proc global_overflow {file} {
@@ -728,7 +751,8 @@ proc scan_enable_near {inst} {
   set here [center $inst]
   set best ""
   foreach flop [$::block getInsts] {
-    if {$flop eq $inst || ![regexp {^sg13g2_sdf} [[$flop getMaster] getName]]} {
+    if {$flop eq $inst || ![regexp {^sg13g2_sdf} [[$flop getMaster] getName]]
+        || [string match ${::spare_prefix}* [$flop getName]]} {
       continue
     }
     set net [[$flop findITerm SCE] getNet]
@@ -848,8 +872,11 @@ set timing(global_route) [report_timing_stage global_route]
 # Hold is repaired with scan_en and scan_mode free, so that the new shift links are padded too.
 source [file join [file dirname [info script]] .. flow bank_cells.tcl]
 
+# The base cells are locked through the repairs as well. The electrical repair
+# otherwise moved the driver of a net that it buffered.
 proc repair_eco {extracted} {
   global_route -start_incremental
+  set held [lock_base]
   if {$extracted} {
     repair_design
   }
@@ -857,11 +884,14 @@ proc repair_eco {extracted} {
   unset_case_analysis [get_ports {scan_en scan_mode}]
   repair_timing -hold -hold_margin 0 -hold_missed_only -skip_cell_moves
   set_case_analysis 0 [get_ports {scan_en scan_mode}]
+  unlock $held
+  moved_check "the repairs"
   set held [lock_base]
   detailed_placement
   puts "eco: [adopt_bank_cells] repair cells moved into the bank fences"
   detailed_placement
   unlock $held
+  moved_check "the repairs' placement"
   file delete $::congestion_file
   puts "eco: wires of [clear_wires $::routed] nets cleared"
   global_route -end_incremental -congestion_report_file $::congestion_file
@@ -1088,6 +1118,8 @@ foreach name $frozen_moved {
   puts $report "  $name"
 }
 close $report
+
+spare_compare $spares_start "after the ECO"
 
 # OUTPUTS
 # They are written before a failed check stops the run, so that the faults can be looked at.

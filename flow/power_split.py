@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 """Split the sign-off power table by kind of cell: registers, clock tree by level and size,
-clock gates, SRAMs, hold cells and other logic."""
+clock gates, SRAMs, hold cells, spare cells and other logic."""
 import argparse
 import collections
 import re
@@ -10,6 +10,8 @@ COLUMNS = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_
 
 
 def kind_of(instance, cell):
+    if instance.startswith("spare_"):
+        return "spare cell"
     if cell.startswith("RM_IHPSG13_"):
         return "sram"
     if re.match(r"sg13g2_(s?df|dll|dlh)", cell):
@@ -61,8 +63,11 @@ def main():
             power[kind][index] += value
 
     grand = sum(values[3] for values in power.values())
-    order = ["register", "clock gate", "sram", "hold cell", "logic", "fill, tie, antenna"]
+    order = ["register", "clock gate", "sram", "hold cell", "spare cell", "logic", "fill, tie, antenna"]
     clock = sorted(kind for kind in power if kind.startswith("clock ") and kind != "clock gate")
+    unlisted = set(power) - set(order) - set(clock)
+    if unlisted:
+        sys.exit(f"power_split: no line for the kinds {sorted(unlisted)}")
     title = f"power split{' of ' + arguments.label if arguments.label else ''}"
     print(title)
     print(f"{'kind':<24}{'cells':>8}{'internal':>11}{'switching':>11}{'leakage':>10}{'total mW':>11}{'share':>8}")

@@ -145,6 +145,7 @@ include tools/mutants.mk
 include flow/stages.mk
 include flow/eco_room.mk
 include flow/views.mk
+include flow/mask_diff.mk
 
 # CLOCK ARRIVALS
 # Insertion delay and skew at the port registers and the SRAMs, from the finished database

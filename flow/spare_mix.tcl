@@ -35,5 +35,6 @@ set spare_bank {
   sg13g2_dlygate4sd3_1 24
 }
 set spare_leaf_flops 4
-set spare_bank_clusters {10 3}           ;# columns and rows over the guard region
+set spare_bank_clusters {10 3}           ;# columns and rows over the loop registers
+set spare_bank_margin 80.0               ;# um beside the loop registers
 set spare_tie_fanout 8                   ;# Liberty fanout limit

@@ -198,25 +198,50 @@ proc deal {counts clusters} {
 }
 
 # GUARD BANK
-# The bank is spread over the guard region on a grid, so each gate of the
-# patch finds spares among the loop's own logic. The floorplan sized the region
-# for the bank, so the room for the placement ECO stays.
+# The bank lies over the loop registers that the step-of-two change reads and
+# writes (state, group select and envelope), widened by spare_bank_margin on
+# each side and as tall as the guard region. Spread over the whole region, as
+# first built, most of the patch's gates landed 100 to 300 um from their
+# loads and the loop kept 0.08 ns of slack. The floorplan sized the region for
+# the bank, so the room for the placement ECO stays.
 set guard [$block findRegion guard]
 set guard_group [$block findGroup guard]
 if {$guard eq "NULL" || $guard_group eq "NULL"} {
   error "spares: no guard region"
 }
 set guard_box [lindex [$guard getBoundaries] 0]
+set loop_lx ""
+foreach inst [$block getInsts] {
+  set key [string map {\\ ""} [$inst getName]]
+  if {![regexp {^u_backoff\.(atten_state|group_select|env)\[} $key] || ![regexp {^sg13g2_s?df} [[$inst getMaster] getName]]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  if {$loop_lx eq ""} {
+    lassign [list $x $x] loop_lx loop_ux
+  }
+  set loop_lx [expr {min($loop_lx, $x)}]
+  set loop_ux [expr {max($loop_ux, $x)}]
+}
+if {$loop_lx eq ""} {
+  error "spares: no loop register of the backoff unit"
+}
+set margin [dbu $spare_bank_margin]
+set bank_lx [expr {max([$guard_box xMin], $loop_lx - $margin)}]
+set bank_ux [expr {min([$guard_box xMax], $loop_ux + $margin)}]
+set bank_ly [$guard_box yMin]
+set width [expr {$bank_ux - $bank_lx}]
+set height [expr {[$guard_box yMax] - $bank_ly}]
+puts [format "spares: guard bank over x %.1f to %.1f um, loop registers at %.1f to %.1f um" \
+  [um $bank_lx] [um $bank_ux] [um $loop_lx] [um $loop_ux]]
 lassign $spare_bank_clusters columns rows
 set hands [deal $spare_bank [expr {$columns * $rows}]]
-set width [expr {[$guard_box xMax] - [$guard_box xMin]}]
-set height [expr {[$guard_box yMax] - [$guard_box yMin]}]
 set index 0
 for {set row 0} {$row < $rows} {incr row} {
   for {set column 0} {$column < $columns} {incr column} {
-    set x [expr {[$guard_box xMin] + int(($column + 0.5) * $width / $columns)}]
-    set y [expr {[$guard_box yMin] + int(($row + 0.5) * $height / $rows)}]
-    set y [expr {[$guard_box yMin] + (($y - [$guard_box yMin]) / $row_height) * $row_height}]
+    set x [expr {$bank_lx + int(($column + 0.5) * $width / $columns)}]
+    set y [expr {$bank_ly + int(($row + 0.5) * $height / $rows)}]
+    set y [expr {$bank_ly + (($y - $bank_ly) / $row_height) * $row_height}]
     add_cluster guard $index [lindex $hands $index] $x $y $guard_group
     incr index
   }

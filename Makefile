@@ -4,6 +4,7 @@ THREADS ?= 8
 PYTHON  ?= python3
 CONFIG  := signoff/$(TOP).toml
 ECO_CONFIG := signoff/$(TOP)_eco.toml
+ECO_METAL_CONFIG := signoff/$(TOP)_eco_metal.toml
 
 FUNC_SDC    := constraints/$(TOP)_func.sdc
 RESERVE_SDC := constraints/$(TOP)_reserve.sdc
@@ -186,12 +187,16 @@ early: $(PLACED_DEF)
 	signoff run $(CONFIG) --early $(PLACED_DEF) --out build/signoff/early
 
 # WHOLE SIGN-OFF
-# Builds both revisions from the RTL to the GDS and the hand-off views, runs the project's own
-# checks on each, then the sign-off command on the base and on the ECO revision.
-signoff: gds picture views check-floorplan check-clock sim-checks equivalence-place eco-room \
-  eco-room-bad eco-equivalence eco-equivalence-bad eco-patch-equivalence eco-gds check-frozen eco-sim-checks views-eco
+# Builds the three revisions from the RTL to the GDS and the hand-off views, runs the project's
+# own checks on each, then the sign-off command on the base, the placement ECO revision and the
+# metal-only ECO revision.
+signoff: gds picture views check-floorplan check-floorplan-bad check-clock sim-checks equivalence-place eco-room \
+  eco-room-bad eco-equivalence eco-equivalence-bad eco-patch-equivalence eco-gds check-frozen eco-sim-checks views-eco \
+  eco-metal-patch-equivalence eco-metal-bad eco-metal-gds eco-metal-diff-bad check-frozen-metal eco-metal-sim-checks \
+  views-eco-metal mask-diff mask-diff-bad
 	signoff run $(CONFIG) --out build/signoff/full
 	signoff run $(ECO_CONFIG) --out build/signoff/eco
+	signoff run $(ECO_METAL_CONFIG) --out build/signoff/eco_metal
 
 # CONTINUOUS INTEGRATION
 ci:
@@ -208,3 +213,5 @@ clean:
 include eco/eco.mk
 include eco/eco_cases.mk
 include eco/eco_layout.mk
+include eco/eco_metal.mk
+include eco/eco_metal_checks.mk

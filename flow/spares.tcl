@@ -407,7 +407,7 @@ foreach inst [$guard_group getInsts] {
   set master [$inst getMaster]
   set guard_area [expr {$guard_area + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
-set region_area [expr {[um $width] * [um $height]}]
+set region_area [expr {[um [$guard_box dx]] * [um [$guard_box dy]]}]
 puts [format "spares: guard region %.1f%% full with its spares" [expr {100.0 * $guard_area / $region_area}]]
 
 # TIMING

@@ -673,23 +673,10 @@ set strip_height [expr {$strip_uy - $strip_ly}]
 # The guard region also holds the spare bank of the pending step-of-two change,
 # which the spare stage adds after placement. Its area, tie cells included, is
 # reserved here at the same density, so the room for the placement ECO stays.
+# The spare stage fails if the bank outgrows the reserve.
 source [file join [file dirname [info script]] spare_mix.tcl]
-set bank_area 0.0
-set bank_pins 0
-set bank_cells [concat $spare_bank [list $spare_flop $spare_leaf_flops]]
-foreach {name count} $bank_cells {
-  set master [$db findMaster $name]
-  set bank_area [expr {$bank_area + $count * [um [$master getWidth]] * [um [$master getHeight]]}]
-  foreach mterm [$master getMTerms] {
-    if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] eq "SIGNAL"} {
-      incr bank_pins $count
-    }
-  }
-}
-set tie [$db findMaster $spare_tie]
-set bank_ties [expr {int(ceil(1.25 * $bank_pins / $spare_tie_fanout))}]
-set bank_area [expr {$bank_area + $bank_ties * [um [$tie getWidth]] * [um [$tie getHeight]]}]
-puts [format "floorplan: guard spare bank %.0f um2 reserved (%d input pins, about %d tie cells)" $bank_area $bank_pins $bank_ties]
+set bank_area $spare_bank_reserve
+puts [format "floorplan: guard spare bank %.0f um2 reserved" $bank_area]
 set guard_area [expr {([dict get $unit_area guard] + $bank_area) / $guard_density}]
 set guard_width [expr {[dict get $pin_x dfe_tap_valid] + $south_pitch / 2.0 - $x0}]
 set guard_height [snap_up [expr {$guard_area / $guard_width}] $row_height]

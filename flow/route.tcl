@@ -38,10 +38,12 @@ set_routing_layers -signal Metal2-Metal5
 
 # The column corridors hold no rows, so Metal2 there needs no reserve for pin
 # access. At 0.65 on Metal2 one or two tracks of overflow were left beside
-# the inner corner of the lowest reference bank after the hold repair. At 0.6
-# the global route of the final base is clean from 0.1 to 0.2 on Metal4 and
-# Metal5 and overflows at 0.25, so the planned 0.15 is kept.
-set_global_routing_layer_adjustment Metal2 0.6
+# the inner corner of the lowest reference bank after the hold repair, and at
+# 0.6 one track was left there on a base with the spare fabric, so Metal2
+# takes 0.55. On the base of release 1.1 the global route was clean from 0.1
+# to 0.2 on Metal4 and Metal5 and overflowed at 0.25, so the planned 0.15 is
+# kept.
+set_global_routing_layer_adjustment Metal2 0.55
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
 

@@ -402,10 +402,20 @@ dict for {name count} $by_master {
 }
 
 # GUARD ROOM
+# The floorplan reserved spare_bank_reserve in the guard region for the bank.
 set guard_area 0.0
+set bank_area 0.0
 foreach inst [$guard_group getInsts] {
   set master [$inst getMaster]
-  set guard_area [expr {$guard_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  set guard_area [expr {$guard_area + $area}]
+  if {[string match ${spare_prefix}* [$inst getName]]} {
+    set bank_area [expr {$bank_area + $area}]
+  }
+}
+puts [format "spares: guard bank %.0f um2 with its ties and leaf flops, %.0f um2 reserved" $bank_area $spare_bank_reserve]
+if {$bank_area > $spare_bank_reserve} {
+  error "spares: the guard bank needs [format %.0f $bank_area] um2, over the floorplan's reserve of $spare_bank_reserve um2"
 }
 set region_area [expr {[um [$guard_box dx]] * [um [$guard_box dy]]}]
 puts [format "spares: guard region %.1f%% full with its spares" [expr {100.0 * $guard_area / $region_area}]]

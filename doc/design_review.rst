@@ -4,7 +4,8 @@ Mandevilla-LQM design review
 The architecture plan was reviewed before design work by readers who had
 only the requirements and the plan, each working concrete failing cases
 through it. A second review of the specification gave SR-1 to SR-5, and a
-review of the power recovery of release 1.1 gave PR-1 to PR-3. Every finding
+review of the power recovery of release 1.1 gave PR-1 to PR-3, and a review
+of the spare-cell fabric of release 1.2 gave SPARE-1 to SPARE-5. Every finding
 below changed the plan, the specification or the flow, and each is covered by
 a testbench run (``+test=NAME``), a make target or a flow run recorded in
 ``runs/``.
@@ -128,3 +129,50 @@ Power recovery review
      - One row a configuration (``mandevilla_lqm:goals:power_mw`` and ``mandevilla_lqm-eco:goals:power_mw``), each removed in the commit where its revision meets the goal.
      - Whole sign-off of both configurations, run r12
 
+Spare-cell fabric
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SPARE-1
+     - The placement ECO's patch script pairs every base register with the ECO synthesis by name and stops on the spare flops ("base registers are missing from the new netlist"). Its dead-cell sweep sees every spare gate and tie cell driving nothing, and the layout stage's scan-enable search can take a tied spare flop's tie net as a scan enable.
+     - high
+     - The patch script reads the base without the instances named ``spare_*`` (``--ignore-prefix``), so neither the patch, its patched netlist nor ``make eco-patch-equivalence`` sees them. The layout stage skips spare flops in its scan-enable search, and fails if any spare cell changed.
+     - Placement ECO round on the base with spares, run r14 (287 cells added, 0 moved, 2,083 spare cells unchanged)
+   * - SPARE-2
+     - The room check read the guard region at 47.1% and 54.5% with 400 more cells, against 55.0%. About thirty spares in the region add about 1.2 points, and the check fails.
+     - high
+     - The floorplan keeps 6,060 um2 for the guard bank, its ties and the leaf flops in the guard group's area before sizing the region at 46.5%, so the region grows east from 553 to 632 um, and the spare stage fails when the bank outgrows that reserve. ``make eco-room`` counts the spares in the density and sizes the ECO's cells by the other cells' average.
+     - ``make eco-room``, run r14 (47.0% now, 53.6% with 400 more cells)
+   * - SPARE-3
+     - The floorplan cuts the rows in both SRAM corridors and blocks the channels between banks, so a spare placed there has no site and the legalizer moves it hundreds of microns.
+     - medium
+     - A cluster goes only to a grid point on a free row outside blockages and macro halos. In the columns, clusters go only into the bank fences, as members. Clusters in unit regions join the unit's group, which the legalizer otherwise keeps them out of (up to 263 um moves in a first trial). The stage fails when a spare moves more than 60 um.
+     - Spare stage counts by region, largest move 15.3 um, and ``make check-floorplan`` (keep-outs), run r14
+   * - SPARE-4
+     - The patch mapped onto the spare types uses no buffers or delay cells, so a quarter more than the mapping gives none. The carry-save row raises the load on about 36 loop nets whose drivers the metal-only change may not resize, and hold fixes need delay cells.
+     - medium
+     - The guard bank holds 44 buffers (one for each such net and eight more) and 24 delay cells whatever the mapping uses, on top of a quarter more of each type than the mapping (checked by the metal-only stage).
+     - Metal-only round, run r15 (spares used by type, guard loop slack)
+   * - SPARE-5
+     - The spares are placed before the tree exists, and the leaf is sized against a probe flop. A spare flop 60 um from the control registers on the far side lies about 112 um from a leaf driver placed 52 um the other way, and the metal-only stage would find no flop in reach only after a full build.
+     - medium
+     - Four spare flops go to the middle of the control registers. The tree stage and ``make eco-room`` fail unless two spare flops lie within 100 um of the ECO leaf's driver, and size or judge the leaf with the farthest of them on it in place of its tie.
+     - Tree stage and ``make eco-room`` (distance, slew and arrival shift), run r14
+
+
+The same review noted three smaller points, each handled in the flow. A
+``dont_touch`` spare flop stops the tree builder, so the spare flops are held
+by the fabric comparison after the tree and each repair instead. The hand
+faults of the step-of-two logic are patches of the patched RTL, so one set
+tests the RTL of both ECO revisions, and both configurations carry it. The
+router also moves neighbouring nets and clock trunks in a metal-only change,
+which the change allows, so the metal-only stage counts the nets whose wires
+changed, touched and untouched apart (657 and 52, run r15).

@@ -10,35 +10,78 @@ provide around the block.
 Revisions
 ---------
 
-Two revisions are delivered. They share the outline, the pins and their
-order, the clock tree, the SRAM places and the power grid, so either can be
-placed in the same slot of the chip floorplan.
+Three revisions are delivered. They share the outline, the pins and their
+order, the clock tree, the SRAM places and the power grid, so any of them
+can be placed in the same slot of the chip floorplan.
 
 .. list-table::
    :header-rows: 1
 
    * - Revision
      - Guard rule
+     - Made by
      - Views
-     - Sign-off
    * - Base
      - the attenuation command steps by one; ``GUARD_CTRL`` bit 16 is
        reserved, reads 0 and ignores writes
+     - the flow from the RTL, with a spare-cell fabric (2,075 cells)
      - ``make views``, in ``build/views``
-     - run r12, and r13 for release 1.1
-   * - ECO (``step2_en``)
+   * - Placement ECO (``step2_en``)
      - with ``GUARD_CTRL.step2_en`` (bit 16) set, the command steps by two
        when the envelope exceeds its threshold by half again; the bit resets
        to 0, and with it clear the block behaves as the base revision
+     - 287 new cells in the guard region of the finished base
      - ``make views-eco``, in ``build/eco/views``
-     - run r12, and r13 for release 1.1
+   * - Metal-only ECO (``step2_en``)
+     - the same as the placement ECO, from the same patched RTL
+     - the base's spare cells, joined by changes to metal and vias alone
+     - ``make views-eco-metal``, in ``build/eco_metal/views``
 
 Take the base revision until the operator has approved the step-of-two
-rule, and the ECO revision after. Both instances should take the same
-revision, so that software sees the same register map on both carrier
-paths. The ECO revision is made by an ECO on the base layout (runs r09 and r12),
-and its timing differs from the base's only inside the guard loop: the
-models and the port timing below are the same for both.
+rule. If the approval comes before the chip's base layers are released,
+either ECO revision can be taken. The placement ECO has more setup margin in
+the guard loop (1.415 ns against 0.706 ns) but needs every mask again. If
+the approval comes after the base layers are released, only the metal-only
+revision can be taken, because it reuses every base mask. Both instances
+should take the same revision, so that software sees the same register map
+on both carrier paths. The ECO revisions' timing differs from the base's
+only inside the guard loop: the models and the port timing below are the
+same for all three.
+
+Masks of the metal-only revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make mask-diff`` compares the base GDS with the metal-only revision's,
+layer by layer (run r15). Only these layers differ, so only their masks are
+cut again:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer (GDS)
+     - Shapes that differ
+   * - Via1 (19/0)
+     - 732
+   * - Metal2 (10/0)
+     - 2,515
+   * - Via2 (29/0)
+     - 2,626
+   * - Metal3 (30/0)
+     - 1,785
+   * - Via3 (49/0)
+     - 1,187
+   * - Metal4 (50/0)
+     - 991
+   * - Via4 (66/0)
+     - 828
+   * - Metal5 (67/0)
+     - 396
+
+Every layer below Metal1 (wells, active, poly, implants, contacts), Metal1
+itself, TopVia1, TopMetal1, TopVia2 and TopMetal2 are identical to the
+base's. The check fails when any layer other than the metals and vias
+differs, and it was seen to fail on a base GDS with one cell moved by
+4.8 um (Activ, GatPoly, Cont, pSD and NWell).
 
 Placement and pins
 ------------------
@@ -77,18 +120,21 @@ must come out of the chip's own share of the supply budget.
 The feed points are listed under ``[power]`` in the sign-off configuration.
 ``flow/power_sources.py`` writes them from the routed DEF, and must be run
 again when the grid or the outline changes. At the 180 um pitch there are
-198 VDD points and 165 VSS points. In run r12 the static drop inside the
-block was 1.98 mV (0.17%) on VDD and 2.05 mV (0.17%) on VSS in both
-revisions, at 36.50 mW (base) and 36.55 mW (ECO revision) on the workload
-at the typical corner. These are the figures of release 1.1. Release 1.0,
-with a clock tree of buf_8 and buf_16 alone, drew 39.44 mW and 39.49 mW.
+198 VDD points and 165 VSS points. In runs r14 and r15 the static drop
+inside the block was 2.22 mV (0.19%) on VDD and 2.50 mV (0.21%) on VSS in all three revisions, at 36.79 mW (base), 36.85 mW (placement ECO)
+and 36.88 mW (metal-only ECO) on the workload at the typical corner. These
+are the figures of release 1.2. Release 1.1 drew 36.50 mW and 36.55 mW, and
+release 1.0, with a clock tree of buf_8 and buf_16 alone, 39.44 mW and
+39.49 mW.
 
 Hand-off views
 --------------
 
 The views are made from the finished layout by ``make views`` and land in
-``build/views``, and those of the ECO revision by ``make views-eco`` in
-``build/eco/views``, with the same file names. They are built files and are
+``build/views``, those of the placement ECO by ``make views-eco`` in
+``build/eco/views`` and those of the metal-only ECO by
+``make views-eco-metal`` in ``build/eco_metal/views``, with the same file
+names. They are built files and are
 not committed.
 
 .. list-table::
@@ -201,8 +247,9 @@ Liberty check found a missing hold arc and the slow and fast models swapped.
 The SPEF check found the 33 flop outputs left without parasitics by the
 netlist and SPEF of a trial finishing stage.
 
-The figures below come from ``make views`` and ``make views-eco`` in run
-r12 (release 1.1), which gave the same figures for both revisions. The
+The figures below come from ``make views``, ``make views-eco`` and
+``make views-eco-metal`` in runs r14 and r15 (release 1.2), which gave the
+same figures for the three revisions. The
 clock-to-output is the arrival at the pins with the constraints' loads and
 5% on-chip variation.
 
@@ -213,20 +260,21 @@ clock-to-output is the arrival at the pins with the constraints' loads and
      - ``dfe_atten`` late / early (ns)
      - ``cfg_rdata`` late / early (ns)
    * - slow
-     - 2.280 / 1.959
-     - 1.235 / 0.897
+     - 2.232 / 1.932
+     - 1.192 / 0.908
    * - typ
-     - 1.447 / 1.235
-     - 0.788 / 0.574
+     - 1.421 / 1.224
+     - 0.765 / 0.583
    * - fast
-     - 0.964 / 0.824
-     - 0.530 / 0.386
+     - 0.952 / 0.821
+     - 0.516 / 0.393
 
 What is not checked
 ~~~~~~~~~~~~~~~~~~~
 
 - The views are read back by the checks above and are only as good as the
-  layouts they come from, which passed the whole sign-off runs of r12.
+  layouts they come from, which passed the whole sign-off runs of r14 and
+  r15.
 - The GDS is not checked here. Its rule and layout-versus-schematic checks
   belong to sign-off.
 - The SPEF is one extraction with the flow's nominal rules, and every model

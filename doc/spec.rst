@@ -431,6 +431,12 @@ reserved: it reads 0 and a write to it has no effect. The logic compares in
 carry-save form (one 3:2 row over env, ~thr and ~(thr >> 1)) so that it adds
 about 0.8 ns to the loop.
 
+The same patched RTL is built two ways on the finished base. The placement
+ECO adds new cells in the guard region and needs every mask again. The
+metal-only ECO maps the patch onto the base's spare cells (Floorplan, Spare
+cells) and changes only metal and vias, so it can follow the release of the
+base layers.
+
 SSB measurement
 ---------------
 
@@ -614,6 +620,90 @@ The outline was fixed at RTL freeze from the five-lane netlist (run r02):
    * - Utilization at the outline
      - 52.0%, rising to 56.0% with the clock tree, repair and hold buffers (run r04)
 
+Spare cells
+~~~~~~~~~~~
+
+The base carries a fabric of spare cells so that a later change can go in
+through the metal masks alone, onto cells that the base already holds. The
+spare stage (flow/spares.tcl) adds it to the stitched placement. Every spare
+is named ``spare_*``, every input of it (a flop's clock and reset too) is
+tied low through a tie cell of its own cluster with at most eight pins on a
+tie, and its outputs are open. Spare gates, their ties and the tie nets carry
+``dont_touch``. A spare flop can't, because the tree builder stops on a
+``dont_touch`` flop, so the tree and routing stages compare the whole fabric
+after the tree and after each repair and fail on any change. Spare flops take
+no clock, no scan link and no clock power, and the floorplan check counts
+them by name apart from the chains.
+
+The mix comes from the data flow:
+
+- A general cluster of 15 cells (2 inv, 2 nand2, 2 nor2, a21oi, o21ai,
+  a22oi, xor2, xnor2, mux2, buf_2, a delay cell and a scan flop) sits at each
+  point of a 140 um grid that falls on a free row. A point in the middle of a
+  square lies 99 um from four clusters, so a fix of a few dozen gates finds
+  60 spare gates within 100 um wherever it lands. Clusters in the lane band,
+  the SSB unit, the profile, ingress and bridge regions join the region's
+  group. In the SRAM columns they go only into the bank fences, as members.
+  The corridors and channels have no rows or are blocked and stay empty, and
+  the port fences and the guard region take no general cluster.
+- The guard bank holds the pending step-of-two change. That patch mapped onto
+  the spare types took 369 gates on the base of release 1.1 and 376 on the
+  base with spares (81 inv, 110 nand2, 64 nor2, 35 a21oi, 19 a22oi, 34 o21ai,
+  22 xnor2, 11 xor2), because the mapping reuses base logic. Each type gets
+  a quarter more than the larger count, rounded up, so that a second try of
+  the mapping still finds cells, and the metal-only stage checks that share
+  against the patch it maps. On top come 44 buffers (one for each of the 36
+  ``thr`` and ``env`` nets that feed the carry-save row, whose drivers the
+  change may not resize, and eight more), 24 delay cells for hold and four
+  multiplexers. The bank lies in 30 clusters over the state, group-select
+  and envelope registers, widened by 80 um on each side (x 169 to 493 um),
+  inside the guard region as members of its group.
+- Four spare flops sit at the middle of the backoff unit's control
+  registers. The tree stage fails unless two spare flops lie within 100 um
+  of the ECO clock leaf's driver, and sizes that leaf with the farthest of
+  them on it.
+
+.. list-table:: Spare cells of the base (run r14)
+   :header-rows: 1
+
+   * - Zone
+     - Gates and flops
+     - Tie cells
+     - Area (um2)
+   * - Guard bank
+     - 545
+     - 150
+     - 5,750
+   * - ECO leaf flops
+     - 4
+     - 4
+     - 283
+   * - Unit regions (32 clusters)
+     - 480
+     - 160
+     - 7,722
+   * - Bank fences (11 clusters)
+     - 165
+     - 55
+     - 2,654
+   * - Free rows (26 clusters)
+     - 390
+     - 130
+     - 6,274
+   * - All
+     - 1,584 (240 inv, 276 nand2, 218 nor2, 113 a21oi, 93 a22oi, 112 o21ai,
+       83 xor2, 97 xnor2, 73 mux2, 113 buf_2, 93 delay cells, 73 scan flops)
+     - 499
+     - 22,684 (3.4% of the standard-cell area)
+
+The spares draw 0.0003 mW (leakage) on the workload. They are counted
+apart from the logic cells, and the size target of about 32,000 cells is
+the logic's. The floorplan keeps 6,060 um2 in the guard region for the bank,
+its tie cells and the leaf flops (6,033 um2 used), and adds it to the guard
+group's area before it sizes the region at 46.5%. The region grows east
+from 553 to 632 um, and the room for the placement ECO stays. The spare
+stage fails when the bank outgrows the reserve.
+
 Room for the ECO
 ~~~~~~~~~~~~~~~~
 
@@ -629,17 +719,20 @@ item on the routed database and fails when one is missing.
      - Reserved
      - Why
    * - Guard region density
-     - placed at 46.5%, 47.2% after the tree and repairs
-     - 400 more cells of the group's average size leave it at 54.6%, within
-       the 55% that keeps the new cells next to the loop
+     - placed at 46.5% with the guard bank's area reserved, 47.0% after the
+       tree and repairs with the bank's 703 spare cells counted
+     - 400 more cells of the other cells' average size leave it at 53.6%,
+       within the 55% that keeps the new cells next to the loop
    * - Clock leaf
      - the leaf of the first control register by name
        (``u_backoff.attack[0]``) on the ``GUARD_CTRL`` gated clock keeps a
-       spare sink, and its driver is sized for one more sink 100 um away
+       spare sink, at least two spare flops lie within 100 um of its driver,
+       and the driver is sized with the farthest of them on the leaf
      - the new ``step2_en`` flop shares that gate and joins that leaf, the
        one the patch takes as its clock model, without a change to the tree;
-       with it the leaf stays under 150 ps of slew at the typical corner and
-       moves by less than the tree's 0.1 ns skew target
+       with the farthest spare flop on it (71 um away) the leaf reads 62 ps of
+       slew at the typical corner and moves by 0.016 ns, within 150 ps and
+       the tree's 0.1 ns skew target (run r14)
    * - Scan chains
      - six clk_core chains of 913 flops and one of 914, chain 0 passing the
        control registers

@@ -232,37 +232,52 @@ Equivalence
 
 Each revision's final netlist is tied to its RTL by proofs without an
 undecided point, and by the sign-off command's own comparison, which is
-not complete:
+not complete. Both ECO revisions start from the same patched RTL and the
+same ECO synthesis:
 
 .. list-table::
    :header-rows: 1
 
    * - Step
      - Base
-     - ECO revision
+     - Placement ECO
+     - Metal-only ECO
    * - RTL to synthesis
      - ``make equivalence``: the synthesized netlist against the RTL, with the
        synthesis stages as hints. Complete.
      - ``make eco-equivalence``: the ECO synthesis against the patched RTL,
        with its stages as hints. Complete: 39 outputs, 1,116 macro input
-       pins and 1,365 compare points, no difference, in 7 s (runs r12 and
-       r13).
-   * - Synthesis to layout
-     - ``make equivalence-place``: the placed netlist against the
-       synthesized one, registers paired by name. Complete.
-     - ``make eco-patch-equivalence``: the patched base netlist against the
-       ECO synthesis, register by register. Complete: 20,907 compare points
-       (runs r12 and r13).
+       pins and 1,365 compare points, no difference.
+     - the same proof, for the same ECO synthesis
+   * - Synthesis to patch
+     - ``make equivalence-place``: the placed netlist (spares included)
+       against the synthesized one, registers paired by name. Complete.
+     - ``make eco-patch-equivalence``: the patched base netlist (spares left
+       out) against the ECO synthesis, register by register. Complete.
+     - ``make eco-metal-patch-equivalence``: the base netlist patched with
+       the gates mapped onto spare types, against the ECO synthesis, register
+       by register. Complete.
    * - Final netlist
      - sign-off ``equiv``: the final netlist against its synthesis. Complete.
-     - sign-off ``equiv``: the final ECO netlist against the ECO synthesis.
+     - sign-off ``equiv``: the final netlist against the ECO synthesis.
        Complete.
+     - sign-off ``equiv``: the final netlist against the ECO synthesis.
+       Complete.
+
+In the metal-only revision the new register keeps the spare flop's instance
+name (``spare_guard_leaf_0_3_sdfrbpq_1``). The patched netlist that
+``make eco-metal-patch-equivalence`` reads names it
+``u_backoff.step2_en``, as the ECO synthesis does. The sign-off comparison
+of the final netlist, which handles renamed registers, proves all 6,515
+registers' next states against the ECO synthesis with the spare name in
+place (run r15). The other spare cells of the base (2,083, all tied) drive
+nothing, and none of them is a compare point.
 
 ``make eco-equivalence-bad`` runs the ECO proof on the patched RTL with the
 step of two wrapping at 62 (``eco_clamp_62``), which must be refuted: it is,
 in about 3.5 minutes. The compare fault (``eco_compare_ge``) was tried first
 as the bad input and ended with no answer after 8 minutes, because the tool
-finds no relation between the registers without a reset. Both proofs run in
+finds no relation between the registers without a reset. These proofs run in
 ``make signoff``.
 
 The sign-off command's ``rtl`` check compares the final netlist with the RTL
@@ -270,11 +285,14 @@ directly. It proves every output, clock, reset and macro input, and leaves a
 few hundred register next-state points (lane and SSB products, and in some
 runs a profile bank address) to 64 random runs of 20,000 cycles, in which no
 difference was found. Over the recorded runs on the netlist of the current
-synthesis settings this was 176 to 337 of 20,695 points in the base (r07,
-r10, r11, r12) and 338 of 20,698 in the ECO revision (r09, r10, r11, r12).
-The count moves from run to run on byte-identical layouts, and its cause
-was not looked into. The table above, not this check, closes each
-revision's chain from the RTL to the final netlist.
+synthesis settings (r07 to r15, and the release check of 1.1) this was 174
+to 339 of 20,695 points in the base, 330 to 338 of 20,698 in the placement
+ECO and 171 to 173 of 20,653 in the metal-only ECO. The count moves from run
+to run on byte-identical layouts, and its cause was not looked into. The
+metal-only revision's comparison counts 45 points fewer than the placement
+ECO's, and that was not looked into either. The table above,
+not this check, closes each revision's chain from the RTL to the final
+netlist.
 
 Structural simulations
 ----------------------
@@ -287,6 +305,16 @@ Structural simulations
   reset on the RTL and on the placed netlist and fails on any unknown control
   output. It was seen to fail on an unknown tap input and on a bind-in fault
   that lets a pass start before the buffer is full.
+- Both run on each revision's netlist with its own chain report: the placed
+  base netlist (``make sim-checks``), the placement ECO's
+  (``make eco-sim-checks``) and the metal-only ECO's
+  (``make eco-metal-sim-checks``), with the patched RTL for the ECO
+  revisions' RTL runs. The bad inputs run on each of them.
+- The floorplan check follows every chain from ``scan_in`` to ``scan_out``
+  and fails on a flop that is on no chain. The 73 spare flops are known by
+  their name (``spare_*``) and must have every input on a tie cell; they are
+  counted apart. ``make check-floorplan-bad`` renames one spare flop in a
+  copy of the placed DEF, and the check fails on it as a flop on no chain.
 
 Not covered
 -----------

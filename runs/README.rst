@@ -148,3 +148,23 @@ Records of the runs that decided something are beside this table.
      - 0
      - 736,723 / 739,163; power 36.50 / 36.55 mW
      - r13-release-1.1.rst
+   * - r14
+     - 513f030
+     - spare fabric in the base, placement ECO on it, whole sign-off recorded
+     - +0.735 / +0.734 (base / ECO, func, slow)
+     - 0
+     - +0.068 / +0.068 (fast)
+     - 0
+     - 0
+     - 760,419 / 763,019 (2,083 spares); power 36.79 / 36.85 mW
+     - r14-spare-fabric.rst
+   * - r15
+     - 513f030
+     - metal-only ECO on the spares, whole sign-off recorded, mask list
+     - +0.537 (func, slow); guard loop 0.706
+     - 0
+     - +0.068 (fast)
+     - 0
+     - 0
+     - 760,419 (0 cells changed); power 36.88 mW
+     - r15-metal-only-eco.rst

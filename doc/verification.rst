@@ -285,8 +285,8 @@ directly. It proves every output, clock, reset and macro input, and leaves a
 few hundred register next-state points (lane and SSB products, and in some
 runs a profile bank address) to 64 random runs of 20,000 cycles, in which no
 difference was found. Over the recorded runs on the netlist of the current
-synthesis settings (r07 to r15, and the release check of 1.1) this was 174
-to 339 of 20,695 points in the base, 330 to 338 of 20,698 in the placement
+synthesis settings (r07 to r16, and the release check of 1.1) this was 174
+to 339 of 20,695 points in the base, 173 to 338 of 20,698 in the placement
 ECO and 171 to 173 of 20,653 in the metal-only ECO. The count moves from run
 to run on byte-identical layouts, and its cause was not looked into. The
 metal-only revision's comparison counts 45 points fewer than the placement

@@ -168,3 +168,13 @@ Records of the runs that decided something are beside this table.
      - 0
      - 760,419 (0 cells changed); power 36.88 mW
      - r15-metal-only-eco.rst
+   * - r16
+     - e0954e2
+     - clean-checkout ``make signoff`` of three revisions, release runs of 1.2
+     - +0.735 / +0.734 / +0.537 (base / ECO / metal-only, func, slow)
+     - 0
+     - +0.068 / +0.068 / +0.068 (fast)
+     - 0
+     - 0
+     - 760,419 / 763,019 / 760,419; power 36.79 / 36.85 / 36.88 mW
+     - r16-release-1.2.rst

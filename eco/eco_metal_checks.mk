@@ -18,3 +18,24 @@ eco-metal-sim-checks: $(ECO_METAL_LAYOUT_DEF) $(ECO_RTL_FILES)
 views-eco-metal: $(ECO_METAL_FINAL_DEF) $(ECO_METAL_FINAL_GDS)
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) views VIEWS_FROM=$(ECO_METAL_FINISH_DIR) \
 	  VIEWS_DIR=$(ECO_METAL_DIR)/views VIEWS_TAG=eco_metal_
+
+# The bad input for the bank's share is a copy of the patch with every nand2 listed twice,
+# more than the guard bank holds a quarter over, which the stage must refuse before any edit.
+.PHONY: eco-metal-share-bad
+
+eco-metal-share-bad: $(ECO_METAL_PATCH_JSON) $(FINAL_DEF) $(BASE_SPEF)
+	@mkdir -p $(ECO_METAL_BAD_DIR)/share/reports
+	$(PYTHON) -c "import json, sys; patch = json.load(open(sys.argv[1])); \
+	  patch['cells_added'] += [dict(cell, name=cell['name'] + '_twice') for cell in patch['cells_added'] \
+	    if cell['master'] == 'sg13g2_nand2_1']; json.dump(patch, open(sys.argv[2], 'w'), indent=1)" \
+	  $(ECO_METAL_PATCH_JSON) $(ECO_METAL_BAD_DIR)/share/patch.json
+	@status=0; \
+	$(LAYOUT_ENV) IN_DB=$(FINISH_DIR)/8_finish.odb IN_DEF=$(FINAL_DEF) IN_SPEF=$(BASE_SPEF) ECO_PATCH=$(ECO_METAL_BAD_DIR)/share/patch.json \
+	  OUT_DB=$(ECO_METAL_BAD_DIR)/share/9_eco_metal.odb OUT_DEF=$(ECO_METAL_BAD_DIR)/share/9_eco_metal.def \
+	  OUT_NETLIST=$(ECO_METAL_BAD_DIR)/share/$(TOP).v REPORT_DIR=$(ECO_METAL_BAD_DIR)/share/reports \
+	  $(LAYOUT) eco/metal_eco.tcl > $(ECO_METAL_BAD_DIR)/share/9_eco_metal.log 2>&1 || status=$$?; \
+	if [ $$status -eq 0 ] || ! grep -q '^eco-metal: the guard bank holds less than' $(ECO_METAL_BAD_DIR)/share/9_eco_metal.log; then \
+	  tail -20 $(ECO_METAL_BAD_DIR)/share/9_eco_metal.log; \
+	  echo "eco-metal-share-bad: the short bank was not refused (exit $$status)"; exit 1; fi; \
+	grep -h -m 1 '^eco-metal: the guard bank holds less than' $(ECO_METAL_BAD_DIR)/share/9_eco_metal.log; \
+	echo "eco-metal-share-bad: the short bank was refused"

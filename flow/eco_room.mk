@@ -26,3 +26,27 @@ clean: clean-eco-room
 
 clean-eco-room:
 	rm -rf $(ECO_ROOM_DIR)
+
+# SPARE BAD INPUTS
+# The fabric comparison of the tree and routing stages must stop on a resized spare, and the
+# room check must fail on a copy of the routed database without spare flops.
+.PHONY: spare-check-bad eco-room-spares-bad
+
+spare-check-bad: $(ROUTED_DEF)
+	@mkdir -p $(ECO_ROOM_DIR)/bad
+	BAD=changed IN_DB=$(ROUTED_DEF:.def=.odb) $(LAYOUT) flow/spare_bad.tcl > $(ECO_ROOM_DIR)/bad/spare_changed.log 2>&1 \
+	  || { tail -5 $(ECO_ROOM_DIR)/bad/spare_changed.log; echo "spare-check-bad: the check did not run"; exit 1; }
+	grep -h '^spare_bad: caught' $(ECO_ROOM_DIR)/bad/spare_changed.log
+
+eco-room-spares-bad: private THREADS = 4
+eco-room-spares-bad: $(ROUTED_DEF) $(ECO_PATCH_JSON)
+	@mkdir -p $(ECO_ROOM_DIR)/bad
+	BAD=no_flops IN_DB=$(ROUTED_DEF:.def=.odb) OUT_DB=$(ECO_ROOM_DIR)/bad/no_spare_flops.odb \
+	  $(LAYOUT) flow/spare_bad.tcl > $(ECO_ROOM_DIR)/bad/no_spare_flops.log 2>&1 \
+	  || { tail -5 $(ECO_ROOM_DIR)/bad/no_spare_flops.log; exit 1; }
+	@status=0; \
+	IN_DB=$(ECO_ROOM_DIR)/bad/no_spare_flops.odb SDC=$(FUNC_SDC) ECO_PATCH_JSON=$(ECO_PATCH_JSON) REPORT_DIR=$(ECO_ROOM_DIR)/bad \
+	  $(LAYOUT) flow/eco_room.tcl > $(ECO_ROOM_DIR)/bad/eco_room_spares.log 2>&1 || status=$$?; \
+	if [ $$status -eq 0 ] || ! grep -q 'clock: 0 spare flops within 100 um of the ECO leaf' $(ECO_ROOM_DIR)/bad/eco_room_spares.log; then \
+	  echo "eco-room-spares-bad: the missing spare flops were not refused (exit $$status)"; exit 1; fi; \
+	echo "eco-room-spares-bad: the missing spare flops were refused"

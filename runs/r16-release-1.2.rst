@@ -82,3 +82,30 @@ The lock check compared the locked limits and testbench (0 of 2 locked
 files missing or changed), and ``record`` held 18, 19 and 19 figures within
 their bands. They took 429 s, 476 s and 487 s. The RTL comparison left 174,
 173 and 171 points to random cycles, as in the clean checkout.
+
+Bad inputs added after the release
+----------------------------------
+
+Three checks of this release had not been seen to fail. Commit
+cd64bfc adds by-hand targets for them, run once in the project's tree
+on the release's build, and two more checks were seen to fail in a scratch
+build of the same commit:
+
+- ``make spare-check-bad``: one spare inverter sized to inv_2, as a repair
+  would. The fabric comparison stops: "2 spare cells changed after the
+  resize, first: spare_guard_0_0_inv_1 now sg13g2_inv_2 ... lost
+  dont_touch".
+- ``make eco-room-spares-bad``: a copy of the routed database without its 73
+  spare flops. The room check fails: "clock: 0 spare flops within 100 um of
+  the ECO leaf's driver, 2 needed".
+- ``make eco-metal-share-bad``: a copy of the metal-only patch with every
+  nand2 listed twice. The stage stops before any edit: "the guard bank holds
+  less than 1.25 times the patch's count of sg13g2_nand2_1".
+- By hand, the tree stage on the stitched placement without spare flops
+  stopped with "cts: 0 spare flops within 100.0 um of the ECO leaf driver
+  clkbuf_leaf_0__00466_, 2 needed", and the spare stage with a reserve of
+  5,000 um2 stopped with "the guard bank needs 6033 um2, over the
+  floorplan's reserve of 5000.0 um2".
+
+None of them changes a layout or a sign-off figure, and ``make signoff`` does
+not run them.

@@ -38,7 +38,7 @@ set spare_bank {
   sg13g2_dlygate4sd3_1 24
 }
 set spare_bank_share 1.25                ;# bank over mapping, each type, at least
-set spare_bank_reserve 6060.0            ;# um2 kept in the guard region for the bank and its ties
+set spare_bank_reserve 9000.0            ;# um2 kept in the guard region for the largest bank tried, with its ties
 set spare_leaf_flops 4
 set spare_bank_clusters {10 3}           ;# columns and rows over the loop registers
 set spare_bank_margin 80.0               ;# um beside the loop registers

@@ -459,3 +459,33 @@ proc pad_taps {clock corner tolerance most} {
   puts [format "clock_trunk: %s taps padded towards %.3f ns at the %s corner: %s" $clock $target $corner $padded]
   return $padded
 }
+
+# LEAF SIZES
+# Below the taps the builder drives nearly every leaf with buf_16, which took the clock tree from
+# 8.8 to 13.8 mW in the power estimate. Each leaf takes the smallest buffer whose output slew at
+# the slow corner stays within slew_limit.
+proc size_leaves {slew_limit} {
+  set sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+  set resized [dict create]
+  foreach inst [$::block getInsts] {
+    if {![string match clkbuf_leaf_* [$inst getName]]} {
+      continue
+    }
+    set master [[$inst getMaster] getName]
+    set index [lsearch -exact $sizes $master]
+    if {$index <= 0} {
+      continue
+    }
+    set pin [get_pins [$inst getName]/X]
+    foreach smaller [lrange $sizes 0 [expr {$index - 1}]] {
+      $inst swapMaster [[ord::get_db] findMaster $smaller]
+      if {[get_property $pin slew_max_rise] <= $slew_limit && [get_property $pin slew_max_fall] <= $slew_limit} {
+        dict incr resized "$master to $smaller"
+        break
+      }
+      $inst swapMaster [[ord::get_db] findMaster $master]
+    }
+  }
+  puts "clock_trunk: leaves resized within [format %.2f $slew_limit] ns of slew: $resized"
+  return $resized
+}

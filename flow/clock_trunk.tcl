@@ -460,15 +460,15 @@ proc pad_taps {clock corner tolerance most} {
   return $padded
 }
 
-# LEAF SIZES
-# Below the taps the builder drives nearly every leaf with buf_16, which took the clock tree from
-# 8.8 to 13.8 mW in the power estimate. Each leaf takes the smallest buffer whose output slew at
-# the slow corner stays within slew_limit.
-proc size_leaves {slew_limit} {
+# TREE SIZES
+# Below the taps the builder drives nearly every leaf and most branches with buf_16, which took the
+# clock tree from 8.8 to 13.8 mW in the power estimate. Each buffer, leaves first, takes the
+# smallest size whose output slew at the slow corner stays within slew_limit.
+proc size_leaves {slew_limit {pattern clkbuf_leaf_*}} {
   set sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
   set resized [dict create]
   foreach inst [$::block getInsts] {
-    if {![string match clkbuf_leaf_* [$inst getName]]} {
+    if {![string match $pattern [$inst getName]]} {
       continue
     }
     set master [[$inst getMaster] getName]
@@ -486,6 +486,6 @@ proc size_leaves {slew_limit} {
       $inst swapMaster [[ord::get_db] findMaster $master]
     }
   }
-  puts "clock_trunk: leaves resized within [format %.2f $slew_limit] ns of slew: $resized"
+  puts "clock_trunk: $pattern resized within [format %.2f $slew_limit] ns of slew: $resized"
   return $resized
 }

@@ -165,6 +165,7 @@ report_cts -out_file $report_dir/cts_tree.rpt
 estimate_parasitics -placement
 set_propagated_clock [all_clocks]
 size_leaves 0.18
+size_leaves 0.18 clkbuf_*
 foreach {name count arrival} [trunk_arrivals slow] {
   puts [format "cts: %-26s %5d registers, mean arrival %.3f ns at the slow corner" $name $count $arrival]
 }

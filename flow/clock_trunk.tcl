@@ -489,3 +489,100 @@ proc size_leaves {slew_limit {pattern clkbuf_leaf_*}} {
   puts "clock_trunk: $pattern resized within [format %.2f $slew_limit] ns of slew: $resized"
   return $resized
 }
+
+# GATE PADDING
+# A clock gate that the builder hangs high in a tap's tree leaves its registers early, by up to
+# 0.33 ns on one bank of spares. Each gate whose registers arrive more than tolerance before the
+# clock's mean gets buffers ahead of its clock pin, one at a time, while that brings them nearer.
+proc below_mean {net clock corner} {
+  set sum 0.0
+  set count 0
+  set nets [list $net]
+  while {[llength $nets] > 0} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set load [$iterm getInst]
+        set master [[$load getMaster] getName]
+        if {[regexp {^sg13g2_buf_} $master]} {
+          lappend next [[$load findITerm X] getNet]
+        } elseif {[regexp {^sg13g2_s?df} $master]} {
+          set sum [expr {$sum + [clock_rise_arrival [get_pins [$load getName]/[[$iterm getMTerm] getName]] $clock $corner]}]
+          incr count
+        }
+      }
+    }
+    set nets $next
+  }
+  expr {$count > 0 ? $sum / $count : ""}
+}
+
+proc pad_gates {clock corner tolerance most masters_left_out} {
+  set mean [dict get [clock_register_offsets $clock $corner $masters_left_out] mean]
+  set padded [dict create]
+  foreach inst [$::block getInsts] {
+    if {![regexp {gcp} [[$inst getMaster] getName]] || [$inst findITerm GCLK] eq "NULL"} {
+      continue
+    }
+    set output [[$inst findITerm GCLK] getNet]
+    set clock_pin [$inst findITerm CLK]
+    if {$output eq "NULL" || [$clock_pin getNet] eq "NULL" || $output in $::designed_gated} {
+      continue
+    }
+    # Gates of the other clock have no arrival of this one.
+    if {[catch {below_mean $output $clock $corner} arrival] || $arrival eq ""} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    for {set count 0} {$count < $most && $mean - $arrival > $tolerance} {incr count} {
+      set buffer [insert_buffer -load_pins [list [get_pins [$inst getName]/CLK]] -buffer_cell sg13g2_buf_4 \
+        -location [list [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]] -buffer_name clkpad_gate]
+      estimate_parasitics -placement
+      set after [below_mean $output $clock $corner]
+      if {abs($mean - $after) >= abs($mean - $arrival)} {
+        remove_buffers [list [get_full_name $buffer]]
+        estimate_parasitics -placement
+        break
+      }
+      set arrival $after
+      dict incr padded [$inst getName]
+    }
+  }
+  puts [format "clock_trunk: %s gates padded towards the mean %.3f ns at the %s corner: %s" $clock $mean $corner $padded]
+  return $padded
+}
+
+# LEAF PADDING
+# What is left early after the taps and gates are padded lies under single leaves: each leaf
+# whose registers arrive more than tolerance before the clock's mean gets a buf_2 ahead of it.
+proc pad_leaves {clock corner tolerance most masters_left_out} {
+  set mean [dict get [clock_register_offsets $clock $corner $masters_left_out] mean]
+  set padded 0
+  foreach inst [$::block getInsts] {
+    if {![string match clkbuf_leaf_* [$inst getName]]} {
+      continue
+    }
+    if {[catch {below_mean [[$inst findITerm X] getNet] $clock $corner} arrival] || $arrival eq ""} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    for {set count 0} {$count < $most && $mean - $arrival > $tolerance} {incr count} {
+      set buffer [insert_buffer -load_pins [list [get_pins [$inst getName]/A]] -buffer_cell sg13g2_buf_2 \
+        -location [list [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]] -buffer_name clkpad_leaf]
+      estimate_parasitics -placement
+      set after [below_mean [[$inst findITerm X] getNet] $clock $corner]
+      if {abs($mean - $after) >= abs($mean - $arrival)} {
+        remove_buffers [list [get_full_name $buffer]]
+        estimate_parasitics -placement
+        break
+      }
+      set arrival $after
+      incr padded
+    }
+  }
+  puts [format "clock_trunk: %s %d leaf pads towards the mean %.3f ns at the %s corner" $clock $padded $mean $corner]
+  return $padded
+}

@@ -62,8 +62,9 @@ proc trunk_buffer {name master point group} {
   return $inst
 }
 
+# A net named as its driver leaves the net without parasitics in a SPEF that maps both names.
 proc trunk_net {name} {
-  set net [odb::dbNet_create $::block $::trunk_prefix$name]
+  set net [odb::dbNet_create $::block clknet_trunk_$name]
   $net setSigType CLOCK
   return $net
 }

@@ -37,6 +37,14 @@ set spare_bank {
   sg13g2_o21ai_1 43 sg13g2_xnor2_1 28 sg13g2_xor2_1 14 sg13g2_mux2_1 4 sg13g2_buf_2 44
   sg13g2_dlygate4sd3_1 24
 }
+
+# STRONGER SPARES
+# Types in the bank that the metal-only stage may give a patch cell in place of
+# its own type, for the same function with more drive.
+set spare_stronger {
+  sg13g2_inv_1 sg13g2_inv_4 sg13g2_nand2_1 sg13g2_nand2_2 sg13g2_nor2_1 sg13g2_nor2_2
+  sg13g2_a21oi_1 sg13g2_a21oi_2 sg13g2_buf_2 sg13g2_buf_4
+}
 set spare_bank_share 1.25                ;# bank over mapping, each type, at least
 set spare_bank_reserve 9000.0            ;# um2 kept in the guard region for the largest bank tried, with its ties
 set spare_leaf_flops 4

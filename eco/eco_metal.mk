@@ -25,7 +25,7 @@ ECO_METAL_FINISH_DIR    := $(ECO_METAL_DIR)/finish
 ECO_METAL_FINAL_DEF     := $(ECO_METAL_FINISH_DIR)/8_finish.def
 ECO_METAL_FINAL_GDS     := $(ECO_METAL_FINISH_DIR)/$(TOP).gds
 ECO_METAL_BAD_DIR       := $(ECO_METAL_DIR)/bad
-ECO_METAL_SCRIPTS       := eco/metal_eco.tcl eco/spare_assign.py eco/layout_diff.py $(ECO_METAL_SPARE_MIX)
+ECO_METAL_SCRIPTS       := eco/metal_eco.tcl eco/metal_procs.tcl eco/spare_assign.py eco/layout_diff.py $(ECO_METAL_SPARE_MIX)
 
 BASE_STAMPS := $(STAMPS)
 STAMPS      := $(ECO_METAL_STAMPS)

@@ -196,7 +196,8 @@ set base_pins [pin_snapshot]
 # A spare is free while every input sits on a spare tie net and its output is open. Names that
 # match a pattern in ECO_METAL_TAKEN are taken as used, to see the stage fail for want of spares.
 set taken_patterns [expr {[info exists ::env(ECO_METAL_TAKEN)] ? $::env(ECO_METAL_TAKEN) : ""}]
-set spare_masters [concat $spare_types [list $spare_delay $spare_flop]]
+set stronger_of [dict create {*}$spare_stronger]
+set spare_masters [concat $spare_types [dict values $stronger_of] [list $spare_delay $spare_flop]]
 
 set free_spares [dict create]
 set spare_total 0
@@ -410,12 +411,23 @@ foreach line [split [string trim [read $result]] "\n"] {
   lassign $line name spare_name x y
   set spare [$block findInst $spare_name]
   set master [dict get $patch_cells $name master]
-  set spares [dict get $free_spares $master]
-  set index [lsearch -exact $spares $spare]
-  if {$index < 0} {
-    fail "the assignment gives $name the spare $spare_name, which is no free $master"
+
+  # A cell may take a spare of its own master or of the stronger master that the mix pairs
+  # with it, and of no other.
+  set allowed [list $master]
+  if {[dict exists $stronger_of $master]} {
+    lappend allowed [dict get $stronger_of $master]
   }
-  dict set free_spares $master [lreplace $spares $index $index]
+  set spare_master [expr {$spare eq "NULL" ? "" : [[$spare getMaster] getName]}]
+  set index -1
+  if {$spare_master in $allowed && [dict exists $free_spares $spare_master]} {
+    set spares [dict get $free_spares $spare_master]
+    set index [lsearch -exact $spares $spare]
+  }
+  if {$index < 0} {
+    fail "the assignment gives $name the spare $spare_name, which is no free [join $allowed { or }]"
+  }
+  dict set free_spares $spare_master [lreplace $spares $index $index]
   dict set assigned $name $spare
   dict set target_points $name [list [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]]
 }
@@ -986,6 +998,12 @@ set used_text [join [lmap master [lsort [dict keys $used_by_master]] {
   format "%d %s" [dict get $used_by_master $master] [regsub {^sg13g2_} $master ""]
 }] ", "]
 set created_nets [expr {[dict size $new_nets] + [llength $split_nets] + [llength $delayed]}]
+set stronger_count 0
+dict for {name spare} $assigned {
+  if {[[$spare getMaster] getName] ne [dict get $patch_cells $name master]} {
+    incr stronger_count
+  }
+}
 
 # REPORT
 set report [open $report_dir/eco_metal.rpt w]
@@ -995,6 +1013,7 @@ foreach master [lsort [dict keys $used_by_master]] {
   puts $report [format "  %-24s %5d" $master [dict get $used_by_master $master]]
 }
 puts $report [format "  %-24s %5d" total [llength $used_spares]]
+puts $report [format "  %-24s %5d" "patch nets on stronger" $stronger_count]
 puts $report "\nConnections"
 puts $report [format "  %-32s %6d" "nets created" $created_nets]
 puts $report [format "  %-32s %6d" "spare pins connected" $spare_pins]
@@ -1072,6 +1091,7 @@ puts $diff_text
 # SUMMARY
 set final $timing($last_timing)
 puts "eco-metal: spares used $used_text ([llength $used_spares] in all)"
+puts "eco-metal: $stronger_count patch nets on stronger drivers"
 puts "eco-metal: $created_nets nets created, $spare_pins spare pins connected, $reconnected base pins reconnected"
 puts [format "eco-metal: %s is %s, %.1f um from the leaf driver %s" $register_name [$flop getName] $flop_distance \
   [[$leaf_driver getInst] getName]]

@@ -26,6 +26,9 @@ ECO_METAL_FINAL_DEF     := $(ECO_METAL_FINISH_DIR)/8_finish.def
 ECO_METAL_FINAL_GDS     := $(ECO_METAL_FINISH_DIR)/$(TOP).gds
 ECO_METAL_BAD_DIR       := $(ECO_METAL_DIR)/bad
 ECO_METAL_SCRIPTS       := eco/metal_eco.tcl eco/metal_procs.tcl eco/spare_assign.py eco/layout_diff.py $(ECO_METAL_SPARE_MIX)
+ECO_METAL_SI_DIR        := $(ECO_METAL_DIR)/si
+ECO_METAL_SI_BASE       := $(ECO_METAL_SI_DIR)/9_si
+ECO_METAL_SI_SCRIPTS    := eco/metal_si.tcl eco/metal_procs.tcl eco/layout_diff.py $(ECO_METAL_SPARE_MIX)
 
 BASE_STAMPS := $(STAMPS)
 STAMPS      := $(ECO_METAL_STAMPS)
@@ -35,13 +38,15 @@ $(eval $(call content_stamp,eco_metal_patch,$(ECO_METAL_SYNTH_NETLIST) $(ECO_BAS
   CELLS=$(ECO_METAL_SPARE_TYPES)))
 $(eval $(call content_stamp,eco_metal_layout,$(FINAL_DEF) $(BASE_SPEF) $(ECO_METAL_PATCH_JSON) $(ECO_METAL_SCRIPTS) \
   $(FUNC_SDC) $(LAYOUT_SETTINGS),THREADS=$(THREADS)))
-$(eval $(call content_stamp,eco_metal_finish,$(ECO_METAL_LAYOUT_DEF) $(FINAL_DEF) flow/finish.tcl eco/layout_diff.py,\
+$(eval $(call content_stamp,eco_metal_si,$(ECO_METAL_LAYOUT_DEF) $(FINAL_DEF) $(ECO_METAL_SI_SCRIPTS) flow/si_repair.py \
+  flow/crosstalk.py flow/crosstalk.tcl flow/crosstalk_extract.tcl $(SI_REASONS) $(FUNC_SDC) $(LAYOUT_SETTINGS),THREADS=$(THREADS)))
+$(eval $(call content_stamp,eco_metal_finish,$(ECO_METAL_SI_BASE).def $(FINAL_DEF) flow/finish.tcl eco/layout_diff.py,\
   THREADS=$(THREADS)))
 $(eval $(call content_stamp,eco_metal_gds,$(ECO_METAL_FINAL_DEF) flow/gds.py,))
 STAMPS      := $(BASE_STAMPS)
 
-.PHONY: eco-metal-synth eco-metal-patch eco-metal-patch-equivalence eco-metal-layout eco-metal-finish eco-metal-gds \
-  eco-metal-bad eco-metal-diff-bad clean-eco-metal
+.PHONY: eco-metal-synth eco-metal-patch eco-metal-patch-equivalence eco-metal-layout eco-metal-si eco-metal-si-check \
+  eco-metal-si-hold-bad eco-metal-finish eco-metal-gds eco-metal-bad eco-metal-diff-bad clean-eco-metal
 
 # ECO SYNTHESIS FOR SPARES
 # The same synthesis as the placement ECO's, with the logic mapped onto the spare types alone.
@@ -98,13 +103,63 @@ eco-metal-bad: $(ECO_METAL_PATCH_JSON) $(FINAL_DEF) $(BASE_SPEF)
 	grep -h -m 1 '^eco-metal: no free spare' $(ECO_METAL_BAD_DIR)/9_eco_metal.log; \
 	echo "eco-metal-bad: the stage stopped for want of spares"
 
+# CROSSTALK REPAIR
+# The spare layout is bounded as the base is (flow/si_repair.mk) and repaired in up to three
+# rounds, each on the layout of the round before, by connections alone: stronger spares and
+# bank buffers against the setup bound, bank delay cells against the hold bound. A round
+# whose bounds are met edits nothing. The bounds of the last round's layout are the check.
+# $(call eco_metal_si_round,ROUND,INPUT_BASE,OUTPUT_BASE,TOUCHED_NETS)
+define eco_metal_si_round
+$(eval $(call si_bound,$(ECO_METAL_SI_DIR)/round$(1),$(2)))
+$(3).def: export BOUND_DIR := $(ECO_METAL_SI_DIR)/round$(1)
+$(3).def: export ROUND := $(1)
+$(3).def: export BASE_DEF := $(FINAL_DEF)
+$(3).def: export TOUCHED_IN := $(4)
+$(3).def: export OUT_NETLIST := $(3).v
+$(3).def: $(ECO_METAL_STAMPS)/eco_metal_si.sha $(ECO_METAL_SI_DIR)/round$(1)/summary.txt
+	$$(call layout_stage,eco/metal_si.tcl,$(2),$(3))
+	grep -h '^eco-metal-si: ' $(3).log
+endef
+
+$(eval $(call eco_metal_si_round,1,$(ECO_METAL_LAYOUT_DIR)/9_eco_metal,$(ECO_METAL_SI_DIR)/9_si_round1,\
+  $(ECO_METAL_LAYOUT_DIR)/reports/metal_touched_nets.txt))
+$(eval $(call eco_metal_si_round,2,$(ECO_METAL_SI_DIR)/9_si_round1,$(ECO_METAL_SI_DIR)/9_si_round2,\
+  $(ECO_METAL_SI_DIR)/reports/9_si_round1_touched_nets.txt))
+$(eval $(call eco_metal_si_round,3,$(ECO_METAL_SI_DIR)/9_si_round2,$(ECO_METAL_SI_BASE),\
+  $(ECO_METAL_SI_DIR)/reports/9_si_round2_touched_nets.txt))
+$(eval $(call si_bound,$(ECO_METAL_SI_DIR)/check,$(ECO_METAL_SI_BASE)))
+$(ECO_METAL_SI_DIR)/check/%: override THREADS = 4
+
+eco-metal-si: $(ECO_METAL_SI_BASE).def
+
+eco-metal-si-check: $(ECO_METAL_SI_DIR)/check/summary.txt
+	@cat $<
+
+# The bad input is a raised hold margin on the repaired layout's own bounds: every end within
+# 0.1 ns of a hold failure then counts as failing, and the round must keep a delay cell.
+ECO_METAL_SI_BAD := $(ECO_METAL_BAD_DIR)/si_hold
+
+eco-metal-si-hold-bad: $(ECO_METAL_SI_DIR)/check/summary.txt
+	@mkdir -p $(ECO_METAL_SI_BAD)/reports
+	@status=0; \
+	$(LAYOUT_ENV) IN_DB=$(ECO_METAL_SI_BASE).odb IN_DEF=$(ECO_METAL_SI_BASE).def BOUND_DIR=$(ECO_METAL_SI_DIR)/check ROUND=bad \
+	  BASE_DEF=$(FINAL_DEF) TOUCHED_IN=$(ECO_METAL_SI_DIR)/reports/9_si_touched_nets.txt HOLD_MARGIN=$(or $(HOLD_MARGIN),0.1) \
+	  DELAY_LIMIT=2 OUT_DB=$(ECO_METAL_SI_BAD)/9_si_bad.odb OUT_DEF=$(ECO_METAL_SI_BAD)/9_si_bad.def \
+	  REPORT_DIR=$(ECO_METAL_SI_BAD)/reports $(LAYOUT) eco/metal_si.tcl > $(ECO_METAL_SI_BAD)/9_si_bad.log 2>&1 || status=$$?; \
+	grep -h '^eco-metal-si: hold repair kept' $(ECO_METAL_SI_BAD)/9_si_bad.log; \
+	if [ $$status -ne 0 ] || ! grep -q '^eco-metal-si: hold repair kept [1-9]' $(ECO_METAL_SI_BAD)/9_si_bad.log; then \
+	  tail -5 $(ECO_METAL_SI_BAD)/9_si_bad.log; \
+	  echo "eco-metal-si-hold-bad: the round kept no delay cell on the raised hold margin (exit $$status)"; exit 1; fi; \
+	grep -h '^  delay ' $(ECO_METAL_SI_BAD)/reports/9_si_bad.rpt; \
+	echo "eco-metal-si-hold-bad: the round kept a delay cell on the raised hold margin"
+
 # FINISHING
 # The base's finishing stage runs on the spare layout. Its filler placement must find no
 # free site, so the finished layout is compared cell by cell with the base again.
 $(ECO_METAL_FINAL_DEF): private export OUT_NETLIST := $(ECO_METAL_FINISH_DIR)/$(TOP).v
 $(ECO_METAL_FINAL_DEF): private export OUT_SPEF := $(ECO_METAL_FINISH_DIR)/$(TOP).spef
 $(ECO_METAL_FINAL_DEF): $(ECO_METAL_STAMPS)/eco_metal_finish.sha
-	$(call layout_stage,flow/finish.tcl,$(ECO_METAL_LAYOUT_DIR)/9_eco_metal,$(ECO_METAL_FINISH_DIR)/8_finish)
+	$(call layout_stage,flow/finish.tcl,$(ECO_METAL_SI_BASE),$(ECO_METAL_FINISH_DIR)/8_finish)
 	$(PYTHON) eco/layout_diff.py $(FINAL_DEF) $@ --prefix eco-metal-finish \
 	  > $(ECO_METAL_FINISH_DIR)/layout_diff.txt 2>&1 || { cat $(ECO_METAL_FINISH_DIR)/layout_diff.txt; exit 1; }
 	cat $(ECO_METAL_FINISH_DIR)/layout_diff.txt

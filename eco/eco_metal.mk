@@ -40,13 +40,14 @@ $(eval $(call content_stamp,eco_metal_layout,$(FINAL_DEF) $(BASE_SPEF) $(ECO_MET
   $(FUNC_SDC) $(LAYOUT_SETTINGS),THREADS=$(THREADS)))
 $(eval $(call content_stamp,eco_metal_si,$(ECO_METAL_LAYOUT_DEF) $(FINAL_DEF) $(ECO_METAL_SI_SCRIPTS) flow/si_repair.py \
   flow/crosstalk.py flow/crosstalk.tcl flow/crosstalk_extract.tcl $(SI_REASONS) $(FUNC_SDC) $(LAYOUT_SETTINGS),THREADS=$(THREADS)))
-$(eval $(call content_stamp,eco_metal_finish,$(ECO_METAL_SI_BASE).def $(FINAL_DEF) flow/finish.tcl eco/layout_diff.py,\
-  THREADS=$(THREADS)))
+$(eval $(call content_stamp,eco_metal_finish,$(ECO_METAL_SI_BASE).def $(FINAL_DEF) flow/finish.tcl eco/layout_diff.py \
+  eco/frozen_except.py $(ECO_METAL_CONFIG),THREADS=$(THREADS)))
 $(eval $(call content_stamp,eco_metal_gds,$(ECO_METAL_FINAL_DEF) flow/gds.py,))
 STAMPS      := $(BASE_STAMPS)
 
 .PHONY: eco-metal-synth eco-metal-patch eco-metal-patch-equivalence eco-metal-layout eco-metal-si eco-metal-si-check \
-  eco-metal-si-hold-bad eco-metal-finish eco-metal-gds eco-metal-bad eco-metal-diff-bad clean-eco-metal
+  eco-metal-si-hold-bad eco-metal-frozen eco-metal-frozen-follow eco-metal-frozen-bad eco-metal-finish eco-metal-gds \
+  eco-metal-bad eco-metal-diff-bad clean-eco-metal
 
 # ECO SYNTHESIS FOR SPARES
 # The same synthesis as the placement ECO's, with the logic mapped onto the spare types alone.
@@ -153,12 +154,35 @@ eco-metal-si-hold-bad: $(ECO_METAL_SI_DIR)/check/summary.txt
 	grep -h '^  delay ' $(ECO_METAL_SI_BAD)/reports/9_si_bad.rpt; \
 	echo "eco-metal-si-hold-bad: the round kept a delay cell on the raised hold margin"
 
+# FROZEN EXCEPTION
+# The sign-off's frozen check excepts the spare flop that becomes step2_en. The stage takes
+# the free flop nearest to the ECO leaf's driver, which a changed base can move, so the
+# configuration must name the flop of this build.
+eco-metal-frozen: $(ECO_METAL_LAYOUT_DEF)
+	$(PYTHON) eco/frozen_except.py --config $(ECO_METAL_CONFIG) --report $(ECO_METAL_LAYOUT_DIR)/reports/eco_metal.rpt
+
+eco-metal-frozen-follow: $(ECO_METAL_LAYOUT_DEF)
+	$(PYTHON) eco/frozen_except.py --config $(ECO_METAL_CONFIG) --report $(ECO_METAL_LAYOUT_DIR)/reports/eco_metal.rpt --update
+
+# The bad input is a copy of the configuration whose exception names another spare flop.
+eco-metal-frozen-bad: $(ECO_METAL_LAYOUT_DEF)
+	@mkdir -p $(ECO_METAL_BAD_DIR)
+	sed 's/^except = \["spare_[A-Za-z0-9_]*"\]/except = ["spare_guard_leaf_9_9_sdfrbpq_1"]/' $(ECO_METAL_CONFIG) \
+	  > $(ECO_METAL_BAD_DIR)/frozen.toml
+	@status=0; $(PYTHON) eco/frozen_except.py --config $(ECO_METAL_BAD_DIR)/frozen.toml \
+	  --report $(ECO_METAL_LAYOUT_DIR)/reports/eco_metal.rpt > $(ECO_METAL_BAD_DIR)/frozen.txt 2>&1 || status=$$?; \
+	cat $(ECO_METAL_BAD_DIR)/frozen.txt; \
+	if [ $$status -ne 1 ] || ! grep -q 'exception names spare_guard_leaf_9_9_sdfrbpq_1' $(ECO_METAL_BAD_DIR)/frozen.txt; then \
+	  echo "eco-metal-frozen-bad: the stale exception was not refused (exit $$status)"; exit 1; fi; \
+	echo "eco-metal-frozen-bad: the stale exception was refused"
+
 # FINISHING
 # The base's finishing stage runs on the spare layout. Its filler placement must find no
 # free site, so the finished layout is compared cell by cell with the base again.
 $(ECO_METAL_FINAL_DEF): private export OUT_NETLIST := $(ECO_METAL_FINISH_DIR)/$(TOP).v
 $(ECO_METAL_FINAL_DEF): private export OUT_SPEF := $(ECO_METAL_FINISH_DIR)/$(TOP).spef
 $(ECO_METAL_FINAL_DEF): $(ECO_METAL_STAMPS)/eco_metal_finish.sha
+	$(PYTHON) eco/frozen_except.py --config $(ECO_METAL_CONFIG) --report $(ECO_METAL_LAYOUT_DIR)/reports/eco_metal.rpt
 	$(call layout_stage,flow/finish.tcl,$(ECO_METAL_SI_BASE),$(ECO_METAL_FINISH_DIR)/8_finish)
 	$(PYTHON) eco/layout_diff.py $(FINAL_DEF) $@ --prefix eco-metal-finish \
 	  > $(ECO_METAL_FINISH_DIR)/layout_diff.txt 2>&1 || { cat $(ECO_METAL_FINISH_DIR)/layout_diff.txt; exit 1; }

@@ -251,6 +251,21 @@ if {[clock_net_loads $eco_leaf] >= $cluster_size && [regexp {^clknet_leaf_[0-9]+
 if {[clock_net_loads $eco_leaf] >= $cluster_size} {
   error "cts: the ECO's clock leaf [$eco_leaf getName] has [clock_net_loads $eco_leaf] sinks and no spare"
 }
+# The builder left the leaf's driver 100.9 um from the control registers on one base, at the
+# edge of its cluster, so it goes to the middle of its sinks.
+set x_sum 0
+set y_sum 0
+set sinks 0
+foreach iterm [$eco_leaf getITerms] {
+  if {[$iterm isInputSignal]} {
+    lassign [$iterm getAvgXY] found x y
+    incr x_sum $x
+    incr y_sum $y
+    incr sinks
+  }
+}
+$eco_driver setLocation [expr {$x_sum / $sinks}] [expr {$y_sum / $sinks}]
+detailed_placement
 set eco_leaf_slew 0.16                   ;# ns at the slow corner, about 0.1 ns at the typical one
 set eco_reach 100.0                      ;# um
 

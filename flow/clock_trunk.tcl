@@ -587,3 +587,40 @@ proc pad_leaves {clock corner tolerance most masters_left_out} {
   puts [format "clock_trunk: %s %d leaf pads towards the mean %.3f ns at the %s corner" $clock $padded $mean $corner]
   return $padded
 }
+
+# FANOUT OF THE TAPS
+# The builder hangs gated branches on a tap's own net, up to 14 loads on the guard tap, over the
+# Liberty limit of eight. Such a net gets one level of buffers, each for at most eight loads
+# taken in order along x, at the middle of its loads.
+proc split_tap_loads {limit} {
+  set split 0
+  dict for {name entry} $::trunk_cells {
+    set net [[[lindex $entry 0] findITerm X] getNet]
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] <= $limit} {
+      continue
+    }
+    set sorted [lsort -integer -index 1 [lmap iterm $loads {list $iterm [lindex [$iterm getAvgXY] 1]}]]
+    set driver [lindex $entry 0]
+    $driver setDoNotTouch 0
+    set groups [expr {int(ceil([llength $sorted] / double($limit)))}]
+    set size [expr {int(ceil([llength $sorted] / double($groups)))}]
+    for {set first 0} {$first < [llength $sorted]} {incr first $size} {
+      set group [lmap pair [lrange $sorted $first [expr {$first + $size - 1}]] {lindex $pair 0}]
+      set x_sum 0
+      set y_sum 0
+      foreach iterm $group {
+        lassign [$iterm getAvgXY] found x y
+        incr x_sum $x
+        incr y_sum $y
+      }
+      set pins [lmap iterm $group {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
+      insert_buffer -load_pins $pins -buffer_cell sg13g2_buf_16 -buffer_name clkbuf_split \
+        -location [list [expr {$x_sum / [llength $group] / double($::dbu)}] [expr {$y_sum / [llength $group] / double($::dbu)}]]
+      incr split
+    }
+    $driver setDoNotTouch 1
+  }
+  puts "clock_trunk: $split buffers under trunk nets over $limit loads"
+  return $split
+}

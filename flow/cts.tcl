@@ -162,6 +162,7 @@ foreach nets [list $gated_nets $tap_nets] {
     -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 }
 report_cts -out_file $report_dir/cts_tree.rpt
+split_tap_loads $cluster_size
 estimate_parasitics -placement
 set_propagated_clock [all_clocks]
 size_leaves 0.18

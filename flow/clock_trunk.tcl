@@ -624,3 +624,40 @@ proc split_tap_loads {limit} {
   puts "clock_trunk: $split buffers under trunk nets over $limit loads"
   return $split
 }
+
+# LATE LEAVES
+# A leaf sized down for power can leave its registers late: each leaf whose registers arrive
+# more than tolerance after the clock's mean is sized up one step at a time while that brings
+# them nearer.
+proc speed_leaves {clock corner tolerance masters_left_out} {
+  set sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+  set mean [dict get [clock_register_offsets $clock $corner $masters_left_out] mean]
+  set resized 0
+  foreach inst [$::block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} {
+      continue
+    }
+    set output [[$inst findITerm X] getNet]
+    if {[catch {below_mean $output $clock $corner} arrival] || $arrival eq ""} {
+      continue
+    }
+    while {$arrival - $mean > $tolerance} {
+      set master [[$inst getMaster] getName]
+      set index [lsearch -exact $sizes $master]
+      if {$index < 0 || $index == [llength $sizes] - 1} {
+        break
+      }
+      $inst swapMaster [[ord::get_db] findMaster [lindex $sizes [expr {$index + 1}]]]
+      set after [below_mean $output $clock $corner]
+      if {abs($after - $mean) >= abs($arrival - $mean)} {
+        $inst swapMaster [[ord::get_db] findMaster $master]
+        break
+      }
+      set arrival $after
+      incr resized
+    }
+  }
+  puts [format "clock_trunk: %s %d steps up on late tree buffers towards the mean %.3f ns at the %s corner" \
+    $clock $resized $mean $corner]
+  return $resized
+}

@@ -192,6 +192,7 @@ balance_gated_branches clk_core slow 0.1 150 $sram_masters
 estimate_parasitics -placement
 pad_gates clk_core slow 0.1 6 $sram_masters
 pad_leaves clk_core slow 0.2 3 $sram_masters
+speed_leaves clk_core slow 0.2 $sram_masters
 detailed_placement
 estimate_parasitics -placement
 report_gated_offsets clk_core slow $sram_masters

@@ -123,14 +123,15 @@ set core_zones [list \
   ssb_west [list [lindex $ssb 0] $core_ly $ssb_middle $strip_uy] \
            [box_middle [list [lindex $ssb 0] [lindex $ssb 1] $ssb_middle [lindex $ssb 3]]] sg13g2_buf_16 south \
   ssb_east [list $ssb_middle $core_ly $core_ux $strip_uy] \
-           [box_middle [list $ssb_middle [lindex $ssb 1] [lindex $ssb 2] [lindex $ssb 3]]] sg13g2_buf_16 south \
+           [box_middle [list $ssb_middle [lindex $ssb 1] [lindex $ssb 2] [lindex $ssb 3]]] sg13g2_buf_16 southeast \
   north    [list $west_ux [lindex $bridge 1] $east_lx $core_uy]      [box_middle $bridge] sg13g2_buf_8 root \
 ]
 
 set hubs [list \
-  west  [list $west_ux $band_middle] \
-  east  [list $east_lx $band_middle] \
-  south [list [lindex $ssb 0] $strip_middle] \
+  west      [list $west_ux $band_middle] \
+  east      [list $east_lx $band_middle] \
+  south     [list [lindex $ssb 0] $strip_middle] \
+  southeast [list $ssb_middle $strip_middle] \
 ]
 
 # Columns: a feed at the outer end of each fence. Where the fences hang on the clock itself, a tap
@@ -182,11 +183,18 @@ set port_net [[$block findBTerm clk_core] getNet]
 set pin_box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
 set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
 set core_sinks [lmap iterm [$port_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-set root_net [trunk_stage core_root sg13g2_buf_16 [list $pin_x [lindex $bridge 1]] "" $port_net]
+# One root for each hub, side by side below the pin. A single root took 358 fF of trunk wire
+# and its output via 1.56 times the RMS limit of one Via1 cut, and the router keeps the rule's
+# two-cut vias off the cell pins, so no trunk net is to carry more than about 180 fF.
+set root_pitch 15.0                      ;# um between the roots
+set index 0
 foreach {hub point} $hubs {
-  set hub_net($hub) [trunk_stage core_hub_$hub sg13g2_buf_16 $point [exclusive_group $point] $root_net]
+  set root_x [expr {$pin_x + ($index - ([llength $hubs] / 2 - 1) / 2.0 - 0.5) * $root_pitch}]
+  set root_net($hub) [trunk_stage core_root_$hub sg13g2_buf_16 [list $root_x [lindex $bridge 1]] "" $port_net]
+  set hub_net($hub) [trunk_stage core_hub_$hub sg13g2_buf_16 $point [exclusive_group $point] $root_net($hub)]
+  incr index
 }
-set hub_net(root) $root_net
+set hub_net(root) $root_net(east)
 set zone_nets [dict create]
 foreach {zone box point master hub} $core_zones {
   dict set zone_nets $zone [list $box [trunk_stage core_tap_$zone $master $point [exclusive_group $point] $hub_net($hub)]]

@@ -32,11 +32,6 @@ proc bank_of {inst} {
 # A buffer, inverter or tie cell whose loads all lie in one bank (its fence or
 # its SRAM) joins that bank's fence at the middle of its loads, repeated
 # upwards, so that fewer nets enter each channel.
-# Adopted cells keep clear of the fences' ends. The hold repair put up to ten cells beside the
-# inner corner of the lowest reference bank, where the SRAM's corner and the corridor's turn
-# leave 19 vertical tracks a gcell, and left one or two tracks of global route overflow there.
-set bank_end_keepout [expr {int(15.0 * [[ord::get_db_block] getDbUnitsPerMicron])}]
-
 proc adopt_bank_cells {} {
   set moved 0
   set changed 1
@@ -83,7 +78,7 @@ proc adopt_bank_cells {} {
       }
       set fence [lindex [[$target getRegion] getBoundaries] 0]
       set master [$inst getMaster]
-      set x [expr {max([$fence xMin] + $::bank_end_keepout, min($x_sum / $loads, [$fence xMax] - $::bank_end_keepout - [$master getWidth]))}]
+      set x [expr {max([$fence xMin], min($x_sum / $loads, [$fence xMax] - [$master getWidth]))}]
       set y [expr {max([$fence yMin], min($y_sum / $loads, [$fence yMax] - [$master getHeight]))}]
       $target addInst $inst
       $inst setLocation $x $y

@@ -149,51 +149,47 @@ detailed_placement
 puts "cts: $gates_moved clock gates moved to the middle of their registers"
 
 # CLOCK TREE
-# The trunks down to the taps and fence feeds are built by rule, and the tree builder grows the
-# levels below them. Inverters are kept out of the tree. With them the skew came out about
-# 30 ps higher on this block, and a buffer-only tree keeps every branch upright. Leaves and
-# branches are sized for the pins and wire they drive, from buf_2 to buf_16. buf_1 is left out
-# because it can't drive a full leaf within the slew aim.
-source [file join [file dirname [info script]] bank_cells.tcl]
-source [file join [file dirname [info script]] clock_balance.tcl]
-source [file join [file dirname [info script]] clock_trunk.tcl]
-foreach nets [list $gated_nets $tap_nets] {
-  clock_tree_synthesis -clk_nets $nets -sink_clustering_size $cluster_size -max_skew $max_skew -no_inverters \
-    -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-}
+# Inverters are kept out of the tree. With them the skew came out about
+# 30 ps higher on this block, and a buffer-only tree keeps every branch upright.
+# Leaves and branches are sized for the pins and wire they drive, from buf_2 to
+# buf_16. buf_1 is left out because it can't drive a full leaf within the slew
+# aim. Release 1.0 built the tree of buf_8 and buf_16 alone, which took 10.7 of
+# its 39.4 mW.
+clock_tree_synthesis -sink_clustering_size $cluster_size -max_skew $max_skew -no_inverters \
+  -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 report_cts -out_file $report_dir/cts_tree.rpt
-split_tap_loads $cluster_size
-estimate_parasitics -placement
-set_propagated_clock [all_clocks]
-size_leaves 0.18
-size_leaves 0.18 clkbuf_*
-foreach {name count arrival} [trunk_arrivals slow] {
-  puts [format "cts: %-26s %5d registers, mean arrival %.3f ns at the slow corner" $name $count $arrival]
-}
 spare_compare $spares_start "after the tree"
 
 # BANK FENCE CELLS
+source [file join [file dirname [info script]] bank_cells.tcl]
+source [file join [file dirname [info script]] clock_balance.tcl]
 puts "cts: [adopt_bank_cells] tree cells moved into the bank fences"
-detailed_placement
-estimate_parasitics -placement
 
-# TAP PADDING
-pad_taps clk_core slow 0.05 12
-pad_taps clk_cfg slow 0.05 12
+# The tree cells that feed a fence from below were sized for the short nets
+# they had before, and now drive a wire into the channel. Each is sized until
+# the fenced registers arrive within 0.1 ns of the clock's mean. With buf_16 on
+# every feed they arrived 0.27 ns early.
+set feeds {}
+foreach inst [$block getInsts] {
+  if {![regexp {^clkbuf_} [$inst getName]] || [bank_of $inst] eq ""} {
+    continue
+  }
+  foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+    set driver [$iterm getInst]
+    if {[$iterm isOutputSignal] && [bank_of $driver] eq "" && [regexp {^sg13g2_buf_} [[$driver getMaster] getName]]
+        && [lsearch -exact $feeds $driver] < 0} {
+      lappend feeds $driver
+    }
+  }
+}
 detailed_placement
 estimate_parasitics -placement
-foreach {name count arrival} [trunk_arrivals slow] {
-  puts [format "cts: %-26s %5d registers, mean arrival %.3f ns at the slow corner after padding" $name $count $arrival]
-}
+set feed_sizes [size_drivers_to_mean $feeds clk_core slow 0.1 0.2 3 $sram_masters]
+puts "cts: [llength $feeds] tree cells below the fences sized: $feed_sizes"
 
 # GATED BRANCHES
 report_gated_offsets clk_core slow $sram_masters
 balance_gated_branches clk_core slow 0.1 150 $sram_masters
-estimate_parasitics -placement
-pad_gates clk_core slow 0.1 6 $sram_masters
-pad_leaves clk_core slow 0.2 3 $sram_masters
-speed_leaves clk_core slow 0.2 $sram_masters
-detailed_placement
 estimate_parasitics -placement
 report_gated_offsets clk_core slow $sram_masters
 report_gated_offsets clk_core fast $sram_masters
@@ -253,21 +249,6 @@ if {[clock_net_loads $eco_leaf] >= $cluster_size && [regexp {^clknet_leaf_[0-9]+
 if {[clock_net_loads $eco_leaf] >= $cluster_size} {
   error "cts: the ECO's clock leaf [$eco_leaf getName] has [clock_net_loads $eco_leaf] sinks and no spare"
 }
-# The builder left the leaf's driver 100.9 um from the control registers on one base, at the
-# edge of its cluster, so it goes to the middle of its sinks.
-set x_sum 0
-set y_sum 0
-set sinks 0
-foreach iterm [$eco_leaf getITerms] {
-  if {[$iterm isInputSignal]} {
-    lassign [$iterm getAvgXY] found x y
-    incr x_sum $x
-    incr y_sum $y
-    incr sinks
-  }
-}
-$eco_driver setLocation [expr {$x_sum / $sinks}] [expr {$y_sum / $sinks}]
-detailed_placement
 set eco_leaf_slew 0.16                   ;# ns at the slow corner, about 0.1 ns at the typical one
 set eco_reach 100.0                      ;# um
 
@@ -430,30 +411,6 @@ foreach corner {slow fast} {
 }
 puts [format "cts: guard loop slack %.3f ns at the slow corner" [get_property [lindex $guard_paths 0] slack]]
 puts "cts: [expr {[clock seconds] - $stage_start}] s"
-
-# TRUNK ROUTING
-# The nets between trunk cells, and from each clock pin to its root, take double width and
-# double spacing, with two-cut vias between routing layers.
-set trunk_vias {}
-foreach layer {1 2 3 4} {
-  foreach name {DC1B DC1T DC1L DC1R DC2B DC2T DC2L DC2R} {
-    lappend trunk_vias Via${layer}_$name
-  }
-}
-foreach name {XX XY YX YY} {
-  lappend trunk_vias Via1_$name
-}
-create_ndr -name clock_trunk -width *2 -spacing *2 -via $trunk_vias
-set trunk_nets [list clk_core clk_cfg]
-dict for {name entry} $trunk_cells {
-  if {[regexp {_(root|hub|gate)_|_(root)$} $name] || $name in $column_taps} {
-    lappend trunk_nets [[[[lindex $entry 0] findITerm X] getNet] getName]
-  }
-}
-foreach net $trunk_nets {
-  assign_ndr -ndr clock_trunk -net $net
-}
-puts "cts: [llength $trunk_nets] trunk nets on the clock_trunk rule: $trunk_nets"
 
 # OUTPUTS
 write_db $::env(OUT_DB)

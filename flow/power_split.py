@@ -18,10 +18,6 @@ def kind_of(instance, cell):
         return "register"
     if "gcp" in cell:
         return "clock gate"
-    if instance.startswith("clktrunk_"):
-        return f"clock trunk {cell.removeprefix('sg13g2_')}"
-    if instance.startswith("clkpad_"):
-        return f"clock pad {cell.removeprefix('sg13g2_')}"
     if instance.startswith("clkbuf_"):
         level = "leaf" if instance.startswith("clkbuf_leaf_") else "upper"
         return f"clock {level} {cell.removeprefix('sg13g2_')}"

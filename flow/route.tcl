@@ -39,19 +39,11 @@ set_routing_layers -signal Metal2-Metal5
 # The column corridors hold no rows, so Metal2 there needs no reserve for pin
 # access. At 0.65 on Metal2 one or two tracks of overflow were left beside
 # the inner corner of the lowest reference bank after the hold repair, and at
-# 0.6 one track was left there on a base with the spare fabric, and at 0.55
-# one track beside the inner corner of the lowest profile bank on the base
-# with the clock trunks, and at 0.5 one track beside that of the lowest
-# reference bank after the hold repair with the stronger guard bank, and at
-# 0.45 two tracks there with the present bank, so Metal2 takes 0.4. A region
-# adjustment of 0.3 over the corridors alone, tried instead, left 21 tracks
-# over at the profile column's outer side; a whole global route after the
-# incremental one, and clearing the cells out of the crowded gcells, left the
-# same tracks over.
-# On the base of release 1.1 the global route was clean from 0.1
+# 0.6 one track was left there on a base with the spare fabric, so Metal2
+# takes 0.55. On the base of release 1.1 the global route was clean from 0.1
 # to 0.2 on Metal4 and Metal5 and overflowed at 0.25, so the planned 0.15 is
 # kept.
-set_global_routing_layer_adjustment Metal2 0.4
+set_global_routing_layer_adjustment Metal2 0.55
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
 

@@ -81,11 +81,6 @@ proc report_bound {stage} {
     puts $line
     puts $summary $line
   }
-  set_case_analysis 1 [get_ports scan_mode]
-  set line [format "si_repair: %s  slow  reset bypass setup WNS %.3f ns" $stage [worst_slack slow max]]
-  set_case_analysis 0 [get_ports scan_mode]
-  puts $line
-  puts $summary $line
   close $summary
   report_tns >> $file
   report_tns -min >> $file
@@ -302,22 +297,10 @@ global_route -start_incremental
 # neighbours of the new cells. No cell is sized down, so that no driver gets weaker.
 # Sizing pushes a few neighbours aside. They go back to their places, and the sized cells are
 # legalized around them.
-# In scan shift the reset pins bypass their synchronizers, and each reset port's path to every
-# flop's reset pin falls under the same 7.272 ns bound. The shift mode's setup bound failed there
-# by up to 0.50 ns on the base with the clock trunks, so each repair runs again with scan_mode
-# at 1, the functional mode's constraints otherwise.
-proc repair_setup {sequence} {
-  foreach mode {0 1} {
-    set_case_analysis $mode [get_ports scan_mode]
-    repair_timing -setup -setup_margin $::setup_margin -sequence $sequence -skip_last_gasp -skip_pin_swap \
-      -skip_cell_moves -skip_size_down
-  }
-  set_case_analysis 0 [get_ports scan_mode]
-}
-repair_setup {size}
+repair_timing -setup -setup_margin $setup_margin -sequence {size} -skip_last_gasp -skip_pin_swap -skip_cell_moves -skip_size_down
 puts "si_repair: [restore_unchanged] unchanged cells put back after sizing"
 set held [lock_unchanged]
-repair_setup {size buffer}
+repair_timing -setup -setup_margin $setup_margin -sequence {size buffer} -skip_last_gasp -skip_pin_swap -skip_cell_moves -skip_size_down
 proc repair_hold {} {
   unset_case_analysis [get_ports {scan_en scan_mode}]
   repair_timing -hold -hold_margin $::hold_margin -hold_missed_only -skip_cell_moves -skip_size_down

@@ -22,7 +22,7 @@ PICTURE    ?= QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
 .PHONY: cts route finish gds picture clean-layout
 
 # The skew check reads the clock arrivals that the tree stage writes.
-$(eval $(call content_stamp,cts,$(PLACED_DEF) flow/cts.tcl flow/spare_check.tcl flow/spare_mix.tcl flow/bank_cells.tcl flow/clock_balance.tcl flow/clock_trunk.tcl flow/check_skew.py $(FUNC_SDC) $(RESERVE_SDC) design.json $(LAYOUT_SETTINGS),))
+$(eval $(call content_stamp,cts,$(PLACED_DEF) flow/cts.tcl flow/spare_check.tcl flow/spare_mix.tcl flow/bank_cells.tcl flow/clock_balance.tcl flow/check_skew.py $(FUNC_SDC) $(RESERVE_SDC) design.json $(LAYOUT_SETTINGS),))
 $(CTS_DEF): $(STAMPS)/cts.sha
 	$(call layout_stage,flow/cts.tcl,$(PLACED_BASE),$(CTS_DIR)/6_cts)
 	$(PYTHON) flow/check_skew.py $(CTS_DIR)/reports/cts_latency.tsv design.json > $(CTS_DIR)/reports/check_skew.txt \
@@ -86,19 +86,3 @@ power-estimate: $(POWER_DEF)
 	IN_DEF=$(POWER_DEF) SDC=$(FUNC_SDC) ACTIVITY=$(POWER_ACTIVITY) OUT_TSV=build/power/estimate.tsv \
 	  $(POWER_ESTIMATE) flow/power_estimate.tcl > build/power/estimate.log 2>&1 || { tail -20 build/power/estimate.log; exit 1; }
 	$(PYTHON) flow/power_split.py build/power/estimate.tsv --label "estimate of $(POWER_DEF)"
-
-# CLOCK TREE RULE
-# The trunk's masters and places and the clock buffers by kind, from the tree stage, and the power
-# estimate of the same database. RULE_DIR and RULE_DB name another tree stage's output, such as
-# the tree built on an earlier placement.
-RULE_DB  ?= $(CTS_DIR)/6_cts.odb
-RULE_DEF ?= $(RULE_DB:.odb=.def)
-RULE_DIR ?= $(CTS_DIR)/reports
-
-.PHONY: clock-rule
-
-clock-rule: $(RULE_DB)
-	IN_DB=$(RULE_DB) OUT_REPORT=$(RULE_DIR)/clock_rule.txt $(LAYOUT) flow/clock_rule_report.tcl > $(RULE_DIR)/clock_rule.log 2>&1 \
-	  || { tail -20 $(RULE_DIR)/clock_rule.log; exit 1; }
-	$(MAKE) --no-print-directory power-estimate POWER_DEF=$(RULE_DEF) > $(RULE_DIR)/clock_rule_power.txt
-	cat $(RULE_DIR)/clock_rule.txt $(RULE_DIR)/clock_rule_power.txt

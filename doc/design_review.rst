@@ -6,10 +6,11 @@ only the requirements and the plan, each working concrete failing cases
 through it. A second review of the specification gave SR-1 to SR-5, and a
 review of the power recovery of release 1.1 gave PR-1 to PR-3, and a review
 of the spare-cell fabric of release 1.2 gave SPARE-1 to SPARE-5, and a review
-of the reliability analyses of release 1.3 gave REL-1 to REL-5. Every finding
-below changed the plan, the specification or the flow, and each is covered by
-a testbench run (``+test=NAME``), a make target or a flow run recorded in
-``runs/``.
+of the reliability analyses of release 1.3 gave REL-1 to REL-5, and a review of
+the closure work on the clock tree and the guard bank gave REL-6 to REL-10.
+Every finding below changed the plan, the specification or the flow, and
+each is covered by a testbench run (``+test=NAME``), a make target or a flow
+run recorded in ``runs/``.
 
 First review
 ------------
@@ -194,7 +195,7 @@ Reliability review
      - The metal-only stage gives ``step2_en`` the free spare flop nearest to the ECO leaf's driver, and the metal-only configuration's frozen exception names that flop. A base fix that rebuilds the tree moves the driver, another flop is taken, and the frozen check fails on a sink it does not except.
      - high
      - The exception follows the flop that the stage takes, and the run record names the old and the new flop; no other key changes. The crosstalk repair of this release comes after routing and leaves the tree and the spares as they are, and the stage fails if any clock cell changes.
-     - Metal-only round on the repaired base and its frozen check, run r20
+     - Metal-only round on the repaired base and its frozen check, run r20; ``make eco-metal-frozen`` and ``make eco-metal-frozen-bad``, and the move from ``spare_guard_leaf_0_3_sdfrbpq_1`` to ``spare_core_11_14_sdfrbpq_1`` on the base with the clock trunks, runs r22 and r23
    * - REL-2
      - The step-of-two logic exists only in the ECO revisions. A crosstalk or EM failure on it has no fix in the base, and a stronger driver or a delay cell is an added or resized cell, which the metal-only goal forbids and the placement ECO counts against its 400.
      - high
@@ -216,3 +217,40 @@ Reliability review
      - Every coupling is kept (in this extraction the threshold grounded nothing), the timer's capacitance is checked net by net against the SPEF, slews are compared pair by pair with 3 and -1 where the neighbour may be sharper, and the analysis fails when a bound's WNS equals the nominal one on a path with coupling.
      - ``make crosstalk`` and ``make crosstalk-bad``, run r18
 
+Closure review
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - REL-6
+     - The metal-only revision had 0.07 mW below the 37.0 mW goal, and the tree's power had moved by 0.58 mW between placements, yet a pending row on the locked power goal makes the sign-off OPEN, so a power miss had no way to a release.
+     - high
+     - A bank counts only if every revision built on it is at most 37.0 mW, and the power goal is never listed. The tree rule was judged by the block's power estimate at the tree stage (36.49 mW against 37.57 mW for release 1.2's tree), and its levels below the taps are sized down within 0.18 ns of slew. Release 1.3 keeps release 1.2's tree and bank, and its revisions draw 36.84, 36.89 and 36.93 mW (base, placement ECO, metal-only ECO).
+     - The power estimates of run r21, and the sign-off's power check of the three revisions, run r23
+   * - REL-7
+     - A rule that reads only the floorplan gives the same upper levels on any placement by construction, and it left out level 3 and the fence feeds, the levels that had moved.
+     - high
+     - The rule sets every level down to the taps and the fence feeds, and the proof compares the clock power of two placements. The masters are the same on both, but the clock power is 0.35 mW apart against 0.05 mW, a difference in the builder's trees under the zone taps; that target is not met, and the rule is not in release 1.3 (run r23).
+     - ``make clock-rule`` (commits fdb1157 to f39fa01) on release 1.2's placement and on the placement with the 9,000 um2 reserve, run r21
+   * - REL-8
+     - The ECO synthesis picks drive strengths before the nets are routed, the metal-only stage took only a spare of the patch cell's own master, and its repair buffered with buf_2 only while the sign-off's timing failed, which at +0.529 ns it never did. A stronger bank would go unused.
+     - high
+     - A patch cell may take the stronger spare that ``spare_stronger`` pairs with its type, and nothing else. The stage repairs against the crosstalk bounds in three rounds of its own, with stronger spares and bank buffers on failing setup paths, and counts the patch nets on stronger drivers.
+     - ``make eco-metal-si-check`` and the crosstalk report of the metal-only revision, runs r22 and r23
+   * - REL-9
+     - Stronger patch gates shorten fast paths and sharpen edges next to base nets, and the stage added delay cells only against the sign-off's hold.
+     - medium
+     - The same rounds add bank delay cells wherever the hold bound fails, at the fast corner first and in functional mode before shift, while the setup bound stays met.
+     - ``make eco-metal-si-hold-bad``, runs r22 and r23
+   * - REL-10
+     - The bank filled 6,033 of its 6,060 um2 reserve, and the guard region's size re-places the core, so banks tried on reserves of their own could not be compared.
+     - medium
+     - For the trial the reserve was 9,000 um2, set once for the largest bank tried, and every bank was built on that one floorplan and placement. No bank met the bound, so release 1.3 keeps release 1.2's bank and its 6,060 um2 reserve.
+     - The table of banks beside the control, run r22

@@ -37,15 +37,17 @@ can be placed in the same slot of the chip floorplan.
    * - Metal-only ECO (``step2_en``)
      - the same as the placement ECO, from the same patched RTL
      - the base's spare cells, joined by changes to metal and vias alone
+       (375 gates, 9 buffers and one flop for the patch, and 37 bank
+       buffers from its crosstalk rounds)
      - ``make views-eco-metal``, in ``build/eco_metal/views``
 
 Take the base revision until the operator has approved the step-of-two
 rule. If the approval comes before the chip's base layers are released,
 either ECO revision can be taken, and the placement ECO is the better one:
-it has more setup margin (+0.820 ns against +0.529 ns, and 1.29 ns against
-0.70 ns on the guard loop) and meets the crosstalk bounds, which the
-metal-only revision's guard loop misses by 3.2 ns at the slow corner
-(Reliability). It needs every mask again. If the approval comes after the
+it has more setup margin (+0.820 ns against +0.640 ns, the metal-only
+revision's worst path being its guard loop) and meets the crosstalk bounds,
+which the metal-only revision's guard loop misses by 2.2 ns at the slow
+corner (Reliability; run r23). It needs every mask again. If the approval comes after the
 base layers are released, only the metal-only revision can be taken,
 because it reuses every base mask, and its crosstalk figure is open. Both instances
 should take the same revision, so that software sees the same register map
@@ -57,7 +59,8 @@ Masks of the metal-only revision
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make mask-diff`` compares the base GDS with the metal-only revision's,
-layer by layer (run r15). Only these layers differ, so only their masks are
+layer by layer (run r23, on the revision with its crosstalk rounds). Only
+these layers differ, so only their masks are
 cut again:
 
 .. list-table::
@@ -66,21 +69,21 @@ cut again:
    * - Layer (GDS)
      - Shapes that differ
    * - Via1 (19/0)
-     - 732
+     - 808
    * - Metal2 (10/0)
-     - 2,515
+     - 2,571
    * - Via2 (29/0)
-     - 2,626
+     - 2,769
    * - Metal3 (30/0)
-     - 1,785
+     - 1,871
    * - Via3 (49/0)
-     - 1,187
+     - 1,256
    * - Metal4 (50/0)
-     - 991
+     - 1,116
    * - Via4 (66/0)
-     - 828
+     - 1,029
    * - Metal5 (67/0)
-     - 396
+     - 488
 
 Every layer below Metal1 (wells, active, poly, implants, contacts), Metal1
 itself, TopVia1, TopMetal1, TopVia2 and TopMetal2 are identical to the
@@ -106,6 +109,13 @@ Clocks and resets
 - ``clk_core`` (137.5 MHz) and ``clk_cfg`` (50 MHz) are asynchronous. Both run
   at 25 MHz in scan shift. The block builds its own clock trees from the
   pins, and the Liberty view gives their insertion delay.
+- The clock trees of release 1.3 are those of release 1.2: the tree builder
+  sizes every level from the placement, so a base that is placed again can
+  get other upper-level buffers, and the block's power moved by up to 0.58
+  mW between three bases (run r20). Upper levels set by a rule from the
+  floorplan kept their masters on two placements but not the clock power
+  (0.35 mW apart), and are not in this release (run r21). The insertion
+  delay in the views is that of the delivered layouts.
 - ``rst_core_n`` and ``rst_cfg_n`` may assert at any time. Each is released
   through a synchronizer in its own domain, and either can be asserted alone.
 - ``scan_mode`` and ``scan_en`` must be 0 in functional mode.
@@ -125,10 +135,11 @@ must come out of the chip's own share of the supply budget.
 The feed points are listed under ``[power]`` in the sign-off configuration.
 ``flow/power_sources.py`` writes them from the routed DEF, and must be run
 again when the grid or the outline changes. At the 180 um pitch there are
-198 VDD points and 165 VSS points. In run r20 the static drop inside the
-block was 2.50 mV (0.21%) on VSS, the worse rail, in all three revisions, at
-36.84 mW (base), 36.89 mW (placement ECO) and 36.93 mW (metal-only ECO) on
-the workload at the typical corner. Release 1.2 drew 36.79, 36.85 and
+198 VDD points and 165 VSS points. In run r23 (release 1.3) the static drop
+inside the block was 2.50 mV (0.21%) on VSS, the worse rail, in all three
+revisions, at 36.84 mW (base), 36.89 mW (placement ECO) and 36.93 mW
+(metal-only ECO) on the workload at the typical corner, the same as in run
+r20 to within 0.01 mW. Release 1.2 drew 36.79, 36.85 and
 36.88 mW, release 1.1 36.50 mW and 36.55 mW, and release 1.0, with a clock
 tree of buf_8 and buf_16 alone, 39.44 mW and 39.49 mW.
 
@@ -270,8 +281,8 @@ netlist and SPEF of a trial finishing stage, and the typical SPEF given as
 the slow one (``make views-spef-bad``).
 
 The figures below come from ``make views``, ``make views-eco`` and
-``make views-eco-metal`` with the per-corner SPEFs in runs r19 and r20,
-which gave the same figures for the three revisions and for the layouts
+``make views-eco-metal`` with the per-corner SPEFs in runs r19, r20 and
+r23, which gave the same figures for the three revisions and for the layouts
 before and after the crosstalk repair. The
 clock-to-output is the arrival at the pins with the constraints' loads and
 5% on-chip variation.
@@ -296,7 +307,7 @@ What is not checked
 ~~~~~~~~~~~~~~~~~~~
 
 - The views are read back by the checks above and are only as good as the
-  layouts they come from, which passed the whole sign-off runs of r20.
+  layouts they come from, which passed the whole sign-off runs of r23.
 - The GDS is not checked here. Its rule and layout-versus-schematic checks
   belong to sign-off.
 - The models are written with the kit's cell Liberty, and the sign-off
@@ -317,7 +328,8 @@ timing (``make views-correlate``). Each reads what the sign-off of that
 revision wrote and fails when a file is missing. Their reports are in
 ``build/reports/em``, ``build/reports/crosstalk`` and
 ``build/reports/views-correlate``, one file a revision. The figures below are
-from run r20.
+from run r23; the base and the placement ECO are the layouts of run r20,
+rebuilt byte for byte, and gave the same figures there.
 
 Electromigration
 ~~~~~~~~~~~~~~~~
@@ -362,7 +374,7 @@ less than 0.01% failures in 11 years at 105 C.
   corner's functional current (34.72 mA in the base), the highest over three
   corners and scan shift.
 
-.. list-table:: Worst ratio to the limit (run r20)
+.. list-table:: Worst ratio to the limit (run r23)
    :header-rows: 1
 
    * - Item
@@ -402,7 +414,7 @@ clock the other, in one session a mode and corner, with the sign-off's
 constraints, OCV and uncertainty. Every coupling is kept. No neighbour is
 listed as quiet, because the guard table may be written during traffic.
 
-.. list-table:: Worst slack under the bounds, ns (sign-off / bound, run r20)
+.. list-table:: Worst slack under the bounds, ns (sign-off / bound, run r23)
    :header-rows: 1
 
    * - Check
@@ -412,31 +424,38 @@ listed as quiet, because the guard table may be written during traffic.
    * - Setup, func slow
      - +0.852 / +0.320
      - +0.820 / +0.285
-     - +0.529 / -3.218 (open)
+     - +0.640 / -2.223 (open)
    * - Setup, func typical and fast
      - +2.645 / +2.404, +2.920 / +2.773
      - +2.645 / +2.363, +2.920 / +2.773
-     - +2.645 / +1.131, +2.920 / +2.774
+     - +2.645 / +1.653, +2.920 / +2.774
    * - Setup, shift slow
      - +2.088 / +1.059
      - +2.083 / +0.793
-     - +2.087 / +0.770
+     - +2.087 / +0.779
    * - Hold, slow / typical / fast
      - +0.178 / +0.108 / +0.074
      - +0.179 / +0.109 / +0.072
-     - +0.122 / +0.077 / +0.046
+     - +0.118 / +0.071 / +0.042
 
 The base and the placement ECO meet every bound after the flow's crosstalk
 repair, which extracts the routed layout with its couplings, times it
 against the bounds and strengthens drivers or adds hold delays before
 finishing (597 cells in the base, 6 more in the placement ECO). The
-metal-only revision's guard loop, through the guard bank's size-1 spare
-gates, stays 3.2 ns short of the setup bound at the slow corner on 25
-endpoints. That revision may change metal only, and neither wider spacing
-(which does not fit the guard region's routing), a coupling-aware spare
-assignment nor spare buffers closed it (run r18). It is listed in
-signoff/pending. The chip team should take the metal-only revision only
-with that figure in view, or take the placement ECO.
+metal-only revision may change metal only. Its stage repairs its own bounds
+in three rounds after the spare layout, by joining bank buffers into long
+patch nets, giving a patch cell a stronger spare of its function where the
+bank holds one, and adding bank delay cells where the hold bound fails. On
+release 1.3's base it joined 37 buf_2 and took the guard loop from -3.39 ns
+to -2.40 ns under the stage's own bound; the bank holds no stronger spares,
+and no hold bound failed. The loop, through the guard bank's size-1 gates,
+stays 2.2 ns short of the setup bound at the slow corner on 22 endpoints
+(run r23). Wider spacing does not fit the guard region's routing and a
+coupling-aware spare assignment gained at most 0.5 ns (run r18), and guard
+banks with drive-2 and drive-4 spares left 0.71 to 1.17 ns on a placement
+of their own and changed the base before the clock tree (run r22). It is
+listed in signoff/pending. The chip team should take the metal-only revision
+only with that figure in view, or take the placement ECO.
 
 Model correlation
 ~~~~~~~~~~~~~~~~~
@@ -450,7 +469,7 @@ of the arc, which covers the two cell Liberty revisions and extraction
 engines. Every arc is within it or pessimistic, except the reset setup arcs,
 which carry the margin given under Using the timing models.
 
-.. list-table:: Worst arc of each corner (all three revisions, run r20)
+.. list-table:: Worst arc of each corner (all three revisions, run r23)
    :header-rows: 1
 
    * - Corner

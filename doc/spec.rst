@@ -435,7 +435,12 @@ The same patched RTL is built two ways on the finished base. The placement
 ECO adds new cells in the guard region and needs every mask again. The
 metal-only ECO maps the patch onto the base's spare cells (Floorplan, Spare
 cells) and changes only metal and vias, so it can follow the release of the
-base layers.
+base layers. After the spare layout it repairs its own crosstalk bounds in
+three rounds, by connections alone: on a path that fails the setup bound a
+patch cell may take a free spare of the stronger type that the spare mix
+pairs with its own (inv_4, nand2_2, nor2_2, a21oi_2 or buf_4 for the drive-1
+types), where the bank holds one, and a long patch net a bank buffer; an end
+that fails the hold bound gets a bank delay cell.
 
 SSB measurement
 ---------------

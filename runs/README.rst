@@ -218,3 +218,33 @@ Records of the runs that decided something are beside this table.
      - 0
      - 767,941 / 770,697 / 767,941; power 36.84 / 36.89 / 36.93 mW
      - r20-crosstalk-repair-signoff.rst
+   * - r21
+     - fdb1157 to f39fa01
+     - clock tree's upper levels by rule; tree stage on two placements
+     - +0.467 at the tree stage on release 1.2's placement
+     - 0
+     - +0.100 (fast, tree stage)
+     - 0 (global route, new reserve)
+     - 0
+     - clock power estimate 7.89 / 7.54 mW, 0.35 mW apart
+     - r21-clock-tree-rule.rst
+   * - r22
+     - d790b07 to 10c1904
+     - guard banks for the metal-only revision: control and three banks on one placement
+     - metal-only crosstalk setup bound -1.165 / -0.746 (banks 1 and 2, func, slow); control and bank 3 not built
+     - -
+     - hold bound +0.117 / +0.148
+     - 11 tracks (bank 3, over the limit of 10)
+     - 0
+     - banks 8,972 / 8,842 um2 of a 9,000 um2 reserve
+     - r22-guard-bank.rst
+   * - r23
+     - f39fa01 (trial), 24f8d83 (release flow, clean checkout)
+     - clean-checkout ``make signoff`` of three revisions with ``--record``; release runs of 1.3
+     - +0.852 / +0.820 / +0.640 (base / ECO / metal-only, func, slow); metal-only crosstalk setup bound -2.223
+     - 0
+     - +0.095 / +0.096 / +0.096 (fast)
+     - 0
+     - 0
+     - 767,941 / 770,697 / 767,941; power 36.84 / 36.89 / 36.93 mW
+     - r23-release-1.3.rst

@@ -40,12 +40,12 @@ mandevilla_lqm-eco-metal,core_area_um2,1.97603e+06
 mandevilla_lqm-eco-metal,die_area_um2,2.04161e+06
 mandevilla_lqm-eco-metal,excepted_endpoints,4562
 mandevilla_lqm-eco-metal,exceptions,16
-mandevilla_lqm-eco-metal,hold_slack_ns,0.095552
+mandevilla_lqm-eco-metal,hold_slack_ns,0.095554
 mandevilla_lqm-eco-metal,max_delays_ns,7.272
 mandevilla_lqm-eco-metal,metal_only_cell_changes,0
 mandevilla_lqm-eco-metal,period_ns,7.272
-mandevilla_lqm-eco-metal,power_mw,36.9268
-mandevilla_lqm-eco-metal,setup_slack_ns,0.528788
+mandevilla_lqm-eco-metal,power_mw,36.9324
+mandevilla_lqm-eco-metal,setup_slack_ns,0.63956
 mandevilla_lqm-eco-metal,synth_cells,34016
 mandevilla_lqm-eco-metal,timed_endpoints,31069
-mandevilla_lqm-eco-metal,wire_length_um,2.68922e+06
+mandevilla_lqm-eco-metal,wire_length_um,2.69196e+06

@@ -239,7 +239,7 @@ Records of the runs that decided something are beside this table.
      - banks 8,972 / 8,842 um2 of a 9,000 um2 reserve
      - r22-guard-bank.rst
    * - r23
-     - f39fa01 (trial), 24f8d83 (release flow, clean checkout)
+     - f39fa01 (trial), 24f8d83 (release flow, clean checkout), 9fe9cd4 (release runs)
      - clean-checkout ``make signoff`` of three revisions with ``--record``; release runs of 1.3
      - +0.852 / +0.820 / +0.640 (base / ECO / metal-only, func, slow); metal-only crosstalk setup bound -2.223
      - 0

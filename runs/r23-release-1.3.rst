@@ -148,3 +148,21 @@ moved and resized none, joined 385 spares for the patch and 37 buf_2 in
 its rounds, and changed the wires of 783 nets. ``make mask-diff`` found
 Via1 to Metal5 changed (808 to 2,769 shapes a layer) and nothing below
 Metal1.
+
+Release runs
+------------
+
+From commit 9fe9cd4, whose flow is that of 24f8d83, on the same build
+folder, ``signoff run --release`` gave:
+
+- base: SIGNOFF PASS, 30 checks, lock and record passing; setup +0.852 ns,
+  hold +0.095 ns, 36.84 mW;
+- placement ECO: SIGNOFF PASS, 32 checks; 295 cells added or moved;
+- metal-only ECO: SIGNOFF PASS, 32 checks; setup +0.640 ns, hold
+  +0.096 ns, 36.93 mW.
+
+The sign-off's extra rules are not part of a release run of this size. The
+kit's full deck ran alone on the metal-only revision's final layout, with
+``--only drc`` on its ``_drc_extra`` configuration: 0 markers in 1,151 s.
+The metal-only crosstalk bound stays open and listed; it is the project's own
+analysis and is not part of the sign-off's verdict.

@@ -147,6 +147,7 @@ include flow/stages.mk
 include flow/si_repair.mk
 include flow/eco_room.mk
 include flow/views.mk
+include flow/scan_def.mk
 include flow/mask_diff.mk
 
 # CLOCK ARRIVALS

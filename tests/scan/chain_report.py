@@ -71,11 +71,6 @@ def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
 
-    lengths = commands.add_parser("lengths", help="print the chain lengths as plusargs")
-    lengths.add_argument("report")
-    lengths.add_argument("--offset", nargs=2, type=int, metavar=("CHAIN", "FLOPS"),
-                         help="add FLOPS to one chain's length, to see the bench fail")
-
     swap = commands.add_parser("swap", help="copy the netlist with the scan inputs of two flops swapped")
     swap.add_argument("report")
     swap.add_argument("netlist")
@@ -86,18 +81,12 @@ def main():
     arguments = parser.parse_args()
     try:
         chains = read_report(arguments.report)
-        if arguments.command == "lengths":
-            counts = [chain["count"] for chain in chains]
-            if arguments.offset:
-                counts[arguments.offset[0]] += arguments.offset[1]
-            print(" ".join(f"+length{index}={count}" for index, count in enumerate(counts)))
-        else:
-            names = [chains[chain]["flops"][position] for chain, position in (arguments.first, arguments.second)]
-            with open(arguments.netlist) as source:
-                netlist = source.read()
-            with open(arguments.output, "w") as target:
-                target.write(swap_scan_inputs(netlist, *names))
-            print(f"swapped the scan inputs of {names[0]} and {names[1]}", file=sys.stderr)
+        names = [chains[chain]["flops"][position] for chain, position in (arguments.first, arguments.second)]
+        with open(arguments.netlist) as source:
+            netlist = source.read()
+        with open(arguments.output, "w") as target:
+            target.write(swap_scan_inputs(netlist, *names))
+        print(f"swapped the scan inputs of {names[0]} and {names[1]}", file=sys.stderr)
     except (ReportError, IndexError, OSError) as problem:
         print(f"chain_report: {problem}", file=sys.stderr)
         return 1

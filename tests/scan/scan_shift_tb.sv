@@ -4,13 +4,7 @@ module scan_shift_tb;
 
   localparam int  CHAINS       = 8;
   localparam real SHIFT_PERIOD = 40.0;
-  localparam int  MARGIN       = 256;    // bits seen out of the longest chain
-  localparam int  MAX_LENGTH   = 4096;
-
-  // Pattern layout, in shifts from the start of the pattern phase
-  localparam int  WALKING_ZERO = 16;     // a lone one first, then a lone zero among ones from here
-  localparam int  ALTERNATING  = 48;
-  localparam int  RANDOM       = 112;
+  localparam int  SHOWN_ERRORS = 20;
 
   // PORTS
   logic        shift_clock;
@@ -54,50 +48,10 @@ module scan_shift_tb;
     .scan_out      (scan_out)
   );
 
-  // CHAIN LENGTHS
-  int length [CHAINS];
-  int longest;
-  logic setup_ok;
-
-  initial begin
-    setup_ok = 1'b1;
-    longest  = 0;
-    for (int chain = 0; chain < CHAINS; chain++) begin
-      if (!$value$plusargs($sformatf("length%0d=%%d", chain), length[chain])) begin
-        $display("scan shift: no +length%0d given", chain);
-        setup_ok = 1'b0;
-      end else if (length[chain] < 1 || length[chain] > MAX_LENGTH) begin
-        $display("scan shift: +length%0d=%0d is out of range", chain, length[chain]);
-        setup_ok = 1'b0;
-      end else if (length[chain] > longest) begin
-        longest = length[chain];
-      end
-    end
-  end
-
-  // PATTERNS
-  // Each chain gets its own stream, so a crossed connection between two chains of equal
-  // length shows as wrong data even where the length is right.
-  logic [MAX_LENGTH + MARGIN - 1:0] stream [CHAINS];
-
-  task automatic fill_stream(int chain, int count);
-    logic [15:0] lfsr;
-    lfsr = 16'hACE1 ^ 16'(chain * 16'h1F3D);
-    for (int shift = 0; shift < count; shift++) begin
-      if (shift == 0)
-        stream[chain][shift] = 1'b1;
-      else if (shift < WALKING_ZERO)
-        stream[chain][shift] = 1'b0;
-      else if (shift < ALTERNATING)
-        stream[chain][shift] = shift != WALKING_ZERO + 8 + chain;
-      else if (shift < RANDOM)
-        stream[chain][shift] = 1'((shift + chain) % 2);
-      else begin
-        lfsr = {lfsr[14:0], lfsr[15] ^ lfsr[13] ^ lfsr[12] ^ lfsr[10]};
-        stream[chain][shift] = lfsr[0];
-      end
-    end
-  endtask
+  // DESCRIBED CHAINS
+  // The probe is written from the chain description and reads each listed flop's output in
+  // the described order.
+  scan_chain_states states ();
 
   // CLOCK
   // Both clock pins take the same shift clock, so every chain moves one flop a period.
@@ -109,94 +63,136 @@ module scan_shift_tb;
     end
   end
 
-  // SHIFT
+  // PATTERNS
+  // Each flop has a code made of its chain and its position, and pattern k loads bit k of every
+  // code, so any two flops of the design differ in some pattern. A pattern of ones follows, so
+  // that every flop also holds a one, and the loads before and after are zeros.
+  int longest;
+  int position_bits;
+  int code_bits;
+
+  function automatic logic pattern_bit(int pattern, int chain, int position);
+    if (pattern < 0 || pattern > code_bits)
+      return 1'b0;
+    if (pattern == code_bits)
+      return 1'b1;
+    return 1'((((chain << position_bits) | position) >> pattern) & 1);
+  endfunction
+
+  // The bit shifted in at a given shift of a load. Chains shorter than the longest take zeros
+  // first, so every chain's last bit goes in at the same shift.
+  function automatic logic input_bit(int pattern, int chain, int shift);
+    int position;
+    position = longest - 1 - shift;
+    return position < states.length[chain] ? pattern_bit(pattern, chain, position) : 1'b0;
+  endfunction
+
+  // CHECKS
   int errors;
   int shown;
-  int measured [CHAINS];
-  int unknown_outputs;
+  int unknowns;
 
-  task automatic report_error(string message);
+  task automatic report_error(string message, logic value);
     errors++;
-    if (shown < 20) begin
+    if ($isunknown(value))
+      unknowns++;
+    if (shown < SHOWN_ERRORS) begin
       $display("scan shift: %s", message);
       shown++;
     end
   endtask
 
-  initial begin
-    int flush_shifts;
-    int pattern_shifts;
-    logic expected;
+  // One load shifts longest bits into every chain and compares each scan output with the
+  // previous load's bits leaving the chain, then with this load's first bits. Outputs are
+  // unknown until the first load has passed through. A load starts and ends at a falling edge.
+  task automatic load(int pattern, int previous);
+    for (int shift = 0; shift < longest; shift++) begin
+      for (int chain = 0; chain < CHAINS; chain++) begin
+        int   size;
+        logic expected;
+        size = states.length[chain];
+        if (shift < size) begin
+          expected = pattern_bit(previous, chain, size - 1 - shift);
+          if (previous < -1)
+            continue;
+        end else begin
+          expected = input_bit(pattern, chain, shift - size);
+        end
+        if (scan_out[chain] !== expected)
+          report_error($sformatf("pattern %0d shift %0d: scan_out[%0d] is %b, %b expected", pattern, shift,
+                                 chain, scan_out[chain], expected), scan_out[chain]);
+      end
+      for (int chain = 0; chain < CHAINS; chain++)
+        scan_in[chain] = input_bit(pattern, chain, shift);
+      @(negedge shift_clock);
+    end
+  endtask
 
-    errors          = 0;
-    shown           = 0;
-    unknown_outputs = 0;
-    rst_core_n      = 1'b1;
-    rst_cfg_n       = 1'b1;
-    scan_mode       = 1'b1;
-    scan_en         = 1'b1;
-    scan_in         = '0;
+  // After a load, every described flop must hold the bit of its own place.
+  task automatic compare_states(int pattern);
+    for (int chain = 0; chain < CHAINS; chain++)
+      for (int position = 0; position < states.length[chain]; position++) begin
+        logic expected;
+        expected = pattern_bit(pattern, chain, position);
+        if (states.state[chain][position] !== expected)
+          report_error($sformatf("pattern %0d: chain %0d position %0d (%s) holds %b, %b expected", pattern, chain,
+                                 position, states.name[chain][position], states.state[chain][position], expected),
+                       states.state[chain][position]);
+      end
+  endtask
+
+  // SHIFT
+  localparam int ZEROS = -1;
+  localparam int UNKNOWN = -2;
+
+  initial begin
+    int flops;
+
+    errors     = 0;
+    shown      = 0;
+    unknowns   = 0;
+    rst_core_n = 1'b1;
+    rst_cfg_n  = 1'b1;
+    scan_mode  = 1'b1;
+    scan_en    = 1'b1;
+    scan_in    = '0;
     #1;
 
-    if (!setup_ok) begin
-      $display("SCAN SHIFT FAIL: chain lengths missing");
-      $fatal(1);
-    end
-
+    longest = 0;
+    flops   = 0;
     for (int chain = 0; chain < CHAINS; chain++) begin
-      measured[chain] = -1;
-      fill_stream(chain, longest + MARGIN);
-    end
-
-    // Flush with zeros. The flops start unknown, so each output is checked only once its own
-    // chain has been filled.
-    flush_shifts = longest + MARGIN;
-    for (int shift = 0; shift < flush_shifts; shift++) begin
-      @(negedge shift_clock);
-      if (shift == 0)
-        $display("scan_out before the flush: %b", scan_out);
-      for (int chain = 0; chain < CHAINS; chain++)
-        if (shift >= length[chain] && scan_out[chain] !== 1'b0) begin
-          report_error($sformatf("flush shift %0d: chain %0d gives %b after %0d zeros", shift, chain,
-                                 scan_out[chain], shift));
-          if ($isunknown(scan_out[chain]))
-            unknown_outputs++;
-        end
-      scan_in = '0;
-    end
-
-    // Shift the patterns. An output sampled before edge k holds the bit that went in before
-    // edge k - length, and the first one out gives the measured length.
-    pattern_shifts = longest + MARGIN;
-    for (int shift = 0; shift < pattern_shifts; shift++) begin
-      @(negedge shift_clock);
-      for (int chain = 0; chain < CHAINS; chain++) begin
-        if (measured[chain] < 0 && scan_out[chain] === 1'b1)
-          measured[chain] = shift;
-        expected = shift >= length[chain] ? stream[chain][shift - length[chain]] : 1'b0;
-        if (scan_out[chain] !== expected) begin
-          report_error($sformatf("pattern shift %0d: chain %0d gives %b, %b expected", shift, chain,
-                                 scan_out[chain], expected));
-          if ($isunknown(scan_out[chain]))
-            unknown_outputs++;
-        end
-        scan_in[chain] = stream[chain][shift];
+      if (states.length[chain] < 1) begin
+        $display("SCAN SHIFT FAIL: the description gives chain %0d no flop", chain);
+        $fatal(1);
       end
+      longest = states.length[chain] > longest ? states.length[chain] : longest;
+      flops += states.length[chain];
     end
+    position_bits = $clog2(longest);
+    code_bits     = position_bits + $clog2(CHAINS);
+    @(negedge shift_clock);
 
-    for (int chain = 0; chain < CHAINS; chain++) begin
-      $display("chain %0d: report %0d flops, measured %0d, %0d pattern bits compared", chain,
-               length[chain], measured[chain], pattern_shifts - length[chain]);
-      if (measured[chain] != length[chain])
-        report_error($sformatf("chain %0d: measured length %0d, the report gives %0d", chain,
-                               measured[chain], length[chain]));
+    load(ZEROS, UNKNOWN);
+    compare_states(ZEROS);
+    load(0, ZEROS);
+    compare_states(0);
+    for (int pattern = 1; pattern <= code_bits; pattern++) begin
+      load(pattern, pattern - 1);
+      compare_states(pattern);
     end
+    load(ZEROS, code_bits);
+    compare_states(ZEROS);
+
+    for (int chain = 0; chain < CHAINS; chain++)
+      $display("chain %0d: %0d flops described, from %s to %s", chain, states.length[chain],
+               states.name[chain][0], states.name[chain][states.length[chain] - 1]);
 
     if (errors == 0) begin
-      $display("SCAN SHIFT PASS: 8 chains, %0d flush and %0d pattern shifts", flush_shifts, pattern_shifts);
+      $display("SCAN SHIFT PASS: %0d chains, %0d flops in the described order, %0d patterns of %0d shifts",
+               CHAINS, flops, code_bits + 1, longest);
       $finish;
     end
-    $display("SCAN SHIFT FAIL: %0d errors, %0d of them unknown outputs", errors, unknown_outputs);
+    $display("SCAN SHIFT FAIL: %0d errors, %0d of them unknown", errors, unknowns);
     $fatal(1);
   end
 

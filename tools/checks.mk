@@ -1,7 +1,7 @@
 # SIMULATION CHECKS
 # Included by the Makefile after the placement rules, whose netlist and chain report these use.
-# The ECO revision runs the same targets with SIM_NETLIST, SIM_RTL, CHAIN_REPORT and CHECK_DIR
-# set to its own.
+# Each revision's final netlist runs the same targets with SIM_NETLIST, SCAN_DEF, SIM_RTL,
+# CHAIN_REPORT and CHECK_DIR set to its own.
 # Every run is four-state. Netlists start from X with the kit's cell models and no timing, and
 # the SRAM views take the kit's behavioural model (FUNCTIONAL), whose words start unknown.
 ifndef PLACED_NETLIST
@@ -23,6 +23,10 @@ KIT_MODELS    := $(KIT_LIBS)/sg13g2_stdcell/verilog/sg13g2_udp.v \
 
 CHAIN_REPORT  ?= $(PLACE_DIR)/reports/scan_chains.rpt
 CHAIN_TOOL    := $(PYTHON) tests/scan/chain_report.py
+SCAN_DEF      ?= $(CHECK_DIR)/scan_shift/$(TOP)_scan.def
+SCAN_PROBE    := $(PYTHON) tests/scan/scan_probe.py
+SCAN_STATES   := $(CHECK_DIR)/scan_shift/chain_states.sv
+SCAN_BAD      := $(CHECK_DIR)/scan_shift/bad
 SCAN_BENCH    := tests/scan/scan_shift_tb.sv
 FOUR_BENCH    := tests/four_state/four_state_tb.sv
 EARLY_FULL    := tests/four_state/early_full_fault.sv
@@ -49,23 +53,36 @@ endef
 sim-checks: scan-shift scan-shift-bad four-state four-state-gates four-state-bad
 
 # SCAN SHIFT
-scan-shift: $(SIM_NETLIST)
-	@mkdir -p $(CHECK_DIR)/scan_shift
-	$(CHAIN_TOOL) lengths $(CHAIN_REPORT) > $(CHECK_DIR)/scan_shift/lengths.f
-	$(call sim_pass,$(CHECK_DIR)/scan_shift/scan_shift.log,SCAN SHIFT,\
-	  $(SIMULATE) --top scan_shift_tb $(SCAN_BENCH) $(SIM_NETLIST) $(KIT_MODELS) -f $(CHECK_DIR)/scan_shift/lengths.f)
+# A netlist without a delivered chain description gets one traced by the views' script, which
+# must also follow the stitching report.
+$(CHECK_DIR)/scan_shift/$(TOP)_scan.def: $(SIM_NETLIST) flow/scan_def.py
+	@mkdir -p $(dir $@)
+	$(PYTHON) flow/scan_def.py --netlist $(SIM_NETLIST) --out $@
 
-# Chain 3 is given one flop too many, and a copy of the netlist has the scan inputs of two flops
-# in chains 2 and 5 crossed, which keeps both lengths.
-scan-shift-bad: $(SIM_NETLIST)
+scan-shift: $(SIM_NETLIST) $(SCAN_DEF)
 	@mkdir -p $(CHECK_DIR)/scan_shift
-	$(CHAIN_TOOL) lengths $(CHAIN_REPORT) --offset 3 1 > $(CHECK_DIR)/scan_shift/lengths_off_by_one.f
-	$(call sim_fail,$(CHECK_DIR)/scan_shift/off_by_one.log,SCAN SHIFT,\
-	  $(SIMULATE) --top scan_shift_tb $(SCAN_BENCH) $(SIM_NETLIST) $(KIT_MODELS) -f $(CHECK_DIR)/scan_shift/lengths_off_by_one.f)
-	$(CHAIN_TOOL) lengths $(CHAIN_REPORT) > $(CHECK_DIR)/scan_shift/lengths.f
-	$(CHAIN_TOOL) swap $(CHAIN_REPORT) $(SIM_NETLIST) $(CHECK_DIR)/scan_shift/crossed.v --first 2 500 --second 5 500
-	$(call sim_fail,$(CHECK_DIR)/scan_shift/crossed.log,SCAN SHIFT,\
-	  $(SIMULATE) --top scan_shift_tb $(SCAN_BENCH) $(CHECK_DIR)/scan_shift/crossed.v $(KIT_MODELS) -f $(CHECK_DIR)/scan_shift/lengths.f)
+	$(SCAN_PROBE) probe $(SCAN_DEF) --report $(CHAIN_REPORT) --out $(SCAN_STATES)
+	$(call sim_pass,$(CHECK_DIR)/scan_shift/scan_shift.log,SCAN SHIFT,\
+	  $(SIMULATE) --top scan_shift_tb $(SCAN_BENCH) $(SCAN_STATES) $(SIM_NETLIST) $(KIT_MODELS))
+
+# The description is copied with positions 400 and 401 of chain 0 swapped, which the stitching
+# report and the shift must both refuse. A copy of the netlist has the scan inputs of two flops
+# in chains 2 and 5 crossed, which keeps every length.
+scan-shift-bad: $(SIM_NETLIST) $(SCAN_DEF)
+	@mkdir -p $(SCAN_BAD)
+	$(SCAN_PROBE) swap $(SCAN_DEF) --chain 0 --positions 400 401 --out $(SCAN_BAD)/swapped.def
+	@status=0; $(SCAN_PROBE) probe $(SCAN_BAD)/swapped.def --report $(CHAIN_REPORT) --out $(SCAN_BAD)/refused.sv \
+	  > $(SCAN_BAD)/report.txt 2>&1 || status=$$?; cat $(SCAN_BAD)/report.txt; \
+	if [ $$status -eq 0 ] || ! grep -q '^scan_probe: chain 0 position 400 is .*, the stitching report has' $(SCAN_BAD)/report.txt; then \
+	  echo "the swapped description passed the stitching report (exit $$status)"; exit 1; fi
+	$(SCAN_PROBE) probe $(SCAN_BAD)/swapped.def --out $(SCAN_BAD)/swapped_states.sv
+	$(call sim_fail,$(SCAN_BAD)/swapped.log,SCAN SHIFT,\
+	  $(SIMULATE) --top scan_shift_tb $(SCAN_BENCH) $(SCAN_BAD)/swapped_states.sv $(SIM_NETLIST) $(KIT_MODELS))
+	grep 'chain 0 position 40[01] ' $(SCAN_BAD)/swapped.log || { echo "the swapped flops were not named"; exit 1; }
+	$(SCAN_PROBE) probe $(SCAN_DEF) --out $(SCAN_STATES)
+	$(CHAIN_TOOL) swap $(CHAIN_REPORT) $(SIM_NETLIST) $(SCAN_BAD)/crossed.v --first 2 500 --second 5 500
+	$(call sim_fail,$(SCAN_BAD)/crossed.log,SCAN SHIFT,\
+	  $(SIMULATE) --top scan_shift_tb $(SCAN_BENCH) $(SCAN_STATES) $(SCAN_BAD)/crossed.v $(KIT_MODELS))
 
 # FOUR-STATE
 four-state: $(SIM_RTL) $(FOUR_BENCH)

@@ -81,13 +81,17 @@ check-frozen: $(FINAL_DEF) $(ECO_FINAL_DEF)
 	$(PYTHON) flow/check_frozen.py $(FINAL_DEF) $(ECO_FINAL_DEF)
 
 # SIMULATION CHECKS
-# Scan shift through every chain of the ECO netlist, with its own chain report, and the
-# four-state runs of the patched RTL and of that netlist, with the base's targets.
+# Scan shift through every chain of the final netlist, the one of the views after the crosstalk
+# rounds, against its delivered chain description and the layout stage's chain report, and
+# the four-state runs of the patched RTL and of that netlist, with the base's targets.
 .PHONY: eco-sim-checks
 
-eco-sim-checks: $(ECO_LAYOUT_DEF) $(ECO_RTL_FILES)
-	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) sim-checks SIM_NETLIST=$(ECO_LAYOUT_DIR)/$(TOP).v \
-	  SIM_RTL="$(ECO_RTL_FILES)" CHAIN_REPORT=$(ECO_LAYOUT_DIR)/reports/scan_chains.rpt CHECK_DIR=$(ECO_DIR)/checks
+eco-sim-checks: $(ECO_FINAL_DEF) $(ECO_RTL_FILES)
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) views-scan views-scan-bad VIEWS_FROM=$(ECO_FINISH_DIR) \
+	  VIEWS_DIR=$(ECO_DIR)/views VIEWS_TAG=eco_
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) sim-checks SIM_NETLIST=$(ECO_DIR)/views/$(TOP).v \
+	  SCAN_DEF=$(ECO_DIR)/views/$(TOP)_scan.def SIM_RTL="$(ECO_RTL_FILES)" \
+	  CHAIN_REPORT=$(ECO_LAYOUT_DIR)/reports/scan_chains.rpt CHECK_DIR=$(ECO_DIR)/checks
 
 # HAND-OFF VIEWS
 # The ECO revision's views go to their own folder, from its own finished layout.

@@ -1,8 +1,8 @@
 # METAL-ONLY REVISION CHECKS
 # The same checks as the placement ECO revision's, on the metal-only layout: the SRAM places
-# and Metal5 supply shapes against the base, scan shift and four-state runs of its netlist
-# after the crosstalk repair, and its hand-off views. The repair adds no flop and keeps the
-# chain order, so the stage's chain report still holds.
+# and Metal5 supply shapes against the base, scan shift and four-state runs of its final
+# netlist, the one of its views, and its hand-off views. The crosstalk repair adds no flop and
+# keeps the chain order, so the stage's chain report still holds.
 ifndef ECO_METAL_FINAL_DEF
 $(error eco/eco_metal_checks.mk must be included after eco/eco_metal.mk)
 endif
@@ -12,9 +12,12 @@ endif
 check-frozen-metal: $(FINAL_DEF) $(ECO_METAL_FINAL_DEF)
 	$(PYTHON) flow/check_frozen.py $(FINAL_DEF) $(ECO_METAL_FINAL_DEF)
 
-eco-metal-sim-checks: $(ECO_METAL_SI_BASE).def $(ECO_RTL_FILES)
-	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) sim-checks SIM_NETLIST=$(ECO_METAL_SI_BASE).v \
-	  SIM_RTL="$(ECO_RTL_FILES)" CHAIN_REPORT=$(ECO_METAL_LAYOUT_DIR)/reports/scan_chains.rpt CHECK_DIR=$(ECO_METAL_DIR)/checks
+eco-metal-sim-checks: $(ECO_METAL_FINAL_DEF) $(ECO_RTL_FILES)
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) views-scan views-scan-bad VIEWS_FROM=$(ECO_METAL_FINISH_DIR) \
+	  VIEWS_DIR=$(ECO_METAL_DIR)/views VIEWS_TAG=eco_metal_
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) sim-checks SIM_NETLIST=$(ECO_METAL_DIR)/views/$(TOP).v \
+	  SCAN_DEF=$(ECO_METAL_DIR)/views/$(TOP)_scan.def SIM_RTL="$(ECO_RTL_FILES)" \
+	  CHAIN_REPORT=$(ECO_METAL_LAYOUT_DIR)/reports/scan_chains.rpt CHECK_DIR=$(ECO_METAL_DIR)/checks
 
 views-eco-metal: $(ECO_METAL_FINAL_DEF) $(ECO_METAL_FINAL_GDS)
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) views VIEWS_FROM=$(ECO_METAL_FINISH_DIR) \

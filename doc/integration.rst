@@ -120,6 +120,112 @@ Clocks and resets
   through a synchronizer in its own domain, and either can be asserted alone.
 - ``scan_mode`` and ``scan_en`` must be 0 in functional mode.
 
+Scan test
+---------
+
+Every register of the block is a scan flop (``sg13g2_sdfrbpq``) on one of
+eight chains, each in one clock domain. The chains are stitched in placement
+order, and each revision's views carry them in ``mandevilla_lqm_scan.def``.
+The tester shifts both clocks at 25 MHz (40 ns in the shift constraints).
+
+.. list-table:: Chains and their lengths in flops
+   :header-rows: 1
+
+   * - Chain
+     - Ports
+     - Clock
+     - Base
+     - Placement ECO
+     - Metal-only ECO
+   * - 0
+     - ``scan_in[0]``, ``scan_out[0]``
+     - clk_core
+     - 913
+     - 914
+     - 914
+   * - 1, 2
+     - ``scan_in[1]`` and ``[2]``, ``scan_out[1]`` and ``[2]``
+     - clk_core
+     - 913
+     - 913
+     - 913
+   * - 3
+     - ``scan_in[3]``, ``scan_out[3]``
+     - clk_core
+     - 914
+     - 914
+     - 914
+   * - 4 to 6
+     - ``scan_in[4]`` to ``[6]``, ``scan_out[4]`` to ``[6]``
+     - clk_core
+     - 913
+     - 913
+     - 913
+   * - 7
+     - ``scan_in[7]``, ``scan_out[7]``
+     - clk_cfg
+     - 121
+     - 121
+     - 121
+
+.. list-table:: Test modes
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_mode``
+     - ``scan_en``
+     - Flops take
+     - Clock gates
+     - Resets
+   * - Functional
+     - 0
+     - 0
+     - D
+     - functional enable
+     - through the synchronizers
+   * - Shift
+     - 1
+     - 1
+     - SCD
+     - all open
+     - straight from the pins
+   * - Capture
+     - 1
+     - 0
+     - D
+     - functional enable
+     - straight from the pins
+
+- ``scan_en`` drives the scan enable of every flop and the test enable of
+  every clock gate (70 ``sg13g2_slgcp_1``), so all gated clocks run while
+  it is 1.
+- ``scan_mode`` takes ``rst_core_n`` and ``rst_cfg_n`` past their
+  synchronizers to every flop's clear. The tester must hold both high while
+  it shifts. The constraints time functional mode and shift only, so
+  capture at speed is not timed by the block.
+- A synchronizer's first stage is always followed on its chain by its second
+  stage, and no chain ends on such a flop or on one without a reset.
+- The tied spare flops (``spare_*_sdfrbpq_1``, every input on a tie cell)
+  are on no chain: 73 in the base and the placement ECO, 72 in the
+  metal-only ECO. There ``spare_guard_leaf_0_3_sdfrbpq_1`` becomes
+  ``step2_en`` and is the 565th flop of chain 0. In the placement ECO the new
+  ``u_backoff.step2_en`` register is the 613th flop of chain 0.
+- The six SRAMs have no test access of their own. Their BIST pins are tied
+  low, with the bit mask at all ones and ``A_DLY`` high, so the tester
+  reaches them only through the functional logic: their enables, address
+  and data come from chain flops, and their read data registers are on the
+  chains. Shift writes random data into them.
+
+The description holds each chain as one ORDERED segment from its
+``scan_in`` pin to its ``scan_out`` pin, with every flop's ``SCD`` and ``Q``
+pins, and one partition for each clock (``clk_core`` with MAXBITS 914,
+``clk_cfg`` with 121). The layout is stitched in this order, so a chip
+tool must keep it. ``make views`` traces the description
+from the views' netlist and holds every flop and pin to the finished
+layout. The scan shift simulation of each revision's final netlist reads
+it and fails unless every flop holds the bit of its described place
+(verification notes, Structural simulations).
+
 Power
 -----
 
@@ -173,6 +279,8 @@ not committed.
        extracts them
    * - ``mandevilla_lqm_func.sdc``, ``_shift.sdc``
      - The sign-off constraints of both modes
+   * - ``mandevilla_lqm_scan.def``
+     - The scan chains in DEF (SCANCHAINS), traced from the final netlist
 
 .. list-table::
    :header-rows: 1

@@ -297,19 +297,27 @@ netlist.
 Structural simulations
 ----------------------
 
-- The scan shift simulation (``tests/scan``) shifts patterns through all
-  eight chains of the stitched netlist and checks each chain's length
-  against the stitching report. It was seen to fail on a length off by one
-  and on a netlist with two chains crossed.
+- The scan shift simulation (``tests/scan``) reads a chain description
+  in DEF and loads every chain with patterns in which each flop's code, its
+  chain and its position, sets one bit, so that any two flops of the design
+  differ in some pattern. After each load every described flop must hold
+  the bit of its place, and each ``scan_out`` must give the previous load's
+  bits in order. The description must also follow the stitching report. It
+  was seen to fail on a description with positions 400 and 401 of chain 0
+  swapped, in the report comparison and in the simulation, and on a netlist
+  with two chains crossed.
 - The four-state simulation (``tests/four_state``) runs one short sweep from
   reset on the RTL and on the placed netlist and fails on any unknown control
   output. It was seen to fail on an unknown tap input and on a bind-in fault
   that lets a pass start before the buffer is full.
-- Both run on each revision's netlist with its own chain report: the placed
-  base netlist (``make sim-checks``), the placement ECO's
-  (``make eco-sim-checks``) and the metal-only ECO's
+- Both run on each revision's final netlist, the one of its views, against
+  the chain description delivered with it and its own chain report: the
+  base (``make views-sim-checks``), the placement ECO after its crosstalk
+  rounds (``make eco-sim-checks``) and the metal-only ECO
   (``make eco-metal-sim-checks``), with the patched RTL for the ECO
-  revisions' RTL runs. The bad inputs run on each of them.
+  revisions' RTL runs. CI runs them on the placed base netlist
+  (``make sim-checks``), with a description traced from that netlist. The
+  bad inputs run on each of them.
 - The floorplan check follows every chain from ``scan_in`` to ``scan_out``
   and fails on a flop that is on no chain. The 73 spare flops are known by
   their name (``spare_*``) and must have every input on a tie cell; they are

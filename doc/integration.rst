@@ -120,6 +120,20 @@ Clocks and resets
   through a synchronizer in its own domain, and either can be asserted alone.
 - ``scan_mode`` and ``scan_en`` must be 0 in functional mode.
 
+The register port crosses from clk_cfg to clk_core and back through the
+bridge's synchronizers. The chip must keep clk_core running whenever it makes
+register requests on clk_cfg after a clk_cfg reset, with at least two
+clk_core edges in every clk_cfg period, as the specified clocks (7.272 ns and
+20 ns) give. If clk_core is stopped for several clk_cfg cycles after a
+clk_cfg reset, the bridge can acknowledge a new request with the previous
+transfer's stale acknowledge before the core has carried out the request, so
+the processor can take the acknowledge, and with a read its data, before
+the core has carried the request out. This follows from the bridge proof without the clock-ratio
+assumption (verification notes, Results). The testbench does not
+exercise that case. A chip that gates or stops clk_core must therefore make
+no register request after a clk_cfg reset until clk_core runs again, or
+reset both domains together.
+
 Scan test
 ---------
 
@@ -215,6 +229,13 @@ The tester shifts both clocks at 25 MHz (40 ns in the shift constraints).
   reaches them only through the functional logic: their enables, address
   and data come from chain flops, and their read data registers are on the
   chains. Shift writes random data into them.
+- The block provides no memory test of the SRAM arrays, and none of the
+  three revisions brings the BIST pins out. Production test of the arrays'
+  cells is therefore left to the chip, and the scan tests above do not
+  cover it.
+- Stuck-at coverage is not measured for this block, because no test
+  pattern generator is used in this project. The chains are checked by
+  simulation only (below).
 
 The description holds each chain as one ORDERED segment from its
 ``scan_in`` pin to its ``scan_out`` pin, with every flop's ``SCD`` and ``Q``

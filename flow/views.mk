@@ -59,13 +59,23 @@ $(VIEWS_DIR)/$(TOP).lef: $(STAMPS)/views_$(VIEWS_TAG)lef.sha
 	  $(LAYOUT) flow/views.tcl > $(VIEWS_REPORTS)/lef.log 2>&1 || { tail -20 $(VIEWS_REPORTS)/lef.log; exit 1; }
 
 # TIMING MODELS
-# One session for each corner, with that corner's SPEF.
+# One session for each corner, with that corner's SPEF, writes the model and the
+# block's leakage into written/. The hand-off model is that one corrected by
+# flow/views_model.py: the writer takes the capturing clock's latency off the
+# reset pins' setup arcs, which the constraints bound with -ignore_clock_latency,
+# so the step adds the model's own maximum insertion of that clock back.
+VIEWS_WRITTEN := $(VIEWS_DIR)/written
+
 $(foreach corner,$(VIEWS_CORNERS),$(eval $(call content_stamp,views_$(VIEWS_TAG)lib_$(corner),$(VIEWS_DB) \
-  $(VIEWS_DIR)/$(TOP)_$(corner).spef flow/views.tcl $(VIEWS_SDC) $(FUNC_SDC),VIEWS_FROM=$(VIEWS_FROM) CORNER=$(corner))))
+  $(VIEWS_DIR)/$(TOP)_$(corner).spef flow/views.tcl flow/views_model.py design.json $(VIEWS_SDC) $(FUNC_SDC),VIEWS_FROM=$(VIEWS_FROM) CORNER=$(corner))))
 $(VIEWS_DIR)/$(TOP)_%.lib: $(STAMPS)/views_$(VIEWS_TAG)lib_%.sha
-	@mkdir -p $(VIEWS_REPORTS)
-	VIEW=lib CORNER=$* IN_DB=$(VIEWS_DB) IN_SPEF=$(VIEWS_DIR)/$(TOP)_$*.spef SDC=$(VIEWS_SDC) OUT_LIB=$@ \
+	@mkdir -p $(VIEWS_REPORTS) $(VIEWS_WRITTEN)
+	VIEW=lib CORNER=$* IN_DB=$(VIEWS_DB) IN_SPEF=$(VIEWS_DIR)/$(TOP)_$*.spef SDC=$(VIEWS_SDC) \
+	  OUT_LIB=$(VIEWS_WRITTEN)/$(TOP)_$*.lib OUT_LEAKAGE=$(VIEWS_WRITTEN)/$(TOP)_$*.leakage \
 	  $(LAYOUT) flow/views.tcl > $(VIEWS_REPORTS)/lib_$*.log 2>&1 || { tail -20 $(VIEWS_REPORTS)/lib_$*.log; exit 1; }
+	$(PYTHON) flow/views_model.py correct --written $(VIEWS_WRITTEN)/$(TOP)_$*.lib --leakage $(VIEWS_WRITTEN)/$(TOP)_$*.leakage \
+	  --out $@ > $(VIEWS_REPORTS)/model_$*.log 2>&1 || { cat $(VIEWS_REPORTS)/model_$*.log; exit 1; }
+	cat $(VIEWS_REPORTS)/model_$*.log
 
 # LAYOUT AND CONSTRAINTS
 $(VIEWS_DIR)/$(TOP).gds: $(VIEWS_GDS)
@@ -115,6 +125,25 @@ views-spef-bad: $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_typ.spef
 	if [ $$status -eq 0 ] || ! grep -q "^fault: .*_typ.spef has C_UNIT 1.0 PF, not $(VIEWS_CAP_SCALE_slow) PF" $(VIEWS_REPORTS)/bad/check_spef.txt; then \
 	  tail -20 $(VIEWS_REPORTS)/bad/check_spef.log; echo "views-spef-bad: the typical SPEF passed as the slow one (exit $$status)"; exit 1; fi; \
 	echo "views-spef-bad: the typical SPEF was refused as the slow one"
+
+# The correction must refuse a written model whose reset pin has lost its setup
+# arcs, and one whose capturing clock has no insertion, so nothing would change.
+.PHONY: views-model-bad
+views-model-bad: $(VIEWS_DIR)/$(TOP)_slow.lib
+	@rm -rf $(VIEWS_REPORTS)/bad/model && mkdir -p $(VIEWS_REPORTS)/bad/model
+	@for case in no-setup:rst_cfg_n:'rst_cfg_n has no setup arc to correct' \
+	  zero-insertion:clk_core:'the correction of rst_c[a-z]*_n (clk_core) changed nothing'; do \
+	  name=$${case%%:*}; rest=$${case#*:}; pin=$${rest%%:*}; expected=$${rest#*:}; \
+	  model=$(VIEWS_REPORTS)/bad/model/$$name.lib; log=$(VIEWS_REPORTS)/bad/model/$$name.log; status=0; \
+	  $(PYTHON) flow/views_model.py bad --written $(VIEWS_WRITTEN)/$(TOP)_slow.lib --case $$name --pin $$pin --out $$model \
+	    > $$log 2>&1 || { cat $$log; echo "views-model-bad: the $$name input was not written"; exit 1; }; \
+	  $(PYTHON) flow/views_model.py correct --written $$model --leakage $(VIEWS_WRITTEN)/$(TOP)_slow.leakage \
+	    --out $$model.corrected >> $$log 2>&1 || status=$$?; \
+	  if [ $$status -ne 1 ] || ! grep -q "^views_model: $$expected" $$log; then \
+	    cat $$log; echo "views-model-bad: the $$name model was corrected (exit $$status)"; exit 1; fi; \
+	  grep -m1 "^views_model: $$expected" $$log; \
+	  echo "views-model-bad: the $$name model was refused"; \
+	done
 
 clean: clean-views
 

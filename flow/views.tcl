@@ -141,4 +141,23 @@ if {$view eq "lib"} {
   report_checks -path_delay max -group_path_count 1 -format end
   report_checks -path_delay min -group_path_count 1 -format end
   write_timing_model -library_name ${top}_$corner $::env(OUT_LIB)
+
+  # LEAKAGE
+  # The writer gives the cell no leakage. The session's own power report gives
+  # it from every instance of the database, fillers and decaps included, with
+  # the timer's default activity.
+  with_output_to_variable report {report_power -digits 6}
+  set leakage ""
+  foreach line [split $report "\n"] {
+    if {[lindex $line 0] eq "Total"} {
+      set leakage [lindex $line 3]
+    }
+  }
+  if {![string is double -strict $leakage] || $leakage <= 0} {
+    error "views: no total leakage in the power report"
+  }
+  set out [open $::env(OUT_LEAKAGE) w]
+  puts $out "leakage $leakage"
+  close $out
+  puts "views: leakage at $corner $leakage W"
 }

@@ -26,18 +26,27 @@ $(eval $(call views_correlate,$(TOP)-eco,build/eco/views,build/signoff/eco))
 $(eval $(call views_correlate,$(TOP)-eco-metal,build/eco_metal/views,build/signoff/eco_metal))
 
 # BAD INPUTS
-# The base's slow corner is timed twice more: with the fast model in place of
-# the slow one, and with a copy of the slow model whose clock-to-output tables
-# of dfe_atten[0] rising are scaled to 85%. The copy is made here and never
-# reaches the views. Each must be refused with its message.
+# The base's slow corner is timed four more times: with the fast model in place
+# of the slow one; with a copy of the slow model whose clock-to-output tables of
+# dfe_atten[0] rising are scaled to 85%; with the slow model as written but
+# corrected by the fast model's insertion; and with the slow model corrected as
+# usual but given the fast leakage. The copies are made here and never reach the
+# views. Each must be refused with its message.
 CORRELATE_BAD := $(CORRELATE_DIR)/bad
+CORRELATE_WRITTEN := build/views/written
 
 views-correlate-bad:
 	@rm -rf $(CORRELATE_BAD)
 	@mkdir -p $(CORRELATE_BAD)
 	$(PYTHON) flow/views_correlate.py scale --liberty build/views/$(TOP)_slow.lib --pin "dfe_atten[0]" --factor 0.85 \
 	  --out $(CORRELATE_BAD)/$(TOP)_scaled.lib
-	@for case in swapped:build/views/$(TOP)_fast.lib scaled:$(CORRELATE_BAD)/$(TOP)_scaled.lib; do \
+	$(PYTHON) flow/views_model.py correct --written $(CORRELATE_WRITTEN)/$(TOP)_slow.lib \
+	  --insertion-from $(CORRELATE_WRITTEN)/$(TOP)_fast.lib --leakage $(CORRELATE_WRITTEN)/$(TOP)_slow.leakage \
+	  --out $(CORRELATE_BAD)/$(TOP)_fast_correction.lib
+	$(PYTHON) flow/views_model.py correct --written $(CORRELATE_WRITTEN)/$(TOP)_slow.lib \
+	  --leakage $(CORRELATE_WRITTEN)/$(TOP)_fast.leakage --out $(CORRELATE_BAD)/$(TOP)_fast_leakage.lib
+	@for case in swapped:build/views/$(TOP)_fast.lib scaled:$(CORRELATE_BAD)/$(TOP)_scaled.lib \
+	  fast-correction:$(CORRELATE_BAD)/$(TOP)_fast_correction.lib fast-leakage:$(CORRELATE_BAD)/$(TOP)_fast_leakage.lib; do \
 	  name=$${case%%:*}; model=$${case#*:}; status=0; \
 	  $(PYTHON) flow/views_correlate.py check --name $(TOP)-$$name --views build/views --run build/signoff/full \
 	    --work $(CORRELATE_BAD)/$$name --report $(CORRELATE_BAD)/$$name.txt $(CORRELATE_ENV) --corners slow \
@@ -45,6 +54,8 @@ views-correlate-bad:
 	  case $$name in \
 	    swapped) expected='slow: [0-9]* late arcs optimistic beyond the tolerance';; \
 	    scaled) expected='slow: [0-9]* late arcs optimistic beyond the tolerance, worst dfe_atten\[0\] rise late';; \
+	    fast-correction) expected='slow: [0-9]* setup arcs optimistic beyond the tolerance, worst rst_c[a-z]*_n ';; \
+	    fast-leakage) expected='slow: leakage of the model [0-9.]* uW, flat [0-9.]* uW, [-+][0-9.]*% beyond the tolerance';; \
 	  esac; \
 	  if [ $$status -ne 1 ] || ! grep -q "^fault: $$expected" $(CORRELATE_BAD)/$$name.txt; then \
 	    tail -20 $(CORRELATE_BAD)/$$name.log; \

@@ -22,14 +22,8 @@ TOLERANCE_SHARE = 0.02
 # must not come out larger.
 LATE_KINDS = {"setup", "hold", "late", "max"}
 
-# The writer counts the clock latency into the setup arcs of the reset pins, but
-# their bound (set_max_delay -ignore_clock_latency) leaves it out, so these arcs
-# come out optimistic by the latency at the reset synchronizers. A zero latency
-# on the synchronizers' clock pins in the writer's session corrects them, but
-# also takes the minimum insertion of both clocks to zero. The arcs are listed
-# instead, the chip adds the model's own maximum insertion of the capturing
-# clock to them, and they are held to that margin here.
-LISTED_KIND = "setup"
+# The block's leakage is held to the same share, with no floor.
+LEAKAGE_SHARE = 0.02
 
 
 BRACE = re.compile(r"[{}]")
@@ -210,6 +204,9 @@ def read_rows(path):
         if fields == ["end"]:
             ended = True
             continue
+        if fields[0] == "leakage" and len(fields) == 2:
+            rows["leakage"] = float(fields[1])
+            continue
         if fields[0] == "check" and len(fields) == 8:
             _, condition, kind, pin, edge, clock, slack, margin = fields
             rows[(condition, kind, pin, edge, clock)] = (float(slack), float(margin))
@@ -218,18 +215,18 @@ def read_rows(path):
             rows[(condition, kind, pin, edge, clock)] = (float(value),)
         else:
             raise Refused(f"{path}:{number}: unparsed line {line!r}")
-    if not ended or not rows:
+    if not ended or len(rows) < 2:
         raise Refused(f"{path} is cut short or has no figures")
+    if "leakage" not in rows:
+        raise Refused(f"{path} gives no leakage")
     return rows
 
 
-def compare(model, flat, resets):
+def compare(model, flat):
     """Each model arc with its flat figure. Checks become the requirement at the pin."""
-    insertion = {(key[0], key[4]): figures[0] for key, figures in model.items()
-                 if key[1] == "max" and key[3] == "rise"}
     arcs = []
     for key, figures in model.items():
-        if key not in flat:
+        if key == "leakage" or key not in flat:
             continue
         if len(figures) == 2:
             slack, margin = figures
@@ -240,18 +237,17 @@ def compare(model, flat, resets):
             flat_value = flat[key][0]
         condition, kind, pin, _, clock = key
         optimism = flat_value - model_value if kind in LATE_KINDS else model_value - flat_value
-        arc = {"key": key, "model": model_value, "flat": flat_value, "optimism": optimism,
-               "tolerance": max(TOLERANCE_NS, TOLERANCE_SHARE * abs(flat_value)), "listed": 0.0}
-        if kind == LISTED_KIND and pin in resets:
-            if (condition, clock) not in insertion:
-                raise Refused(f"no insertion of {clock} at {condition} for the listed arc of {pin}")
-            arc["listed"] = insertion[(condition, clock)]
-        arcs.append(arc)
+        arcs.append({"key": key, "model": model_value, "flat": flat_value, "optimism": optimism,
+                     "tolerance": max(TOLERANCE_NS, TOLERANCE_SHARE * abs(flat_value))})
     return arcs
 
 
 def failing(arc):
-    return arc["optimism"] > arc["tolerance"] + arc["listed"]
+    return arc["optimism"] > arc["tolerance"]
+
+
+def worst(group):
+    return max(group, key=lambda arc: arc["optimism"] - arc["tolerance"])
 
 
 def describe(arc):
@@ -260,8 +256,6 @@ def describe(arc):
     side = "optimistic" if arc["optimism"] > 0 else "pessimistic"
     text = (f"{pin} {edge} {kind} ({clock}, {condition}): model {arc['model']:.4f} ns, flat {arc['flat']:.4f} ns,"
             f" {abs(arc['optimism']):.4f} ns {side}, tolerance {arc['tolerance']:.4f} ns")
-    if arc["listed"]:
-        text += f", chip margin {arc['listed']:.4f} ns"
     return text
 
 
@@ -300,25 +294,29 @@ def correlate(corner, arguments, models, netlist, wrapper_file, resets, lines, f
     model = read_rows(corner_dir / "model.tsv")
     flat = read_rows(corner_dir / "flat.tsv")
 
-    arcs = compare(model, flat, resets)
+    arcs = compare(model, flat)
     if not arcs:
         raise Refused(f"{corner}: no model arc has a flat figure")
-    for label, other, keys in (("model arc", "no flat path", set(model) - set(flat)),
-                               ("flat path", "no model arc", set(flat) - set(model))):
+    model_keys = set(model) - {"leakage"}
+    flat_keys = set(flat) - {"leakage"}
+    for label, other, keys in (("model arc", "no flat path", model_keys - flat_keys),
+                               ("flat path", "no model arc", flat_keys - model_keys)):
         for item in sorted({key[1:] for key in keys}):
             faults.append(f"{corner}: {label} {' '.join(item)} has {other}")
     with open(corner_dir / "arcs.tsv", "w") as table:
-        table.write("condition\tkind\tpin\tedge\tclock\tmodel_ns\tflat_ns\toptimism_ns\ttolerance_ns\tchip_margin_ns\n")
+        table.write("condition\tkind\tpin\tedge\tclock\tmodel_ns\tflat_ns\toptimism_ns\ttolerance_ns\n")
         for arc in arcs:
             table.write("\t".join(arc["key"]) + "".join(
-                f"\t{arc[field]:.6f}" for field in ("model", "flat", "optimism", "tolerance", "listed")) + "\n")
+                f"\t{arc[field]:.6f}" for field in ("model", "flat", "optimism", "tolerance")) + "\n")
 
     clock_span = [transitions[name] for name in sorted(clocks)]
     data_span = [value for name, value in transitions.items() if name not in clocks]
     load_span = list(loads.values())
+    correction = re.search(r"/\* (Corrected by .*?) \*/", need(models[corner]).read_text()[:4000], re.S)
     lines += [
         "",
         f"{corner}: model {models[corner]}",
+        f"  {correction.group(1) if correction else 'the model states no correction'}",
         f"  flat {netlist} with {spef}",
         f"  cell Liberty {liberty[0]}",
         f"  {len(arcs)} arcs at {len({arc['key'][0] for arc in arcs})} conditions:"
@@ -329,28 +327,46 @@ def correlate(corner, arguments, models, netlist, wrapper_file, resets, lines, f
         f"  {'kind':<14}{'arcs':>6}{'failing':>9}   worst arc",
     ]
     for kind in ("setup", "hold", "late", "early", "max", "min"):
-        group = [arc for arc in arcs if arc["key"][1] == kind and not arc["listed"]]
+        group = [arc for arc in arcs if arc["key"][1] == kind]
         if not group:
             continue
         failed = [arc for arc in group if failing(arc)]
-        worst = max(group, key=lambda arc: arc["optimism"] - arc["tolerance"])
         name = {"max": "insertion max", "min": "insertion min"}.get(kind, kind)
-        lines.append(f"  {name:<14}{len(group):>6}{len(failed):>9}   {describe(worst)}")
+        lines.append(f"  {name:<14}{len(group):>6}{len(failed):>9}   {describe(worst(group))}")
         if failed:
-            faults.append(f"{corner}: {len(failed)} {name} arcs optimistic beyond the tolerance, worst {describe(worst)}")
-    worst = max((arc for arc in arcs if not arc["listed"]), key=lambda arc: arc["optimism"] - arc["tolerance"])
-    lines.append(f"  worst arc: {describe(worst)}")
+            faults.append(f"{corner}: {len(failed)} {name} arcs optimistic beyond the tolerance,"
+                          f" worst {describe(worst(group))}")
+    lines.append(f"  worst arc: {describe(worst(arcs))}")
 
-    listed = [arc for arc in arcs if arc["listed"]]
-    if not listed:
+    # Reset setup arcs and the clock insertion, worst of each pin or clock
+    reset_arcs = [arc for arc in arcs if arc["key"][1] == "setup" and arc["key"][2] in resets]
+    if not reset_arcs:
         faults.append(f"{corner}: no reset setup arc was compared")
-    lines.append(f"  listed reset setup arcs ({len(listed)}), worst of each; the chip adds the margin to them:")
-    for pin, clock in sorted({(arc["key"][2], arc["key"][4]) for arc in listed}):
-        group = [arc for arc in listed if arc["key"][2] == pin and arc["key"][4] == clock]
-        lines.append(f"    {describe(max(group, key=lambda arc: arc['optimism'] - arc['listed']))}")
-        for arc in group:
-            if failing(arc):
-                faults.append(f"{corner}: listed arc beyond its chip margin: {describe(arc)}")
+    lines.append("  reset setup arcs and clock insertion, worst of each:")
+    for pin, clock in sorted({(arc["key"][2], arc["key"][4]) for arc in reset_arcs}):
+        group = [arc for arc in reset_arcs if arc["key"][2] == pin and arc["key"][4] == clock]
+        lines.append(f"    {describe(worst(group))}")
+    for clock in sorted(clocks):
+        for kind in ("min", "max"):
+            group = [arc for arc in arcs if arc["key"][1] == kind and arc["key"][2] == clock]
+            if not group:
+                faults.append(f"{corner}: no {kind} insertion of {clock} was compared")
+                continue
+            lines.append(f"    {describe(worst(group))}")
+
+    # Leakage
+    if not model["leakage"] > 0.0:
+        faults.append(f"{corner}: the model gives no leakage, flat {flat['leakage'] * 1e6:.3f} uW")
+        return
+    if not flat["leakage"] > 0.0:
+        faults.append(f"{corner}: the flat netlist gives no leakage")
+        return
+    leakage_error = model["leakage"] / flat["leakage"] - 1.0
+    lines.append(f"  leakage: model {model['leakage'] * 1e6:.3f} uW, flat {flat['leakage'] * 1e6:.3f} uW,"
+                 f" {leakage_error * 100:+.2f}%, tolerance {LEAKAGE_SHARE * 100:.0f}%")
+    if abs(leakage_error) > LEAKAGE_SHARE:
+        faults.append(f"{corner}: leakage of the model {model['leakage'] * 1e6:.3f} uW, flat"
+                      f" {flat['leakage'] * 1e6:.3f} uW, {leakage_error * 100:+.2f}% beyond the tolerance")
 
 
 def check(arguments):

@@ -151,5 +151,20 @@ uplevel #0 [join $drivers "\n"]
 measure constraints
 measure_insertion constraints
 
+# LEAKAGE
+# The model side reads the model's cell_leakage_power, the flat side sums every
+# instance of the netlist, both with the timer's default activity.
+with_output_to_variable report {report_power -digits 6}
+set leakage ""
+foreach line [split $report "\n"] {
+  if {[lindex $line 0] eq "Total"} {
+    set leakage [lindex $line 3]
+  }
+}
+if {![string is double -strict $leakage]} {
+  error "views_correlate: no total leakage in the power report"
+}
+emit leakage $leakage
+
 emit end
 close $out

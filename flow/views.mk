@@ -59,12 +59,13 @@ $(VIEWS_DIR)/$(TOP).lef: $(STAMPS)/views_$(VIEWS_TAG)lef.sha
 	  $(LAYOUT) flow/views.tcl > $(VIEWS_REPORTS)/lef.log 2>&1 || { tail -20 $(VIEWS_REPORTS)/lef.log; exit 1; }
 
 # TIMING MODELS
-# One session for each corner, with that corner's SPEF, writes the model and the
-# block's leakage into written/. The hand-off model is that one corrected by
-# flow/views_model.py: the writer takes the capturing clock's latency off the
-# reset pins' setup arcs, which the constraints bound with -ignore_clock_latency,
-# so the step adds the model's own maximum insertion of that clock back.
-VIEWS_WRITTEN := $(VIEWS_DIR)/written
+# One session for each corner, with that corner's SPEF, writes the model and
+# the block's leakage into reports/written, apart from the hand-off files. The
+# hand-off model is that one corrected by flow/views_model.py: the writer takes
+# the capturing clock's latency off the reset pins' setup arcs, which the
+# constraints bound with -ignore_clock_latency, so the step adds the model's
+# own maximum insertion of that clock back.
+VIEWS_WRITTEN := $(VIEWS_REPORTS)/written
 
 $(foreach corner,$(VIEWS_CORNERS),$(eval $(call content_stamp,views_$(VIEWS_TAG)lib_$(corner),$(VIEWS_DB) \
   $(VIEWS_DIR)/$(TOP)_$(corner).spef flow/views.tcl flow/views_model.py design.json $(VIEWS_SDC) $(FUNC_SDC),VIEWS_FROM=$(VIEWS_FROM) CORNER=$(corner))))

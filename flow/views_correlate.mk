@@ -33,7 +33,7 @@ $(eval $(call views_correlate,$(TOP)-eco-metal,build/eco_metal/views,build/signo
 # usual but given the fast leakage. The copies are made here and never reach the
 # views. Each must be refused with its message.
 CORRELATE_BAD := $(CORRELATE_DIR)/bad
-CORRELATE_WRITTEN := build/views/written
+CORRELATE_WRITTEN := build/views/reports/written
 
 views-correlate-bad:
 	@rm -rf $(CORRELATE_BAD)

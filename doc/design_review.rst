@@ -254,3 +254,21 @@ Closure review
      - medium
      - For the trial the reserve was 9,000 um2, set once for the largest bank tried, and every bank was built on that one floorplan and placement. No bank met the bound, so release 1.3 keeps release 1.2's bank and its 6,060 um2 reserve.
      - The table of banks beside the control, run r22
+
+Hand-off review
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - REL-14
+     - The correlation compares the models with the signed-off timing, so reset arcs copied from that timing would agree by construction, and the margin quoted for the chip (1.75 ns) was not the arcs' optimism (1.43 ns in run r19 at the constraints' drivers, 1.92 ns at the slowest clock transition).
+     - medium
+     - The views correct the writer's reset setup arcs by a rule of their own (the model's own maximum insertion of the capturing clock), which reads nothing of the sign-off run, and the correlation holds them to its ordinary tolerance. The slow model corrected with the fast model's insertion must fail it.
+     - ``make views-correlate``, ``make views-correlate-bad`` and ``make views-model-bad``, run r24

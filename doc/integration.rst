@@ -143,6 +143,35 @@ r20 to within 0.01 mW. Release 1.2 drew 36.79, 36.85 and
 36.88 mW, release 1.1 36.50 mW and 36.55 mW, and release 1.0, with a clock
 tree of buf_8 and buf_16 alone, 39.44 mW and 39.49 mW.
 
+The electromigration check (``make em``) times the power of each revision
+at every corner in both modes, on the sign-off run's layout and
+parasitics. Functional mode takes the workload's activity, and scan shift
+toggles every register output and input every other cycle of the 25 MHz
+shift clock. Its typical functional figures lie 1.2% above the sign-off's
+own. The leakage is the timing models' figure, over every instance with the
+timer's default activity, and the workload's leakage lies within 0.7% of
+it. The figures are from run r24.
+
+.. list-table:: Power of the base / placement ECO / metal-only ECO
+   :header-rows: 1
+
+   * - Corner
+     - Functional (mW)
+     - Scan shift (mW)
+     - Leakage (uW)
+   * - slow
+     - 30.95 / 31.00 / 31.03
+     - 29.05 / 29.13 / 29.13
+     - 48.31 / 48.48 / 48.41
+   * - typ
+     - 37.27 / 37.33 / 37.37
+     - 35.37 / 35.45 / 35.45
+     - 10.48 / 10.51 / 10.48
+   * - fast
+     - 45.83 / 45.90 / 45.95
+     - 44.27 / 44.38 / 44.37
+     - 23.25 / 23.33 / 23.27
+
 Hand-off views
 --------------
 
@@ -165,7 +194,8 @@ not committed.
        edges, VDD and VSS on the TopMetal1 straps, and an obstruction over
        the whole outline on Metal1 to Metal5 and TopMetal1
    * - ``mandevilla_lqm_slow.lib``, ``_typ.lib``, ``_fast.lib``
-     - Timing model of functional mode at each corner
+     - Timing model of functional mode at each corner, with the block's
+       leakage
    * - ``mandevilla_lqm.v``
      - Final netlist without filler cells
    * - ``mandevilla_lqm_slow.spef``, ``_typ.spef``, ``_fast.spef``
@@ -203,6 +233,21 @@ How they are made
   ``constraints/mandevilla_lqm_views.sdc``. A fast model written from a
   session with both corners loaded took the slow minimum period of the
   clocks (6.96 ns for 3.06 ns on clk_core), so corners are never mixed.
+- The model writer takes the capturing clock's latency off the setup arcs
+  of ``rst_core_n`` and ``rst_cfg_n``, although the constraints bound both
+  resets with ``set_max_delay -ignore_clock_latency``. Setting the
+  synchronizers' clock latency to zero in the writer's session gave correct
+  reset arcs but a zero minimum insertion on both clocks (run r19). The
+  writer's model is therefore kept in ``reports/written``, and
+  ``flow/views_model.py`` adds to each row of those setup tables the model's
+  own maximum insertion of the capturing clock at the row's clock
+  transition. It refuses a reset pin without a setup arc and a correction
+  that changes nothing, and the model says in a comment at its head that it
+  was corrected and by which step.
+- The writer gives the block no leakage. The same session reports the power
+  of every instance of the database with that corner's Liberty and the
+  timer's default activity, and the step adds the total as
+  ``cell_leakage_power`` in the model's leakage unit (1 pW).
 - The view SDC is the functional SDC read without its ``set_driving_cell``
   lines, because a model writer can count the driver of the clock port into
   every arc. With our router the models came out the same either way at the
@@ -229,16 +274,14 @@ Using the timing models
   clock-to-output without them, so the chip's own derates count once on
   those arcs. Every arc is compared with the signed-off timing by
   ``make views-correlate`` (see Reliability).
-- The reset pins' setup arcs are optimistic. The constraints bound the
-  resets with ``set_max_delay -ignore_clock_latency``, and the model writer
-  takes the capturing clock's latency off those arcs all the same. The chip
-  must add the capturing clock's maximum insertion of the model to the
-  setup arcs of ``rst_core_n`` and ``rst_cfg_n``: 1.75 ns on clk_core and
-  0.52 ns on clk_cfg at slow, 1.09 ns and 0.35 ns at typical, 0.72 ns and
-  0.24 ns at fast (run r19).
-  Setting the synchronizers' clock latency to zero in the writer's session
-  gave correct reset arcs but a zero minimum insertion on both clocks, so
-  it was not kept.
+- The setup arcs of ``rst_core_n`` and ``rst_cfg_n`` already carry the
+  capturing clock's maximum insertion (see How they are made), and the chip
+  adds no margin to them. Because the latest register of the domain sets
+  that insertion, not the synchronizers, the arcs are pessimistic against
+  the block's own timing by up to 0.38 ns at slow, 0.22 ns at typical and
+  0.12 ns at fast (run r24).
+- Each model gives the block's leakage as ``cell_leakage_power``, with the
+  figures listed under Power.
 - ``scan_en`` and ``scan_mode`` are held at 0 in functional mode and have no
   arcs. The resets keep their setup side only, because their hold check is
   cut in the constraints. Shift mode must be timed from the netlist, the
@@ -278,7 +321,10 @@ Metal3, an output moved to the south edge and VDD moved to TopMetal2. The
 Liberty check found a missing hold arc and the slow and fast models swapped.
 The SPEF check found the 33 flop outputs left without parasitics by the
 netlist and SPEF of a trial finishing stage, and the typical SPEF given as
-the slow one (``make views-spef-bad``).
+the slow one (``make views-spef-bad``). The correction step refused a
+written model whose ``rst_cfg_n`` had lost its setup arcs, and one whose
+clk_core insertion was zero, so that nothing would change
+(``make views-model-bad``).
 
 The figures below come from ``make views``, ``make views-eco`` and
 ``make views-eco-metal`` with the per-corner SPEFs in runs r19, r20 and
@@ -466,10 +512,13 @@ corner: clock and data transitions from 0 to 2.5 ns (the tables' first and
 last index), loads from 0 to 298 fF (1.2 pF on ``cfg_rdata``), and the
 constraints' drivers and loads. The tolerance is the larger of 10 ps and 2%
 of the arc, which covers the two cell Liberty revisions and extraction
-engines. Every arc is within it or pessimistic, except the reset setup arcs,
-which carry the margin given under Using the timing models.
+engines. Every arc is within it or pessimistic, the reset setup arcs
+included, and the model's leakage must lie within 2% of the flat netlist's.
+The check refused the slow model corrected with the fast model's insertion
+(``rst_cfg_n`` 0.92 ns optimistic) and the slow model given the fast
+leakage (``make views-correlate-bad``, run r24).
 
-.. list-table:: Worst arc of each corner (all three revisions, run r23)
+.. list-table:: Worst arc of each corner (all three revisions, runs r23 and r24)
    :header-rows: 1
 
    * - Corner

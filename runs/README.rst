@@ -248,3 +248,13 @@ Records of the runs that decided something are beside this table.
      - 0
      - 767,941 / 770,697 / 767,941; power 36.84 / 36.89 / 36.93 mW
      - r23-release-1.3.rst
+   * - r24
+     - 0dd1402 (views), d97436b (layouts)
+     - timing models with corrected reset setup arcs and the block's leakage, correlated on three revisions
+     - reset setup arcs 1.92 ns optimistic before, 0.04 to 0.38 ns pessimistic after (slow); worst arc 9.6 ps optimistic of 10.5 ps
+     - -
+     - -
+     - -
+     - -
+     - leakage 48.31 / 10.48 / 23.25 uW (base, slow / typ / fast)
+     - r24-model-reset-arcs-leakage.rst

@@ -154,8 +154,13 @@ copy, whose cell leakage figures are nearly those of the kit's revision, so
 the two sides agree within 0.01%. The
 electromigration check's functional sessions, with the workload's activity,
 read 47.98, 10.43 and 23.13 uW on the base (0.3% to 0.7% lower). Fast leaks
-more than typical because of its process corner and 1.32 V. The power per
-corner and mode of that check is in the integration notes, under Power.
+more than typical because of its process corner and 1.32 V.
+
+The power per corner and mode in the integration notes, under Power, comes
+from the electromigration check of the same ``make signoff`` of d97436b
+(``build/em/REVISION/power``, OpenROAD sessions on each sign-off run's
+database and parasitics). Its typical functional figures read 37.27, 37.33
+and 37.37 mW against the sign-off's 36.84, 36.89 and 36.93 mW (+1.2%).
 
 Results
 -------

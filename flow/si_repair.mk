@@ -12,28 +12,32 @@ $(SI_DIR)/check/%: override THREADS = 4
 
 .PHONY: si-repair si-check si-check-bad clean-si
 
+# The rounds' own steps follow the analysis scripts by content, as the stages do, so that a new
+# checkout or a copied build folder doesn't repeat them.
+$(eval $(call content_stamp,si_scripts,flow/si_repair.py flow/crosstalk_extract.tcl flow/crosstalk.tcl $(FUNC_SDC) $(SI_REASONS),))
+
 # $(call si_bound,DIR,LAYOUT_BASE)
 define si_bound
-$(1)/inputs/signoff.json: $(2).def flow/si_repair.py
+$(1)/inputs/signoff.json: $(2).def $(STAMPS)/si_scripts.sha
 	@mkdir -p $$(dir $$@)
 	$(PYTHON) flow/si_repair.py inputs --layout $(2) --dir $(1)
 
-$(1)/parasitics.spef: $(1)/inputs/signoff.json flow/crosstalk_extract.tcl
+$(1)/parasitics.spef: $(1)/inputs/signoff.json
 	INPUTS=$(1)/inputs/extract.tcl OUT_SPEF=$$@ \
 	  $$(CROSSTALK_EXTRACT) flow/crosstalk_extract.tcl > $(1)/extract.log 2>&1 \
 	  || { tail -20 $(1)/extract.log; exit 1; }
 
-$(1)/nominal.done: $(1)/parasitics.spef flow/si_repair.py
+$(1)/nominal.done: $(1)/parasitics.spef
 	$(PYTHON) flow/si_repair.py corners --dir $(1)
 	touch $$@
 
-$(1)/%/nominal_summary.tsv: $(1)/nominal.done flow/crosstalk.tcl $(FUNC_SDC)
+$(1)/%/nominal_summary.tsv: $(1)/nominal.done
 	@mkdir -p $$(dir $$@)
 	STEP=nominal INPUTS=$(1)/inputs/$$*.tcl OUT_DIR=$$(dir $$@) ROOT=$$(CURDIR) \
 	  SPEF=$(1)/nominal_$$(subst func_,,$$*).spef \
 	  $$(LAYOUT) flow/crosstalk.tcl > $$(dir $$@)nominal.log 2>&1 || { tail -20 $$(dir $$@)nominal.log; exit 1; }
 
-$(1)/factors_first.txt: $(foreach session,$(SI_SESSIONS),$(1)/$(session)/nominal_summary.tsv) $(SI_REASONS)
+$(1)/factors_first.txt: $(foreach session,$(SI_SESSIONS),$(1)/$(session)/nominal_summary.tsv)
 	$(PYTHON) flow/si_repair.py factors --step first --dir $(1) --reasons $(SI_REASONS)
 
 $(1)/%/first_summary.tsv: $(1)/factors_first.txt

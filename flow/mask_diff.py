@@ -15,12 +15,12 @@ TILE_UM = 100.0
 LABEL_WORKERS = 4
 NAME_PROPERTY = 1  # instance name, written by the GDS merge from the DEF
 
-# Metal and via layers in stack order, and the purposes that a metal-only change may touch
-METAL_LAYERS = [
-    "Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5",
-    "TopVia1", "TopMetal1", "TopVia2", "TopMetal2",
-]
+# Layers in stack order that a metal-only change may touch, and their purposes. Metal1 holds
+# the cells' own pins and rails, and the TopMetal layers hold the grid, so they stay base layers.
+METAL_LAYERS = ["Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5"]
 METAL_PURPOSES = ["drawing", "pin", "label", "text", "filler", "nofill"]
+FIXED_LAYERS = ["Metal1", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+RANGE = f"{METAL_LAYERS[0]} to {METAL_LAYERS[-1]}"
 
 
 def fail(message, status=2):
@@ -56,7 +56,7 @@ def kit_layer_table():
         match = re.match(r"(\d+)/(\d+)$", (properties.findtext("source") or "").strip())
         if name and match:
             names[(int(match[1]), int(match[2]))] = name.strip()
-    missing = [layer for layer in METAL_LAYERS if f"{layer}.drawing" not in names.values()]
+    missing = [layer for layer in METAL_LAYERS + FIXED_LAYERS if f"{layer}.drawing" not in names.values()]
     if missing:
         fail(f"cannot compare, the layer table {path} has no {', '.join(missing)}")
     return path, names
@@ -215,9 +215,9 @@ def compare(base_path, revision_path, report_path, threads):
     elif metal_differ:
         listed = ", ".join(label for label, _ in metal_differ)
         verb = "differs" if len(metal_differ) == 1 else "differ"
-        lines.append(f"mask-diff: {plural(len(metal_differ), 'layer')} {verb} ({listed}), none below Metal1")
+        lines.append(f"mask-diff: {plural(len(metal_differ), 'layer')} {verb} ({listed}), none outside {RANGE}")
     else:
-        lines.append("mask-diff: 0 layers differ, none below Metal1")
+        lines.append(f"mask-diff: 0 layers differ, none outside {RANGE}")
 
     # REPORT
     metal_keys = collections.defaultdict(list)
@@ -238,14 +238,15 @@ def compare(base_path, revision_path, report_path, threads):
                      f"unit of {base.dbu} um. Shapes (boxes, paths and polygons) and labels are counted flat. A layer\n"
                      "differs when its XOR is not empty or a label was added, removed or moved.\n\n")
         report.write("RULE\n")
-        report.write("A metal-only revision may change only the metal and via layers from Metal1 up, with the\n"
+        report.write(f"A metal-only revision may change only the metal and via layers from {RANGE}, with the\n"
                      f"purposes {', '.join(METAL_PURPOSES)}:\n")
         for layer in METAL_LAYERS:
             report.write(f"  {layer:<10} {', '.join(metal_keys[layer])}\n")
         report.write("Every other layer/datatype is a base layer, and any difference on it fails the check. These\n"
-                     "are the layers below Metal1 (Activ, GatPoly, Cont, nSD, pSD, NWell, ThickGateOx and the rest),\n"
-                     "MIM and other layers that are not metal or via, the marker purposes of the metal layers\n"
-                     "(res, slit, noqrc and others), and every layer that the kit's table does not name.\n\n")
+                     f"are {', '.join(FIXED_LAYERS[:-1])} and {FIXED_LAYERS[-1]}, the layers below Metal1 (Activ, GatPoly,\n"
+                     "Cont, nSD, pSD, NWell, ThickGateOx and the rest), MIM and other layers that are not metal or\n"
+                     "via, the marker purposes of the metal layers (res, slit, noqrc and others), and every layer\n"
+                     "that the kit's table does not name.\n\n")
         report.write("LAYERS\n")
         for row in [header] + rows:
             report.write("  ".join(str(value).ljust(width) for value, width in zip(row, widths)).rstrip() + "\n")
@@ -269,6 +270,73 @@ def move(base_path, out_path, cell_name, distance):
           f"by {distance:g} um in x into {out_path}")
 
 
+def lef_via_rects(path, via, layer):
+    # RECTs of one layer in one VIA of a LEF, in um about the via's origin
+    if not os.path.isfile(path):
+        fail(f"no LEF {path}")
+    rects = []
+    inside = current = None
+    with open(path) as handle:
+        for line in handle:
+            words = line.split("#", 1)[0].replace(";", " ").split()
+            if not words:
+                continue
+            head = words[0].upper()
+            if head == "VIA" and len(words) >= 2 and inside is None:
+                inside = words[1]
+            elif inside is not None and head == "END" and words[1:2] == [inside]:
+                inside = None
+            elif inside == via and head == "LAYER":
+                current = words[1]
+            elif inside == via and head == "RECT" and current == layer:
+                rects.append(db.DBox(*(float(word) for word in words[1:5])))
+    if not rects:
+        fail(f"no {layer} RECT in via {via} of {path}")
+    return rects
+
+
+def add_pad(base_path, out_path, tech_lef, via, layer, cut):
+    _, names = kit_layer_table()
+    keys = {name: key for key, name in names.items()}
+    layout, top = read_layout(base_path)
+    layers = layer_map(layout)
+    for name in (layer, cut):
+        if keys[f"{name}.drawing"] not in layers:
+            fail(f"no {name}.drawing shapes in {base_path}")
+    metal = layers[keys[f"{layer}.drawing"]]
+    cut_layer = layers[keys[f"{cut}.drawing"]]
+    pad = lef_via_rects(tech_lef, via, layer)
+
+    # Single-cut via cells placed in the top cell, lowest left first
+    single = set()
+    for cell in layout.each_cell():
+        if cell.cell_index() != top.cell_index() and cell.child_cells() == 0 \
+                and cell.shapes(cut_layer).size() == 1 and not cell.shapes(metal).is_empty():
+            single.add(cell.cell_index())
+    if not single:
+        fail(f"no single-cut {cut} cell in {base_path}")
+    places = sorted(((instance.dcplx_trans, instance.cell.name) for instance in top.each_inst()
+                     if instance.cell_index in single and instance.size() == 1),
+                    key=lambda place: (place[0].disp.x, place[0].disp.y, place[1]))
+
+    # The first place where the pad reaches outside the flat Metal1 already there
+    for placement, name in places:
+        x, y = placement.disp.x, placement.disp.y
+        shapes = db.Region()
+        for box in pad:
+            shapes.insert(db.Polygon(db.DPolygon(placement * box).to_itype(layout.dbu)))
+        there = db.Region(top.begin_shapes_rec_touching(metal, shapes.bbox()))
+        outside = shapes - there
+        if not outside.is_empty():
+            for polygon in shapes.each():
+                top.shapes(metal).insert(polygon)
+            layout.write(out_path)
+            print(f"mask-diff: added the {layer} shape of {via} on the {name} at ({x:.3f}, {y:.3f}), "
+                  f"{outside.area() * layout.dbu ** 2:.4f} um2 of it outside the {layer} there, into {out_path}")
+            return
+    fail(f"every {via} {layer} shape lies inside the {layer} already drawn in {base_path}")
+
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
@@ -282,10 +350,19 @@ def main():
     move_command.add_argument("out")
     move_command.add_argument("--cell", required=True)
     move_command.add_argument("--distance", type=float, required=True, help="um in x")
+    pad_command = commands.add_parser("pad")
+    pad_command.add_argument("base")
+    pad_command.add_argument("out")
+    pad_command.add_argument("--tech-lef", required=True)
+    pad_command.add_argument("--via", required=True, help="the via whose shape is drawn")
+    pad_command.add_argument("--layer", default="Metal1")
+    pad_command.add_argument("--cut", default="Via1")
     arguments = parser.parse_args()
 
     if arguments.command == "compare":
         compare(arguments.base, arguments.revision, arguments.report, arguments.threads)
+    elif arguments.command == "pad":
+        add_pad(arguments.base, arguments.out, arguments.tech_lef, arguments.via, arguments.layer, arguments.cut)
     else:
         move(arguments.base, arguments.out, arguments.cell, arguments.distance)
 

@@ -42,7 +42,7 @@ $(EM_TARGETS): em-%:
 	$(EM_SELF) em-wires-section EM_RUN=$(EM_RUN) EM_NAME=$* EM_SECTION=$(EM_DIR)/$*/wires.txt \
 	  EM_WORK=$(EM_DIR)/$*/wires > $(EM_DIR)/$*/wires.log 2>&1 || status=1; \
 	test -s $(EM_DIR)/$*/wires.txt || { echo "em: the wire part wrote no section" >> $(EM_DIR)/$*/wires.log; status=1; }; \
-	echo $$status > $(EM_DIR)/$*/wires.status; tail -3 $(EM_DIR)/$*/wires.log || true
+	echo $$status > $(EM_DIR)/$*/wires.status; tail -4 $(EM_DIR)/$*/wires.log || true
 	@$(PYTHON) flow/em_grid.py report --run $(EM_RUN) --name $* --tech-lef $(EM_TECH_LEF) \
 	  --grid $(EM_DIR)/$*/grid.txt --grid-status $$(cat $(EM_DIR)/$*/grid.status) \
 	  --wires $(EM_DIR)/$*/wires.txt --wires-status $$(cat $(EM_DIR)/$*/wires.status) \

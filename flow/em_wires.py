@@ -783,7 +783,7 @@ def judge(element, flow, t_p_ns, limits):
         area = average / by_area
     ratios = (average / bounds[0], rms / bounds[1], peak / bounds[2])
     worst = max(range(3), key=lambda at: ratios[at])
-    return ratios[worst], ("avg", "rms", "peak")[worst], area
+    return ratios[worst], ("avg", "rms", "peak")[worst], area, flow[worst], bounds[worst]
 
 
 def dc_rms_ratio(element, rms, limits):
@@ -879,6 +879,7 @@ def analyse(args, limits):
             kind = "scan" if name in scan else "data"
 
         best = None
+        apart = {"via": None, "wire": None}
         for mode in MODES:
             table = timing[mode]
             periods = table["clocks"]
@@ -906,8 +907,14 @@ def analyse(args, limits):
                 basis += ", ideal port slew replaced by the mode's sharpest"
             flow = currents(cap, rate, slew)
             judged = [(judge(element, flow, slew, limits), element) for element in elements]
-            (ratio, binding, _), element = max(judged, key=lambda one: one[0][0])
+            (ratio, binding, *_), element = max(judged, key=lambda one: one[0][0])
             vias = [one for one in judged if one[1][2] == "via"]
+            for type_name in apart:
+                typed = [one for one in judged if one[1][2] == type_name]
+                if typed:
+                    top = max(typed, key=lambda one: one[0][0])
+                    if apart[type_name] is None or top[0][0] > apart[type_name]["judged"][0]:
+                        apart[type_name] = {"judged": top[0], "element": top[1], "mode": mode}
             dc_rms = max(dc_rms_ratio(one, flow[1], limits) for one in elements)
             outcome = {"mode": mode, "rate": rate, "basis": basis, "slew": slew, "flow": flow, "ratio": ratio,
                        "binding": binding, "element": element, "dc_rms": dc_rms,
@@ -918,7 +925,7 @@ def analyse(args, limits):
             continue
         results.append({"net": name, "kind": kind, "driver": driver_pin if owner != "PIN" else pin,
                         "cell": cell, "cap": cap, "wire_cap": spef[name], "branch": branch,
-                        "elements": len(elements), **best})
+                        "elements": len(elements), "apart": apart, **best})
     return results, skipped, problems
 
 
@@ -1000,7 +1007,7 @@ def report(args, limits, results, skipped):
             rows.append((kind, "-", "-", "-", "-", "-", "-"))
             continue
         one = max(vias, key=lambda item: item["via"][0][0])
-        (ratio, binding, area), element = one["via"]
+        (ratio, binding, area, *_), element = one["via"]
         rows.append((kind, one["net"], one["driver"], describe(element), one["mode"],
                      f"{ratio:.2f} {binding}", f"{area:.2f}"))
         best_area = max(vias, key=lambda item: item["via"][0][2])
@@ -1008,9 +1015,46 @@ def report(args, limits, results, skipped):
             area_worst = best_area
     lines += table(rows, ("kind", "net", "driver", "via", "mode", "per cut", "per area"))
     if area_worst:
-        (ratio, _, area), element = area_worst["via"]
+        (ratio, _, area, *_), element = area_worst["via"]
         lines.append(f"Worst via under the per-area reading: {area_worst['net']} ({describe(element)}), "
                      f"{area:.2f} per area against {ratio:.2f} per cut.")
+
+    # CLOCK VIAS AND WIRES
+    for type_name, title, size in (("via", "vias", "cuts"), ("wire", "wires", "width um")):
+        lines += ["", f"Worst clock {title} ({run}), each net's worst {type_name} near its driver in the worse mode,",
+                  "with the current and the bound of the reading that binds"]
+        rows = [apart_row(one, type_name) for one in clock_apart(results, type_name)[:WORST_LISTED]]
+        header = ("net", "kind", "cell", "layer", size, "mode", "binds", "I mA", "bound mA", "ratio")
+        lines += table(rows, header) if rows else [f"no {type_name} near a clock driver"]
+    return lines
+
+
+def clock_apart(results, type_name):
+    found = [one for one in results if one["kind"].startswith("clock") and one["apart"][type_name]]
+    return sorted(found, key=lambda one: -one["apart"][type_name]["judged"][0])
+
+
+def apart_row(one, type_name):
+    picked = one["apart"][type_name]
+    ratio, binding, _, current, bound = picked["judged"]
+    element = picked["element"]
+    size = element[4] if type_name == "via" else f"{element[4]:.2f}"
+    return (one["net"], one["kind"], one["cell"], element[3], size, picked["mode"], binding,
+            f"{current:.3f}", f"{bound:.3f}", f"{ratio:.2f}")
+
+
+def clock_lines(results):
+    # The worst clock via and the worst clock wire apart, so that a change to either shows
+    lines = []
+    for type_name in ("via", "wire"):
+        found = clock_apart(results, type_name)
+        if not found:
+            lines.append(f"em_wires: worst clock {type_name} none near a clock driver")
+            continue
+        net, kind, cell, layer, size, mode, binding, current, bound, ratio = apart_row(found[0], type_name)
+        size = f"{size} cut" + ("s" if size != 1 else "") if type_name == "via" else f"{size} um"
+        lines.append(f"em_wires: worst clock {type_name} {net} ({kind}, {cell}) {layer} {size}, {mode}, "
+                     f"I_{binding} {current} mA against {bound} mA, ratio {ratio}")
     return lines
 
 
@@ -1105,16 +1149,17 @@ def main(argv):
         plural = "s" if len(problems) > 1 else ""
         unmatched = [f"em_wires: FAIL {len(problems)} driven net{plural} not matched in {run}:"]
         unmatched += [f"  {problem}" for problem in problems[:20]]
-    outcome = unmatched + verdict(results, run)
+    outcome = unmatched + clock_lines(results) + verdict(results, run)
     write_table(args.table, results)
     with open(args.section, "w") as handle:
         handle.write("\n".join(lines + [""] + outcome) + "\n")
 
     clocks = [one for one in results if one["kind"].startswith("clock")]
+    print("\n".join(unmatched + clock_lines(results)))
     if clocks:
         top = max(clocks, key=lambda one: one["ratio"])
         print(f"em_wires: worst clock net {top['net']} ratio {top['ratio']:.4f}")
-    print("\n".join(outcome))
+    print("\n".join(verdict(results, run)))
     return 1 if any(line.startswith("em_wires: FAIL") for line in outcome) else 0
 
 

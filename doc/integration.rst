@@ -87,9 +87,13 @@ cut again:
 
 Every layer below Metal1 (wells, active, poly, implants, contacts), Metal1
 itself, TopVia1, TopMetal1, TopVia2 and TopMetal2 are identical to the
-base's. The check fails when any layer other than the metals and vias
-differs, and it was seen to fail on a base GDS with one cell moved by
-4.8 um (Activ, GatPoly, Cont, pSD and NWell).
+base's. The revision holds 331 more Metal1 shapes than the base, the
+enclosures of its added Via1 cuts, and the flat Metal1 is still the same
+because each lies inside Metal1 that the base already has. The check fails when any layer outside Via1 to Metal5
+differs, Metal1 and the TopMetal layers included. It was seen to fail on a
+base GDS with one cell moved by 4.8 um (Activ, GatPoly, Cont, Metal1, pSD
+and NWell), and on one with the Metal1 shape of the kit's two-cut Via1 drawn
+over a single Via1 where it leaves the Metal1 already there (Metal1 alone).
 
 Placement and pins
 ------------------
@@ -402,6 +406,50 @@ The clock trunks' RMS current is the binding figure, with 2% to spare.
 Read against the DC limit it would be 4.95, on 187 trunks and 364 leaves.
 A chip team that holds RMS to the DC limit must widen the clock wires near
 the drivers to about 1 um and give their vias five cuts.
+
+The report gives the worst clock via and the worst clock wire near a
+driver apart, each with the reading that binds it, so that a change to the
+clock vias can be judged before and after. Cut counts are read from the via
+definitions that the layout uses (the DEF's own and the technology LEF's).
+``make em`` on the release 1.3 layouts, rebuilt from commit d97436b, gave
+the same figures for all three revisions:
+
+.. list-table:: Worst clock vias and wires near a driver (RMS binds in each)
+   :header-rows: 1
+
+   * - Element
+     - Net (driver)
+     - Layer
+     - RMS current
+     - Bound
+     - Ratio
+   * - Trunk via
+     - ``clknet_5_23__f__00448_`` (buf_16)
+     - Via1, 1 cut
+     - 0.990 mA
+     - 1.011 mA
+     - 0.98
+   * - Trunk wire
+     - ``clknet_5_23__f__00448_`` (buf_16)
+     - Metal5, 0.20 um
+     - 0.990 mA
+     - 2.539 mA
+     - 0.39
+   * - Leaf via
+     - ``clknet_leaf_0_clk_core`` (buf_16)
+     - Via1, 1 cut
+     - 0.880 mA
+     - 1.011 mA
+     - 0.87
+   * - Leaf wire
+     - ``clknet_leaf_0_clk_core`` (buf_16)
+     - Metal4, 0.20 um
+     - 0.880 mA
+     - 2.555 mA
+     - 0.34
+
+The single cuts bind. The wires near the same drivers carry the same
+current at less than 0.4 of their bound.
 
 Crosstalk
 ~~~~~~~~~

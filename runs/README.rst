@@ -248,3 +248,13 @@ Records of the runs that decided something are beside this table.
      - 0
      - 767,941 / 770,697 / 767,941; power 36.84 / 36.89 / 36.93 mW
      - r23-release-1.3.rst
+   * - r24
+     - d7b15ce, 9183cf6 (checks), d97436b (layouts)
+     - mask check with Metal1 as a base layer; EM report with clock vias and wires apart
+     - metal-only masks differ on Via1 to Metal5 only; worst clock via 0.98, worst clock wire 0.39
+     - -
+     - -
+     - -
+     - -
+     - layouts of r23
+     - r24-mask-rule-clock-vias.rst

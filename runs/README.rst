@@ -258,3 +258,13 @@ Records of the runs that decided something are beside this table.
      - -
      - leakage 48.31 / 10.48 / 23.25 uW (base, slow / typ / fast)
      - r24-model-reset-arcs-leakage.rst
+   * - r25
+     - d7b15ce, 9183cf6 (checks), d97436b (layouts)
+     - mask check with Metal1 as a base layer; EM report with clock vias and wires apart
+     - metal-only masks differ on Via1 to Metal5 only; worst clock via 0.98, worst clock wire 0.39
+     - -
+     - -
+     - -
+     - -
+     - layouts of r23
+     - r25-mask-rule-clock-vias.rst

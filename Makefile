@@ -244,3 +244,4 @@ include flow/em_wires.mk
 include flow/em.mk
 include flow/crosstalk.mk
 include flow/views_correlate.mk
+include flow/views_sdc.mk

@@ -27,8 +27,9 @@ VIEWS_CAP_SCALES     := $(foreach corner,$(VIEWS_CORNERS),$(corner) $(VIEWS_CAP_
 
 VIEWS_LIBS  := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib)
 VIEWS_SPEFS := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).spef)
+VIEWS_SDCS  := $(foreach mode,func shift,$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(TOP)_$(mode)_$(corner).sdc))
 VIEWS_FILES := $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).lef $(VIEWS_LIBS) $(VIEWS_DIR)/$(TOP).v \
-  $(VIEWS_SPEFS) $(VIEWS_DIR)/$(TOP)_func.sdc $(VIEWS_DIR)/$(TOP)_shift.sdc
+  $(VIEWS_SPEFS) $(VIEWS_SDCS)
 
 .PHONY: views clean-views
 
@@ -72,13 +73,25 @@ $(VIEWS_DIR)/$(TOP).gds: $(VIEWS_GDS)
 	@mkdir -p $(VIEWS_DIR)
 	cp $< $@
 
-$(VIEWS_DIR)/$(TOP)_func.sdc: $(FUNC_SDC)
-	@mkdir -p $(VIEWS_DIR)
-	cp $< $@
+# One SDC for each mode and corner, written from the sign-off SDC as plain SDC.
+# Its port budgets name the reference register that the sign-off's helper
+# takes at that corner, found in a session of the open timer on the layout
+# extracted as the sign-off extracts it. The plain copies of the sign-off SDC
+# that earlier views held are removed.
+VIEWS_SDC_TOOL ?= openroad -no_init -no_splash -threads 1 -exit
 
-$(VIEWS_DIR)/$(TOP)_shift.sdc: $(SHIFT_SDC)
-	@mkdir -p $(VIEWS_DIR)
-	cp $< $@
+$(eval $(call content_stamp,views_$(VIEWS_TAG)sdc,$(VIEWS_DEF) $(FUNC_SDC) $(SHIFT_SDC) flow/views_sdc.py \
+  flow/views_sdc.tcl flow/views_sdc_extract.tcl,VIEWS_FROM=$(VIEWS_FROM) CORNERS=$(VIEWS_CORNERS) CAP_SCALES=$(VIEWS_CAP_SCALES)))
+$(firstword $(VIEWS_SDCS)): $(STAMPS)/views_$(VIEWS_TAG)sdc.sha
+	@mkdir -p $(VIEWS_REPORTS)
+	rm -f $(VIEWS_DIR)/$(TOP)_func.sdc $(VIEWS_DIR)/$(TOP)_shift.sdc
+	$(PYTHON) flow/views_sdc.py write --def $(VIEWS_DEF) --out $(VIEWS_DIR) --work $(VIEWS_REPORTS)/sdc \
+	  --tool "$(VIEWS_SDC_TOOL)" --jobs $(THREADS) --corners "$(VIEWS_CORNERS)" \
+	  $(foreach corner,$(VIEWS_CORNERS),--scale $(corner)=$(VIEWS_CAP_SCALE_$(corner))) \
+	  > $(VIEWS_REPORTS)/sdc.log 2>&1 || { tail -20 $(VIEWS_REPORTS)/sdc.log; exit 1; }
+
+$(filter-out $(firstword $(VIEWS_SDCS)),$(VIEWS_SDCS)): $(firstword $(VIEWS_SDCS))
+	@test -s $@
 
 # CHECKS
 # The abstract is read back by the router with the kit's technology LEF. The
@@ -102,8 +115,14 @@ $(VIEWS_REPORTS)/check_spef_%.txt: $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_%.s
 	  $(STA) flow/check_views.tcl > $(VIEWS_REPORTS)/check_spef_$*.log 2>&1 || { tail -20 $(VIEWS_REPORTS)/check_spef_$*.log; exit 1; }
 	tail -1 $@
 
+# No file handed off may name a path of the machine that built it.
+$(VIEWS_REPORTS)/check_paths.txt: $(VIEWS_FILES) flow/views_sdc.py
+	$(PYTHON) flow/views_sdc.py paths --views $(VIEWS_DIR) --report $@ > $(VIEWS_REPORTS)/check_paths.log 2>&1 \
+	  || { tail -20 $(VIEWS_REPORTS)/check_paths.log; exit 1; }
+	tail -1 $@
+
 views: $(VIEWS_FILES) $(VIEWS_REPORTS)/check_lef.txt $(VIEWS_REPORTS)/check_lib.txt \
-  $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_REPORTS)/check_spef_$(corner).txt)
+  $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_REPORTS)/check_spef_$(corner).txt) $(VIEWS_REPORTS)/check_paths.txt
 
 # The typical SPEF read as the slow corner's must be refused for its unit.
 .PHONY: views-spef-bad

@@ -79,6 +79,7 @@ $(VIEWS_DIR)/$(TOP).gds: $(VIEWS_GDS)
 # extracted as the sign-off extracts it. The plain copies of the sign-off SDC
 # that earlier views held are removed.
 VIEWS_SDC_TOOL ?= openroad -no_init -no_splash -threads 1 -exit
+VIEWS_SDC_JOBS ?= $(THREADS)
 
 $(eval $(call content_stamp,views_$(VIEWS_TAG)sdc,$(VIEWS_DEF) $(FUNC_SDC) $(SHIFT_SDC) flow/views_sdc.py \
   flow/views_sdc.tcl flow/views_sdc_extract.tcl,VIEWS_FROM=$(VIEWS_FROM) CORNERS=$(VIEWS_CORNERS) CAP_SCALES=$(VIEWS_CAP_SCALES)))
@@ -86,7 +87,7 @@ $(firstword $(VIEWS_SDCS)): $(STAMPS)/views_$(VIEWS_TAG)sdc.sha
 	@mkdir -p $(VIEWS_REPORTS)
 	rm -f $(VIEWS_DIR)/$(TOP)_func.sdc $(VIEWS_DIR)/$(TOP)_shift.sdc
 	$(PYTHON) flow/views_sdc.py write --def $(VIEWS_DEF) --out $(VIEWS_DIR) --work $(VIEWS_REPORTS)/sdc \
-	  --tool "$(VIEWS_SDC_TOOL)" --jobs $(THREADS) --corners "$(VIEWS_CORNERS)" \
+	  --tool "$(VIEWS_SDC_TOOL)" --jobs $(VIEWS_SDC_JOBS) --corners "$(VIEWS_CORNERS)" \
 	  $(foreach corner,$(VIEWS_CORNERS),--scale $(corner)=$(VIEWS_CAP_SCALE_$(corner))) \
 	  > $(VIEWS_REPORTS)/sdc.log 2>&1 || { tail -20 $(VIEWS_REPORTS)/sdc.log; exit 1; }
 

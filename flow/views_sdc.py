@@ -371,9 +371,15 @@ def signoff_session(run, mode, corner):
             return value[1:-1]
         raise Refused(f"{script}: cannot read ::so::{name} = {value}")
 
-    libraries = [str(need(file)) for file in setting("libs")]
-    spef = setting("spef")
-    if Path(spef).resolve() != (run / "parasitics" / f"{CORNERS[corner]}.spef").resolve():
+    # Files of the run are named where the run was made, which a copy of it moves.
+    made = Path(setting("here")).parents[2]
+
+    def here(file):
+        return run / Path(file).relative_to(made) if Path(file).is_relative_to(made) else Path(file)
+
+    libraries = [str(need(here(file))) for file in setting("libs")]
+    spef = here(setting("spef"))
+    if spef.resolve() != (run / "parasitics" / f"{CORNERS[corner]}.spef").resolve():
         raise Refused(f"{script} read other parasitics than {run}/parasitics/{CORNERS[corner]}.spef")
     constraints = setting("sdc")
     expected = f"constraints/{TOP}_{mode}.sdc"

@@ -7,7 +7,8 @@ through it. A second review of the specification gave SR-1 to SR-5, and a
 review of the power recovery of release 1.1 gave PR-1 to PR-3, and a review
 of the spare-cell fabric of release 1.2 gave SPARE-1 to SPARE-5, and a review
 of the reliability analyses of release 1.3 gave REL-1 to REL-5, and a review of
-the closure work on the clock tree and the guard bank gave REL-6 to REL-10.
+the closure work on the clock tree and the guard bank gave REL-6 to REL-10, and
+a review of the hand-off work of release 1.4 gave REL-11 to REL-15.
 Every finding below changed the plan, the specification or the flow, and
 each is covered by a testbench run (``+test=NAME``), a make target or a flow
 run recorded in ``runs/``.
@@ -254,3 +255,21 @@ Closure review
      - medium
      - For the trial the reserve was 9,000 um2, set once for the largest bank tried, and every bank was built on that one floorplan and placement. No bank met the bound, so release 1.3 keeps release 1.2's bank and its 6,060 um2 reserve.
      - The table of banks beside the control, run r22
+
+Hand-off review
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - REL-12
+     - The views' models and SPEF use the kit's Liberty and their own extraction, and the sign-off an earlier Liberty copy about 0.8% apart at slow, so a session on the delivered files misses 1 ps on ``dfe_atten`` (2.356 ns) with a correct SDC. The helper also picks its reference register per corner, so one SDC cannot serve every corner.
+     - high
+     - One delivered SDC for each mode and corner, with the register that the helper picks at that corner, learnt on the layout extracted and timed as the sign-off does it. The check holds everything but the SDC equal (the sign-off run's netlist, Liberty and parasitics) and compares every port's setup and hold slack and every clock's period and uncertainty within 1 ps.
+     - ``make views-sdc`` and ``make views-sdc-bad`` on the three revisions, and ``make views-paths-bad``

@@ -4,7 +4,7 @@ Mandevilla-LQM integration notes
 The chip carries two instances of ``mandevilla_lqm``, one per carrier path.
 The block is hardened once for each revision and delivered as GDS, LEF,
 Liberty (slow, typical and fast corners), the final netlist, SPEF and the
-constraints of both modes. These notes give what the chip level must
+constraints of both modes at each corner. These notes give what the chip level must
 provide around the block.
 
 Revisions
@@ -171,8 +171,10 @@ not committed.
    * - ``mandevilla_lqm_slow.spef``, ``_typ.spef``, ``_fast.spef``
      - Parasitics of that netlist at each corner, extracted as the sign-off
        extracts them
-   * - ``mandevilla_lqm_func.sdc``, ``_shift.sdc``
-     - The sign-off constraints of both modes
+   * - ``mandevilla_lqm_func_slow.sdc``, ``_func_typ.sdc``,
+       ``_func_fast.sdc``, ``_shift_slow.sdc``, ``_shift_typ.sdc``,
+       ``_shift_fast.sdc``
+     - Constraints of each mode at each corner, in plain SDC
 
 .. list-table::
    :header-rows: 1
@@ -214,6 +216,19 @@ How they are made
   written, so a timer that reads the pair always annotates the right nets.
 - The abstract blocks every layer that the block uses, so the chip can only
   cross it on TopMetal2. The pins carry the router's antenna figures.
+- The SDC files are written by ``flow/views_sdc.py`` from the sign-off SDC
+  of each mode, with the clocks, uncertainty, derates, case analysis,
+  drivers, loads, port delays and every exception with its reason. The
+  sign-off SDC takes its port budgets from a helper of the sign-off command,
+  which picks the register nearest the mean clock arrival at the corner
+  being timed. The views name that register with ``-reference_pin``, so
+  there is one SDC for each mode and corner. The register is found in an
+  OpenROAD session for each mode and corner, on the layout extracted with
+  the sign-off's LEF files and rules and timed with the sign-off's Liberty,
+  and names the same register as the sign-off's own session (run r24). With the
+  views' SPEF the pick at slow was another register, 0.8 ps from the
+  sign-off's mean arrival, and with the kit's Liberty as well one 2.8 ps
+  from it.
 - ``VIEWS_FROM`` can name another folder that holds a finished layout
   (``8_finish.odb``, ``8_finish.def`` and the GDS). The default is the
   output folder of the finishing stage.
@@ -242,18 +257,20 @@ Using the timing models
 - ``scan_en`` and ``scan_mode`` are held at 0 in functional mode and have no
   arcs. The resets keep their setup side only, because their hold check is
   cut in the constraints. Shift mode must be timed from the netlist, the
-  SPEF and the shift SDC.
+  SPEF and the shift SDC of the corner.
 - The model writer leaves out exceptions given with ``-to`` or ``-through``
   and warns that the models may then be tighter than the block's own
   timing. In our constraints these are the bounds and hold cuts between the
   two clocks, which lie inside the block.
-- Both SDC files source the helper of the sign-off command for their port
-  budgets, which count from the mean clock arrival at the registers.
+- The port budgets count from the clock arrival at one register of each
+  clock, which differs between corners. Each corner must be timed with its
+  own SDC. The files hold only SDC commands and object queries, and name no
+  path, variable or procedure.
 
 Checks
 ~~~~~~
 
-``make views`` ends with three checks in ``build/views/reports``:
+``make views`` ends with four checks in ``build/views/reports``:
 
 - The router reads the abstract back with the kit's technology LEF. Every
   netlist port must have a pin with the same direction, on a vertical layer
@@ -272,6 +289,12 @@ Checks
 - OpenSTA reads the netlist with each corner's SPEF. Every driver with a
   load must be annotated, and each SPEF must carry its corner's
   capacitance unit.
+- No file of the views may name an absolute path of the machine that built
+  it (under ``/opt``, ``/work``, ``/var``, ``/tmp``, ``/home``, ``/root``,
+  ``/usr`` and the like, or the kit's, the flow's, the project's or the
+  home folder). The plain copies of the sign-off SDC that the views held up
+  to release 1.3 named the helper's path, and ``make views-paths-bad``
+  shows the check refusing such a copy.
 
 Each check was seen to fail on bad input. The LEF check found a pin moved to
 Metal3, an output moved to the south edge and VDD moved to TopMetal2. The
@@ -303,6 +326,51 @@ clock-to-output is the arrival at the pins with the constraints' loads and
      - 0.979 / 0.843
      - 0.524 / 0.404
 
+Constraints against the sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make views-sdc`` times each revision's delivered SDC beside the sign-off
+SDC after that revision's sign-off run. Both OpenSTA sessions read the run's
+final netlist, the Liberty that the run timed the corner with and the run's
+parasitics of that corner, so the SDC is the only difference. The sign-off
+SDC is read with its helper and the tree marked as built, and the delivered
+SDC with nothing else loaded. In both modes at the three corners, every
+port's worst setup and hold slack, every clock's period and uncertainty and
+the block's worst setup and hold slack must agree within 1 ps. The
+constraints as OpenSTA writes them back must also agree, apart from the
+reference registers, and the delivered file must hold only SDC commands
+and must not load the helper. The targets read the views and the run as
+they are and never rebuild them, and the reports are in
+``build/reports/views-sdc``.
+
+OpenSTA has no layout, so there the helper counts the six SRAM clock pins
+among the registers and can take another register near the mean arrival
+than the sign-off. The differences below come from that. The delivered
+registers are those of the sign-off's own sessions in every mode and corner
+of the three revisions (run r24).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - func slow / typ / fast (ps)
+     - shift slow / typ / fast (ps)
+   * - Base
+     - 0.000 / 0.024 / 0.010
+     - 0.000 / 0.027 / 0.012
+   * - Placement ECO
+     - 0.042 / 0.038 / 0.000
+     - 0.046 / 0.042 / 0.000
+   * - Metal-only ECO
+     - 0.285 / 0.059 / 0.009
+     - 0.287 / 0.062 / 0.012
+
+``make views-sdc-bad`` checks the base's slow functional SDC twice more.
+With the maximum input delay of the DFE inputs raised from 2.9 to 3.0 ns,
+132 figures differed by 100 ps. With the helper's ``source`` line put back
+at its top, every slack agreed, and the file was refused as not plain SDC
+and for loading the helper.
+
 What is not checked
 ~~~~~~~~~~~~~~~~~~~
 
@@ -317,6 +385,8 @@ What is not checked
 - The abstract has not been tried in a chip grid, in particular vias from
   TopMetal2 onto pins that lie under the TopMetal1 obstruction.
 - The models have been read by OpenSTA only.
+- The delivered SDC files have been read by OpenSTA only, on the block
+  alone. Their register names are those of the block's netlist.
 
 Reliability
 -----------

@@ -150,40 +150,43 @@ def read_facts(path):
              "helper": []}
     ended = False
     for number, line in enumerate(need(path).read_text().splitlines(), 1):
-        fields = line.split("\t")
-        kind = fields[0]
-        if kind == "end" and len(fields) == 1:
-            ended = True
-        elif kind == "variable" and len(fields) >= 2:
-            facts["variables"][fields[1]] = fields[2:]
-        elif kind == "clock" and len(fields) == 3:
-            facts["clocks"][fields[1]] = float(fields[2])
-        elif kind == "uncertainty" and len(fields) == 4:
-            facts["uncertainty"][(fields[1], fields[2])] = float(fields[3])
-        elif kind == "design_port" and len(fields) == 3:
-            facts["ports"][fields[1]] = fields[2]
-        elif kind == "slack" and len(fields) == 4:
-            facts["slacks"][fields[1]] = (slack_value(fields[2], path, number), slack_value(fields[3], path, number))
-        elif kind == "worst" and len(fields) == 3:
-            facts["worst"][fields[1]] = float(fields[2])
-        elif kind == "helper" and len(fields) == 2:
-            facts["helper"].append(fields[1])
-        else:
-            raise Refused(f"{path}:{number}: unparsed line {line!r}")
+        try:
+            read_fact(facts, line.split("\t"))
+        except ValueError:
+            raise Refused(f"{path}:{number}: unparsed line {line!r}") from None
+        ended = ended or line == "end"
     if not ended or not facts["clocks"] or not facts["slacks"] or len(facts["worst"]) != 2:
         raise Refused(f"{path} is cut short or has no clocks, slacks or worst slacks")
     return facts
 
 
-def slack_value(text, path, number):
-    if text.upper() in ("INF", "INFINITY"):
-        return float("inf")
-    if text.upper() in ("-INF", "-INFINITY"):
-        return float("-inf")
-    try:
-        return float(text)
-    except ValueError:
-        raise Refused(f"{path}:{number}: slack {text!r} is no number") from None
+def read_fact(facts, fields):
+    kind = fields[0]
+    if kind == "end" and len(fields) == 1:
+        return
+    if kind == "variable" and len(fields) >= 2:
+        facts["variables"][fields[1]] = fields[2:]
+    elif kind == "clock" and len(fields) == 3:
+        facts["clocks"][fields[1]] = float(fields[2])
+    elif kind == "uncertainty" and len(fields) == 4:
+        facts["uncertainty"][(fields[1], fields[2])] = float(fields[3])
+    elif kind == "design_port" and len(fields) == 3:
+        facts["ports"][fields[1]] = fields[2]
+    elif kind == "slack" and len(fields) == 4:
+        facts["slacks"][fields[1]] = (slack_value(fields[2]), slack_value(fields[3]))
+    elif kind == "worst" and len(fields) == 3:
+        facts["worst"][fields[1]] = float(fields[2])
+    elif kind == "helper" and len(fields) == 2:
+        facts["helper"].append(fields[1])
+    else:
+        raise ValueError(kind)
+
+
+def slack_value(text):
+    """A slack in ns; the timer gives INF where no path is constrained."""
+    if text.upper() in ("INF", "-INF"):
+        return float(text.lower())
+    return float(text)
 
 
 # REWRITE

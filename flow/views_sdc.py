@@ -273,10 +273,16 @@ def rewrite(text, source, corner, facts):
     return "\n".join(kept).rstrip("\n") + "\n"
 
 
+def installed(variable):
+    if not os.environ.get(variable):
+        raise Refused(f"{variable} is not set")
+    return Path(os.environ[variable])
+
+
 def lefs():
     """The LEF files that the sign-off reads the layout with."""
-    kit = Path(os.environ["PDK_ROOT"]) / "ihp-sg13g2" / "libs.ref"
-    platform = Path(os.environ["FLOW_HOME"]) / "platforms" / "ihp-sg13g2" / "lef"
+    kit = installed("PDK_ROOT") / "ihp-sg13g2" / "libs.ref"
+    platform = installed("FLOW_HOME") / "platforms" / "ihp-sg13g2" / "lef"
     return [need(platform / "sg13g2_tech.lef"), need(platform / "sg13g2_stdcell.lef"),
             need(kit / "sg13g2_sram" / "lef" / "RM_IHPSG13_1P_256x32_c2_bm_bist.lef"),
             need(platform / "RM_IHPSG13_1P_256x48_c2_bm_bist.lef")]
@@ -284,8 +290,8 @@ def lefs():
 
 def liberty(corner):
     """The cell and SRAM Liberty that the sign-off times a corner with."""
-    kit = Path(os.environ["PDK_ROOT"]) / "ihp-sg13g2" / "libs.ref"
-    platform = Path(os.environ["FLOW_HOME"]) / "platforms" / "ihp-sg13g2" / "lib"
+    kit = installed("PDK_ROOT") / "ihp-sg13g2" / "libs.ref"
+    platform = installed("FLOW_HOME") / "platforms" / "ihp-sg13g2" / "lib"
     return [need(platform / f"sg13g2_stdcell_{CORNERS[corner]}.lib"),
             need(kit / "sg13g2_sram" / "lib" / f"RM_IHPSG13_1P_256x32_c2_bm_bist_{SRAM_CORNERS[corner]}.lib"),
             need(platform / f"RM_IHPSG13_1P_256x48_c2_bm_bist_{SRAM_CORNERS[corner]}.lib")]

@@ -249,7 +249,7 @@ Records of the runs that decided something are beside this table.
      - 767,941 / 770,697 / 767,941; power 36.84 / 36.89 / 36.93 mW
      - r23-release-1.3.rst
    * - r24
-     - 4d5e537, on a ``make signoff`` build of d97436b
+     - 88f4317, on a ``make signoff`` build of d97436b
      - delivered SDC of each mode and corner on the three revisions, ``make views-sdc``
      - +0.852 / +0.820 / +0.640 (base / ECO / metal-only, func, slow); SDC within 0.287 ps of the sign-off's
      - 0

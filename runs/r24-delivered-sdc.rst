@@ -7,9 +7,10 @@ their port budgets take ``-clock CLOCK -reference_pin PIN`` from
 ``at_mean_arrival``, so a chip timer without the sign-off command could not
 read them. A timer that sources the helper without the sign-off's mark of a
 built tree gets no reference register either: the old copy, checked as the
-delivered SDC of the base at slow in functional mode, gave ``dfe_don_i[14]``
-4.757 ns of setup slack where the sign-off reads 3.067 ns
-(``build/reports/views-sdc/signoff-copy.txt``).
+delivered SDC of the base at slow in functional mode (``flow/views_sdc.py
+check --delivered``, report ``build/reports/views-sdc/signoff-copy.txt``),
+gave ``dfe_don_i[14]`` 4.757 ns of setup slack where the sign-off reads
+3.067 ns.
 
 The helper picks the register nearest the mean clock arrival of each clock,
 at the corner being timed. In the three revisions the picks differ between
@@ -24,7 +25,7 @@ Liberty. That extraction gave a SPEF identical to the sign-off's below its
 header on the base, and the picks are the sign-off's own in all 18
 sessions of the three revisions.
 
-The figures are from commit 4d5e537, on the layouts and sign-off runs of a
+The figures are from commit 88f4317, on the layouts and sign-off runs of a
 ``make signoff`` build of commit d97436b (SIGNOFF PASS for the three
 revisions; setup WNS +0.852, +0.820 and +0.640 ns, hold WNS +0.095,
 +0.096 and +0.096 ns), with reports in ``build/reports/views-sdc``.
@@ -33,7 +34,7 @@ Picking the register
 --------------------
 
 The router's own extraction of the views and the kit's Liberty were tried
-first, in OpenSTA sessions on the base at slow. Each was timed on the
+first, in OpenSTA sessions run by hand on the base at slow. Each was timed on the
 sign-off's netlist, Liberty and parasitics to see how far its pick lay from
 the mean arrival there (1.6093 ns on ``clk_core``).
 

@@ -7,7 +7,8 @@ through it. A second review of the specification gave SR-1 to SR-5, and a
 review of the power recovery of release 1.1 gave PR-1 to PR-3, and a review
 of the spare-cell fabric of release 1.2 gave SPARE-1 to SPARE-5, and a review
 of the reliability analyses of release 1.3 gave REL-1 to REL-5, and a review of
-the closure work on the clock tree and the guard bank gave REL-6 to REL-10.
+the closure work on the clock tree and the guard bank gave REL-6 to REL-10, and
+a review of the hand-off work of release 1.4 gave REL-11 to REL-15.
 Every finding below changed the plan, the specification or the flow, and
 each is covered by a testbench run (``+test=NAME``), a make target or a flow
 run recorded in ``runs/``.
@@ -267,6 +268,11 @@ Hand-off review
      - Severity
      - Fix
      - Covered by
+   * - REL-12
+     - The views' models and SPEF use the kit's Liberty and their own extraction, and the sign-off an earlier Liberty copy about 0.8% apart at slow, so a session on the delivered files misses 1 ps on ``dfe_atten`` (2.356 ns) with a correct SDC. The helper also picks its reference register per corner, so one SDC cannot serve every corner.
+     - high
+     - One delivered SDC for each mode and corner, with the register that the helper picks at that corner, learnt on the layout extracted and timed as the sign-off does it. The check holds everything but the SDC equal (the sign-off run's netlist, Liberty and parasitics) and compares every port's setup and hold slack and every clock's period and uncertainty within 1 ps.
+     - ``make views-sdc`` and ``make views-sdc-bad`` on the three revisions, and ``make views-paths-bad``
    * - REL-14
      - The correlation compares the models with the signed-off timing, so reset arcs copied from that timing would agree by construction, and the margin quoted for the chip (1.75 ns) was not the arcs' optimism (1.43 ns in run r19 at the constraints' drivers, 1.92 ns at the slowest clock transition).
      - medium

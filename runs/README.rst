@@ -249,15 +249,15 @@ Records of the runs that decided something are beside this table.
      - 767,941 / 770,697 / 767,941; power 36.84 / 36.89 / 36.93 mW
      - r23-release-1.3.rst
    * - r24
-     - 0dd1402 (views), d97436b (layouts)
-     - timing models with corrected reset setup arcs and the block's leakage, correlated on three revisions
-     - reset setup arcs 1.92 ns optimistic before, 0.04 to 0.38 ns pessimistic after (slow); worst arc 9.6 ps optimistic of 10.5 ps
+     - 88f4317 (SDC), 0dd1402 (models), 21b0a5e (scan), on a ``make signoff`` build of d97436b
+     - views of three revisions: delivered SDC per mode and corner, reset arcs and leakage in the models, scan chain DEF
+     - SDC within 0.287 ps of the sign-off's; reset setup arcs 1.92 ns optimistic before, 0.04 to 0.38 ns pessimistic after (slow)
      - -
      - -
      - -
      - -
-     - leakage 48.31 / 10.48 / 23.25 uW (base, slow / typ / fast)
-     - r24-model-reset-arcs-leakage.rst
+     - leakage 48.31 / 10.48 / 23.25 uW (base, slow / typ / fast); 8 chains, 6,513 / 6,514 / 6,514 flops
+     - r24-views.rst
    * - r25
      - d7b15ce, 9183cf6 (checks), d97436b (layouts)
      - mask check with Metal1 as a base layer; EM report with clock vias and wires apart

@@ -204,7 +204,7 @@ signoff: gds picture views check-floorplan check-floorplan-bad check-clock sim-c
 	$(call reliability_checks,$(TOP)-eco)
 	signoff run $(ECO_METAL_CONFIG) $(SIGNOFF_ARGS) --out build/signoff/eco_metal
 	$(call reliability_checks,$(TOP)-eco-metal)
-	$(MAKE) --no-print-directory em-bad crosstalk-bad views-correlate-bad
+	$(MAKE) --no-print-directory em-bad crosstalk-bad views-correlate-bad views-sdc-bad views-paths-bad views-model-bad views-spef-bad
 	@if [ -s $(RELIABILITY_FAILED) ]; then echo "signoff: reliability checks failed:"; cat $(RELIABILITY_FAILED); exit 1; fi
 
 # RELIABILITY CHECKS
@@ -217,7 +217,7 @@ RELIABILITY_FAILED := build/signoff/reliability_failed.txt
 SIGNOFF_ARGS ?=
 
 define reliability_checks
-	@for check in em crosstalk views-correlate; do \
+	@for check in em crosstalk views-correlate views-sdc; do \
 	  $(MAKE) --no-print-directory $$check-$(1) && continue; \
 	  if grep -q "^own:$(1):$$check[[:space:]]" signoff/pending; then echo "$$check $(1): OPEN, listed in signoff/pending"; \
 	  else echo "$$check $(1): FAIL"; echo "$(1):$$check" >> $(RELIABILITY_FAILED); fi; \

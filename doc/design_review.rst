@@ -278,3 +278,8 @@ Hand-off review
      - medium
      - The views correct the writer's reset setup arcs by a rule of their own (the model's own maximum insertion of the capturing clock), which reads nothing of the sign-off run, and the correlation holds them to its ordinary tolerance. The slow model corrected with the fast model's insertion must fail it.
      - ``make views-correlate``, ``make views-correlate-bad`` and ``make views-model-bad``, run r24
+   * - REL-15
+     - Requirement 11 puts the ECO's new flop on a chain, and the metal-only stage joins the spare that becomes ``step2_en`` to chain 0. Notes that listed every spare flop as off the chains would contradict the chain description, and a shift check built on them would fail on a correct design.
+     - medium
+     - The description is traced from each revision's final netlist, so it shows ``spare_guard_leaf_0_3_sdfrbpq_1`` as the 565th flop of chain 0 in the metal-only revision, and the integration notes count 72 tied spare flops there against 73 in the base and the placement ECO.
+     - ``make eco-metal-sim-checks`` (the shift simulation against the metal-only revision's description), run r24

@@ -145,6 +145,7 @@ include tools/mutants.mk
 # CLOCK TREE, ROUTING AND FINISHING
 include flow/stages.mk
 include flow/si_repair.mk
+include flow/clock_vias.mk
 include flow/eco_room.mk
 include flow/views.mk
 include flow/mask_diff.mk

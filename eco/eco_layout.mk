@@ -45,14 +45,19 @@ $(ECO_SI_DIR)/check/%: override THREADS = 4
 eco-si-check: $(ECO_SI_DIR)/check/summary.txt
 	@cat $<
 
+# TWO-CUT CLOCK VIAS
+# The patch routed again every net whose pins changed, the ECO clock leaf among them.
+ECO_VIAS_BASE := $(ECO_DIR)/vias/9_vias
+$(eval $(call clock_vias_stage,eco_clock_vias,$(ECO_SI_BASE),$(ECO_VIAS_BASE),$(TOP)-eco))
+
 # FINISHING
 # The folder holds the same file names as the base's, so the hand-off views can be written
 # from it with VIEWS_FROM=$(ECO_FINISH_DIR).
 $(ECO_FINAL_DEF): private export OUT_NETLIST := $(ECO_FINISH_DIR)/$(TOP).v
 $(ECO_FINAL_DEF): private export OUT_SPEF := $(ECO_FINISH_DIR)/$(TOP).spef
-$(eval $(call content_stamp,eco_finish,$(ECO_SI_BASE).def flow/finish.tcl,))
+$(eval $(call content_stamp,eco_finish,$(ECO_VIAS_BASE).def flow/finish.tcl,))
 $(ECO_FINAL_DEF): $(STAMPS)/eco_finish.sha
-	$(call layout_stage,flow/finish.tcl,$(ECO_SI_BASE),$(ECO_FINISH_DIR)/8_finish)
+	$(call layout_stage,flow/finish.tcl,$(ECO_VIAS_BASE),$(ECO_FINISH_DIR)/8_finish)
 
 $(eval $(call content_stamp,eco_gds,$(ECO_FINAL_DEF) flow/gds.py,))
 $(ECO_FINAL_GDS): $(STAMPS)/eco_gds.sha

@@ -29,6 +29,7 @@ ECO_METAL_SCRIPTS       := eco/metal_eco.tcl eco/metal_procs.tcl eco/spare_assig
 ECO_METAL_SI_DIR        := $(ECO_METAL_DIR)/si
 ECO_METAL_SI_BASE       := $(ECO_METAL_SI_DIR)/9_si
 ECO_METAL_SI_SCRIPTS    := eco/metal_si.tcl eco/metal_procs.tcl eco/layout_diff.py $(ECO_METAL_SPARE_MIX)
+ECO_METAL_VIAS_BASE     := $(ECO_METAL_DIR)/vias/9_vias
 
 BASE_STAMPS := $(STAMPS)
 STAMPS      := $(ECO_METAL_STAMPS)
@@ -40,7 +41,7 @@ $(eval $(call content_stamp,eco_metal_layout,$(FINAL_DEF) $(BASE_SPEF) $(ECO_MET
   $(FUNC_SDC) $(LAYOUT_SETTINGS),THREADS=$(THREADS)))
 $(eval $(call content_stamp,eco_metal_si,$(ECO_METAL_LAYOUT_DEF) $(FINAL_DEF) $(ECO_METAL_SI_SCRIPTS) flow/si_repair.py \
   flow/crosstalk.py flow/crosstalk.tcl flow/crosstalk_extract.tcl $(SI_REASONS) $(FUNC_SDC) $(LAYOUT_SETTINGS),THREADS=$(THREADS)))
-$(eval $(call content_stamp,eco_metal_finish,$(ECO_METAL_SI_BASE).def $(FINAL_DEF) flow/finish.tcl eco/layout_diff.py \
+$(eval $(call content_stamp,eco_metal_finish,$(ECO_METAL_VIAS_BASE).def $(FINAL_DEF) flow/finish.tcl eco/layout_diff.py \
   eco/frozen_except.py $(ECO_METAL_CONFIG),THREADS=$(THREADS)))
 $(eval $(call content_stamp,eco_metal_gds,$(ECO_METAL_FINAL_DEF) flow/gds.py,))
 STAMPS      := $(BASE_STAMPS)
@@ -154,6 +155,13 @@ eco-metal-si-hold-bad: $(ECO_METAL_SI_DIR)/check/summary.txt
 	grep -h '^  delay ' $(ECO_METAL_SI_BAD)/reports/9_si_bad.rpt; \
 	echo "eco-metal-si-hold-bad: the round kept a delay cell on the raised hold margin"
 
+# TWO-CUT CLOCK VIAS
+# Only vias whose Metal1 lies inside the pins and the base's own Metal1 are taken, so that
+# Metal1 stays the base's.
+STAMPS := $(ECO_METAL_STAMPS)
+$(eval $(call clock_vias_stage,eco_metal_clock_vias,$(ECO_METAL_SI_BASE),$(ECO_METAL_VIAS_BASE),$(TOP)-eco-metal,$(FINAL_DEF)))
+STAMPS := $(BASE_STAMPS)
+
 # FROZEN EXCEPTION
 # The sign-off's frozen check excepts the spare flop that becomes step2_en. The stage takes
 # the free flop nearest to the ECO leaf's driver, which a changed base can move, so the
@@ -183,7 +191,7 @@ $(ECO_METAL_FINAL_DEF): private export OUT_NETLIST := $(ECO_METAL_FINISH_DIR)/$(
 $(ECO_METAL_FINAL_DEF): private export OUT_SPEF := $(ECO_METAL_FINISH_DIR)/$(TOP).spef
 $(ECO_METAL_FINAL_DEF): $(ECO_METAL_STAMPS)/eco_metal_finish.sha
 	$(PYTHON) eco/frozen_except.py --config $(ECO_METAL_CONFIG) --report $(ECO_METAL_LAYOUT_DIR)/reports/eco_metal.rpt
-	$(call layout_stage,flow/finish.tcl,$(ECO_METAL_SI_BASE),$(ECO_METAL_FINISH_DIR)/8_finish)
+	$(call layout_stage,flow/finish.tcl,$(ECO_METAL_VIAS_BASE),$(ECO_METAL_FINISH_DIR)/8_finish)
 	$(PYTHON) eco/layout_diff.py $(FINAL_DEF) $@ --prefix eco-metal-finish \
 	  > $(ECO_METAL_FINISH_DIR)/layout_diff.txt 2>&1 || { cat $(ECO_METAL_FINISH_DIR)/layout_diff.txt; exit 1; }
 	cat $(ECO_METAL_FINISH_DIR)/layout_diff.txt

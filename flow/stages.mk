@@ -4,12 +4,14 @@
 CTS_DIR    ?= build/cts
 ROUTE_DIR  ?= build/route
 SI_DIR     ?= build/si
+VIAS_DIR   ?= build/vias
 FINISH_DIR ?= build/finish
 
 CTS_DEF    := $(CTS_DIR)/6_cts.def
 ROUTED_DEF := $(ROUTE_DIR)/7_route.def
 SI_BASE    := $(SI_DIR)/7_si
 SI_DEF     := $(SI_BASE).def
+VIAS_BASE  := $(VIAS_DIR)/7_vias
 FINAL_DEF  := $(FINISH_DIR)/8_finish.def
 FINAL_GDS  := $(FINISH_DIR)/$(TOP).gds
 FINAL_PNG  := $(FINISH_DIR)/$(TOP).png
@@ -35,10 +37,11 @@ $(ROUTED_DEF): $(STAMPS)/route.sha
 
 $(FINAL_DEF): export OUT_NETLIST := $(FINISH_DIR)/$(TOP).v
 $(FINAL_DEF): export OUT_SPEF := $(FINISH_DIR)/$(TOP).spef
-# The finishing stage takes the routed base after its crosstalk repair (flow/si_repair.mk).
-$(eval $(call content_stamp,finish,$(SI_DEF) flow/finish.tcl,))
+# The finishing stage takes the routed base after its crosstalk repair (flow/si_repair.mk) and
+# its two-cut clock vias (flow/clock_vias.mk).
+$(eval $(call content_stamp,finish,$(VIAS_BASE).def flow/finish.tcl,))
 $(FINAL_DEF): $(STAMPS)/finish.sha
-	$(call layout_stage,flow/finish.tcl,$(SI_BASE),$(FINISH_DIR)/8_finish)
+	$(call layout_stage,flow/finish.tcl,$(VIAS_BASE),$(FINISH_DIR)/8_finish)
 
 $(eval $(call content_stamp,gds,$(FINAL_DEF) flow/gds.py,))
 $(FINAL_GDS): $(STAMPS)/gds.sha

@@ -633,7 +633,10 @@ def check(layout, net, x, y, old, new, keep_metal1):
                 if distance == 0 and (overlaps(rect, box) or run > 0):
                     return f"{layer} short with {describe(other[4])}"
                 spacing = required_spacing(tech, layer, width(rect), width(box), max(run, 0) / 1000)
-                spacing = max(spacing, ndr.get(layer, 0.0))
+                # The tree's non-default spacing is kept on the routing layers only. On Metal1 the
+                # cells' own pins and rails stand inside it.
+                if layer != "Metal1":
+                    spacing = max(spacing, ndr.get(layer, 0.0))
                 if distance < spacing * 1000:
                     return f"{layer} spacing {distance / 1000:.3f} < {spacing:.3f} um to {describe(other[4])}"
             if keep_metal1 is not None and layer == "Metal1":

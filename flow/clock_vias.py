@@ -640,7 +640,7 @@ def check(layout, net, x, y, old, new, keep_metal1):
                 if distance < spacing * 1000:
                     return f"{layer} spacing {distance / 1000:.3f} < {spacing:.3f} um to {describe(other[4])}"
             if keep_metal1 is not None and layer == "Metal1":
-                covers = [other[:4] for other in keep_metal1.near("Metal1", rect)]
+                covers = [other[:4] for other in keep_metal1.near("Metal1", *rect)]
                 if uncovered(rect, covers):
                     return "Metal1 outside the pin and the base's Metal1"
     spacing = tech["layers"][cut]["spacing"] * 1000

@@ -7,7 +7,8 @@ through it. A second review of the specification gave SR-1 to SR-5, and a
 review of the power recovery of release 1.1 gave PR-1 to PR-3, and a review
 of the spare-cell fabric of release 1.2 gave SPARE-1 to SPARE-5, and a review
 of the reliability analyses of release 1.3 gave REL-1 to REL-5, and a review of
-the closure work on the clock tree and the guard bank gave REL-6 to REL-10.
+the closure work on the clock tree and the guard bank gave REL-6 to REL-10,
+and a review of the release 1.4 work gave REL-11 to REL-15.
 Every finding below changed the plan, the specification or the flow, and
 each is covered by a testbench run (``+test=NAME``), a make target or a flow
 run recorded in ``runs/``.
@@ -254,3 +255,26 @@ Closure review
      - medium
      - For the trial the reserve was 9,000 um2, set once for the largest bank tried, and every bank was built on that one floorplan and placement. No bank met the bound, so release 1.3 keeps release 1.2's bank and its 6,060 um2 reserve.
      - The table of banks beside the control, run r22
+
+Release 1.4 review
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - REL-11
+     - The RMS bound of a via adds the heating of the wires it joins to the cut's own, so the worst trunk (``clknet_5_23__f__00448_``, 0.990 mA RMS against 1.011 mA on one Via1 cut) reads about 0.76 with two cuts and 0.63 with four, and a target of 0.60 could not be met by a clean stage.
+     - high
+     - The target for the worst clock via is 0.80. A wider wire at the driver or a larger array is allowed where two cuts leave a via above it, and a missed target is listed like a rule violation.
+     - ``make em`` on the three revisions, vias and wires apart, run r24
+   * - REL-13
+     - The placement ECO's stage clears and routes again every net whose pins changed, the ECO clock leaf among them, so a via stage on the base alone leaves that leaf single-cut. In the metal-only revision a two-cut via's Metal1 can reach past the flop's clock pin.
+     - medium
+     - The via stage runs in each revision after its last routing and before its finishing. In the metal-only revision it takes only vias whose Metal1 lies inside the pins and the base's own Metal1.
+     - The via counts of the ECO clock leaf, ``make clock-vias-bad`` and ``make mask-diff``, run r24

@@ -367,14 +367,15 @@ less than 0.01% failures in 11 years at 105 C.
   reading too, and it is not judged.
 - The kit gives no RMS, peak or bidirectional limit. Each direction's
   average current of a signal or clock wire is judged against the DC
-  limit, RMS against 5 K of self-heating (1.01 mA on one Via1 cut, 2.65 mA on
-  a 0.2 um Metal2 wire), and peak against 5 K of adiabatic heating in one
-  edge. The DC limit read as an RMS limit is reported beside it.
+  limit, RMS against 5 K of self-heating (1.01 mA on one Via1 cut, 1.30 mA
+  on two, 2.65 mA on a 0.2 um Metal2 wire), and peak against 5 K of
+  adiabatic heating in one edge. The DC limit read as an RMS limit is
+  reported beside it.
 - Grid currents are the sign-off IR run's, scaled by 1.13 to the fast
   corner's functional current (34.72 mA in the base), the highest over three
   corners and scan shift.
 
-.. list-table:: Worst ratio to the limit (run r23)
+.. list-table:: Worst ratio to the limit (run r23, clock vias and wires run r24)
    :header-rows: 1
 
    * - Item
@@ -389,17 +390,24 @@ less than 0.01% failures in 11 years at 105 C.
      - 0.16
      - 0.16
      - 0.16
-   * - Clock wires and vias (Via1 at a buf_16 trunk driver, RMS)
-     - 0.98
-     - 0.98
-     - 0.98
+   * - Clock vias (two Via1 cuts at a buf_16 trunk driver, RMS)
+     - 0.76
+     - 0.76
+     - 0.76
+   * - Clock wires (Metal5 near the same driver, RMS)
+     - 0.39
+     - 0.39
+     - 0.39
    * - Data and scan wires and vias
      - 0.73
      - 0.70
      - 0.75
 
-The clock trunks' RMS current is the binding figure, with 2% to spare.
-Read against the DC limit it would be 4.95, on 187 trunks and 364 leaves.
+Every clock via takes a second cut wherever one of the kit's two-cut vias
+fits the rules, after each revision's last routing. A single Via1 cut
+under the same trunk driver read 0.98. The vias left single are nearly all
+at the flops' clock pins, where the current is one pin's. Read against the
+DC limit the clock vias would be up to 4.95, on 150 trunks and 346 leaves.
 A chip team that holds RMS to the DC limit must widen the clock wires near
 the drivers to about 1 um and give their vias five cuts.
 

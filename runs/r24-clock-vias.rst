@@ -1,0 +1,202 @@
+r24: two-cut vias on the clock network
+======================================
+
+No via of the clock network had two cuts. The worst clock via was the
+single Via1 cut under the buf_16 trunk driver of ``clknet_5_23__f__00448_``,
+0.990 mA RMS against 1.011 mA, at 0.98 of its bound (runs r17 and r23), and
+the leaves reached 0.87. The bound's own heating model gives 1.299 mA for
+two Via1 cuts, so the same current reads 0.76.
+
+Router
+------
+
+Neither the detailed router nor odb has a command that adds a cut to a
+routed via. ``detailed_route`` takes only the library's own vias and has no
+redundant-via step, and a non-default rule created with ``create_ndr -via``
+gives a net its vias only while it is routed. Routing the trees again would
+change their wires and timing, and the vias into the pins come from pin
+access, not from the rule. The vias are therefore replaced by a stage of our
+own (flow/clock_vias.mk):
+
+- flow/clock_vias.py reads the stage's input DEF, the technology LEF and the
+  cell and SRAM LEFs, and tries every two-cut via of the LEF for each
+  single-cut via of a clock net (``USE CLOCK``, every clock gate's output
+  among them), the one that adds the least metal outside the net's own
+  shapes first. A candidate is checked against the wires and vias of every
+  other net, the supply rails, straps and via arrays, the pins and the cell
+  obstructions: metal spacing by the LEF's width and run-length table, the
+  tree's non-default spacing on Metal2 to Metal5, cut spacing with no other
+  cut within 0.311 um, and notches with the net's own metal. A via refused
+  for a new via of its own net is tried again with every candidate of that
+  neighbour, so that a driver's stack takes two cuts on every level.
+- flow/clock_vias.tcl rewrites each changed clock wire op by op with the new
+  vias, and keeps the old via's metal as a patch where the new via leaves it
+  open. A first trial without the patches left 19 same-net spacing faults of
+  0.04 um between a new via and a patch of the router.
+- The report step compares the output with the input net by net and fails
+  unless exactly the planned vias changed.
+
+Cells and wires are unchanged. On Metal1 only the LEF's spacing is held,
+because the cells' pins and rails stand inside the tree's 0.52 um. With that
+rule on Metal1 too, three trunk and leaf drivers kept one Via1 cut and the
+worst clock via read 0.90 on the EM check of a trial DEF. The sign-off's
+own routing check holds nets with a non-default rule to the LEF's spacing
+as well.
+
+The stage sits after each revision's last routing and before its finishing,
+whose rule check then covers the new vias: after the crosstalk repair in the
+base (build/vias/7_vias), after the placement ECO's crosstalk rounds
+(build/eco/vias/9_vias) and after the metal-only revision's crosstalk rounds
+(build/eco_metal/vias/9_vias), where a via may only take Metal1 inside the
+pins and the base's own Metal1.
+
+Results
+-------
+
+The figures are from commit fa1586a, built from main's build at commit
+d97436b with THREADS=4 (the ECO stages at 4 threads against 8 in r23), in
+build/ of that worktree. The "before" runs are main's, in its own build
+folder.
+
+.. list-table:: Clock vias of the base (build/vias/reports/clock_vias.rpt)
+   :header-rows: 1
+
+   * - Layer
+     - One cut before
+     - One cut after
+     - Two cuts after
+   * - Via1
+     - 9,218
+     - 7,760
+     - 1,458
+   * - Via2
+     - 9,291
+     - 133
+     - 9,158
+   * - Via3
+     - 5,688
+     - 291
+     - 5,397
+   * - Via4
+     - 5,607
+     - 37
+     - 5,570
+   * - All
+     - 29,804
+     - 8,221
+     - 21,583
+
+No signal via has more than one cut, before or after. The vias kept single,
+by rule and neighbour (build/vias/reports/clock_vias_kept.tsv, one row a
+via with its cause):
+
+- Via1: 7,609 by Metal1 spacing or overlap with a cell's own Metal1 (6,513 of
+  them in flops, the clock pin being a short stub inside the cell), 118 by
+  the supply rails, 27 by notches with the net's own metal and 6 by other
+  nets' wires.
+- Via2 to Via4: 452 by other nets' wires (407 signal and 45 clock nets),
+  2 by notches, 5 by other cuts within 0.311 um and 2 by the Metal5 straps.
+
+After the placement ECO's own routing the revision had 8,440 single-cut
+clock vias against the base's 8,221, among them every via of the ECO clock
+leaf ``clknet_leaf_1__00466_`` (5, 5, 5 and 8 on Via1 to Via4). Its via
+stage gave 216 of them two cuts, on that leaf 1, 4, 4 and 8:
+
+.. list-table:: Clock vias of the placement ECO (build/eco/vias/reports/clock_vias.rpt)
+   :header-rows: 1
+
+   * - Layer
+     - One cut before
+     - Two cuts before
+     - One cut after
+     - Two cuts after
+   * - Via1
+     - 7,775
+     - 1,444
+     - 7,762
+     - 1,457
+   * - Via2
+     - 192
+     - 9,100
+     - 133
+     - 9,159
+   * - Via3
+     - 351
+     - 5,338
+     - 291
+     - 5,398
+   * - Via4
+     - 122
+     - 5,488
+     - 38
+     - 5,572
+   * - All
+     - 8,440
+     - 21,370
+     - 8,224
+     - 21,586
+
+Sign-off and EM
+---------------
+
+Each revision's sign-off ran alone into build/signoff/full, build/signoff/eco
+and build/signoff/eco_metal, and ``make em-NAME`` read it. The "before"
+figures are main's runs of the same configurations, which match release 1.3
+(run r23).
+
+.. list-table:: Worst clock via and wire, RMS ratio to the bound
+   :header-rows: 1
+
+   * - Revision
+     - Trunk via before
+     - Trunk via after
+     - Leaf via before
+     - Leaf via after
+     - Clock wire before and after
+   * - Base
+     - 0.98 (Via1, 1 cut)
+     - 0.76 (Via1, 2 cuts)
+     - 0.87
+     - 0.68
+     - 0.39 (Metal5)
+   * - Placement ECO
+     - 0.98
+     - 0.76
+     - 0.87
+     - 0.68
+     - 0.39
+   * - Metal-only ECO
+     - 0.98
+     - METAL_TRUNK
+     - 0.87
+     - METAL_LEAF
+     - 0.39
+
+The worst trunk is ``clknet_5_23__f__00448_`` and the worst leaf
+``clknet_leaf_0_clk_core`` in every revision. The wire figures are the worst
+wire near a clock driver, taken from the same judgement as the report's
+worst via.
+
+.. list-table:: Sign-off figures, before / after
+   :header-rows: 1
+
+   * - Revision
+     - Setup, func slow (ns)
+     - Hold, fast (ns)
+     - Power (mW)
+     - Verdict after
+   * - Base
+     - +0.852 / +0.852
+     - +0.095 / +0.095
+     - 36.84 / 36.84
+     - SIGNOFF PASS, 30 checks
+   * - Placement ECO
+     - +0.820 / +0.830
+     - +0.096 / +0.096
+     - 36.89 / 36.89
+     - every check but the record passes (below)
+   * - Metal-only ECO
+     - +0.640 / METAL_SETUP
+     - +0.096 / METAL_HOLD
+     - 36.93 / METAL_POWER
+     - METAL_VERDICT

@@ -802,6 +802,20 @@ def plan(args):
     replaced = [(name, cut, x, y, via["name"], new["name"], rank)
                 for (name, x, y, cut), (_, via, (new, rank)) in chosen.items()]
 
+    # Where routing after the base put a single cut in place of a base two-cut Via1 of the same
+    # net and another via is taken now, the base via's Metal1 is put back as a patch, so that
+    # Metal1 stays the base's.
+    if args.keep_metal1:
+        for net, x, y, via in singles:
+            if via["cut"] != "Via1" or net["name"] not in base["nets"]:
+                continue
+            taken = chosen.get((net["name"], x, y, "Via1"))
+            for base_x, base_y, base_name in base["nets"][net["name"]]["vias"]:
+                base_via = base["vias"].get(base_name) or tech["vias"][base_name]
+                if (base_x, base_y) == (x, y) and base_via["cut"] == "Via1" and base_via["cuts"] > 1 and (
+                        taken is None or taken[2][0]["name"] != base_name):
+                    replaced.append((net["name"], "Metal1", x, y, base_name, "patch", 0))
+
     with open(args.plan, "w") as handle:
         handle.write(f"# written by flow/clock_vias.py from {args.def_in}\n")
         handle.write("net\tcut\tx\ty\told\tnew\trank\n")
@@ -812,8 +826,9 @@ def plan(args):
         handle.write("net\tcut\tx\ty\tvia\tcause of the first candidate\tcandidates refused\n")
         for row in kept:
             handle.write("\t".join(str(item) for item in row) + "\n")
+    patches = sum(1 for row in replaced if row[5] == "patch")
     print(f"clock_vias: {len(singles)} single-cut vias on {len(clocks)} clock nets, "
-          f"{len(replaced)} to take two cuts, {len(kept)} kept")
+          f"{len(replaced) - patches} to take two cuts, {len(kept)} kept, {patches} base Metal1 patches")
     return 0
 
 
@@ -826,7 +841,7 @@ def report(args):
     clocks = clock_nets(before)
     if clock_nets(after) != clocks:
         raise ViaError("the clock nets differ between the stage's input and output")
-    planned = read_rows(args.plan)
+    planned = [row for row in read_rows(args.plan) if row[5] != "patch"]
     kept = read_rows(args.kept)
 
     # every planned via must be in the output and no other via may change

@@ -9,6 +9,7 @@ file mkdir $report_dir
 # One row a via: net, cut layer, x, y, old via, new via and its rank, as flow/clock_vias.py
 # wrote it.
 set changes [dict create]
+set metal1_patches [dict create]
 set planned 0
 set plan [open $::env(VIA_PLAN)]
 foreach line [split [read $plan] "\n"] {
@@ -20,8 +21,18 @@ foreach line [split [read $plan] "\n"] {
     error "clock_vias: unparsed plan line '$line'"
   }
   lassign $fields net_name cut x y old new rank
-  if {[$tech findVia $new] eq "NULL"} {
-    error "clock_vias: $new is no via of the technology"
+  set via [$tech findVia [expr {$new eq "patch" ? $old : $new}]]
+  if {$via eq "NULL"} {
+    error "clock_vias: no via of the technology for '$line'"
+  }
+  # A patch row puts back the Metal1 of a base via.
+  if {$new eq "patch"} {
+    foreach box [$via getBoxes] {
+      if {[[$box getTechLayer] getName] eq "Metal1"} {
+        dict lappend metal1_patches $net_name [list [$box getTechLayer] $x $y [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    continue
   }
   dict lappend changes $net_name [list $x $y $old $new]
   incr planned
@@ -30,7 +41,7 @@ close $plan
 
 # The wire of a net is read op by op and written again with the new vias. Junctions
 # refer to the ids that the new wire gives its points and vias.
-proc rewrite_wire {net changes} {
+proc rewrite_wire {net changes extra} {
   set wire [$net getWire]
   if {$wire eq "NULL"} {
     error "clock_vias: [$net getName] has no wire"
@@ -93,7 +104,7 @@ proc rewrite_wire {net changes} {
   set encoder [odb::dbWireEncoder]
   $encoder begin $wire
   set ids [dict create]
-  set patches {}
+  set patches $extra
   set done 0
   set x 0
   set y 0
@@ -203,7 +214,9 @@ proc old_metal {old new x y} {
 
 # REWRITE
 set done 0
-dict for {net_name net_changes} $changes {
+foreach net_name [lsort -unique [concat [dict keys $changes] [dict keys $metal1_patches]]] {
+  set net_changes [expr {[dict exists $changes $net_name] ? [dict get $changes $net_name] : {}}]
+  set extra [expr {[dict exists $metal1_patches $net_name] ? [dict get $metal1_patches $net_name] : {}}]
   set net [$block findNet $net_name]
   if {$net eq "NULL"} {
     error "clock_vias: no net $net_name"
@@ -211,13 +224,13 @@ dict for {net_name net_changes} $changes {
   if {[$net getSigType] ne "CLOCK"} {
     error "clock_vias: $net_name is not a clock net"
   }
-  set count [rewrite_wire $net $net_changes]
+  set count [rewrite_wire $net $net_changes $extra]
   if {$count != [llength $net_changes]} {
     error "clock_vias: $net_name took $count of its [llength $net_changes] planned vias"
   }
   incr done $count
 }
-puts "clock_vias: $done of $planned planned vias take two cuts"
+puts "clock_vias: $done of $planned planned vias take two cuts, [llength [concat {*}[dict values $metal1_patches]]] base Metal1 shapes put back"
 
 # OUTPUTS
 write_db $::env(OUT_DB)

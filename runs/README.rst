@@ -248,3 +248,13 @@ Records of the runs that decided something are beside this table.
      - 0
      - 767,941 / 770,697 / 767,941; power 36.84 / 36.89 / 36.93 mW
      - r23-release-1.3.rst
+   * - r24
+     - fa1586a
+     - two-cut clock vias after each revision's last routing; sign-off of the three revisions
+     - +0.852 / +0.830 / METAL_SETUP (base / ECO / metal-only, func, slow)
+     - 0
+     - +0.095 / +0.096 / METAL_HOLD (fast)
+     - 0
+     - 0
+     - worst clock via 0.76 of its RMS bound (0.98 before); power 36.84 / 36.89 / METAL_POWER mW
+     - r24-clock-vias.rst

@@ -200,3 +200,89 @@ worst via.
      - +0.096 / METAL_HOLD
      - 36.93 / METAL_POWER
      - METAL_VERDICT
+
+The placement ECO's sign-off fails only its record check: the sign-off
+counts 302 cells added or moved against the 295 recorded in r23 (within
+5.9), while the goal of 400 passes. Its layout and crosstalk stages ran at 4
+threads against 8 in r23, and its crosstalk rounds added 6 cells and resized
+34 against 6 and 26 then. Whether the thread count or the two-cut base
+moved the figure was not checked; a recorded sign-off (``--record``) of the
+release build would set the new figure.
+
+Metal-only revision
+-------------------
+
+The metal-only stage took the same spare flop for ``step2_en`` as before,
+``spare_guard_leaf_0_3_sdfrbpq_1``, so the frozen exception is unchanged
+(``make eco-metal-frozen``, and ``make eco-metal-frozen-bad`` refused the
+stale name). Its via stage found 8,462 single-cut clock vias, gave
+224 of them two cuts, and kept 8,238.
+
+A first build left one Metal1 sliver of 0.005 x 0.21 um beside the clock
+pin of ``clkbuf_leaf_25__00483_`` (``make mask-diff``: Metal1 differs by one
+polygon). The base's via there is a Via1_DC1L whose Metal1 reaches past the
+pin. The metal-only stages routed the net ``clknet_2_3__f__00483_``
+again with a single cut there, and no two-cut via fits beside its new stack
+above it. The stage now puts the base via's Metal1
+back as a patch of the net wherever it takes another via than the base's at
+a base two-cut Via1, and the second build's Metal1 is the base's
+(``make mask-diff``: Metal2 to Metal5 and Via1 to Via4 differ, nothing from
+Metal1 down).
+
+.. list-table:: Clock vias of the metal-only ECO (build/eco_metal/vias/reports/clock_vias.rpt)
+   :header-rows: 1
+
+   * - Layer
+     - One cut before
+     - Two cuts before
+     - One cut after
+     - Two cuts after
+   * - Via1
+     - 7,775
+     - 1,444
+     - 7,763
+     - 1,456
+   * - Via2
+     - 194
+     - 9,098
+     - 135
+     - 9,157
+   * - Via3
+     - 353
+     - 5,337
+     - 296
+     - 5,394
+   * - Via4
+     - 140
+     - 5,490
+     - 44
+     - 5,586
+   * - All
+     - 8,462
+     - 21,369
+     - 8,238
+     - 21,593
+
+Checks
+------
+
+- The router's rule check in each finishing stage found 0 violations and 0
+  antenna violations, and each revision's sign-off DRC passed.
+- ``make check-frozen`` and ``make check-frozen-metal`` passed (SRAMs and
+  Metal5 supply shapes unchanged), the metal-only finishing stage found no
+  cell added, removed, moved or changed against the base, and
+  ``make mask-diff-bad`` caught its moved cell.
+- ``make clock-vias-bad`` kept the via of ``_00433_`` at (799.200,
+  165.060) single when a foreign wire ringed it, with the line
+  ``_00433_ Via2 799200 165060 Via2_YX Metal2 spacing 0.145 < 0.210 um to
+  net clock_vias_bad_ring``, and with the base's own Metal1 as the limit it
+  kept 108 Via1 vias single for leaving Metal1.
+- The kit's full DRC deck, with the extra rules, ran once on the base's
+  GDS (``signoff run signoff/mandevilla_lqm_drc_extra.toml --only drc``,
+  build/signoff/drc_extra): DRC_RESULT.
+
+Not done: ``make crosstalk`` and ``make eco-metal-si-check`` on the new
+layouts, ``make eco-metal-bad``, ``make eco-metal-diff-bad`` and
+``make eco-metal-si-hold-bad``, the views and their correlation, and the
+whole ``make signoff``. No wider wire or larger array
+was needed, since two cuts leave every clock via at or below 0.76.

@@ -59,8 +59,8 @@ Masks of the metal-only revision
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make mask-diff`` compares the base GDS with the metal-only revision's,
-layer by layer (run r23, on the revision with its crosstalk rounds). Only
-these layers differ, so only their masks are
+layer by layer (run r24, on the revision with its crosstalk rounds and
+its two-cut clock vias). Only these layers differ, so only their masks are
 cut again:
 
 .. list-table::
@@ -69,25 +69,28 @@ cut again:
    * - Layer (GDS)
      - Shapes that differ
    * - Via1 (19/0)
-     - 808
+     - 866
    * - Metal2 (10/0)
-     - 2,571
+     - 2,809
    * - Via2 (29/0)
-     - 2,769
+     - 3,039
    * - Metal3 (30/0)
-     - 1,871
+     - 2,116
    * - Via3 (49/0)
-     - 1,256
+     - 1,468
    * - Metal4 (50/0)
-     - 1,116
+     - 1,352
    * - Via4 (66/0)
-     - 1,029
+     - 1,227
    * - Metal5 (67/0)
-     - 488
+     - 557
 
 Every layer below Metal1 (wells, active, poly, implants, contacts), Metal1
 itself, TopVia1, TopMetal1, TopVia2 and TopMetal2 are identical to the
-base's. The check fails when any layer other than the metals and vias
+base's. The revision's clock via stage takes only two-cut vias whose Metal1
+lies inside the pins and the base's Metal1, and puts a base via's Metal1
+back where the revision's routing replaced it. The check fails when any
+layer other than the metals and vias
 differs, and it was seen to fail on a base GDS with one cell moved by
 4.8 um (Activ, GatPoly, Cont, pSD and NWell).
 

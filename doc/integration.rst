@@ -59,8 +59,8 @@ Masks of the metal-only revision
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make mask-diff`` compares the base GDS with the metal-only revision's,
-layer by layer (run r23, on the revision with its crosstalk rounds). Only
-these layers differ, so only their masks are
+layer by layer (run r24, on the revision with its crosstalk rounds and
+its two-cut clock vias). Only these layers differ, so only their masks are
 cut again:
 
 .. list-table::
@@ -69,28 +69,30 @@ cut again:
    * - Layer (GDS)
      - Shapes that differ
    * - Via1 (19/0)
-     - 808
+     - 866
    * - Metal2 (10/0)
-     - 2,571
+     - 2,809
    * - Via2 (29/0)
-     - 2,769
+     - 3,039
    * - Metal3 (30/0)
-     - 1,871
+     - 2,116
    * - Via3 (49/0)
-     - 1,256
+     - 1,468
    * - Metal4 (50/0)
-     - 1,116
+     - 1,352
    * - Via4 (66/0)
-     - 1,029
+     - 1,227
    * - Metal5 (67/0)
-     - 488
+     - 557
 
 Every layer below Metal1 (wells, active, poly, implants, contacts), Metal1
 itself, TopVia1, TopMetal1, TopVia2 and TopMetal2 are identical to the
 base's. The revision holds 331 more Metal1 shapes than the base, the
 enclosures of its added Via1 cuts, and the flat Metal1 is still the same
-because each lies inside Metal1 that the base already has. The check fails when any layer outside Via1 to Metal5
-differs, Metal1 and the TopMetal layers included. It was seen to fail on a
+because each lies inside Metal1 that the base already has. The revision's clock via stage takes only two-cut vias whose Metal1
+lies inside the pins and the base's Metal1, and puts a base via's Metal1
+back where the revision's routing replaced it. The check fails when any
+layer outside Via1 to Metal5 differs, Metal1 and the TopMetal layers included. It was seen to fail on a
 base GDS with one cell moved by 4.8 um (Activ, GatPoly, Cont, Metal1, pSD
 and NWell), and on one with the Metal1 shape of the kit's two-cut Via1 drawn
 over a single Via1 where it leaves the Metal1 already there (Metal1 alone).
@@ -616,14 +618,15 @@ less than 0.01% failures in 11 years at 105 C.
   reading too, and it is not judged.
 - The kit gives no RMS, peak or bidirectional limit. Each direction's
   average current of a signal or clock wire is judged against the DC
-  limit, RMS against 5 K of self-heating (1.01 mA on one Via1 cut, 2.65 mA on
-  a 0.2 um Metal2 wire), and peak against 5 K of adiabatic heating in one
-  edge. The DC limit read as an RMS limit is reported beside it.
+  limit, RMS against 5 K of self-heating (1.01 mA on one Via1 cut, 1.30 mA
+  on two, 2.65 mA on a 0.2 um Metal2 wire), and peak against 5 K of
+  adiabatic heating in one edge. The DC limit read as an RMS limit is
+  reported beside it.
 - Grid currents are the sign-off IR run's, scaled by 1.13 to the fast
   corner's functional current (34.72 mA in the base), the highest over three
   corners and scan shift.
 
-.. list-table:: Worst ratio to the limit (run r23)
+.. list-table:: Worst ratio to the limit (run r23, clock vias and wires run r24)
    :header-rows: 1
 
    * - Item
@@ -638,17 +641,24 @@ less than 0.01% failures in 11 years at 105 C.
      - 0.16
      - 0.16
      - 0.16
-   * - Clock wires and vias (Via1 at a buf_16 trunk driver, RMS)
-     - 0.98
-     - 0.98
-     - 0.98
+   * - Clock vias (two Via1 cuts at a buf_16 trunk driver, RMS)
+     - 0.76
+     - 0.76
+     - 0.76
+   * - Clock wires (Metal5 near the same driver, RMS)
+     - 0.39
+     - 0.39
+     - 0.39
    * - Data and scan wires and vias
      - 0.73
      - 0.70
      - 0.75
 
-The clock trunks' RMS current is the binding figure, with 2% to spare.
-Read against the DC limit it would be 4.95, on 187 trunks and 364 leaves.
+Every clock via takes a second cut wherever one of the kit's two-cut vias
+fits the rules, after each revision's last routing. A single Via1 cut
+under the same trunk driver read 0.98. The vias left single are nearly all
+at the flops' clock pins, where the current is one pin's. Read against the
+DC limit the clock vias would be up to 4.95, on 150 trunks and 346 leaves.
 A chip team that holds RMS to the DC limit must widen the clock wires near
 the drivers to about 1 um and give their vias five cuts.
 

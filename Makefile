@@ -197,7 +197,7 @@ signoff: gds picture views check-floorplan check-floorplan-bad check-clock sim-c
   eco-room-bad eco-equivalence eco-equivalence-bad eco-patch-equivalence eco-gds check-frozen eco-sim-checks views-eco \
   eco-metal-patch-equivalence eco-metal-bad eco-metal-gds eco-metal-diff-bad eco-metal-si-check eco-metal-si-hold-bad \
   eco-metal-frozen-bad check-frozen-metal eco-metal-sim-checks views-eco-metal mask-diff mask-diff-bad density \
-  views-sim-checks views-scan-bad
+  views-sim-checks views-scan-bad clock-vias-bad
 	@mkdir -p build/signoff && rm -f $(RELIABILITY_FAILED)
 	signoff run $(CONFIG) $(SIGNOFF_ARGS) --out build/signoff/full
 	$(call reliability_checks,$(TOP))

@@ -251,10 +251,10 @@ Records of the runs that decided something are beside this table.
    * - r24
      - fa1586a
      - two-cut clock vias after each revision's last routing; sign-off of the three revisions
-     - +0.852 / +0.830 / METAL_SETUP (base / ECO / metal-only, func, slow)
+     - +0.852 / +0.830 / +0.714 (base / ECO / metal-only, func, slow)
      - 0
-     - +0.095 / +0.096 / METAL_HOLD (fast)
+     - +0.095 / +0.096 / +0.092 (fast)
      - 0
      - 0
-     - worst clock via 0.76 of its RMS bound (0.98 before); power 36.84 / 36.89 / METAL_POWER mW
+     - worst clock via 0.76 of its RMS bound (0.98 before); power 36.84 / 36.89 / 36.94 mW
      - r24-clock-vias.rst

@@ -167,15 +167,16 @@ figures are main's runs of the same configurations, which match release 1.3
      - 0.39
    * - Metal-only ECO
      - 0.98
-     - METAL_TRUNK
+     - 0.76
      - 0.87
-     - METAL_LEAF
+     - 0.68
      - 0.39
 
 The worst trunk is ``clknet_5_23__f__00448_`` and the worst leaf
 ``clknet_leaf_0_clk_core`` in every revision. The wire figures are the worst
-wire near a clock driver, taken from the same judgement as the report's
-worst via.
+wire near a clock driver in the same run folders, judged as the EM check
+judges them and read apart from the vias, which its report does not yet
+print.
 
 .. list-table:: Sign-off figures, before / after
    :header-rows: 1
@@ -196,10 +197,17 @@ worst via.
      - 36.89 / 36.89
      - every check but the record passes (below)
    * - Metal-only ECO
-     - +0.640 / METAL_SETUP
-     - +0.096 / METAL_HOLD
-     - 36.93 / METAL_POWER
-     - METAL_VERDICT
+     - +0.640 / +0.714
+     - +0.096 / +0.092
+     - 36.93 / 36.94
+     - SIGNOFF PASS, 32 checks
+
+The base's figures are unchanged to the last digit that the sign-off
+records, and its clock power is 8.42 mW before and after. The metal-only
+revision's setup moved from +0.640 to +0.714 ns and its hold from +0.096 to
++0.092 ns, with the same 37 bank buffers from its crosstalk rounds, which
+ran at 4 threads. Its power of 36.94 mW leaves 0.06 mW to the 37.0 mW
+limit.
 
 The placement ECO's sign-off fails only its record check: the sign-off
 counts 302 cells added or moved against the 295 recorded in r23 (within
@@ -279,7 +287,7 @@ Checks
   kept 108 Via1 vias single for leaving Metal1.
 - The kit's full DRC deck, with the extra rules, ran once on the base's
   GDS (``signoff run signoff/mandevilla_lqm_drc_extra.toml --only drc``,
-  build/signoff/drc_extra): DRC_RESULT.
+  build/signoff/drc_extra): 862 rules, no marker, in 1,312 s.
 
 Not done: ``make crosstalk`` and ``make eco-metal-si-check`` on the new
 layouts, ``make eco-metal-bad``, ``make eco-metal-diff-bad`` and

@@ -249,7 +249,7 @@ Records of the runs that decided something are beside this table.
      - 767,941 / 770,697 / 767,941; power 36.84 / 36.89 / 36.93 mW
      - r23-release-1.3.rst
    * - r24
-     - fa1586a
+     - fa1586a, f3fba41
      - two-cut clock vias after each revision's last routing; sign-off of the three revisions
      - +0.852 / +0.830 / +0.714 (base / ECO / metal-only, func, slow)
      - 0

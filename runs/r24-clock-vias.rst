@@ -53,9 +53,10 @@ pins and the base's own Metal1.
 Results
 -------
 
-The figures are from commit fa1586a, built from main's build at commit
-d97436b with THREADS=4 (the ECO stages at 4 threads against 8 in r23), in
-build/ of that worktree. The "before" runs are main's, in its own build
+The base and placement ECO figures are from commit fa1586a and the
+metal-only revision's from commit f3fba41, whose via stage gave the base
+the same layout again. Both were built from main's build at commit d97436b
+with THREADS=4 (the ECO stages at 4 threads against 8 in r23). The "before" runs are main's, in its own build
 folder.
 
 .. list-table:: Clock vias of the base (build/vias/reports/clock_vias.rpt)

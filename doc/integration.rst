@@ -59,7 +59,7 @@ Masks of the metal-only revision
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make mask-diff`` compares the base GDS with the metal-only revision's,
-layer by layer (run r24, on the revision with its crosstalk rounds and
+layer by layer (run r25, on the revision with its crosstalk rounds and
 its two-cut clock vias). Only these layers differ, so only their masks are
 cut again:
 
@@ -626,7 +626,7 @@ less than 0.01% failures in 11 years at 105 C.
   corner's functional current (34.72 mA in the base), the highest over three
   corners and scan shift.
 
-.. list-table:: Worst ratio to the limit (run r23, clock vias and wires run r24)
+.. list-table:: Worst ratio to the limit (run r23, clock vias and wires run r25)
    :header-rows: 1
 
    * - Item

@@ -259,12 +259,12 @@ Records of the runs that decided something are beside this table.
      - leakage 48.31 / 10.48 / 23.25 uW (base, slow / typ / fast); 8 chains, 6,513 / 6,514 / 6,514 flops
      - r24-views.rst
    * - r25
-     - d7b15ce, 9183cf6 (checks), d97436b (layouts)
-     - mask check with Metal1 as a base layer; EM report with clock vias and wires apart
-     - metal-only masks differ on Via1 to Metal5 only; worst clock via 0.98, worst clock wire 0.39
-     - -
-     - -
-     - -
-     - -
-     - layouts of r23
-     - r25-mask-rule-clock-vias.rst
+     - d7b15ce, 9183cf6 (checks), fa1586a, f3fba41 (via stage), on a ``make signoff`` build of d97436b
+     - Metal1 in the mask rule; EM report with clock vias and wires apart; two-cut clock vias after each revision's last routing
+     - +0.852 / +0.830 / +0.714 (base / ECO / metal-only, func, slow)
+     - 0
+     - +0.095 / +0.096 / +0.092 (fast)
+     - 0
+     - 0
+     - worst clock via 0.76 of its RMS bound (0.98 before), worst clock wire 0.39; power 36.84 / 36.89 / 36.94 mW
+     - r25-clock-vias.rst

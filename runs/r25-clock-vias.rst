@@ -1,4 +1,4 @@
-r24: two-cut vias on the clock network
+r25: two-cut vias on the clock network
 ======================================
 
 No via of the clock network had two cuts. The worst clock via was the
@@ -53,9 +53,10 @@ pins and the base's own Metal1.
 Results
 -------
 
-The figures are from commit fa1586a, built from main's build at commit
-d97436b with THREADS=4 (the ECO stages at 4 threads against 8 in r23), in
-build/ of that worktree. The "before" runs are main's, in its own build
+The base and placement ECO figures are from commit fa1586a and the
+metal-only revision's from commit f3fba41, whose via stage gave the base
+the same layout again. Both were built from main's build at commit d97436b
+with THREADS=4 (the ECO stages at 4 threads against 8 in r23). The "before" runs are main's, in its own build
 folder.
 
 .. list-table:: Clock vias of the base (build/vias/reports/clock_vias.rpt)
@@ -167,15 +168,16 @@ figures are main's runs of the same configurations, which match release 1.3
      - 0.39
    * - Metal-only ECO
      - 0.98
-     - METAL_TRUNK
+     - 0.76
      - 0.87
-     - METAL_LEAF
+     - 0.68
      - 0.39
 
 The worst trunk is ``clknet_5_23__f__00448_`` and the worst leaf
 ``clknet_leaf_0_clk_core`` in every revision. The wire figures are the worst
-wire near a clock driver, taken from the same judgement as the report's
-worst via.
+wire near a clock driver in the same run folders, judged as the EM check
+judges them and read apart from the vias, which its report does not yet
+print.
 
 .. list-table:: Sign-off figures, before / after
    :header-rows: 1
@@ -196,10 +198,17 @@ worst via.
      - 36.89 / 36.89
      - every check but the record passes (below)
    * - Metal-only ECO
-     - +0.640 / METAL_SETUP
-     - +0.096 / METAL_HOLD
-     - 36.93 / METAL_POWER
-     - METAL_VERDICT
+     - +0.640 / +0.714
+     - +0.096 / +0.092
+     - 36.93 / 36.94
+     - SIGNOFF PASS, 32 checks
+
+The base's figures are unchanged to the last digit that the sign-off
+records, and its clock power is 8.42 mW before and after. The metal-only
+revision's setup moved from +0.640 to +0.714 ns and its hold from +0.096 to
++0.092 ns, with the same 37 bank buffers from its crosstalk rounds, which
+ran at 4 threads. Its power of 36.94 mW leaves 0.06 mW to the 37.0 mW
+limit.
 
 The placement ECO's sign-off fails only its record check: the sign-off
 counts 302 cells added or moved against the 295 recorded in r23 (within
@@ -279,10 +288,99 @@ Checks
   kept 108 Via1 vias single for leaving Metal1.
 - The kit's full DRC deck, with the extra rules, ran once on the base's
   GDS (``signoff run signoff/mandevilla_lqm_drc_extra.toml --only drc``,
-  build/signoff/drc_extra): DRC_RESULT.
+  build/signoff/drc_extra): 862 rules, no marker, in 1,312 s.
 
 Not done: ``make crosstalk`` and ``make eco-metal-si-check`` on the new
 layouts, ``make eco-metal-bad``, ``make eco-metal-diff-bad`` and
 ``make eco-metal-si-hold-bad``, the views and their correlation, and the
 whole ``make signoff``. No wider wire or larger array
 was needed, since two cuts leave every clock via at or below 0.76.
+
+The mask rule and the EM report
+-------------------------------
+The checks ran on the layouts of release 1.3, rebuilt by ``make signoff``
+from commit d97436b (build folders ``build/finish``, ``build/eco_metal/finish``
+and ``build/signoff/full``, ``eco`` and ``eco_metal``). The mask check is
+that of commit d7b15ce and the EM check that of commit 9183cf6.
+
+Mask rule
+~~~~~~~~~
+
+``make mask-diff`` let any metal or via layer differ, Metal1 and the
+TopMetal layers included, while the integration notes say that only Via1 to
+Metal5 change. Metal1 is now a base layer, and so are TopVia1, TopMetal1,
+TopVia2 and TopMetal2. The metal-only revision passes the stricter rule with
+the same eight layers as in run r23::
+
+    mask-diff: 8 layers differ (Metal2.drawing 10/0, Via1.drawing 19/0, Via2.drawing 29/0, Metal3.drawing 30/0,
+      Via3.drawing 49/0, Metal4.drawing 50/0, Via4.drawing 66/0, Metal5.drawing 67/0), none outside Via1 to Metal5
+
+The revision holds 2,323,088 Metal1 shapes against the base's 2,322,757.
+The 331 more are the enclosures of its added Via1 cuts, and the XOR of the
+flat Metal1 is empty, so every one lies inside Metal1 that the base already
+has.
+
+``make mask-diff-bad`` now also runs ``mask-diff-metal1-bad``. It draws the
+Metal1 shape of the kit's two-cut Via1 (``Via1_DC1B``) over the lowest-left
+single Via1 of the top cell whose Metal1 it leaves, and passes only when
+Metal1 is the one layer that fails::
+
+    mask-diff: added the Metal1 shape of Via1_DC1B on the VIA_Via1_XY at (10.560, 20.580), 0.0325 um2 of it
+      outside the Metal1 there, into build/mask_diff/bad/metal1_pad.gds
+    mask-diff: FAIL base layer Metal1.drawing 8/0 differs by 1 shape
+    mask-diff-metal1-bad: the Metal1 change was caught
+
+The moved cell of the older case now fails on Metal1 as well::
+
+    mask-diff: FAIL base layer Activ.drawing 1/0 differs by 4 shapes
+    mask-diff: FAIL base layer Metal1.drawing 8/0 differs by 17 shapes
+    mask-diff: FAIL base layer Metal1.pin 8/2 differs by 7 shapes
+    mask-diff-bad: the moved cell was caught
+
+Each XOR took about 60 s in 4 threads.
+
+Clock vias and wires
+~~~~~~~~~~~~~~~~~~~~
+
+The EM report named only each net's worst element, so the clock vias hid the
+clock wires. It now lists the ten worst clock vias and the ten worst clock
+wires near their drivers, each with its layer, cuts or width, mode, the
+binding reading's current and its bound, and ends with one line for each.
+The verdicts, bounds and the nets table did not change, and ``make em-bad``
+passed as before. All three revisions gave the same lines::
+
+    em_wires: worst clock via clknet_5_23__f__00448_ (clock trunk, sg13g2_buf_16) Via1 1 cut, func,
+      I_rms 0.990 mA against 1.011 mA, ratio 0.98
+    em_wires: worst clock wire clknet_5_23__f__00448_ (clock trunk, sg13g2_buf_16) Metal5 0.20 um, func,
+      I_rms 0.990 mA against 2.539 mA, ratio 0.39
+
+.. list-table:: Worst clock elements near a driver, all three revisions
+   :header-rows: 1
+
+   * - Kind
+     - Via
+     - Wire
+   * - clock trunk
+     - 0.98, Via1 1 cut (``clknet_5_23__f__00448_``)
+     - 0.39, Metal5 0.20 um (the same net)
+   * - clock leaf
+     - 0.87, Via1 1 cut (``clknet_leaf_0_clk_core``)
+     - 0.34, Metal4 0.20 um (the same net)
+
+To see that the cut count follows the layout, a copy of the base's
+``final.def`` with the driver's ``Via1_YY`` on ``clknet_5_23__f__00448_``
+replaced by ``Via1_DC1B`` was judged by hand with the base's timing tables.
+That net's worst via became its single Via4 cut at 0.94 (0.990 mA against
+1.050 mA), and the worst clock via of the block became
+``clknet_3_3_0__00448_`` (Via1, 1 cut) at 0.95. The two-cut Via1 itself
+reads 0.76 (0.990 mA against 1.299 mA). A second cut on Via1 alone
+therefore takes that net from 0.98 to 0.94 only, because its single Via4
+cut near the driver comes next.
+
+Not checked
+~~~~~~~~~~~
+
+- Two single-cut vias side by side at a driver are read as two elements,
+  each carrying the whole current, not as one via of two cuts.
+- Before the via stage, the hand trial above was the only two-cut case
+  judged.

@@ -38,16 +38,19 @@ $(VIEWS_DB): $(VIEWS_DEF)
 	@test -s $@
 
 # NETLIST AND PARASITICS
-# One session writes the netlist and the SPEF of every corner. A single SPEF
-# left by an earlier version of these rules is removed, so that no nominal
-# extraction is handed off beside the corners.
-$(eval $(call content_stamp,views_$(VIEWS_TAG)netlist,$(VIEWS_DB) $(TECH_LEF) flow/views.tcl,VIEWS_FROM=$(VIEWS_FROM) CAP_SCALES=$(VIEWS_CAP_SCALES)))
+# The router's session writes the netlist and a DEF with the same net names, and
+# the open tool extracts that DEF once, as the sign-off does, for every corner's
+# SPEF. A single SPEF left by an earlier version of these rules is removed, so
+# that no nominal extraction is handed off beside the corners.
+$(eval $(call content_stamp,views_$(VIEWS_TAG)netlist,$(VIEWS_DB) flow/views.tcl flow/views_sdc.py flow/views_sdc_extract.tcl,VIEWS_FROM=$(VIEWS_FROM) CAP_SCALES=$(VIEWS_CAP_SCALES)))
 $(VIEWS_DIR)/$(TOP).v: $(STAMPS)/views_$(VIEWS_TAG)netlist.sha
 	@mkdir -p $(VIEWS_REPORTS)
 	rm -f $(VIEWS_DIR)/$(TOP).spef $(VIEWS_REPORTS)/check_spef.txt $(VIEWS_REPORTS)/check_spef.log
-	VIEW=netlist IN_DB=$(VIEWS_DB) TECH_LEF=$(TECH_LEF) OUT_NETLIST=$@ \
-	  OUT_SPEFS="$(foreach corner,$(VIEWS_CORNERS),$(corner) $(VIEWS_DIR)/$(TOP)_$(corner).spef)" CAP_SCALES="$(VIEWS_CAP_SCALES)" \
+	VIEW=netlist IN_DB=$(VIEWS_DB) OUT_NETLIST=$@ OUT_DEF=$(VIEWS_REPORTS)/netlist.def \
 	  $(LAYOUT) flow/views.tcl > $(VIEWS_REPORTS)/netlist.log 2>&1 || { tail -20 $(VIEWS_REPORTS)/netlist.log; exit 1; }
+	$(PYTHON) flow/views_sdc.py spef --def $(VIEWS_REPORTS)/netlist.def --out $(VIEWS_DIR) --work $(VIEWS_REPORTS)/spef \
+	  --tool "$(VIEWS_SDC_TOOL)" --jobs $(THREADS) $(foreach corner,$(VIEWS_CORNERS),--scale $(corner)=$(VIEWS_CAP_SCALE_$(corner))) \
+	  > $(VIEWS_REPORTS)/spef.log 2>&1 || { tail -20 $(VIEWS_REPORTS)/spef.log; exit 1; }
 
 $(VIEWS_SPEFS): $(VIEWS_DIR)/$(TOP).v
 	@test -s $@

@@ -56,12 +56,11 @@ if {$view eq "lef"} {
   write_abstract_lef -bloat_occupied_layers $::env(OUT_LEF)
 }
 
-# NETLIST AND PARASITICS
-# Extraction follows the sign-off's: the kit's rules, and the cut resistances of
-# the kit's technology LEF in place of the database's, which hold the router's
-# 2 ohm for Via1 to Via4 (a tenth of the LEF's 20). The one extraction is then
-# written once for each corner, with the capacitance unit scaled as the
-# sign-off scales it.
+# NETLIST AND LAYOUT FOR EXTRACTION
+# The netlist and a DEF with the same net names are written here. The open tool
+# extracts that DEF as the sign-off extracts its layout (flow/views.mk), because
+# the router's own extraction takes the two cuts of a clock via in parallel,
+# where the sign-off's takes the via's resistance as one cut.
 if {$view eq "netlist"} {
   rename_port_lookalikes $block
   set fillers {}
@@ -71,59 +70,7 @@ if {$view eq "netlist"} {
     }
   }
   write_verilog -remove_cells $fillers $::env(OUT_NETLIST)
-
-  set lef [open $::env(TECH_LEF)]
-  set layer ""
-  set cuts {}
-  while {[gets $lef line] >= 0} {
-    if {[regexp {^LAYER\s+(\S+)} $line -> layer]} {
-      set type ""
-    } elseif {[regexp {^END\s+(\S+)} $line -> name] && $name eq $layer} {
-      set layer ""
-    } elseif {$layer ne ""} {
-      regexp {^\s+TYPE\s+(\w+)} $line -> type
-      if {$type eq "CUT" && [regexp {^\s+RESISTANCE\s+([\d.]+)} $line -> ohms]} {
-        dict set cuts $layer $ohms
-      }
-    }
-  }
-  close $lef
-  foreach layer [[ord::get_db_tech] getLayers] {
-    if {[$layer getType] ne "CUT"} {
-      continue
-    }
-    if {![dict exists $cuts [$layer getName]]} {
-      error "views: $::env(TECH_LEF) gives no resistance for [$layer getName]"
-    }
-    $layer setResistance [dict get $cuts [$layer getName]]
-  }
-  puts "views: cut resistances $cuts"
-
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-  set nominal $::env(OUT_NETLIST).spef
-  write_spef $nominal
-
-  dict for {corner file} $::env(OUT_SPEFS) {
-    set scale [dict get $::env(CAP_SCALES) $corner]
-    set in [open $nominal]
-    set out [open $file w]
-    while {[gets $in line] >= 0} {
-      if {[regexp {^\*C_UNIT\s+(\S+)\s+(\S+)} $line -> unit prefix]} {
-        break
-      }
-      puts $out $line
-    }
-    if {[eof $in] || $unit != 1} {
-      error "views: $nominal has no *C_UNIT 1 line to scale"
-    }
-    puts $out "*C_UNIT $scale $prefix"
-    fcopy $in $out
-    close $in
-    close $out
-    puts "views: wrote $file with C_UNIT $scale $prefix"
-  }
-  file delete $nominal
+  write_def $::env(OUT_DEF)
 }
 
 # TIMING MODEL

@@ -315,6 +315,21 @@ def scaled_spef(nominal, out, scale):
             target.write(block)
 
 
+def spef(arguments):
+    """The views' SPEF of every corner, from one extraction of the layout as the sign-off extracts it."""
+    arguments.work.mkdir(parents=True, exist_ok=True)
+    nominal = arguments.work / "nominal.spef"
+    run_session(arguments.tool, Path(__file__).with_name("views_sdc_extract.tcl"), arguments.work / "extract.log",
+                {"DEF": str(need(arguments.layout)), "LEFS": " ".join(str(file) for file in lefs()),
+                 "OUT_SPEF": str(nominal), "THREADS": str(arguments.jobs)})
+    for item in arguments.scale:
+        corner, scale = item.split("=")
+        out = arguments.out / f"{TOP}_{corner}.spef"
+        scaled_spef(nominal, out, scale)
+        print(f"views_sdc: wrote {out} with C_UNIT {scale}")
+    return 0
+
+
 def write(arguments):
     work = arguments.work
     work.mkdir(parents=True, exist_ok=True)
@@ -610,13 +625,21 @@ def main():
     check_parser.add_argument("--corners", default="slow typ fast")
     check_parser.add_argument("--delivered", action="append", default=[], metavar="MODE_CORNER=FILE")
 
+    spef_parser = subcommands.add_parser("spef")
+    spef_parser.add_argument("--def", dest="layout", required=True, type=Path)
+    spef_parser.add_argument("--out", required=True, type=Path)
+    spef_parser.add_argument("--work", required=True, type=Path)
+    spef_parser.add_argument("--tool", required=True)
+    spef_parser.add_argument("--jobs", type=int, default=4)
+    spef_parser.add_argument("--scale", action="append", required=True, metavar="CORNER=FACTOR")
+
     paths_parser = subcommands.add_parser("paths")
     paths_parser.add_argument("--views", required=True, type=Path)
     paths_parser.add_argument("--report", required=True, type=Path)
 
     arguments = parser.parse_args()
     try:
-        return {"write": write, "check": check, "paths": paths}[arguments.command](arguments)
+        return {"write": write, "spef": spef, "check": check, "paths": paths}[arguments.command](arguments)
     except Refused as error:
         print(f"views_sdc: {error}")
         return 1

@@ -360,11 +360,18 @@ not committed.
 How they are made
 ~~~~~~~~~~~~~~~~~
 
-- The netlist session extracts once with the kit's rules and the technology
-  LEF's cut resistances (20 ohm on Via1 to Via4, where the database holds the
-  router's 2 ohm), and writes that extraction once for each corner with the
-  capacitance unit scaled as the sign-off scales it: 1.12 at slow, 1.0 at
-  typical and 0.88 at fast.
+- The netlist session writes the netlist and a DEF with the same net names,
+  and the open tool extracts that DEF once, as the sign-off extracts its
+  layout: the same LEF files, the kit's rules and 20 ohm a via on Via1 to
+  Via4. The extraction is written once for each corner with the capacitance
+  unit scaled as the sign-off scales it: 1.12 at slow, 1.0 at typical and
+  0.88 at fast. The router's own extraction, used up to release 1.3, takes
+  the two cuts of a clock via in parallel where the sign-off takes the via
+  as one cut, and left the fast model's clk_core insertion 23 ps short of
+  the signed-off timing once the clock vias had two cuts (run r26). The
+  delivered SPEF is therefore pessimistic on the two-cut vias, as the
+  sign-off is (780 ohm against 610 ohm on the trunk
+  ``clknet_5_23__f__00448_``).
 - Each timing model is written in a session of its own, with only that
   corner's Liberty files, the database, that corner's SPEF and
   ``constraints/mandevilla_lqm_views.sdc``. A fast model written from a

@@ -53,7 +53,8 @@ $(foreach run,$(EM_WIRES_RUNS),$(eval $(call em_wires_revision,$(word 1,$(subst 
 # All runs take the base's timing tables. A copy of the base run folder without the workload's
 # activity must be refused, and so must one whose slow SPEF lacks clk_core's capacitance. With
 # EM_LIMIT_SCALE at 1.05 times the base's worst ratio every net must pass, and at the worst
-# clock net's ratio divided by 1.05 that clock net must be refused.
+# clock net's ratio divided by 1.05 that clock net must be refused at 1.05 within the rounding
+# of the table's ratio (four places).
 EM_WIRES_BAD     := $(EM_WIRES_DIR)/wires_bad
 EM_WIRES_BAD_RUN := $(EM_WIRES_BAD)/run
 EM_WIRES_BASE    := build/signoff/full
@@ -90,6 +91,7 @@ em-wires-bad:
 	status=0; EM_LIMIT_SCALE=$$low $(call em_wires_judge,$(EM_WIRES_BASE),mandevilla_lqm,$(EM_WIRES_BAD)/scale_low.txt,$(EM_WIRES_BAD)) \
 	  > $(EM_WIRES_BAD)/scale_low.log 2>&1 || status=$$?; \
 	if [ $$status -ne 1 ] || ! grep -q '^em_wires: FAIL ' $(EM_WIRES_BAD)/scale_low.log \
-	  || ! grep -qxF "em_wires: worst clock net $$1 ratio 1.0500" $(EM_WIRES_BAD)/scale_low.log; then \
+	  || ! awk -v net="$$1" '$$1 == "em_wires:" && $$2 == "worst" && $$4 == "net" && $$5 == net && $$7 > 1.049 && $$7 < 1.051 { found = 1 } \
+	    END { exit !found }' $(EM_WIRES_BAD)/scale_low.log; then \
 	  tail -5 $(EM_WIRES_BAD)/scale_low.log; echo "em-wires-bad: $$1 was not refused at EM_LIMIT_SCALE $$low (exit $$status)"; exit 1; fi; \
 	echo "em-wires-bad: all nets passed at EM_LIMIT_SCALE $$high, and $$1 was refused at $$low"

@@ -272,7 +272,7 @@ Hand-off review
      - The RMS bound of a via adds the heating of the wires it joins to the cut's own, so the worst trunk (``clknet_5_23__f__00448_``, 0.990 mA RMS against 1.011 mA on one Via1 cut) reads about 0.76 with two cuts and 0.63 with four, and a target of 0.60 could not be met by a clean stage.
      - high
      - The target for the worst clock via is 0.80. A wider wire at the driver or a larger array is allowed where two cuts leave a via above it, and a missed target is listed like a rule violation.
-     - ``make em`` on the three revisions, vias and wires apart, run r25
+     - ``make em`` on the three revisions, vias and wires apart, runs r25 and r26
    * - REL-12
      - The views' models and SPEF use the kit's Liberty and their own extraction, and the sign-off an earlier Liberty copy about 0.8% apart at slow, so a session on the delivered files misses 1 ps on ``dfe_atten`` (2.356 ns) with a correct SDC. The helper also picks its reference register per corner, so one SDC cannot serve every corner.
      - high
@@ -282,7 +282,7 @@ Hand-off review
      - The placement ECO's stage clears and routes again every net whose pins changed, the ECO clock leaf among them, so a via stage on the base alone leaves that leaf single-cut. In the metal-only revision a two-cut via's Metal1 can reach past the flop's clock pin.
      - medium
      - The via stage runs in each revision after its last routing and before its finishing. In the metal-only revision it takes only vias whose Metal1 lies inside the pins and the base's own Metal1.
-     - The via counts of the ECO clock leaf, ``make clock-vias-bad`` and ``make mask-diff``, run r25
+     - The via counts of the ECO clock leaf, ``make clock-vias-bad`` and ``make mask-diff``, runs r25 and r26
    * - REL-14
      - The correlation compares the models with the signed-off timing, so reset arcs copied from that timing would agree by construction, and the margin quoted for the chip (1.75 ns) was not the arcs' optimism (1.43 ns in run r19 at the constraints' drivers, 1.92 ns at the slowest clock transition).
      - medium

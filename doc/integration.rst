@@ -37,17 +37,17 @@ can be placed in the same slot of the chip floorplan.
    * - Metal-only ECO (``step2_en``)
      - the same as the placement ECO, from the same patched RTL
      - the base's spare cells, joined by changes to metal and vias alone
-       (375 gates, 9 buffers and one flop for the patch, and 37 bank
+       (375 gates, 9 buffers and one flop for the patch, and 36 bank
        buffers from its crosstalk rounds)
      - ``make views-eco-metal``, in ``build/eco_metal/views``
 
 Take the base revision until the operator has approved the step-of-two
 rule. If the approval comes before the chip's base layers are released,
 either ECO revision can be taken, and the placement ECO is the better one:
-it has more setup margin (+0.820 ns against +0.640 ns, the metal-only
+it has more setup margin (+0.830 ns against +0.714 ns, the metal-only
 revision's worst path being its guard loop) and meets the crosstalk bounds,
-which the metal-only revision's guard loop misses by 2.2 ns at the slow
-corner (Reliability; run r23). It needs every mask again. If the approval comes after the
+which the metal-only revision's guard loop misses by 1.8 ns at the slow
+corner (Reliability; run r26). It needs every mask again. If the approval comes after the
 base layers are released, only the metal-only revision can be taken,
 because it reuses every base mask, and its crosstalk figure is open. Both instances
 should take the same revision, so that software sees the same register map
@@ -268,11 +268,11 @@ must come out of the chip's own share of the supply budget.
 The feed points are listed under ``[power]`` in the sign-off configuration.
 ``flow/power_sources.py`` writes them from the routed DEF, and must be run
 again when the grid or the outline changes. At the 180 um pitch there are
-198 VDD points and 165 VSS points. In run r23 (release 1.3) the static drop
+198 VDD points and 165 VSS points. In run r26 (release 1.4) the static drop
 inside the block was 2.50 mV (0.21%) on VSS, the worse rail, in all three
-revisions, at 36.84 mW (base), 36.89 mW (placement ECO) and 36.93 mW
-(metal-only ECO) on the workload at the typical corner, the same as in run
-r20 to within 0.01 mW. Release 1.2 drew 36.79, 36.85 and
+revisions, at 36.84 mW (base), 36.89 mW (placement ECO) and 36.94 mW
+(metal-only ECO) on the workload at the typical corner. Release 1.3 drew
+36.84, 36.89 and 36.93 mW, release 1.2 36.79, 36.85 and
 36.88 mW, release 1.1 36.50 mW and 36.55 mW, and release 1.0, with a clock
 tree of buf_8 and buf_16 alone, 39.44 mW and 39.49 mW.
 
@@ -283,7 +283,8 @@ toggles every register output and input every other cycle of the 25 MHz
 shift clock. Its typical functional figures lie 1.2% above the sign-off's
 own. The leakage is the timing models' figure, over every instance with the
 timer's default activity, and the workload's leakage lies within 0.7% of
-it. The figures are from run r24.
+it. The figures are from run r26. The specification's 37.0 mW is judged
+on the sign-off's own power figure, given above.
 
 .. list-table:: Power of the base / placement ECO / metal-only ECO
    :header-rows: 1
@@ -294,16 +295,16 @@ it. The figures are from run r24.
      - Leakage (uW)
    * - slow
      - 30.95 / 31.00 / 31.03
-     - 29.05 / 29.13 / 29.13
+     - 29.05 / 29.13 / 29.14
      - 48.31 / 48.48 / 48.41
    * - typ
      - 37.27 / 37.33 / 37.37
-     - 35.37 / 35.45 / 35.45
+     - 35.37 / 35.46 / 35.46
      - 10.48 / 10.51 / 10.48
    * - fast
      - 45.83 / 45.90 / 45.95
      - 44.27 / 44.38 / 44.37
-     - 23.25 / 23.33 / 23.27
+     - 23.25 / 23.34 / 23.27
 
 Hand-off views
 --------------
@@ -586,8 +587,7 @@ timing (``make views-correlate``). Each reads what the sign-off of that
 revision wrote and fails when a file is missing. Their reports are in
 ``build/reports/em``, ``build/reports/crosstalk`` and
 ``build/reports/views-correlate``, one file a revision. The figures below are
-from run r23; the base and the placement ECO are the layouts of run r20,
-rebuilt byte for byte, and gave the same figures there.
+from run r26 unless a table names another run.
 
 Electromigration
 ~~~~~~~~~~~~~~~~
@@ -633,7 +633,7 @@ less than 0.01% failures in 11 years at 105 C.
   corner's functional current (34.72 mA in the base), the highest over three
   corners and scan shift.
 
-.. list-table:: Worst ratio to the limit (run r23, clock vias and wires run r25)
+.. list-table:: Worst ratio to the limit (run r26)
    :header-rows: 1
 
    * - Item
@@ -658,8 +658,8 @@ less than 0.01% failures in 11 years at 105 C.
      - 0.39
    * - Data and scan wires and vias
      - 0.73
-     - 0.70
-     - 0.75
+     - 0.68
+     - 0.76
 
 Every clock via takes a second cut wherever one of the kit's two-cut vias
 fits the rules, after each revision's last routing. A single Via1 cut
@@ -724,7 +724,7 @@ clock the other, in one session a mode and corner, with the sign-off's
 constraints, OCV and uncertainty. Every coupling is kept. No neighbour is
 listed as quiet, because the guard table may be written during traffic.
 
-.. list-table:: Worst slack under the bounds, ns (sign-off / bound, run r23)
+.. list-table:: Worst slack under the bounds, ns (sign-off / bound, run r26)
    :header-rows: 1
 
    * - Check
@@ -733,20 +733,20 @@ listed as quiet, because the guard table may be written during traffic.
      - Metal-only ECO
    * - Setup, func slow
      - +0.852 / +0.320
-     - +0.820 / +0.285
-     - +0.640 / -2.223 (open)
+     - +0.830 / +0.287
+     - +0.714 / -1.829 (open)
    * - Setup, func typical and fast
      - +2.645 / +2.404, +2.920 / +2.773
-     - +2.645 / +2.363, +2.920 / +2.773
-     - +2.645 / +1.653, +2.920 / +2.774
+     - +2.645 / +2.403, +2.920 / +2.773
+     - +2.640 / +1.928, +2.916 / +2.769
    * - Setup, shift slow
      - +2.088 / +1.059
-     - +2.083 / +0.793
-     - +2.087 / +0.779
+     - +2.074 / +0.853
+     - +2.083 / +0.856
    * - Hold, slow / typical / fast
      - +0.178 / +0.108 / +0.074
-     - +0.179 / +0.109 / +0.072
-     - +0.118 / +0.071 / +0.042
+     - +0.185 / +0.111 / +0.072
+     - +0.106 / +0.060 / +0.035
 
 The base and the placement ECO meet every bound after the flow's crosstalk
 repair, which extracts the routed layout with its couplings, times it
@@ -756,11 +756,11 @@ metal-only revision may change metal only. Its stage repairs its own bounds
 in three rounds after the spare layout, by joining bank buffers into long
 patch nets, giving a patch cell a stronger spare of its function where the
 bank holds one, and adding bank delay cells where the hold bound fails. On
-release 1.3's base it joined 37 buf_2 and took the guard loop from -3.39 ns
-to -2.40 ns under the stage's own bound; the bank holds no stronger spares,
-and no hold bound failed. The loop, through the guard bank's size-1 gates,
-stays 2.2 ns short of the setup bound at the slow corner on 22 endpoints
-(run r23). Wider spacing does not fit the guard region's routing and a
+release 1.4's base it joined 36 buf_2 (33, 3 and none in its three
+rounds); the bank holds no stronger spares, and no hold bound failed. The
+loop, through the guard bank's size-1 gates, stays 1.8 ns short of the
+setup bound at the slow corner on 22 endpoints (run r26; 2.2 ns in release
+1.3). Wider spacing does not fit the guard region's routing and a
 coupling-aware spare assignment gained at most 0.5 ns (run r18), and guard
 banks with drive-2 and drive-4 spares left 0.71 to 1.17 ns on a placement
 of their own and changed the base before the clock tree (run r22). It is

@@ -268,3 +268,13 @@ Records of the runs that decided something are beside this table.
      - 0
      - worst clock via 0.76 of its RMS bound (0.98 before), worst clock wire 0.39; power 36.84 / 36.89 / 36.94 mW
      - r25-clock-vias.rst
+   * - r26
+     - 8343d18 (stopped), 29ab305 (clean checkout), 6d10213 (bad-input match)
+     - clean-checkout ``make signoff`` of three revisions with ``--record``; release runs of 1.4
+     - +0.852 / +0.830 / +0.714 (base / ECO / metal-only, func, slow); metal-only crosstalk setup bound -1.829
+     - 0
+     - +0.095 / +0.096 / +0.092 (fast)
+     - 0
+     - 0
+     - 767,941 / 770,724 / 767,941; power 36.84 / 36.89 / 36.94 mW; worst clock via 0.76
+     - r26-release-1.4.rst

@@ -18,20 +18,20 @@ mandevilla_lqm,wire_length_um,2.6549e+06
 mandevilla_lqm-eco,bench_cycles,41194
 mandevilla_lqm-eco,bench_guard_latency_cycles,6
 mandevilla_lqm-eco,bench_pass_cycles,9170
-mandevilla_lqm-eco,cell_area_um2,770697
+mandevilla_lqm-eco,cell_area_um2,770724
 mandevilla_lqm-eco,core_area_um2,1.97603e+06
 mandevilla_lqm-eco,die_area_um2,2.04161e+06
-mandevilla_lqm-eco,eco_cells_added_or_moved,295
+mandevilla_lqm-eco,eco_cells_added_or_moved,302
 mandevilla_lqm-eco,excepted_endpoints,4562
 mandevilla_lqm-eco,exceptions,16
-mandevilla_lqm-eco,hold_slack_ns,0.095566
+mandevilla_lqm-eco,hold_slack_ns,0.095564
 mandevilla_lqm-eco,max_delays_ns,7.272
 mandevilla_lqm-eco,period_ns,7.272
-mandevilla_lqm-eco,power_mw,36.8936
-mandevilla_lqm-eco,setup_slack_ns,0.820419
+mandevilla_lqm-eco,power_mw,36.8932
+mandevilla_lqm-eco,setup_slack_ns,0.829989
 mandevilla_lqm-eco,synth_cells,34016
 mandevilla_lqm-eco,timed_endpoints,31069
-mandevilla_lqm-eco,wire_length_um,2.67169e+06
+mandevilla_lqm-eco,wire_length_um,2.67203e+06
 mandevilla_lqm-eco-metal,bench_cycles,41194
 mandevilla_lqm-eco-metal,bench_guard_latency_cycles,6
 mandevilla_lqm-eco-metal,bench_pass_cycles,9170
@@ -40,12 +40,12 @@ mandevilla_lqm-eco-metal,core_area_um2,1.97603e+06
 mandevilla_lqm-eco-metal,die_area_um2,2.04161e+06
 mandevilla_lqm-eco-metal,excepted_endpoints,4562
 mandevilla_lqm-eco-metal,exceptions,16
-mandevilla_lqm-eco-metal,hold_slack_ns,0.095554
+mandevilla_lqm-eco-metal,hold_slack_ns,0.091581
 mandevilla_lqm-eco-metal,max_delays_ns,7.272
 mandevilla_lqm-eco-metal,metal_only_cell_changes,0
 mandevilla_lqm-eco-metal,period_ns,7.272
-mandevilla_lqm-eco-metal,power_mw,36.9324
-mandevilla_lqm-eco-metal,setup_slack_ns,0.63956
+mandevilla_lqm-eco-metal,power_mw,36.9353
+mandevilla_lqm-eco-metal,setup_slack_ns,0.713919
 mandevilla_lqm-eco-metal,synth_cells,34016
 mandevilla_lqm-eco-metal,timed_endpoints,31069
-mandevilla_lqm-eco-metal,wire_length_um,2.69196e+06
+mandevilla_lqm-eco-metal,wire_length_um,2.69292e+06

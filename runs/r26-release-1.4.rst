@@ -155,6 +155,16 @@ revisions agree within 0.4 ps):
 Release runs
 ------------
 
-``signoff run --release`` on the three configurations, from the release
-commit on the build of this run, is recorded with the release.
+From commit 711a0ac, whose flow is that of 29ab305 with the bad-input match
+of 6d10213, on the build of this run, ``signoff run --release`` gave, each
+into a folder of its own:
+
+- base: SIGNOFF PASS, 30 checks, lock and record passing; setup +0.852 ns,
+  hold +0.095 ns, 36.84 mW;
+- placement ECO: SIGNOFF PASS, 32 checks; 302 cells added or moved;
+- metal-only ECO: SIGNOFF PASS, 32 checks; setup +0.714 ns, hold
+  +0.092 ns, 36.94 mW.
+
+The metal-only crosstalk bound stays open and listed; it is the project's
+own analysis and is not part of the sign-off's verdict.
 

@@ -42,6 +42,7 @@ FORCE:
 
 # SYNTHESIS
 SYNTH_DIR     := build/synth
+EQUIV_DIR     := build/equivalence
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 
 $(eval $(call content_stamp,synth,$(RTL_FILES) tools/synth.tcl tools/tools.mk $(FUNC_SDC),TOP=$(TOP) LANES=$(LANES)))
@@ -57,7 +58,7 @@ $(SYNTH_NETLIST): $(STAMPS)/synth.sha
 synth: $(SYNTH_NETLIST)
 
 equivalence: $(SYNTH_NETLIST)
-	RTL_FILES="$(RTL_FILES)" $(EQUIVALENCE) rtl $(SYNTH_NETLIST) $(SYNTH_DIR)/stages build/equivalence/synth
+	RTL_FILES="$(RTL_FILES)" $(EQUIVALENCE) rtl $(SYNTH_NETLIST) $(SYNTH_DIR)/stages $(EQUIV_DIR)/synth
 
 # FLOORPLAN AND PLACEMENT
 # Each script reads its inputs and names its outputs through the environment. Layouts pass
@@ -66,7 +67,10 @@ equivalence: $(SYNTH_NETLIST)
 FLOOR_DIR := build/floorplan
 PLACE_DIR := build/place
 
-LAYOUT_ENV = NETLIST=$(SYNTH_NETLIST) SDC=$(FUNC_SDC) RESERVE_SDC=$(RESERVE_SDC) LANES=$(LANES) THREADS=$(THREADS)
+# OUTLINE is empty for the base and its ECO revisions and "compact" for the derivative
+# (flow/compact.mk), whose settings the floorplan and spare stages take from flow/outline.tcl.
+OUTLINE ?=
+LAYOUT_ENV = NETLIST=$(SYNTH_NETLIST) SDC=$(FUNC_SDC) RESERVE_SDC=$(RESERVE_SDC) LANES=$(LANES) THREADS=$(THREADS) OUTLINE=$(OUTLINE)
 
 # $(call layout_stage,SCRIPT,INPUT_BASE,OUTPUT_BASE)
 define layout_stage
@@ -75,7 +79,7 @@ define layout_stage
 	  $(LAYOUT) $(1) > $(3).log 2>&1 || { tail -30 $(3).log; exit 1; }
 endef
 
-$(eval $(call content_stamp,floorplan,$(SYNTH_NETLIST) flow/floorplan.tcl flow/spare_mix.tcl $(FUNC_SDC) tools/tools.mk,LANES=$(LANES) THREADS=$(THREADS)))
+$(eval $(call content_stamp,floorplan,$(SYNTH_NETLIST) flow/floorplan.tcl flow/spare_mix.tcl flow/outline.tcl $(FUNC_SDC) tools/tools.mk,LANES=$(LANES) THREADS=$(THREADS) OUTLINE=$(OUTLINE)))
 $(FLOOR_DIR)/1_floorplan.def: $(STAMPS)/floorplan.sha
 	$(call layout_stage,flow/floorplan.tcl,,$(FLOOR_DIR)/1_floorplan)
 
@@ -98,7 +102,7 @@ $(PLACE_DIR)/5_scan_stitch.def: $(STAMPS)/scan_stitch.sha
 # SPARE CELLS
 # The spare fabric is added to the stitched placement. Its flops are tied and
 # join no chain.
-$(eval $(call content_stamp,spares,$(PLACE_DIR)/5_scan_stitch.def flow/spares.tcl flow/spare_mix.tcl $(FUNC_SDC) tools/tools.mk,THREADS=$(THREADS)))
+$(eval $(call content_stamp,spares,$(PLACE_DIR)/5_scan_stitch.def flow/spares.tcl flow/spare_mix.tcl flow/outline.tcl $(FUNC_SDC) tools/tools.mk,THREADS=$(THREADS) OUTLINE=$(OUTLINE)))
 $(PLACE_DIR)/6_spares.def: $(STAMPS)/spares.sha
 	$(call layout_stage,flow/spares.tcl,$(PLACE_DIR)/5_scan_stitch,$(PLACE_DIR)/6_spares)
 	grep -h '^spares: ' $(PLACE_DIR)/6_spares.log
@@ -116,7 +120,7 @@ floorplan: $(FLOOR_DIR)/3_pdn.def
 place: $(PLACED_DEF) $(PLACED_NETLIST)
 
 check-floorplan: $(PLACED_DEF) $(SYNTH_NETLIST)
-	IN_DEF=$(PLACED_DEF) NETLIST=$(SYNTH_NETLIST) SDC=$(FUNC_SDC) LANES=$(LANES) REPORT_DIR=$(PLACE_DIR)/reports \
+	IN_DEF=$(PLACED_DEF) NETLIST=$(SYNTH_NETLIST) SDC=$(FUNC_SDC) LANES=$(LANES) REPORT_DIR=$(PLACE_DIR)/reports OUTLINE=$(OUTLINE) \
 	  $(PYTHON) flow/check_floorplan.py
 
 # The bad input is the placed DEF with the first spare flop renamed, so it is
@@ -125,7 +129,7 @@ check-floorplan-bad: $(PLACED_DEF) $(SYNTH_NETLIST)
 	@mkdir -p $(PLACE_DIR)/bad
 	flop=$$(grep -o -m1 -E 'spare_[A-Za-z0-9_]*_sdfrbpq_1' $(PLACED_DEF)); test -n "$$flop" || { echo "check-floorplan-bad: no spare flop"; exit 1; }; \
 	  sed "s/\b$$flop\b/u_lost_flop/g" $(PLACED_DEF) > $(PLACE_DIR)/bad/renamed_spare.def
-	@status=0; IN_DEF=$(PLACE_DIR)/bad/renamed_spare.def NETLIST=$(SYNTH_NETLIST) SDC=$(FUNC_SDC) LANES=$(LANES) \
+	@status=0; IN_DEF=$(PLACE_DIR)/bad/renamed_spare.def NETLIST=$(SYNTH_NETLIST) SDC=$(FUNC_SDC) LANES=$(LANES) OUTLINE=$(OUTLINE) \
 	  REPORT_DIR=$(PLACE_DIR)/bad $(PYTHON) flow/check_floorplan.py > $(PLACE_DIR)/bad/check_floorplan.txt 2>&1 || status=$$?; \
 	if [ $$status -eq 0 ] || ! grep -q 'flops in no chain, first u_lost_flop' $(PLACE_DIR)/bad/check_floorplan.txt; then \
 	  cat $(PLACE_DIR)/bad/check_floorplan.txt; echo "check-floorplan-bad: the renamed spare flop was not caught (exit $$status)"; exit 1; fi; \
@@ -134,7 +138,7 @@ check-floorplan-bad: $(PLACED_DEF) $(SYNTH_NETLIST)
 # The placed netlist is proved against the RTL in two steps: the synthesized netlist against
 # the RTL, then the placed netlist against the synthesized one with registers paired by name.
 equivalence-place: equivalence $(PLACED_NETLIST)
-	$(EQUIVALENCE) netlist $(SYNTH_NETLIST) $(PLACED_NETLIST) build/equivalence/place
+	$(EQUIVALENCE) netlist $(SYNTH_NETLIST) $(PLACED_NETLIST) $(EQUIV_DIR)/place
 
 # SIMULATION CHECKS
 # Scan shift through every chain of the placed netlist, and four-state runs of the RTL and of
@@ -186,8 +190,10 @@ model-test:
 bench:
 	signoff run $(CONFIG) --only lock,design,bench --out build/signoff/bench
 
+EARLY_DIR ?= build/signoff/early
+
 early: $(PLACED_DEF)
-	signoff run $(CONFIG) --early $(PLACED_DEF) --out build/signoff/early
+	signoff run $(CONFIG) --early $(PLACED_DEF) --out $(EARLY_DIR)
 
 # WHOLE SIGN-OFF
 # Builds the three revisions from the RTL to the GDS and the hand-off views, runs the project's
@@ -248,3 +254,4 @@ include flow/em.mk
 include flow/crosstalk.mk
 include flow/views_correlate.mk
 include flow/views_sdc.mk
+include flow/compact.mk

@@ -13,11 +13,15 @@ ECO_RTL_FILES := $(patsubst rtl/%,$(ECO_RTL_DIR)/%,$(RTL_FILES))
 
 # PATCHED RTL
 # With no fuzz a hunk whose context has moved fails instead of landing on a neighbouring line.
+# A make that runs on the patched copy itself (the timing trial, the compact derivative) has
+# no rule to remake it.
+ifneq ($(filter rtl/%,$(RTL_FILES)),)
 $(ECO_RTL_FILES) &: $(RTL_FILES) $(ECO_PATCH)
 	rm -rf $(ECO_RTL_DIR)
 	mkdir -p $(ECO_RTL_DIR)
 	cp $(RTL_FILES) $(ECO_RTL_DIR)/
 	patch --directory=$(ECO_RTL_DIR) --strip=2 --fuzz=0 --batch --no-backup-if-mismatch < $(ECO_PATCH)
+endif
 
 eco-rtl: $(ECO_RTL_FILES)
 

@@ -25,10 +25,10 @@ ECO_METAL_FINISH_DIR    := $(ECO_METAL_DIR)/finish
 ECO_METAL_FINAL_DEF     := $(ECO_METAL_FINISH_DIR)/8_finish.def
 ECO_METAL_FINAL_GDS     := $(ECO_METAL_FINISH_DIR)/$(TOP).gds
 ECO_METAL_BAD_DIR       := $(ECO_METAL_DIR)/bad
-ECO_METAL_SCRIPTS       := eco/metal_eco.tcl eco/metal_procs.tcl eco/spare_assign.py eco/layout_diff.py $(ECO_METAL_SPARE_MIX)
+ECO_METAL_SCRIPTS       := eco/metal_eco.tcl eco/metal_procs.tcl eco/spare_assign.py eco/layout_diff.py $(ECO_METAL_SPARE_MIX) flow/outline.tcl
 ECO_METAL_SI_DIR        := $(ECO_METAL_DIR)/si
 ECO_METAL_SI_BASE       := $(ECO_METAL_SI_DIR)/9_si
-ECO_METAL_SI_SCRIPTS    := eco/metal_si.tcl eco/metal_procs.tcl eco/layout_diff.py $(ECO_METAL_SPARE_MIX)
+ECO_METAL_SI_SCRIPTS    := eco/metal_si.tcl eco/metal_procs.tcl eco/layout_diff.py $(ECO_METAL_SPARE_MIX) flow/outline.tcl
 ECO_METAL_VIAS_BASE     := $(ECO_METAL_DIR)/vias/9_vias
 
 BASE_STAMPS := $(STAMPS)

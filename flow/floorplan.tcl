@@ -47,6 +47,32 @@ set unit_density 0.60
 set min_region_width 50.0
 set corridor_rows 6
 set pin_layer Metal4
+set lane_density $band_density
+set ssb_rows 0                       ;# compact only: the SSB region's height in rows
+
+# COMPACT DERIVATIVE
+# The derivative's outline is 60% utilization, not 52%, and 68 um less tall.
+# Its banks keep the base's corridors, which the global route sized, but
+# stand in narrower channels with shallower fences: each channel keeps the
+# pin halo, a fence of five rows (about 0.6 full with the cells that the
+# stages adopt, as the base's six rows are 0.5 full) and 25 um for the bank's
+# wires to turn toward the corridors. That gives back 43 um of the 68. The
+# lost height still falls on the logic below the columns, so the SSB unit no
+# longer fits a south strip shared with the guard. It stands taller at the
+# east, under the profile band, and the lanes rise in the middle span, which
+# has room up to the bridge. Region densities are set for about 66% after
+# the tree and repairs (the base's regions ended at 0.61 from 0.60).
+source [file join [file dirname [info script]] outline.tcl]
+if {$outline eq "compact"} {
+  set utilization 0.60
+  set channel 50.0
+  set bank_fence_rows 5
+  set guard_density 0.55
+  set band_density 0.64
+  set unit_density 0.64
+  set lane_density 0.60
+  set ssb_rows 45
+}
 
 # Flops become scan flops after the floorplan, so the outline is sized with
 # the scan versions already in place.
@@ -111,6 +137,12 @@ foreach inst [$block getInsts] {
 # kept and the utilization it gives is checked against the target instead.
 set rows 263
 set sites 4141
+# The derivative's outline is fixed by its locked die goal (1,773,600 um2): the
+# base's rule at 0.60 on the site grid, rounded down to stay below the goal.
+if {$outline eq "compact"} {
+  set rows 245
+  set sites 3852
+}
 set core_height [expr {$rows * $row_height}]
 set core_width [expr {$sites * $site_width}]
 set sized_area [expr {($std_area + $sram_area) / $utilization}]
@@ -645,60 +677,126 @@ proc region_height {unit width density} {
   snap_up [expr {[dict get $::unit_area $unit] / $density / $width}] $::row_height
 }
 
-set west_height [region_height refbuf_lane0 [expr {$west_ux - $x0}] $band_density]
-set east_height [region_height profile [expr {$x1 - $east_lx}] $band_density]
-set band_ly [expr {$logic_top - $corridor - max($west_height, $east_height)}]
-add_region refbuf_lane0 INCLUSIVE [list $x0 $band_ly $west_ux [expr {$band_ly + $west_height}]] \
-  [dict get $members refbuf_lane0]
-add_region profile INCLUSIVE [list $east_lx $band_ly $x1 [expr {$band_ly + $east_height}]] [dict get $members profile]
+if {$outline eq "base"} {
+  set west_height [region_height refbuf_lane0 [expr {$west_ux - $x0}] $band_density]
+  set east_height [region_height profile [expr {$x1 - $east_lx}] $band_density]
+  set band_ly [expr {$logic_top - $corridor - max($west_height, $east_height)}]
+  add_region refbuf_lane0 INCLUSIVE [list $x0 $band_ly $west_ux [expr {$band_ly + $west_height}]] \
+    [dict get $members refbuf_lane0]
+  add_region profile INCLUSIVE [list $east_lx $band_ly $x1 [expr {$band_ly + $east_height}]] [dict get $members profile]
 
-set lane_area 0.0
-for {set lane 1} {$lane < $lanes} {incr lane} {
-  set lane_area [expr {$lane_area + [dict get $unit_area lane$lane]}]
-}
-set lane_uy [expr {$band_ly + [snap_up [expr {$lane_area / $band_density / ($east_lx - $west_ux)}] $row_height]}]
-set lx $west_ux
-for {set lane 1} {$lane < $lanes} {incr lane} {
-  set ux [snap [expr {$lx + [dict get $unit_area lane$lane] / $lane_area * ($east_lx - $west_ux)}] $site_width $x0]
-  if {$lane == $lanes - 1} {
-    set ux $east_lx
+  set lane_area 0.0
+  for {set lane 1} {$lane < $lanes} {incr lane} {
+    set lane_area [expr {$lane_area + [dict get $unit_area lane$lane]}]
   }
-  add_region lane$lane INCLUSIVE [list $lx $band_ly $ux $lane_uy] [dict get $members lane$lane]
-  set lx $ux
-}
+  set lane_uy [expr {$band_ly + [snap_up [expr {$lane_area / $band_density / ($east_lx - $west_ux)}] $row_height]}]
+  set lx $west_ux
+  for {set lane 1} {$lane < $lanes} {incr lane} {
+    set ux [snap [expr {$lx + [dict get $unit_area lane$lane] / $lane_area * ($east_lx - $west_ux)}] $site_width $x0]
+    if {$lane == $lanes - 1} {
+      set ux $east_lx
+    }
+    add_region lane$lane INCLUSIVE [list $lx $band_ly $ux $lane_uy] [dict get $members lane$lane]
+    set lx $ux
+  }
 
-set strip_ly [expr {$y0 + $south_depth + $corridor}]
-set strip_uy [expr {$band_ly - $corridor}]
-set strip_height [expr {$strip_uy - $strip_ly}]
-# The guard region also holds the spare bank of the pending step-of-two change,
-# which the spare stage adds after placement. Its area, tie cells included, is
-# reserved here at the same density, so the room for the placement ECO stays.
-# The spare stage fails if the bank outgrows the reserve.
-source [file join [file dirname [info script]] spare_mix.tcl]
-set bank_area $spare_bank_reserve
-puts [format "floorplan: guard spare bank %.0f um2 reserved" $bank_area]
-set guard_area [expr {([dict get $unit_area guard] + $bank_area) / $guard_density}]
-set guard_width [expr {[dict get $pin_x dfe_tap_valid] + $south_pitch / 2.0 - $x0}]
-set guard_height [snap_up [expr {$guard_area / $guard_width}] $row_height]
-if {$guard_height > $strip_height} {
-  set guard_height [snap_down $strip_height $row_height]
+  set strip_ly [expr {$y0 + $south_depth + $corridor}]
+  set strip_uy [expr {$band_ly - $corridor}]
+  set strip_height [expr {$strip_uy - $strip_ly}]
+  # The guard region also holds the spare bank of the pending step-of-two change,
+  # which the spare stage adds after placement. Its area, tie cells included, is
+  # reserved here at the same density, so the room for the placement ECO stays.
+  # The spare stage fails if the bank outgrows the reserve.
+  source [file join [file dirname [info script]] spare_mix.tcl]
+  set bank_area $spare_bank_reserve
+  puts [format "floorplan: guard spare bank %.0f um2 reserved" $bank_area]
+  set guard_area [expr {([dict get $unit_area guard] + $bank_area) / $guard_density}]
+  set guard_width [expr {[dict get $pin_x dfe_tap_valid] + $south_pitch / 2.0 - $x0}]
+  set guard_height [snap_up [expr {$guard_area / $guard_width}] $row_height]
+  if {$guard_height > $strip_height} {
+    set guard_height [snap_down $strip_height $row_height]
+    set guard_width [snap_up [expr {$guard_area / $guard_height}] $site_width]
+  }
+  set guard_box [list $x0 $strip_ly [expr {$x0 + $guard_width}] [expr {$strip_ly + $guard_height}]]
+  add_region guard EXCLUSIVE $guard_box [dict get $members guard]
+  puts [format "floorplan: guard region density %.1f%%" \
+    [expr {100.0 * [dict get $unit_area guard] / ($guard_width * $guard_height)}]]
+
+  set sss_lx [dict get $pin_x {dfe_sss_i[0]}]
+  set sss_ux [dict get $pin_x dfe_sss_first]
+  set free_lx [expr {[lindex $guard_box 2] + $min_region_width}]
+  set ssb_width [snap_up [expr {[dict get $unit_area ssb] / $unit_density / $strip_height}] $site_width]
+  if {$ssb_width > $x1 - $free_lx} {
+    error "floorplan: the SSB unit needs $ssb_width um of the strip, and [expr {$x1 - $free_lx}] um are free"
+  }
+  set ssb_lx [snap [expr {($sss_lx + $sss_ux - $ssb_width) / 2.0}] $site_width $x0]
+  set ssb_lx [expr {max($free_lx, min($ssb_lx, $x1 - $ssb_width))}]
+  add_region ssb INCLUSIVE [list $ssb_lx $strip_ly [expr {$ssb_lx + $ssb_width}] $strip_uy] [dict get $members ssb]
+} else {
+  # The reference band sits under the west column up to the corridor below its
+  # lowest fence, and the guard takes the strip below it by the tap pins.
+  set west_height [region_height refbuf_lane0 [expr {$west_ux - $x0}] $band_density]
+  set west_ly [expr {$logic_top - $corridor - $west_height}]
+  add_region refbuf_lane0 INCLUSIVE [list $x0 $west_ly $west_ux [expr {$west_ly + $west_height}]] \
+    [dict get $members refbuf_lane0]
+
+  set strip_ly [expr {$y0 + $south_depth + $corridor}]
+  source [file join [file dirname [info script]] spare_mix.tcl]
+  set bank_area $spare_bank_reserve
+  puts [format "floorplan: guard spares %.0f um2 reserved" $bank_area]
+  set guard_area [expr {([dict get $unit_area guard] + $bank_area) / $guard_density}]
+  set guard_height [snap_down [expr {$west_ly - $corridor - $strip_ly}] $row_height]
   set guard_width [snap_up [expr {$guard_area / $guard_height}] $site_width]
-}
-set guard_box [list $x0 $strip_ly [expr {$x0 + $guard_width}] [expr {$strip_ly + $guard_height}]]
-add_region guard EXCLUSIVE $guard_box [dict get $members guard]
-puts [format "floorplan: guard region density %.1f%%" \
-  [expr {100.0 * [dict get $unit_area guard] / ($guard_width * $guard_height)}]]
+  set guard_box [list $x0 $strip_ly [expr {$x0 + $guard_width}] [expr {$strip_ly + $guard_height}]]
+  add_region guard EXCLUSIVE $guard_box [dict get $members guard]
+  puts [format "floorplan: guard region density %.1f%%" \
+    [expr {100.0 * [dict get $unit_area guard] / ($guard_width * $guard_height)}]]
 
-set sss_lx [dict get $pin_x {dfe_sss_i[0]}]
-set sss_ux [dict get $pin_x dfe_sss_first]
-set free_lx [expr {[lindex $guard_box 2] + $min_region_width}]
-set ssb_width [snap_up [expr {[dict get $unit_area ssb] / $unit_density / $strip_height}] $site_width]
-if {$ssb_width > $x1 - $free_lx} {
-  error "floorplan: the SSB unit needs $ssb_width um of the strip, and [expr {$x1 - $free_lx}] um are free"
+  # The SSB unit stands ssb_rows tall at the east, centred on its pins as far
+  # as the core edge allows, and the profile band sits on it.
+  set ssb_height [expr {$ssb_rows * $row_height}]
+  set ssb_width [snap_up [expr {[dict get $unit_area ssb] / $unit_density / $ssb_height}] $site_width]
+  set sss_lx [dict get $pin_x {dfe_sss_i[0]}]
+  set sss_ux [dict get $pin_x dfe_sss_first]
+  set ssb_lx [snap [expr {($sss_lx + $sss_ux - $ssb_width) / 2.0}] $site_width $x0]
+  set ssb_lx [expr {min($ssb_lx, $x1 - $ssb_width)}]
+  if {$ssb_lx < [lindex $guard_box 2] + $min_region_width} {
+    error "floorplan: the SSB region reaches the guard region"
+  }
+  set ssb_uy [expr {$strip_ly + $ssb_height}]
+  add_region ssb INCLUSIVE [list $ssb_lx $strip_ly [expr {$ssb_lx + $ssb_width}] $ssb_uy] [dict get $members ssb]
+
+  set east_height [region_height profile [expr {$x1 - $east_lx}] $band_density]
+  set east_ly [expr {$ssb_uy + $corridor}]
+  if {$east_ly + $east_height + $corridor > $logic_top} {
+    error "floorplan: the profile band reaches the lowest profile fence"
+  }
+  add_region profile INCLUSIVE [list $east_lx $east_ly $x1 [expr {$east_ly + $east_height}]] [dict get $members profile]
+
+  # The lanes fill the middle span from above whichever south region reaches
+  # into it.
+  set band_ly $west_ly
+  if {[lindex $guard_box 2] > $west_ux} {
+    set band_ly [expr {max($band_ly, [lindex $guard_box 3] + $corridor)}]
+  }
+  if {$ssb_lx < $east_lx} {
+    set band_ly [expr {max($band_ly, $ssb_uy + $corridor)}]
+  }
+  set lane_area 0.0
+  for {set lane 1} {$lane < $lanes} {incr lane} {
+    set lane_area [expr {$lane_area + [dict get $unit_area lane$lane]}]
+  }
+  set lane_uy [expr {$band_ly + [snap_up [expr {$lane_area / $lane_density / ($east_lx - $west_ux)}] $row_height]}]
+  set lx $west_ux
+  for {set lane 1} {$lane < $lanes} {incr lane} {
+    set ux [snap [expr {$lx + [dict get $unit_area lane$lane] / $lane_area * ($east_lx - $west_ux)}] $site_width $x0]
+    if {$lane == $lanes - 1} {
+      set ux $east_lx
+    }
+    add_region lane$lane INCLUSIVE [list $lx $band_ly $ux $lane_uy] [dict get $members lane$lane]
+    set lx $ux
+  }
 }
-set ssb_lx [snap [expr {($sss_lx + $sss_ux - $ssb_width) / 2.0}] $site_width $x0]
-set ssb_lx [expr {max($free_lx, min($ssb_lx, $x1 - $ssb_width))}]
-add_region ssb INCLUSIVE [list $ssb_lx $strip_ly [expr {$ssb_lx + $ssb_width}] $strip_uy] [dict get $members ssb]
 
 set cfg_lx [snap [dict get $pin_x clk_cfg] $site_width $x0]
 set cfg_ux [snap [dict get $pin_x {cfg_rdata[31]}] $site_width $x0]

@@ -51,3 +51,15 @@ set spare_leaf_flops 4
 set spare_bank_clusters {10 3}           ;# columns and rows over the loop registers
 set spare_bank_margin 80.0               ;# um beside the loop registers
 set spare_tie_fanout 8                   ;# Liberty fanout limit
+
+# COMPACT DERIVATIVE
+# The derivative's RTL already holds the step-of-two change, so the bank that
+# was sized for that change has no purpose there. Its guard region takes the
+# general clusters on their grid like every other unit region, and keeps the
+# leaf flops beside the backoff unit's control registers. The reserve covers
+# those flops, their tie and the clusters whose grid points fall in the region.
+source [file join [file dirname [info script]] outline.tcl]
+if {$outline eq "compact"} {
+  set spare_bank {}
+  set spare_bank_reserve 2000.0
+}

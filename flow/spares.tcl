@@ -210,41 +210,47 @@ if {$guard eq "NULL" || $guard_group eq "NULL"} {
   error "spares: no guard region"
 }
 set guard_box [lindex [$guard getBoundaries] 0]
-set loop_lx ""
-foreach inst [$block getInsts] {
-  set key [string map {\\ ""} [$inst getName]]
-  if {![regexp {^u_backoff\.(atten_state|group_select|env)\[} $key] || ![regexp {^sg13g2_s?df} [[$inst getMaster] getName]]} {
-    continue
+# The compact derivative has no bank (flow/spare_mix.tcl).
+set guard_bank [expr {[llength $spare_bank] > 0}]
+if {$guard_bank} {
+  set loop_lx ""
+  foreach inst [$block getInsts] {
+    set key [string map {\\ ""} [$inst getName]]
+    if {![regexp {^u_backoff\.(atten_state|group_select|env)\[} $key] || ![regexp {^sg13g2_s?df} [[$inst getMaster] getName]]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    if {$loop_lx eq ""} {
+      lassign [list $x $x] loop_lx loop_ux
+    }
+    set loop_lx [expr {min($loop_lx, $x)}]
+    set loop_ux [expr {max($loop_ux, $x)}]
   }
-  lassign [$inst getLocation] x y
   if {$loop_lx eq ""} {
-    lassign [list $x $x] loop_lx loop_ux
+    error "spares: no loop register of the backoff unit"
   }
-  set loop_lx [expr {min($loop_lx, $x)}]
-  set loop_ux [expr {max($loop_ux, $x)}]
-}
-if {$loop_lx eq ""} {
-  error "spares: no loop register of the backoff unit"
-}
-set margin [dbu $spare_bank_margin]
-set bank_lx [expr {max([$guard_box xMin], $loop_lx - $margin)}]
-set bank_ux [expr {min([$guard_box xMax], $loop_ux + $margin)}]
-set bank_ly [$guard_box yMin]
-set width [expr {$bank_ux - $bank_lx}]
-set height [expr {[$guard_box yMax] - $bank_ly}]
-puts [format "spares: guard bank over x %.1f to %.1f um, loop registers at %.1f to %.1f um" \
-  [um $bank_lx] [um $bank_ux] [um $loop_lx] [um $loop_ux]]
-lassign $spare_bank_clusters columns rows
-set hands [deal $spare_bank [expr {$columns * $rows}]]
-set index 0
-for {set row 0} {$row < $rows} {incr row} {
-  for {set column 0} {$column < $columns} {incr column} {
-    set x [expr {$bank_lx + int(($column + 0.5) * $width / $columns)}]
-    set y [expr {$bank_ly + int(($row + 0.5) * $height / $rows)}]
-    set y [expr {$bank_ly + (($y - $bank_ly) / $row_height) * $row_height}]
-    add_cluster guard $index [lindex $hands $index] $x $y $guard_group
-    incr index
+  set margin [dbu $spare_bank_margin]
+  set bank_lx [expr {max([$guard_box xMin], $loop_lx - $margin)}]
+  set bank_ux [expr {min([$guard_box xMax], $loop_ux + $margin)}]
+  set bank_ly [$guard_box yMin]
+  set width [expr {$bank_ux - $bank_lx}]
+  set height [expr {[$guard_box yMax] - $bank_ly}]
+  puts [format "spares: guard bank over x %.1f to %.1f um, loop registers at %.1f to %.1f um" \
+    [um $bank_lx] [um $bank_ux] [um $loop_lx] [um $loop_ux]]
+  lassign $spare_bank_clusters columns rows
+  set hands [deal $spare_bank [expr {$columns * $rows}]]
+  set index 0
+  for {set row 0} {$row < $rows} {incr row} {
+    for {set column 0} {$column < $columns} {incr column} {
+      set x [expr {$bank_lx + int(($column + 0.5) * $width / $columns)}]
+      set y [expr {$bank_ly + int(($row + 0.5) * $height / $rows)}]
+      set y [expr {$bank_ly + (($y - $bank_ly) / $row_height) * $row_height}]
+      add_cluster guard $index [lindex $hands $index] $x $y $guard_group
+      incr index
+    }
   }
+} else {
+  puts "spares: no guard bank"
 }
 
 # ECO LEAF FLOPS
@@ -277,8 +283,9 @@ puts [format "spares: %d leaf flops at (%.1f %.1f), the middle of %d control reg
 
 # GENERAL CLUSTERS
 # A grid point inside a bank fence puts its cluster in that fence, as members.
-# Points in the guard region (which has its bank), in a port fence, or on no
-# free row get no cluster.
+# Points in the guard region where it has its bank, in a port fence, or on no
+# free row get no cluster. Without a bank the guard region is taken as a unit
+# region.
 set cluster_masters {}
 foreach {name count} $spare_cluster {
   lappend cluster_masters {*}[lrepeat $count $name]
@@ -292,11 +299,11 @@ for {set y [expr {[$core yMin] + $pitch / 2}]} {$y < [$core yMax]} {incr y $pitc
     lassign $region region_name region_type region_box
     set group ""
     set zone core
-    if {$region_name eq "guard"} {
+    if {$region_name eq "guard" && $guard_bank} {
       dict incr skipped guard
       continue
     }
-    if {$region_type eq "EXCLUSIVE"} {
+    if {$region_type eq "EXCLUSIVE" && $region_name ne "guard"} {
       if {![regexp {_bank[0-9]+$} $region_name]} {
         dict incr skipped port_fence
         continue
@@ -402,7 +409,8 @@ dict for {name count} $by_master {
 }
 
 # GUARD ROOM
-# The floorplan reserved spare_bank_reserve in the guard region for the bank.
+# The floorplan reserved spare_bank_reserve in the guard region for the bank,
+# or for the derivative's spares there.
 set guard_area 0.0
 set bank_area 0.0
 foreach inst [$guard_group getInsts] {

@@ -24,14 +24,14 @@ PICTURE    ?= QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
 .PHONY: cts route finish gds picture clean-layout
 
 # The skew check reads the clock arrivals that the tree stage writes.
-$(eval $(call content_stamp,cts,$(PLACED_DEF) flow/cts.tcl flow/spare_check.tcl flow/spare_mix.tcl flow/bank_cells.tcl flow/clock_balance.tcl flow/check_skew.py $(FUNC_SDC) $(RESERVE_SDC) design.json $(LAYOUT_SETTINGS),))
+$(eval $(call content_stamp,cts,$(PLACED_DEF) flow/cts.tcl flow/spare_check.tcl flow/spare_mix.tcl flow/outline.tcl flow/bank_cells.tcl flow/clock_balance.tcl flow/check_skew.py $(FUNC_SDC) $(RESERVE_SDC) design.json $(LAYOUT_SETTINGS),))
 $(CTS_DEF): $(STAMPS)/cts.sha
 	$(call layout_stage,flow/cts.tcl,$(PLACED_BASE),$(CTS_DIR)/6_cts)
 	$(PYTHON) flow/check_skew.py $(CTS_DIR)/reports/cts_latency.tsv design.json > $(CTS_DIR)/reports/check_skew.txt \
 	  || { cat $(CTS_DIR)/reports/check_skew.txt; exit 1; }
 	tail -1 $(CTS_DIR)/reports/check_skew.txt
 
-$(eval $(call content_stamp,route,$(CTS_DEF) flow/route.tcl flow/spare_check.tcl flow/spare_mix.tcl flow/bank_cells.tcl $(FUNC_SDC) $(RESERVE_SDC) $(LAYOUT_SETTINGS),))
+$(eval $(call content_stamp,route,$(CTS_DEF) flow/route.tcl flow/spare_check.tcl flow/spare_mix.tcl flow/outline.tcl flow/bank_cells.tcl $(FUNC_SDC) $(RESERVE_SDC) $(LAYOUT_SETTINGS),))
 $(ROUTED_DEF): $(STAMPS)/route.sha
 	$(call layout_stage,flow/route.tcl,$(CTS_DIR)/6_cts,$(ROUTE_DIR)/7_route)
 
@@ -77,6 +77,7 @@ clean-layout:
 POWER_TABLE    ?= build/signoff/full/power/instances.tsv
 POWER_DEF      ?= $(CTS_DEF)
 POWER_ACTIVITY ?= build/signoff/full/activity/activity.tcl
+POWER_DIR      ?= build/power
 POWER_ESTIMATE ?= QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
 
 .PHONY: power-split power-estimate
@@ -85,7 +86,7 @@ power-split:
 	$(PYTHON) flow/power_split.py $(POWER_TABLE)
 
 power-estimate: $(POWER_DEF)
-	@mkdir -p build/power
-	IN_DEF=$(POWER_DEF) SDC=$(FUNC_SDC) ACTIVITY=$(POWER_ACTIVITY) OUT_TSV=build/power/estimate.tsv \
-	  $(POWER_ESTIMATE) flow/power_estimate.tcl > build/power/estimate.log 2>&1 || { tail -20 build/power/estimate.log; exit 1; }
-	$(PYTHON) flow/power_split.py build/power/estimate.tsv --label "estimate of $(POWER_DEF)"
+	@mkdir -p $(POWER_DIR)
+	IN_DEF=$(POWER_DEF) SDC=$(FUNC_SDC) ACTIVITY=$(POWER_ACTIVITY) OUT_TSV=$(POWER_DIR)/estimate.tsv \
+	  $(POWER_ESTIMATE) flow/power_estimate.tcl > $(POWER_DIR)/estimate.log 2>&1 || { tail -20 $(POWER_DIR)/estimate.log; exit 1; }
+	$(PYTHON) flow/power_split.py $(POWER_DIR)/estimate.tsv --label "estimate of $(POWER_DEF)"

@@ -1,4 +1,4 @@
-include = ["signoff/mandevilla_lqm.limits.toml", "signoff/mandevilla_lqm.common.toml"]
+include = ["signoff/mandevilla_lqm.limits.toml", "signoff/mandevilla_lqm.common.toml", "signoff/mandevilla_lqm.power.toml"]
 design = "design.json"
 
 [files]

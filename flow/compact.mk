@@ -1,0 +1,56 @@
+# COMPACT DERIVATIVE
+# mandevilla_lqm-compact is the patched RTL of the ECO revisions (the step-of-two change) in an
+# outline at 60% starting utilization, laid out from its own synthesis to GDS by the base's
+# stages with OUTLINE=compact. A make of its own runs those stages with every folder and stamp
+# under build/compact, so the base's stamps and outputs stay as they are.
+COMPACT_DIR    := build/compact
+COMPACT_CONFIG := signoff/$(TOP)_compact.toml
+COMPACT_NAME   := $(TOP)-compact
+
+COMPACT_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) OUTLINE=compact \
+  RTL_FILES="$(ECO_RTL_FILES)" CONFIG=$(COMPACT_CONFIG) STAMPS=$(COMPACT_DIR)/stamps \
+  SYNTH_DIR=$(COMPACT_DIR)/synth EQUIV_DIR=$(COMPACT_DIR)/equivalence FLOOR_DIR=$(COMPACT_DIR)/floorplan \
+  PLACE_DIR=$(COMPACT_DIR)/place CTS_DIR=$(COMPACT_DIR)/cts ROUTE_DIR=$(COMPACT_DIR)/route \
+  SI_DIR=$(COMPACT_DIR)/si VIAS_DIR=$(COMPACT_DIR)/vias FINISH_DIR=$(COMPACT_DIR)/finish \
+  CHECK_DIR=$(COMPACT_DIR)/checks VIEWS_DIR=$(COMPACT_DIR)/views EARLY_DIR=build/signoff/compact_early \
+  POWER_DIR=$(COMPACT_DIR)/power
+
+.PHONY: compact-place compact-cts compact-route compact-gds compact-check-floorplan compact-equivalence \
+  compact-early compact-power-estimate compact-picture-place equivalence-final
+
+# In the derivative's own make these name its folders.
+equivalence-final: $(FINAL_DEF) $(SYNTH_NETLIST)
+	$(EQUIVALENCE) netlist $(SYNTH_NETLIST) $(FINISH_DIR)/$(TOP).v $(EQUIV_DIR)/final
+
+compact-place: $(ECO_RTL_FILES)
+	$(COMPACT_MAKE) place
+
+compact-picture-place: $(ECO_RTL_FILES)
+	$(COMPACT_MAKE) picture-place
+
+compact-cts: $(ECO_RTL_FILES)
+	$(COMPACT_MAKE) cts
+
+compact-route: $(ECO_RTL_FILES)
+	$(COMPACT_MAKE) route
+
+compact-gds: $(ECO_RTL_FILES)
+	$(COMPACT_MAKE) gds picture
+
+compact-check-floorplan: $(ECO_RTL_FILES)
+	$(COMPACT_MAKE) check-floorplan check-floorplan-bad
+
+# The synthesis is proved complete against the patched RTL, the placed netlist against the
+# synthesis, and, once finished, the final netlist against the synthesis.
+compact-equivalence: $(ECO_RTL_FILES)
+	$(COMPACT_MAKE) equivalence-place
+
+compact-equivalence-final: $(ECO_RTL_FILES)
+	$(COMPACT_MAKE) equivalence-final
+
+compact-early: $(ECO_RTL_FILES)
+	$(COMPACT_MAKE) early
+
+# Power at the tree stage with the base sign-off's pin activities (flow/stages.mk).
+compact-power-estimate: $(ECO_RTL_FILES)
+	$(COMPACT_MAKE) power-estimate

@@ -258,3 +258,161 @@ proc size_drivers_to_mean {drivers clock corner tolerance slew_limit rounds mast
   }
   return $masters
 }
+
+# CHECKED GATE MOVES
+# The compact outline's lanes lie farther from early taps, and gates moved on the wire estimate
+# alone over 200 um or more sometimes came out later than before (0.49 ns after the mean, where
+# the unmoved branches were within 0.24 ns). Here the gates go in order of their offset, each
+# to a tap that no other gate took in this pass, and a move stands only if the gate's registers,
+# timed again on the new wires, come at least 20 ps nearer to the clock's mean.
+proc gate_register_pins {gate} {
+  set pins {}
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $nets] > 0} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set load [$iterm getInst]
+        if {[regexp {^sg13g2_buf_} [[$load getMaster] getName]]} {
+          lappend next [[$load findITerm X] getNet]
+        } elseif {[regexp {^sg13g2_s?df} [[$load getMaster] getName]]} {
+          lappend pins [get_pins [$load getName]/[[$iterm getMTerm] getName]]
+        }
+      }
+    }
+    set nets $next
+  }
+  return $pins
+}
+
+proc gate_offset {gate clock corner mean} {
+  set pins [gate_register_pins $gate]
+  if {[llength $pins] == 0} {
+    return 0.0
+  }
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [clock_rise_arrival $pin $clock $corner]}]
+  }
+  expr {$sum / [llength $pins] - $mean}
+}
+
+proc balance_gated_branches_checked {clock corner tolerance radius masters_left_out} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set offsets [clock_register_offsets $clock $corner $masters_left_out]
+  set mean [dict get $offsets mean]
+  set taps {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^clkbuf_} [$inst getName]] || [bank_of $inst] ne ""} {
+      continue
+    }
+    set net [[$inst findITerm X] getNet]
+    if {$net eq "NULL" || [clock_net_loads $net] >= $::cluster_size || [clock_gate_above $net] ne ""} {
+      continue
+    }
+    with_output_to_variable text {report_arrival -scene $corner -digits 4 [get_pins [$inst getName]/X]}
+    if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    lappend taps [list [$inst getName] $net [expr {($early + $late) / 2.0}] $x $y]
+  }
+
+  set order {}
+  dict for {gate entry} [dict get $offsets gates] {
+    lassign $entry gate_sum gate_count
+    set offset [expr {$gate_sum / $gate_count - $mean}]
+    if {abs($offset) > $tolerance} {
+      lappend order [list $gate $offset]
+    }
+  }
+  set order [lsort -real -decreasing -index 1 [lmap item $order {list [lindex $item 0] [expr {abs([lindex $item 1])}] [lindex $item 1]}]]
+
+  set used [dict create]
+  set old_nets {}
+  set moved 0
+  set refused 0
+  foreach item $order {
+    lassign $item gate size offset
+    set clock_iterm [$gate findITerm CLK]
+    set old_net [$clock_iterm getNet]
+    set target [expr {[clock_rise_arrival [get_pins [$gate getName]/CLK] $clock $corner] - $offset}]
+    lassign [$gate getLocation] gate_x gate_y
+    set best ""
+    set best_error $size
+    foreach tap $taps {
+      lassign $tap name net arrival x y
+      if {[dict exists $used $name] || $net eq $old_net || [clock_net_loads $net] >= $::cluster_size} {
+        continue
+      }
+      set distance [expr {double(abs($x - $gate_x) + abs($y - $gate_y)) / $dbu}]
+      if {$distance > $radius} {
+        continue
+      }
+      set error [expr {abs($arrival + 0.0002 * $distance - $target)}]
+      if {$error < $best_error - 0.02} {
+        set best $tap
+        set best_error $error
+      }
+    }
+    if {$best eq ""} {
+      continue
+    }
+    $clock_iterm disconnect
+    $clock_iterm connect [lindex $best 1]
+    estimate_parasitics -placement
+    set after [gate_offset $gate $clock $corner $mean]
+    if {abs($after) < $size - 0.02} {
+      dict set used [lindex $best 0] 1
+      lappend old_nets $old_net
+      incr moved
+    } else {
+      $clock_iterm disconnect
+      $clock_iterm connect $old_net
+      estimate_parasitics -placement
+      incr refused
+    }
+  }
+  set removed 0
+  set ::clock_balance_removed [dict create]
+  foreach net $old_nets {
+    incr removed [clock_remove_unloaded $net]
+  }
+  puts [format "clock_balance: %s %d gates moved to other taps, %d moves undone, %d tree buffers removed" \
+    $clock $moved $refused $removed]
+  return $moved
+}
+
+# Tree buffers behind each gate whose registers still lie more than tolerance from the clock's
+# mean, in the order of their depth. A gate that already hangs on the earliest tap near it can
+# only be brought in by its own branch.
+proc gated_tree_drivers {clock corner tolerance masters_left_out} {
+  set offsets [clock_register_offsets $clock $corner $masters_left_out]
+  set mean [dict get $offsets mean]
+  set drivers {}
+  dict for {gate entry} [dict get $offsets gates] {
+    lassign $entry gate_sum gate_count
+    if {abs($gate_sum / $gate_count - $mean) <= $tolerance} {
+      continue
+    }
+    set nets [list [[$gate findITerm GCLK] getNet]]
+    while {[llength $nets] > 0} {
+      set next {}
+      foreach net $nets {
+        foreach iterm [$net getITerms] {
+          set load [$iterm getInst]
+          if {[$iterm isInputSignal] && [regexp {^clkbuf_} [$load getName]]} {
+            lappend drivers $load
+            lappend next [[$load findITerm X] getNet]
+          }
+        }
+      }
+      set nets $next
+    }
+  }
+  return $drivers
+}

@@ -188,8 +188,25 @@ set feed_sizes [size_drivers_to_mean $feeds clk_core slow 0.1 0.2 3 $sram_master
 puts "cts: [llength $feeds] tree cells below the fences sized: $feed_sizes"
 
 # GATED BRANCHES
+# In the compact outline the gates of lane 4 found no ungated tap within 150 um
+# earlier than their own (0.93 ns, for targets of 0.58 and 0.70 ns), and their
+# registers stayed up to 0.35 ns late. The nearest early taps lay 278 and 356
+# um away, so the derivative searches 400 um, and each of its moves is timed
+# before it stands (flow/clock_balance.tcl).
+source [file join [file dirname [info script]] outline.tcl]
 report_gated_offsets clk_core slow $sram_masters
-balance_gated_branches clk_core slow 0.1 150 $sram_masters
+if {$outline eq "compact"} {
+  balance_gated_branches_checked clk_core slow 0.1 400 $sram_masters
+  # The delay line's gates (over 300 registers each) hang on the taps next to
+  # the clock pin and still came 0.29 ns late in one floorplan, so the
+  # branches of gates left off the mean are sized as the fence feeds are.
+  estimate_parasitics -placement
+  set gated_drivers [gated_tree_drivers clk_core slow 0.1 $sram_masters]
+  set gated_sizes [size_drivers_to_mean $gated_drivers clk_core slow 0.1 0.2 3 $sram_masters]
+  puts "cts: [llength $gated_drivers] tree cells behind gates off the mean sized: $gated_sizes"
+} else {
+  balance_gated_branches clk_core slow 0.1 150 $sram_masters
+}
 estimate_parasitics -placement
 report_gated_offsets clk_core slow $sram_masters
 report_gated_offsets clk_core fast $sram_masters

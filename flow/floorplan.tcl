@@ -48,30 +48,47 @@ set min_region_width 50.0
 set corridor_rows 6
 set pin_layer Metal4
 set lane_density $band_density
-set ssb_rows 0                       ;# compact only: the SSB region's height in rows
+set profile_density $band_density
+set foot_rows 0                      ;# free rows between the lowest fence and its bank
+set profile_corridor_extra 0.0       ;# um added to the profile column's inner corridor
+set profile_inset $sram_inset        ;# east core edge to the profile column
 
 # COMPACT DERIVATIVE
-# The derivative's outline is 60% utilization, not 52%, and 68 um less tall.
-# Its banks keep the base's corridors, which the global route sized, but
-# stand in narrower channels with shallower fences: each channel keeps the
-# pin halo, a fence of five rows (about 0.6 full with the cells that the
-# stages adopt, as the base's six rows are 0.5 full) and 25 um for the bank's
-# wires to turn toward the corridors. That gives back 43 um of the 68. The
-# lost height still falls on the logic below the columns, so the SSB unit no
-# longer fits a south strip shared with the guard. It stands taller at the
-# east, under the profile band, and the lanes rise in the middle span, which
-# has room up to the bridge. Region densities are set for about 66% after
-# the tree and repairs (the base's regions ended at 0.61 from 0.60).
+# The derivative's outline is sized at 60% utilization, not 52%, and is 68 um
+# less tall, so the logic outside the SRAM columns has 19% less room. The
+# settings below were found through fourteen trials to global route (run
+# r27), where the feet of the columns were the one place that overflowed.
+# - Channels of 50 um with fences of five rows give back 43 um of height. A
+#   fence ends about 0.6 full with the cells that the stages adopt, as the
+#   base's six rows end 0.5 full, and 25 um are left for the bank's wires.
+# - The global route's guides showed the profile column's corridors full
+#   beside the lowest bank (90 Metal2 and 177 Metal4 crossings for about 88
+#   and 175 tracks at 70 and 35 um). The inner corridors are 65 um at the
+#   reference column and 115 um at the profile column, and the profile
+#   column stands 45 um in from the east edge. Its inner edge then lies
+#   clear of a TopMetal1 strap, whose via stacks in the rows below the column
+#   cost a track on the gcells where the corridor's nets turn under it.
+# - The lowest fences stand one row lower, with that row kept free for the
+#   nets that turn under the bank.
+# - Regions near the feet are filled to 0.58 (reference band, lanes) or 0.60
+#   (profile), and the guard to 0.52, since its table overflowed by a track
+#   at 0.55 and 0.58. The SSB unit takes the east side under the profile
+#   band at 0.66, clear of the middle span, so the lanes reach down to the
+#   guard's corridor.
 source [file join [file dirname [info script]] outline.tcl]
 if {$outline eq "compact"} {
   set utilization 0.60
   set channel 50.0
   set bank_fence_rows 5
-  set guard_density 0.55
-  set band_density 0.64
-  set unit_density 0.64
-  set lane_density 0.60
-  set ssb_rows 45
+  set sram_halo 65.0
+  set profile_corridor_extra 50.0
+  set profile_inset 45.0
+  set foot_rows 1
+  set guard_density 0.52
+  set band_density 0.58
+  set profile_density 0.60
+  set ssb_density 0.66
+  set lane_density 0.58
 }
 
 # Flops become scan flops after the floorplan, so the outline is sized with
@@ -204,7 +221,7 @@ foreach unit {refbuf profile} {
     }
     set width [um [$master getWidth]]
     set height [um [$master getHeight]]
-    set lx [expr {$side eq "west" ? $x0 + $sram_inset : $x1 - $sram_inset - $width}]
+    set lx [expr {$side eq "west" ? $x0 + $sram_inset : $x1 - $profile_inset - $width}]
     set ly [expr {$top - $height}]
     $inst setOrient R0
     $inst setLocation [dbu $lx] [dbu $ly]
@@ -265,11 +282,14 @@ set logic_top $y1
 foreach unit {refbuf profile} {
   set lx [dict get $columns $unit lx]
   set ux [dict get $columns $unit ux]
-  set blocked_lx [expr {max($x0, $lx - $sram_halo)}]
+  set blocked_lx [expr {max($x0, $lx - $sram_halo - ($unit eq "profile" ? $profile_corridor_extra : 0.0))}]
   set blocked_ux [expr {min($x1, $ux + $sram_halo)}]
   for {set bank 0} {$bank <= 2} {incr bank} {
     set bank_ly [lindex [dict get $columns $unit bank$bank] 1]
     set fence_uy [snap_down [expr {$bank_ly - $sram_pin_halo}] $row_height $y0]
+    if {$bank == 0} {
+      set fence_uy [expr {$fence_uy - $foot_rows * $row_height}]
+    }
     set fence_ly [expr {$fence_uy - $bank_fence_height}]
     set members {}
     foreach inst [$block getInsts] {
@@ -291,6 +311,9 @@ foreach unit {refbuf profile} {
     } else {
       set logic_top [expr {min($logic_top, $fence_ly)}]
       set corridor_ly $fence_ly
+      if {$foot_rows > 0} {
+        create_blockage -region [list $lx $fence_uy $ux $bank_ly]
+      }
     }
   }
 
@@ -350,7 +373,7 @@ proc place_edge {ports lx ux y} {
 set pin_x [dict create]
 place_edge $south_ports $x0 $x1 0
 set middle_lx [expr {[dict get $columns refbuf ux] + $sram_halo}]
-set middle_ux [expr {[dict get $columns profile lx] - $sram_halo}]
+set middle_ux [expr {[dict get $columns profile lx] - $sram_halo - $profile_corridor_extra}]
 place_edge $north_ports $middle_lx $middle_ux $die_height
 
 # NETLIST HELPERS
@@ -671,7 +694,7 @@ puts [format "floorplan: cells outside the unit regions %.0f um2" [expr {$std_ar
 # and to buffers.
 set corridor [expr {$corridor_rows * $row_height}]
 set west_ux [expr {[dict get $columns refbuf ux] + $sram_halo}]
-set east_lx [expr {[dict get $columns profile lx] - $sram_halo}]
+set east_lx [expr {[dict get $columns profile lx] - $sram_halo - $profile_corridor_extra}]
 
 proc region_height {unit width density} {
   snap_up [expr {[dict get $::unit_area $unit] / $density / $width}] $::row_height
@@ -752,21 +775,23 @@ if {$outline eq "base"} {
   puts [format "floorplan: guard region density %.1f%%" \
     [expr {100.0 * [dict get $unit_area guard] / ($guard_width * $guard_height)}]]
 
-  # The SSB unit stands ssb_rows tall at the east, centred on its pins as far
-  # as the core edge allows, and the profile band sits on it.
-  set ssb_height [expr {$ssb_rows * $row_height}]
-  set ssb_width [snap_up [expr {[dict get $unit_area ssb] / $unit_density / $ssb_height}] $site_width]
+  # The SSB unit takes the east side under the profile column, which covers
+  # its pins, and the profile band sits on it. Both stay out of the middle
+  # span, so the lanes can reach down to the guard's corridor.
+  set ssb_lx $east_lx
+  set ssb_height [region_height ssb [expr {$x1 - $ssb_lx}] $ssb_density]
   set sss_lx [dict get $pin_x {dfe_sss_i[0]}]
   set sss_ux [dict get $pin_x dfe_sss_first]
-  set ssb_lx [snap [expr {($sss_lx + $sss_ux - $ssb_width) / 2.0}] $site_width $x0]
-  set ssb_lx [expr {min($ssb_lx, $x1 - $ssb_width)}]
-  if {$ssb_lx < [lindex $guard_box 2] + $min_region_width} {
-    error "floorplan: the SSB region reaches the guard region"
+  if {$sss_lx < $ssb_lx || $sss_ux > $x1} {
+    error "floorplan: the SSB region does not cover the SSS pins"
   }
   set ssb_uy [expr {$strip_ly + $ssb_height}]
-  add_region ssb INCLUSIVE [list $ssb_lx $strip_ly [expr {$ssb_lx + $ssb_width}] $ssb_uy] [dict get $members ssb]
+  if {[lindex $guard_box 2] + $min_region_width > $ssb_lx} {
+    error "floorplan: the guard region reaches the SSB region"
+  }
+  add_region ssb INCLUSIVE [list $ssb_lx $strip_ly $x1 $ssb_uy] [dict get $members ssb]
 
-  set east_height [region_height profile [expr {$x1 - $east_lx}] $band_density]
+  set east_height [region_height profile [expr {$x1 - $east_lx}] $profile_density]
   set east_ly [expr {$ssb_uy + $corridor}]
   if {$east_ly + $east_height + $corridor > $logic_top} {
     error "floorplan: the profile band reaches the lowest profile fence"
@@ -782,19 +807,25 @@ if {$outline eq "base"} {
   if {$ssb_lx < $east_lx} {
     set band_ly [expr {max($band_ly, $ssb_uy + $corridor)}]
   }
-  set lane_area 0.0
-  for {set lane 1} {$lane < $lanes} {incr lane} {
-    set lane_area [expr {$lane_area + [dict get $unit_area lane$lane]}]
+  # Four lanes stand two by two, in the order of the delay line (lane 1 by
+  # lane 0, then east, up and back west), so that each lane is about square.
+  # As tall strips in the narrower span, a lane's gated clock branch and its
+  # own wires ran over 540 um.
+  if {$lanes != 5} {
+    error "floorplan: the compact outline places four lanes in the middle span, not [expr {$lanes - 1}]"
   }
-  set lane_uy [expr {$band_ly + [snap_up [expr {$lane_area / $lane_density / ($east_lx - $west_ux)}] $row_height]}]
-  set lx $west_ux
-  for {set lane 1} {$lane < $lanes} {incr lane} {
-    set ux [snap [expr {$lx + [dict get $unit_area lane$lane] / $lane_area * ($east_lx - $west_ux)}] $site_width $x0]
-    if {$lane == $lanes - 1} {
-      set ux $east_lx
-    }
-    add_region lane$lane INCLUSIVE [list $lx $band_ly $ux $lane_uy] [dict get $members lane$lane]
-    set lx $ux
+  set span [expr {$east_lx - $west_ux}]
+  set half [snap [expr {$west_ux + $span / 2.0}] $site_width $x0]
+  set low_area [expr {[dict get $unit_area lane1] + [dict get $unit_area lane2]}]
+  set high_area [expr {[dict get $unit_area lane3] + [dict get $unit_area lane4]}]
+  set middle_y [expr {$band_ly + [snap_up [expr {$low_area / $lane_density / $span}] $row_height]}]
+  set lane_uy [expr {$middle_y + [snap_up [expr {$high_area / $lane_density / $span}] $row_height]}]
+  foreach {lane box} [list \
+    1 [list $west_ux $band_ly $half $middle_y] \
+    2 [list $half $band_ly $east_lx $middle_y] \
+    3 [list $half $middle_y $east_lx $lane_uy] \
+    4 [list $west_ux $middle_y $half $lane_uy]] {
+    add_region lane$lane INCLUSIVE $box [dict get $members lane$lane]
   }
 }
 

@@ -46,6 +46,7 @@ set_routing_layers -signal Metal2-Metal5
 set_global_routing_layer_adjustment Metal2 0.55
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
+source [file join [file dirname [info script]] compact_routing.tcl]
 
 set hold_margin 0.1
 set sram_hold_extra 0.1

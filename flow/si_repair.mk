@@ -62,7 +62,7 @@ endef
 # Three rounds, each bounded on the layout that the round before wrote. A round times the nets
 # that it adds on estimates without their coupling, which the next round then sees.
 $(eval $(call content_stamp,si,$(ROUTED_DEF) flow/si_repair.tcl flow/si_repair.py flow/crosstalk.py flow/crosstalk.tcl \
-  flow/crosstalk_extract.tcl flow/spare_check.tcl flow/spare_mix.tcl flow/outline.tcl flow/bank_cells.tcl $(SI_REASONS) $(FUNC_SDC) $(LAYOUT_SETTINGS),THREADS=$(THREADS)))
+  flow/crosstalk_extract.tcl flow/spare_check.tcl flow/spare_mix.tcl flow/outline.tcl flow/compact_routing.tcl flow/bank_cells.tcl $(SI_REASONS) $(FUNC_SDC) $(LAYOUT_SETTINGS),THREADS=$(THREADS)))
 
 # $(call si_round,STAMP,DIR,ROUND,INPUT_BASE,OUTPUT_BASE)
 define si_round

@@ -51,6 +51,7 @@ set_routing_layers -signal Metal2-Metal5
 set_global_routing_layer_adjustment Metal2 0.55
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
+source [file join [file dirname [info script]] compact_routing.tcl]
 
 # The new nets are timed on estimates without their coupling until they are routed. One round
 # without margins left the setup bound 0.12 ns and the hold bound 0.02 ns worse once extracted.

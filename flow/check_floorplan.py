@@ -10,12 +10,18 @@ flop counted as its scan version, over the placed core, because placement
 adds buffers that the outline was not sized for. --move-pin shifts one pin
 along its edge before checking. Moving a south pin past its neighbour must
 make the pin order check fail.
+
+With OUTLINE=compact the derivative is held to its own settings in
+flow/floorplan.tcl and to its locked die goal, and its outline, bank fences
+and SSB region are checked as well.
 """
 
 import argparse
+import math
 import os
 import re
 import sys
+import tomllib
 from pathlib import Path
 
 FLOW = Path(__file__).resolve().parent
@@ -66,6 +72,9 @@ ANY_FLOP = re.compile(r"^sg13g2_s?df")
 SPARE_PREFIX = "spare_"
 TIE_CELL = re.compile(r"^sg13g2_tie")
 SPARE_FLOP_PINS = ("CLK", "D", "SCD", "SCE", "RESET_B")
+OUTLINES = ("base", "compact")
+COMPACT_LIMITS = FLOW.parent / "signoff" / "mandevilla_lqm_compact.limits.toml"
+UTILIZATION_TOLERANCE = 1.0
 
 
 def expand(order):
@@ -265,6 +274,47 @@ def settings():
     return found.groups() if found else None, pdn
 
 
+def floorplan_settings(outline):
+    """Numeric settings of flow/floorplan.tcl, in script order, for one outline."""
+    values = {}
+    depth = 0
+    selected = True
+    for line in (FLOW / "floorplan.tcl").read_text().splitlines():
+        code = line.split(";#")[0].strip()
+        if not code or code.startswith("#"):
+            continue
+        branch = re.match(r'^if \{\$outline eq "(\w+)"\} \{$', code)
+        if depth == 0 and branch:
+            depth = 1
+            selected = branch.group(1) == outline
+            continue
+        setting = re.match(r"^set (\w+) (-?[0-9.]+)$", code)
+        if setting and (depth == 0 or (depth == 1 and selected)):
+            values[setting.group(1)] = float(setting.group(2))
+        depth += code.count("{") - code.count("}")
+        if depth == 0:
+            selected = True
+    return values
+
+
+def setting(values, name):
+    if name not in values:
+        raise ValueError(f"flow/floorplan.tcl sets no {name}")
+    return values[name]
+
+
+def die_goal():
+    limits = tomllib.loads(COMPACT_LIMITS.read_text())
+    goals = [goal["max"] for goal in limits.get("goal", []) if goal.get("figure") == "die_area_um2"]
+    if len(goals) != 1:
+        raise ValueError(f"{COMPACT_LIMITS.name} has {len(goals)} die_area_um2 goals")
+    return float(goals[0])
+
+
+def snap_down(value, pitch, origin):
+    return origin + math.floor((value - origin) / pitch + 1e-6) * pitch
+
+
 def netlist_area(path, macros):
     std_area = 0.0
     macro_area = 0.0
@@ -278,10 +328,24 @@ def netlist_area(path, macros):
     return std_area, macro_area
 
 
-def run(def_path, netlist, move_pin):
+def run(def_path, netlist, move_pin, outline):
     macros = read_lef(LEFS)
     design = read_def(def_path)
     report = Report()
+
+    # Targets
+    values = floorplan_settings(outline)
+    compact = outline == "compact"
+    if compact:
+        target = 100.0 * setting(values, "utilization")
+        utilization_range = (target - UTILIZATION_TOLERANCE, target + UTILIZATION_TOLERANCE)
+        channel = setting(values, "channel")
+        guard_limit = setting(values, "guard_density")
+        row_height = setting(values, "row_height")
+        site_width = setting(values, "site_width")
+    else:
+        utilization_range, channel, guard_limit = UTILIZATION, CHANNEL_UM, GUARD_DENSITY
+
     units = design["units"]
     components = design["components"]
     pins = design["pins"]
@@ -312,11 +376,27 @@ def run(def_path, netlist, move_pin):
     utilization = 100.0 * (std_area + macro_area) / (core_width * core_height)
     placed_area = sum(macros[c["master"]]["size"][0] * macros[c["master"]]["size"][1] for c in components.values())
     placed = 100.0 * placed_area / (core_width * core_height)
-    report.check("utilization", UTILIZATION[0] <= utilization <= UTILIZATION[1] and macro_area > 0,
+    report.check("utilization", utilization_range[0] <= utilization <= utilization_range[1] and macro_area > 0,
                  f"{utilization:.2f}% of the {core_width:.2f} x {core_height:.2f} um core from the netlist with scan "
                  f"(std cells {std_area:.0f} um2, SRAMs {macro_area:.0f} um2), {placed:.2f}% as placed")
     aspect = core_width / core_height
     report.check("aspect", abs(aspect / ASPECT - 1.0) <= ASPECT_TOLERANCE, f"width over height {aspect:.4f}")
+
+    # The derivative's outline is fixed by rows and sites, below its die goal.
+    if compact:
+        rows, sites = int(setting(values, "rows")), int(setting(values, "sites"))
+        margin_x, margin_y = setting(values, "margin_x"), setting(values, "margin_y")
+        die = design["die"]
+        die_width, die_height = die[2] - die[0], die[3] - die[1]
+        wanted_core = [margin_x, margin_y, margin_x + sites * site_width, margin_y + rows * row_height]
+        wanted_die = [0.0, 0.0, wanted_core[2] + margin_x, wanted_core[3] + margin_y]
+        ok = all(abs(found - wanted) < 0.005 for found, wanted in zip(core + die, wanted_core + wanted_die))
+        report.check("outline", ok, f"core {core_width:.2f} x {core_height:.2f} um at ({core[0]:.2f}, {core[1]:.2f}), "
+                     f"die {die_width:.2f} x {die_height:.2f} um, for {rows} rows by {sites} sites "
+                     f"and margins of {margin_x:.2f} and {margin_y:.2f} um")
+        die_area = die_width * die_height
+        goal = die_goal()
+        report.check("die area", die_area <= goal, f"{die_area:,.0f} um2 against the locked goal of at most {goal:,.0f} um2")
 
     unplaced = [n for n, c in components.items() if c["xy"] is None or c["status"] == "UNPLACED"]
     report.check("placed", not unplaced, f"{len(unplaced)} unplaced instances {unplaced[:3]}")
@@ -324,8 +404,7 @@ def run(def_path, netlist, move_pin):
         return report
 
     # SRAM columns
-    floorplan_text = (FLOW / "floorplan.tcl").read_text()
-    inset = float(re.search(r"set sram_inset (\S+)", floorplan_text).group(1))
+    inset = setting(values, "sram_inset")
     banks = {}
     for unit, (side, master) in COLUMNS.items():
         errors = []
@@ -343,17 +422,17 @@ def run(def_path, netlist, move_pin):
             edge = box[0] - core[0] if side == "west" else core[2] - box[2]
             if abs(edge - inset) > 0.01:
                 errors.append(f"{name} is {edge:.2f} um from the {side} core edge, not {inset:.2f}")
-            if previous_top is not None and abs(box[1] - previous_top - CHANNEL_UM) > 0.01:
+            if previous_top is not None and abs(box[1] - previous_top - channel) > 0.01:
                 errors.append(f"channel under {name} is {box[1] - previous_top:.2f} um")
             previous_top = box[3]
         if previous_top is not None and abs(previous_top - core[3]) > 0.01:
             errors.append(f"bank 2 top is {core[3] - previous_top:.2f} um below the core")
         report.check(f"column {unit}", not errors,
-                     "; ".join(errors) or f"three {master} {inset:.0f} um in from the {side} edge, R0, 60 um channels")
+                     "; ".join(errors) or f"three {master} {inset:.0f} um in from the {side} edge, R0, {channel:.0f} um channels")
 
     # Keep-outs
-    halo = float(re.search(r"set sram_halo (\S+)", floorplan_text).group(1))
-    pin_halo = float(re.search(r"set sram_pin_halo (\S+)", floorplan_text).group(1))
+    halo = setting(values, "sram_halo")
+    pin_halo = setting(values, "sram_pin_halo")
     # North of a bank lies the channel of the bank above, which holds that bank's fence, or the core edge.
     keepouts = []
     for (unit, bank), box in banks.items():
@@ -388,6 +467,40 @@ def run(def_path, netlist, move_pin):
                 blocked.append(name)
     report.check("keep-outs", not intruders, f"{len(intruders)} cells in SRAM halos or foreign channels {intruders[:3]}")
     report.check("blockages", not blocked, f"{len(blocked)} cells on placement blockages {blocked[:3]}")
+
+    # Bank fences
+    # The lowest fence of each column may stand foot_rows lower, and those rows
+    # stay free of cells for the wires that turn under the bank.
+    if compact:
+        fence_rows = int(setting(values, "bank_fence_rows"))
+        foot_rows = int(values.get("foot_rows", 0))
+        errors = []
+        foot_cells = []
+        for (unit, bank), box in sorted(banks.items()):
+            name = f"{unit}_bank{bank}"
+            region = design["regions"].get(name)
+            group = design["groups"].get(name)
+            if not region or not group or group["region"] != name:
+                errors.append(f"no fence {name}")
+                continue
+            fence = region["boxes"][0]
+            top = snap_down(box[1] - pin_halo, row_height, core[1]) - (foot_rows * row_height if bank == 0 else 0.0)
+            if not region["fence"]:
+                errors.append(f"{name} is not a fence")
+            if abs(fence[3] - fence[1] - fence_rows * row_height) > 0.01:
+                errors.append(f"{name} is {(fence[3] - fence[1]) / row_height:.2f} rows tall")
+            if abs(fence[3] - top) > 0.01:
+                errors.append(f"{name} ends at {fence[3]:.2f} um, not {top:.2f}")
+            if fence[0] < box[0] - 0.01 or fence[2] > box[2] + 0.01:
+                errors.append(f"{name} reaches past its bank")
+            if bank == 0:
+                strip = [box[0], fence[3], box[2], box[1]]
+                foot_cells += [n for n, c in components.items()
+                               if macros[c["master"]]["class"] != "BLOCK" and overlaps(cell_box(c, macros), strip)]
+        report.check("bank fences", not errors, "; ".join(errors[:4]) or
+                     f"six fences of {fence_rows} rows under their banks, the lowest {foot_rows} rows lower")
+        report.check("foot rows", not foot_cells,
+                     f"{len(foot_cells)} cells between the lowest fences and their banks {foot_cells[:3]}")
 
     # Pins
     south, north = expand(SOUTH_ORDER), expand(NORTH_ORDER)
@@ -574,9 +687,34 @@ def run(def_path, netlist, move_pin):
         state = [n for n in components if n.startswith("u_backoff.atten_state")]
         outside = [n for n in state if n not in guard["members"]]
         corner = abs(box[0] - core[0]) < 0.01 and box[1] - core[1] < PORT_REGISTER_UM
-        report.check("guard region", density <= GUARD_DENSITY and state and not outside and corner and region["fence"],
+        report.check("guard region", density <= guard_limit and state and not outside and corner and region["fence"],
                      f"{density * 100:.1f}% dense, {len(state)} atten_state registers ({len(outside)} outside), "
                      f"south-west corner {corner}, fence {region['fence']}")
+
+    # SSB region
+    # The derivative's SSB unit stands over its pins, centred on them as far as
+    # the east core edge allows.
+    if compact:
+        ssb = design["groups"].get("ssb")
+        region = design["regions"].get(ssb["region"]) if ssb and ssb["region"] else None
+        ends = ("dfe_sss_i[0]", "dfe_sss_first")
+        if not region or not all(end in centers for end in ends):
+            report.check("ssb region", False, "no ssb group with a region, or no SSS pins")
+        else:
+            box = region["boxes"][0]
+            sss_lx, sss_ux = centers[ends[0]][0], centers[ends[1]][0]
+            ssb_rows = int(setting(values, "ssb_rows"))
+            offset = (box[0] + box[2]) / 2 - (sss_lx + sss_ux) / 2
+            centred = abs(offset) <= site_width
+            at_edge = abs(box[2] - core[2]) < 0.01
+            covers = box[0] <= sss_lx and sss_ux <= box[2]
+            tall = abs(box[3] - box[1] - ssb_rows * row_height) < 0.01
+            low = box[1] - core[1] < PORT_REGISTER_UM
+            place = "centred on them" if centred else "at the east core edge" if at_edge else f"{offset:+.1f} um off their centre"
+            report.check("ssb region", covers and (centred or at_edge) and tall and low and ssb["members"],
+                         f"{box[0]:.1f} to {box[2]:.1f} um over the SSS pins at {sss_lx:.1f} to {sss_ux:.1f} um, {place}, "
+                         f"{(box[3] - box[1]) / row_height:.2f} rows of {ssb_rows} from {box[1] - core[1]:.1f} um above "
+                         f"the south core edge, {len(ssb['members'])} cells")
 
     # Port registers
     far = []
@@ -630,8 +768,11 @@ def main():
     args = parser.parse_args()
     if not args.def_file or not args.netlist:
         parser.error("a placed DEF (argument or IN_DEF) and the synthesized netlist (--netlist or NETLIST) are needed")
+    outline = os.environ.get("OUTLINE") or "base"
+    if outline not in OUTLINES:
+        parser.error(f"OUTLINE is '{outline}', not base or compact")
     try:
-        report = run(args.def_file, args.netlist, args.move_pin)
+        report = run(args.def_file, args.netlist, args.move_pin, outline)
     except Exception as error:
         print(f"FAIL check_floorplan: {type(error).__name__}: {error}")
         print("0 passed, 1 failed")

@@ -16,7 +16,7 @@ COMPACT_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) OUT
   POWER_DIR=$(COMPACT_DIR)/power
 
 .PHONY: compact-place compact-cts compact-route compact-gds compact-check-floorplan compact-equivalence \
-  compact-early compact-power-estimate compact-picture-place equivalence-final
+  compact-early compact-power-estimate compact-picture-place equivalence-final check-floorplan-die-bad ci-compact
 
 # In the derivative's own make these name its folders.
 equivalence-final: $(FINAL_DEF) $(SYNTH_NETLIST)
@@ -38,7 +38,22 @@ compact-gds: $(ECO_RTL_FILES)
 	$(COMPACT_MAKE) gds picture
 
 compact-check-floorplan: $(ECO_RTL_FILES)
-	$(COMPACT_MAKE) check-floorplan check-floorplan-bad
+	$(COMPACT_MAKE) check-floorplan check-floorplan-bad check-floorplan-die-bad
+
+# The derivative's own bad input is its placed DEF with the die one site column
+# wider, which takes it over the locked die goal.
+check-floorplan-die-bad: $(PLACED_DEF) $(SYNTH_NETLIST)
+	@test "$(OUTLINE)" = compact || { echo "check-floorplan-die-bad: runs in the derivative's make (OUTLINE=compact)"; exit 1; }
+	@mkdir -p $(PLACE_DIR)/bad
+	step=$$(grep -m1 -oE '^ROW .* STEP [0-9]+' $(PLACED_DEF) | awk '{print $$NF}'); test -n "$$step" || { echo "check-floorplan-die-bad: no row step"; exit 1; }; \
+	  { echo "# made by check-floorplan-die-bad (flow/compact.mk) from $(PLACED_DEF), die $$step units wider"; \
+	    awk -v step=$$step '/^DIEAREA / && !done { $$7 += step; done = 1 } { print }' $(PLACED_DEF); } > $(PLACE_DIR)/bad/wide_die.def
+	@status=0; IN_DEF=$(PLACE_DIR)/bad/wide_die.def NETLIST=$(SYNTH_NETLIST) SDC=$(FUNC_SDC) LANES=$(LANES) OUTLINE=$(OUTLINE) \
+	  REPORT_DIR=$(PLACE_DIR)/bad $(PYTHON) flow/check_floorplan.py > $(PLACE_DIR)/bad/check_floorplan_die.txt 2>&1 || status=$$?; \
+	if [ $$status -eq 0 ] || ! grep -q '^FAIL die area: ' $(PLACE_DIR)/bad/check_floorplan_die.txt; then \
+	  cat $(PLACE_DIR)/bad/check_floorplan_die.txt; echo "check-floorplan-die-bad: the wider die was not caught (exit $$status)"; exit 1; fi; \
+	grep -E '^FAIL (die area|outline): ' $(PLACE_DIR)/bad/check_floorplan_die.txt; \
+	echo "check-floorplan-die-bad: the wider die was caught"
 
 # The synthesis is proved complete against the patched RTL, the placed netlist against the
 # synthesis, and, once finished, the final netlist against the synthesis.
@@ -54,3 +69,8 @@ compact-early: $(ECO_RTL_FILES)
 # Power at the tree stage with the base sign-off's pin activities (flow/stages.mk).
 compact-power-estimate: $(ECO_RTL_FILES)
 	$(COMPACT_MAKE) power-estimate
+
+# CONTINUOUS INTEGRATION
+# The derivative through global placement beside the base (ci-flow): its floorplan
+# check with the bad inputs, the proof of its placed netlist and its early sign-off.
+ci-compact: compact-place compact-check-floorplan compact-equivalence compact-early

@@ -235,6 +235,7 @@ endef
 ci:
 	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage
 	$(MAKE) ci-flow
+	$(MAKE) ci-compact
 
 ci-flow: place check-floorplan equivalence-place sim-checks early
 

@@ -325,12 +325,13 @@ Structural simulations
   copy of the placed DEF, and the check fails on it as a flop on no chain.
 - The compact derivative's floorplan check (``make compact-check-floorplan``)
   takes its targets from the derivative's settings in the floorplan script:
-  utilization within one point of its 60% setting, 50 um channels, fences of
-  five rows with the free rows below the lowest bank, the guard density, the
-  SSB region over the SSS pins, and an outline of 245 rows by 3,852 sites whose
-  die area stays within the locked goal of 1,773,600 um2. Besides the renamed
-  spare flop, it must refuse a copy of the placed DEF whose die is one site
-  column wider (1,773,839 um2).
+  utilization within one point of its 60% setting, 50 um channels, bank
+  fences of five rows, no cell in the rows that the script keeps free under
+  each lowest bank, the guard density, the SSB region over the SSS pins, and
+  an outline of 245 rows by 3,852 sites whose die area stays within the
+  locked goal of 1,773,600 um2. Besides the renamed spare flop, it must
+  refuse a copy of the placed DEF whose die is one site column wider
+  (1,773,839 um2).
 
 Not covered
 -----------

@@ -288,6 +288,9 @@ def floorplan_settings(outline):
             depth = 1
             selected = branch.group(1) == outline
             continue
+        if depth == 1 and code == "} else {":
+            selected = not selected
+            continue
         setting = re.match(r"^set (\w+) (-?[0-9.]+)$", code)
         if setting and (depth == 0 or (depth == 1 and selected)):
             values[setting.group(1)] = float(setting.group(2))

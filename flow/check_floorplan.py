@@ -75,6 +75,7 @@ SPARE_FLOP_PINS = ("CLK", "D", "SCD", "SCE", "RESET_B")
 OUTLINES = ("base", "compact")
 COMPACT_LIMITS = FLOW.parent / "signoff" / "mandevilla_lqm_compact.limits.toml"
 UTILIZATION_TOLERANCE = 1.0
+GUARD_REPAIR_ROOM = 0.03
 
 
 def expand(order):
@@ -343,7 +344,8 @@ def run(def_path, netlist, move_pin, outline):
         target = 100.0 * setting(values, "utilization")
         utilization_range = (target - UTILIZATION_TOLERANCE, target + UTILIZATION_TOLERANCE)
         channel = setting(values, "channel")
-        guard_limit = setting(values, "guard_density")
+        # Placement's repairs add buffers to the guard group after the floorplan sized it.
+        guard_limit = setting(values, "guard_density") + GUARD_REPAIR_ROOM
         row_height = setting(values, "row_height")
         site_width = setting(values, "site_width")
     else:
@@ -407,9 +409,11 @@ def run(def_path, netlist, move_pin, outline):
         return report
 
     # SRAM columns
-    inset = setting(values, "sram_inset")
     banks = {}
     for unit, (side, master) in COLUMNS.items():
+        inset = setting(values, "sram_inset")
+        if side == "east" and "profile_inset" in values:
+            inset = values["profile_inset"]
         errors = []
         previous_top = None
         for bank in range(3):
@@ -436,10 +440,13 @@ def run(def_path, netlist, move_pin, outline):
     # Keep-outs
     halo = setting(values, "sram_halo")
     pin_halo = setting(values, "sram_pin_halo")
+    profile_extra = values.get("profile_corridor_extra", 0.0)
     # North of a bank lies the channel of the bank above, which holds that bank's fence, or the core edge.
+    # The profile column's inner corridor may be wider than the halo.
     keepouts = []
     for (unit, bank), box in banks.items():
-        keepouts.append((f"halo of {unit} bank {bank}", [box[0] - halo, box[1] - pin_halo, box[2] + halo, box[3] + pin_halo], None))
+        west = halo + (profile_extra if unit == "profile" else 0.0)
+        keepouts.append((f"halo of {unit} bank {bank}", [box[0] - west, box[1] - pin_halo, box[2] + halo, box[3] + pin_halo], None))
         if bank > 0:
             below = banks.get((unit, bank - 1))
             if below:
@@ -695,28 +702,25 @@ def run(def_path, netlist, move_pin, outline):
                      f"south-west corner {corner}, fence {region['fence']}")
 
     # SSB region
-    # The derivative's SSB unit stands over its pins, centred on them as far as
-    # the east core edge allows.
+    # The derivative's SSB unit takes the east side of the core, from the profile
+    # column's inner corridor to the east edge, over its pins and by the south edge.
     if compact:
         ssb = design["groups"].get("ssb")
         region = design["regions"].get(ssb["region"]) if ssb and ssb["region"] else None
         ends = ("dfe_sss_i[0]", "dfe_sss_first")
-        if not region or not all(end in centers for end in ends):
-            report.check("ssb region", False, "no ssb group with a region, or no SSS pins")
+        lowest = banks.get(("profile", 0))
+        if not region or not all(end in centers for end in ends) or not lowest:
+            report.check("ssb region", False, "no ssb group with a region, no SSS pins or no lowest profile bank")
         else:
             box = region["boxes"][0]
             sss_lx, sss_ux = centers[ends[0]][0], centers[ends[1]][0]
-            ssb_rows = int(setting(values, "ssb_rows"))
-            offset = (box[0] + box[2]) / 2 - (sss_lx + sss_ux) / 2
-            centred = abs(offset) <= site_width
-            at_edge = abs(box[2] - core[2]) < 0.01
+            corridor_edge = lowest[0] - halo - profile_extra
+            east = abs(box[2] - core[2]) < 0.01 and abs(box[0] - corridor_edge) < 0.01
             covers = box[0] <= sss_lx and sss_ux <= box[2]
-            tall = abs(box[3] - box[1] - ssb_rows * row_height) < 0.01
             low = box[1] - core[1] < PORT_REGISTER_UM
-            place = "centred on them" if centred else "at the east core edge" if at_edge else f"{offset:+.1f} um off their centre"
-            report.check("ssb region", covers and (centred or at_edge) and tall and low and ssb["members"],
-                         f"{box[0]:.1f} to {box[2]:.1f} um over the SSS pins at {sss_lx:.1f} to {sss_ux:.1f} um, {place}, "
-                         f"{(box[3] - box[1]) / row_height:.2f} rows of {ssb_rows} from {box[1] - core[1]:.1f} um above "
+            report.check("ssb region", covers and east and low and ssb["members"],
+                         f"{box[0]:.1f} to {box[2]:.1f} um (corridor edge {corridor_edge:.1f}, core edge {core[2]:.1f}) "
+                         f"over the SSS pins at {sss_lx:.1f} to {sss_ux:.1f} um, from {box[1] - core[1]:.1f} um above "
                          f"the south core edge, {len(ssb['members'])} cells")
 
     # Port registers

@@ -755,6 +755,273 @@ Pins are given in the interface notes. The tap pins are at the west end of
 the south edge and the command pins at the east end, about 1.9 mm apart,
 which is why the guard's output has a pipeline stage of its own.
 
+Compact derivative
+------------------
+
+Release 1.5 adds ``mandevilla_lqm-compact``, the same block in a smaller
+outline at 60% starting utilization. Its RTL is the frozen base RTL with the
+step-of-two patch that make already applies for the ECO revisions (ECO
+revision), and nothing else changes in it. The derivative is synthesized on
+its own and laid out by the base's stages with ``OUTLINE=compact``, in a make
+of its own whose folders all lie under ``build/compact`` (flow/compact.mk).
+Pin order, clocks, constraints, SRAMs and the grid rules are the base's.
+Where a stage differs between the two outlines, the difference is a block
+of the stage's script that the outline selects.
+
+Outline
+~~~~~~~
+
+The die goal of the derivative is locked at 1,773,600 um2. We keep the base's
+rule (core area = (standard-cell area + SRAM area) / 0.60, width twice the
+height, the base's margins) but round to the site grid below the goal:
+
+- The derivative's first netlist, with every flop counted as a scan flop,
+  gives a core of 1,716,357 um2, which is 926.4 um high at 2:1, so 245 rows.
+- A 2:1 core on 245 rows is 1852.20 um wide. Rounded up to 3,859 sites it
+  gives a die of 1872.48 x 948.78 um (1,776,572 um2), above the goal. The
+  goal lies only 35 um2 above an unrounded 2:1 die, less than one site
+  column (455 um2), so any rounding up crosses it, and the patch's cells
+  push an outline sized from the derivative's own netlist further over.
+- The widest core whose die stays within the goal has 3,852 sites. One
+  site column more gives 1,773,839 um2.
+
+The floorplan script therefore fixes the outline by rows and sites, and stops
+when that core is more than 1% off the area that 60% gives. The starting
+utilization is read from the derivative's first netlist:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Die
+     - 1869.12 x 948.78 um, 1,773,384 um2, aspect 1.9965
+   * - Core
+     - 1848.96 x 926.10 um (245 rows of 3,852 sites), 1,712,322 um2
+   * - Margins
+     - 10.08 um east and west, 11.34 um north and south, as in the base
+   * - Standard cells with every flop as a scan flop
+     - 668,799 um2
+   * - SRAMs (three 256x32, three 256x48)
+     - 361,015 um2
+   * - Utilization at the outline
+     - 60.14%, rising to 62.87% placed with the spares and 64.95% after the
+       clock tree, repair and hold buffers (run r27)
+   * - Utilization routed
+     - FILL(routed utilization from the derivative's sign-off, run r28)
+
+Floorplan
+~~~~~~~~~
+
+The base's floorplan can't simply be resized. The SRAM columns with their
+corridors, channels and fences keep about 507 um of height and 1,193 um of
+width whatever the outline, so the 68 um of core height that the derivative
+loses all falls on the logic below the columns. In the base that south strip
+is about 165 um high and holds the guard and SSB regions. The core shrinks by
+13%, but the logic area outside the columns shrinks by about 19%, and the
+base's regions would need about 75% density. We kept the data flow of the
+base and designed the arrangement again for the outline, in fourteen trials
+to global route (run r27).
+
+The banks are stacked as in the base, three at each side, flush with the
+north edge and unrotated (R0). Every signal pin of both SRAM types lies on
+the macro's south edge, so R0 faces the pins toward the logic below. A
+mirrored bank would face them north, away from the logic or into the bank
+above, and a rotated bank would put them beside a corridor. Three settings
+differ from the base:
+
+- Channels between stacked banks are 50 um instead of 60 um.
+- Bank fences are five rows (18.9 um) instead of six. With the 6 um before
+  the pins that leaves 25 um of each channel for the bank's wires. After
+  routing the fences were 0.46 to 0.70 full, against 0.41 to 0.51 for the
+  base's six rows (run r27).
+- The lowest fence of each column stands one row lower, and that row is kept
+  free for the nets that turn under the bank.
+
+The column, from the north core edge to the foot of its lowest fence, is then
+487.6 um high against 506.5 um in the base, 18.9 um less. Below each lowest
+fence a corridor of six rows separates the fence from the logic.
+
+The corridors beside the columns carry every net between the upper banks'
+fences and the logic, because the SRAMs block Metal1 to Metal3 and most of
+Metal4. In the derivative more of those nets turn at the feet of the columns,
+where the global route's guides showed the profile column full: at 70 um
+inner and 35 um outer its corridors carried 90 Metal2 and 177 Metal4
+crossings for about 88 and 175 tracks. The widths below are measured from
+the SRAM to the core edge or to the first row of the logic (the die margin
+adds 10 um to an outer corridor):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - Outer corridor
+     - Inner corridor
+     - Reason
+   * - Reference (west)
+     - 35 um (base 35 um)
+     - 65 um (base 55 um)
+     - at 60 um the guides at the foot used 47 of 50 Metal2 and 83 of 100
+       Metal4 tracks, and the global route overflowed on the horizontal
+       edges at the foot
+   * - Profile (east)
+     - 45 um (base 35 um)
+     - 115 um (base 55 um)
+     - the read data of the upper banks and the register read-back cross the
+       foot toward the lanes and the bridge, and at 70 and 100 um the inner
+       corridor beside the lowest bank overflowed. At 45 um from the east
+       edge the column's inner edge lies clear of a TopMetal1 strap (1228.08
+       to 1232.08 um), whose via stacks in the rows below took a track from
+       the gcells where the corridor's nets turn
+
+The logic regions keep the base's data flow. Each region is filled to the
+density in the table, and the space between regions is left to the cells of
+no unit and to buffers. Boxes are in um, from the floorplan of run r27:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Box (x, y to x, y)
+     - Unit area (um2)
+     - Density set (as floorplanned)
+     - Place in the data flow
+   * - ``refbuf_lane0``
+     - 10.1, 181.4 to 526.7, 427.1
+     - 73,423
+     - 0.58 (57.8%)
+     - under the reference column, beside the delay-line head of lane 0
+   * - ``lane1``, ``lane2``
+     - 526.7 to 814.6 and 814.6 to 1102.6, 181.4 to 499.0
+     - 52,405 and 52,525
+     - 0.58 (57.3%, 57.4%)
+     - the lower half of the middle span, lane 1 beside lane 0
+   * - ``lane3``, ``lane4``
+     - 814.6 to 1102.6 and 526.7 to 814.6, 499.0 to 812.7
+     - 52,333 and 52,273
+     - 0.58 (57.9%)
+     - the upper half, back west, so that lane 4 ends above lane 1
+   * - ``profile``
+     - 1102.6, 294.8 to 1859.0, 427.1
+     - 58,977
+     - 0.60 (58.9%)
+     - under the profile column
+   * - ``ssb``
+     - 1102.6, 45.4 to 1859.0, 272.2
+     - 111,718
+     - 0.66 (65.1%)
+     - the east side of the south strip, over the SSS pins (1329.6 to
+       1772.2 um), under the profile band
+   * - ``guard``
+     - 10.1, 45.4 to 789.1, 158.8
+     - 43,938
+     - 0.52 with 2,000 um2 of spares reserved (49.7% without them)
+     - the south-west corner by the tap pins, fenced
+   * - ``bridge_regs``
+     - 529.9, 842.9 to 980.6, 895.9
+     - 13,733
+     - 0.60 (57.5%)
+     - under the register port in the north middle span
+   * - Port fences
+     - 69 on the south edge (3 rows), 18 on the north edge (5 rows)
+     - 2 to 5 registers each
+     - 0.60
+     - each port register within 50 um of its pin
+
+Four lanes stand two by two in the order of the delay line (lane 1 beside
+lane 0, then east, up and back west), so that each lane is about square. As
+tall strips in the narrower middle span (576 um against 795 um in the base)
+a lane's gated clock branch and its own wires ran over 540 um. The lanes
+reach down to the guard's corridor, because the SSB unit moved to the east
+side under the profile band and leaves the middle span free. The regions near
+the column feet are held at 0.58 to 0.60, where the global route overflowed
+at higher densities, and the guard at 0.52, since its threshold table
+overflowed by one or two tracks at 0.55 and 0.58.
+
+The derivative's routing keeps less reserve than the base's: 0.55 on Metal2
+as in the base, 0.4 on Metal3 (base 0.5), which no cell pin uses, and 0.1 on
+Metal4 and Metal5 (base 0.15), the low end of the range that routed clean on
+the base (flow/compact_routing.tcl). At the foot of each column about 300
+nets cross the column's inner edge within 120 um, some 90% of the horizontal
+tracks, and with the base's reserve the global route overflowed there in
+every floorplan tried.
+
+The clock tree follows the base's rules with one change in how the gated
+branches are balanced. In the base, a gate whose registers arrive off the
+clock's mean is moved to another tap of the ungated tree within 150 um. In
+the derivative the nearest early taps of lane 4's gates lay 278 and 356 um
+away, so the search reaches 400 um. Moves over that distance made some groups
+worse, so each move is timed before it stands, with one gate to a tap, and is
+undone unless it brings the group nearer the mean. The delay line's gates
+(350 and 304 registers) came 0.29 ns late even on the earliest taps, so the
+tree buffers behind every gate still off the mean are then sized as the
+fence feeds are. In run r27 the gated groups went from -0.232 to +0.462 ns
+before the balance to -0.182 to +0.238 ns at the slow corner, and every
+register lay within 0.3 ns of its clock's mean (+0.284 ns worst at slow,
++0.203 ns at fast).
+
+The floorplan check (``make compact-check-floorplan``) holds the placed
+derivative to these settings.
+
+Spare cells of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative carries the base's general fabric and no guard bank. The bank
+was sized for the step-of-two change, which the derivative's RTL already
+holds, so it has no purpose there. In its place the guard region takes
+general clusters on the 140 um grid like every other unit region (six in run
+r27), and keeps the four spare flops beside the backoff unit's control
+registers. The floorplan reserves 2,000 um2 in the guard group's area for
+those flops, their ties and the clusters whose grid points fall in the
+region, in place of the base's 6,060 um2, and sizes the region at 0.52 with
+it. They take 1,731 um2, and the region is 52.7% full with its spares after
+placement.
+
+Everything else is as in the base (Floorplan, Spare cells): the same 15-cell
+cluster at each grid point on a free row, clusters in unit regions joining
+the region's group, clusters in the columns only in the bank fences, none in
+corridors, channels or port fences, and the tree stage's check that two spare
+flops lie within 100 um of the ECO clock leaf's driver (six did in run r27).
+Of the grid points, 29 fell on no free row and 3 in port fences.
+
+.. list-table:: Spare cells of the derivative (run r27)
+   :header-rows: 1
+
+   * - Zone
+     - Gates and flops
+     - Tie cells
+     - Area (um2)
+   * - ECO leaf flops
+     - 4
+     - 4
+     - 283
+   * - Guard region (6 clusters)
+     - 90
+     - 30
+     - 1,448
+   * - Other unit regions (43 clusters)
+     - 645
+     - 215
+     - 10,377
+   * - Bank fences (11 clusters)
+     - 165
+     - 55
+     - 2,654
+   * - Free rows (3 clusters)
+     - 45
+     - 15
+     - 724
+   * - All
+     - 949 (126 inv, 126 nand2, 126 nor2, 63 each of a21oi, a22oi, o21ai,
+       xor2, xnor2, mux2, buf_2 and delay cells, 67 scan flops)
+     - 319
+     - 15,486 (2.3% of the standard-cell area)
+
+The lanes and regions fill the middle span that the base left to free rows,
+so only three clusters fall outside a region or fence, against 26 in the
+base. The spares draw FILL(spare power on the derivative's workload, from its
+sign-off power table, run r28).
+
 Timing budget
 -------------
 

@@ -3,12 +3,16 @@ Mandevilla-LQM design review
 
 The architecture plan was reviewed before design work by readers who had
 only the requirements and the plan, each working concrete failing cases
-through it. A second review of the specification gave SR-1 to SR-5, and a
-review of the power recovery of release 1.1 gave PR-1 to PR-3, and a review
-of the spare-cell fabric of release 1.2 gave SPARE-1 to SPARE-5, and a review
-of the reliability analyses of release 1.3 gave REL-1 to REL-5, and a review of
-the closure work on the clock tree and the guard bank gave REL-6 to REL-10, and
-a review of the hand-off work of release 1.4 gave REL-11 to REL-15.
+through it. Seven later reviews followed:
+
+- the specification (SR-1 to SR-5),
+- the power recovery of release 1.1 (PR-1 to PR-3),
+- the spare-cell fabric of release 1.2 (SPARE-1 to SPARE-5),
+- the reliability analyses of release 1.3 (REL-1 to REL-5),
+- the closure work on the clock tree and the guard bank (REL-6 to REL-10),
+- the hand-off work of release 1.4 (REL-11 to REL-15),
+- the compact derivative of release 1.5 (REL-16 to REL-19).
+
 Every finding below changed the plan, the specification or the flow, and
 each is covered by a testbench run (``+test=NAME``), a make target or a flow
 run recorded in ``runs/``.
@@ -293,3 +297,40 @@ Hand-off review
      - medium
      - The description is traced from each revision's final netlist, so it shows ``spare_guard_leaf_0_3_sdfrbpq_1`` as the 565th flop of chain 0 in the metal-only revision, and the integration notes count 72 tied spare flops there against 73 in the base and the placement ECO.
      - ``make eco-metal-sim-checks`` (the shift simulation against the metal-only revision's description), run r24
+
+Compact derivative review
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - REL-16
+     - The SRAM columns with their corridors, channels and fences keep about 507 um of height and 1,193 um of width, so the 68 um of core height that the derivative loses falls on the south strip (about 165 um in the base, with the guard and SSB regions). The core shrinks by 13% but the logic area outside the columns by about 19%, so the base's regions would need about 75% density, and the base's floorplan script stops on the SSB region's width.
+     - high
+     - The bank arrangement and the unit regions are designed again for the outline from the same data flow (specification, Compact derivative), in trials to global route judged by region density, congestion, the tree's balance and the tree-stage power estimate.
+     - The floorplan trial record, run r27 (T14 routes with no overflow and no rule violation); ``make compact-check-floorplan``, 24 items passing on the placed derivative and both bad inputs refused
+   * - REL-17
+     - The locked die goal (1,773,600 um2) lies 35 um2 above an unrounded 2:1 die, less than one site column, so a 2:1 grid rounded up (245 rows by 3,859 sites) gives 1,776,572 um2, and the patch's cells push an outline sized from the derivative's own netlist further over.
+     - high
+     - The floorplan script fixes the outline by rows and sites, 245 by 3,852 (die 1869.12 x 948.78 um, 1,773,384 um2), and the starting utilization is read from it (60.14%).
+     - The die item of the derivative's floorplan check, which refuses a copy of the placed DEF one site column wider (1,773,839 um2, ``make check-floorplan-die-bad``); the sign-off's ``die_area_um2`` goal, FILL(die_area_um2 and verdict of the derivative's sign-off, run r28)
+   * - REL-18
+     - The ``[power]`` feed points were the base's, in the common configuration that every configuration includes. 43 VDD and 10 VSS points lie off the derivative's TopMetal1 straps, so its IR check would fail, and rewriting them would move the released revisions' IR figures.
+     - high
+     - One ``[power]`` file for each outline: signoff/mandevilla_lqm.power.toml for the three revisions with the base's points unchanged, and signoff/mandevilla_lqm_compact.power.toml with 155 points of each supply on the derivative's own straps.
+     - The derivative's ``ir`` check, FILL(run r28: VDD and VSS drop of the derivative); the three revisions' IR figures unchanged from release 1.4 (VDD 0.185%, VSS 0.208%), FILL(run r29: IR figures of the three revisions)
+   * - REL-19
+     - With the derivative's misses listed in signoff/pending, release runs of ``signoff run --release`` on all four configurations can't pass, since a release run opens no pending item.
+     - medium
+     - In that case the release runs cover the three revisions only, the derivative's views are still made, and the README says that the derivative is not signed off.
+     - FILL(release 1.5 record: the configurations that the release runs covered and the README's statement on the derivative)
+
+The same review asked that the derivative's placed netlist be proved against
+the patched RTL in CI (``make ci-compact``), and that each floorplan trial be
+judged by its power estimate at the tree stage (run r27).

@@ -278,3 +278,13 @@ Records of the runs that decided something are beside this table.
      - 0
      - 767,941 / 770,724 / 767,941; power 36.84 / 36.89 / 36.94 mW; worst clock via 0.76
      - r26-release-1.4.rst
+   * - r27
+     - 8bbae84 (first trial), 2f928c0 (final floorplan), 0fde99e (check)
+     - compact derivative: floorplan trials T1 to T14 toward global route, T14 through detailed route
+     - +0.58 after detailed placement, +0.073 at the tree stage, +0.531 routed (T14, func, slow)
+     - 0
+     - +0.099 at the tree stage, +0.047 routed (T14, fast)
+     - 0 before and after hold repair (T14); 1 to 9 tracks in the earlier trials that routed, 65 with T6's corridor reserve
+     - 0 (router's check)
+     - 757,360 std cells routed, 65.31% (1,268 spares); power estimate 37.94 mW at the tree stage
+     - r27-compact-floorplan.rst

@@ -813,7 +813,7 @@ utilization is read from the derivative's first netlist:
 Floorplan
 ~~~~~~~~~
 
-The base's floorplan can't simply be resized. The SRAM columns with their
+The base's floorplan can't simply be resized. The base's SRAM columns with their
 corridors, channels and fences keep about 507 um of height and 1,193 um of
 width whatever the outline, so the 68 um of core height that the derivative
 loses all falls on the logic below the columns. In the base that south strip
@@ -847,7 +847,7 @@ fences and the logic, because the SRAMs block Metal1 to Metal3 and most of
 Metal4. In the derivative more of those nets turn at the feet of the columns,
 where the global route's guides showed the profile column full: at 70 um
 inner and 35 um outer its corridors carried 90 Metal2 and 177 Metal4
-crossings for about 88 and 175 tracks. The widths below are measured from
+crossings for about 87 and 174 tracks. The widths below are measured from
 the SRAM to the core edge or to the first row of the logic (the die margin
 adds 10 um to an outer corridor):
 
@@ -930,8 +930,9 @@ no unit and to buffers. Boxes are in um, from the floorplan of run r27:
 
 Four lanes stand two by two in the order of the delay line (lane 1 beside
 lane 0, then east, up and back west), so that each lane is about square. As
-tall strips in the narrower middle span (576 um against 795 um in the base)
-a lane's gated clock branch and its own wires ran over 540 um. The lanes
+tall strips in the narrower middle span (656 um wide in the first trial,
+against 795 um in the base) a lane's gated clock branch and its own wires
+ran over 540 um. The final span is 576 um wide. The lanes
 reach down to the guard's corridor, because the SSB unit moved to the east
 side under the profile band and leaves the middle span free. The regions near
 the column feet are held at 0.58 to 0.60, where the global route overflowed
@@ -952,8 +953,9 @@ clock's mean is moved to another tap of the ungated tree within 150 um. In
 the derivative the nearest early taps of lane 4's gates lay 278 and 356 um
 away, so the search reaches 400 um. Moves over that distance made some groups
 worse, so each move is timed before it stands, with one gate to a tap, and is
-undone unless it brings the group nearer the mean. The delay line's gates
-(350 and 304 registers) came 0.29 ns late even on the earliest taps, so the
+undone unless it brings the group nearer the mean. The gates of the delay
+and shadow lines (350 and 304 registers) came 0.29 ns late even on the
+earliest taps, so the
 tree buffers behind every gate still off the mean are then sized as the
 fence feeds are. In run r27 the gated groups went from -0.232 to +0.462 ns
 before the balance to -0.182 to +0.238 ns at the slow corner, and every
@@ -1017,9 +1019,10 @@ Of the grid points, 29 fell on no free row and 3 in port fences.
      - 319
      - 15,486 (2.3% of the standard-cell area)
 
-The lanes and regions fill the middle span that the base left to free rows,
-so only three clusters fall outside a region or fence, against 26 in the
-base. The spares draw FILL(spare power on the derivative's workload, from its
+The regions cover most of the derivative's rows, so only three clusters fall
+outside a region or fence (two in the south strip between the guard and SSB
+regions, one beside the bridge region), against 26 in the base. The spares
+draw FILL(spare power on the derivative's workload, from its
 sign-off power table, run r28).
 
 Timing budget

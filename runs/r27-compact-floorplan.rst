@@ -7,8 +7,8 @@ than the base's, because the columns keep their size and the lost height
 falls on the strip below them. The base's floorplan, resized, would need
 about 75% in its regions and stops on the SSB region's width (design review,
 REL-16). We therefore laid the derivative out again from the base's data
-flow and tried fourteen floorplans in its own make, each from the floorplan
-through the tree stage to global route, on one synthesis of the patched RTL.
+flow and tried fourteen floorplans in its own make, each run from the
+floorplan toward global route, on one synthesis of the patched RTL.
 A trial was judged by:
 
 - WNS after detailed placement (ideal clocks, slow corner),
@@ -199,8 +199,8 @@ horizontal crossings of the reference column's inner edge (x 461.7 um) were
 and the foot. Wider inner corridors (65 and 115 um), the derivative's
 routing reserve and densities of 0.58 to 0.60 near the feet followed. Cutting
 rows at the corridor mouths (T5), a reserve on the corridors alone (T6),
-more free foot rows (T7) and the corner square (T8) each overflowed as much
-or more and were taken back.
+more free foot rows (T7) and the corner square (T8) each overflowed by more
+than T4c's 3 tracks and were taken back.
 
 **The strap at the profile column's edge.** With the column 35 um in from the
 east edge, T12's overflow lay in one gcell column only, x 1224 to 1231 um,
@@ -221,7 +221,8 @@ the delay line's gate (350 registers) and the shadow line's gate (304) hung
 on the earliest taps, next to the clock pin, and still came 0.29 ns late,
 with 212 registers over the 0.3 ns bound. A gate on the earliest tap can only
 be brought in by its own branch, so the tree buffers behind every gate still
-off the mean are now sized as the fence feeds are (T13b). The final trial's tree stage shows both steps::
+off the mean are now sized as the fence feeds are (T13b). The final trial's
+tree stage shows both steps::
 
     clock_balance: clk_core at slow, mean 1.645 ns, gated groups from -0.232 to +0.462 ns
     clock_balance: clk_core 20 gates moved to other taps, 3 moves undone, 0 tree buffers removed
@@ -231,8 +232,8 @@ off the mean are now sized as the fence feeds are (T13b). The final trial's tree
     check_skew: PASS, every register within 0.3 ns of its clock's mean
 
 **Guard density.** The global route after hold repair overflowed by one track
-inside the guard region at 0.58 (T13b), on the threshold table's nets, as
-T7 had by two at 0.55. At 0.52 the region is wider at the same height and
+inside the guard region at 0.58 (T13b), as T7 had by two tracks on the
+threshold table's nets at 0.55. At 0.52 the region is wider at the same height and
 T14 routed clean.
 
 Final trial
@@ -293,9 +294,10 @@ renamed spare flop, and the die one site column wider)::
 Power estimate
 --------------
 
-The estimate reads the pin activities of the base's sign-off run (r26) at the
+The estimate reads the pin activities of the base's sign-off run at the
 typical corner, with placement parasitics. On the base's own tree stage it
-gives 37.574 mW, 2.0% above the base's sign-off figure of 36.837 mW.
+gives 37.574 mW, 2.0% above the base's sign-off figure of 36.837 mW (run
+r26).
 
 .. list-table:: Power estimate at the tree stage (mW)
    :header-rows: 1
@@ -339,10 +341,11 @@ Failed and not checked
 - The global route's result moved by several tracks between close settings.
   On T7's tree, with Metal2 and Metal3 adjustments of 0.55 and 0.5, 0.5 and
   0.5, 0.55 and 0.45, and 0.5 and 0.45, it gave 4, 1, 15 and 21 tracks, and
-  100 or 200 extra iterations gave 4. On T9's tree (Metal4 and Metal5 at 0.1)
-  it gave 5, 2, 2 and 0. A setting of Metal2 0.5 after T10's hold repair
-  gave 1 on its first pass and no gain. We therefore judged a trial by where
-  its overflow lay more than by its count, and no trial was repeated.
+  100 or 200 extra iterations gave 4. On T9's tree, with Metal4 and Metal5
+  at 0.1 and Metal2 and Metal3 at 0.55 and 0.5, 0.55 and 0.45, 0.5 and 0.45,
+  and 0.55 and 0.4, it gave 5, 2, 2 and 0. A setting of Metal2 0.5 after
+  T10's hold repair gave 1 on its first pass and no gain. We therefore judged
+  a trial by where its overflow lay more than by its count.
 - T2a, with port fences at 0.64, failed detailed placement. T6's reserve on
   the corridors alone cut their capacity and overflowed by 65 tracks.
 - The trials ran to global route only, and T14 to detailed route. The

@@ -58,9 +58,10 @@ set profile_inset $sram_inset        ;# east core edge to the profile column
 # less tall, so the logic outside the SRAM columns has 19% less room. The
 # settings below were found through fourteen trials to global route (run
 # r27), where the feet of the columns were the one place that overflowed.
-# - Channels of 50 um with fences of five rows give back 43 um of height. A
-#   fence ends about 0.6 full with the cells that the stages adopt, as the
-#   base's six rows end 0.5 full, and 25 um are left for the bank's wires.
+# - Channels of 50 um with fences of five rows give back 23 um of height
+#   (19 um with the free foot row below). A fence ends about 0.6 full with
+#   the cells that the stages adopt, as the base's six rows end 0.5 full,
+#   and 25 um are left for the bank's wires.
 # - The global route's guides showed the profile column's corridors full
 #   beside the lowest bank (90 Metal2 and 177 Metal4 crossings for about 88
 #   and 175 tracks at 70 and 35 um). The inner corridors are 65 um at the

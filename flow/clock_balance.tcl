@@ -368,7 +368,7 @@ proc balance_gated_branches_checked {clock corner tolerance radius masters_left_
     set after [gate_offset $gate $clock $corner $mean]
     if {abs($after) < $size - 0.02} {
       dict set used [lindex $best 0] 1
-      lappend old_nets $old_net
+      lappend old_nets [$old_net getName]
       incr moved
     } else {
       $clock_iterm disconnect
@@ -377,10 +377,15 @@ proc balance_gated_branches_checked {clock corner tolerance radius masters_left_
       incr refused
     }
   }
+  # Two moved gates may have left the same tap, and a removal takes the nets above it too,
+  # so each net is looked up again by name.
   set removed 0
   set ::clock_balance_removed [dict create]
-  foreach net $old_nets {
-    incr removed [clock_remove_unloaded $net]
+  foreach name [lsort -unique $old_nets] {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+      incr removed [clock_remove_unloaded $net]
+    }
   }
   puts [format "clock_balance: %s %d gates moved to other taps, %d moves undone, %d tree buffers removed" \
     $clock $moved $refused $removed]

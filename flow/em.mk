@@ -5,19 +5,23 @@ EM_REPORTS   := build/reports/em
 EM_JOBS      := 2
 EM_TECH_LEF  := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
 EM_SRAM_LEFS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
-EM_CONFIG    := signoff/mandevilla_lqm.common.toml  # [power] sources of all three configurations
+EM_CONFIG    := signoff/mandevilla_lqm.power.toml  # [power] sources of the base outline
 
 # The power sessions run in OpenROAD itself. The layout tool can't read the run's
 # database, and on the same pins and activity it gave 30.3 mW against the sign-off's
 # 36.8 mW, nearly all of it in the flops' internal power.
 EM_OPENROAD  := openroad -no_init -no_splash -threads 1 -exit
 
-EM_REVISIONS := mandevilla_lqm mandevilla_lqm-eco mandevilla_lqm-eco-metal
+EM_REVISIONS := mandevilla_lqm mandevilla_lqm-eco mandevilla_lqm-eco-metal mandevilla_lqm-compact
 EM_TARGETS   := $(addprefix em-,$(EM_REVISIONS))
 
 em-mandevilla_lqm: EM_RUN := build/signoff/full
 em-mandevilla_lqm-eco: EM_RUN := build/signoff/eco
 em-mandevilla_lqm-eco-metal: EM_RUN := build/signoff/eco_metal
+em-mandevilla_lqm-compact: EM_RUN := build/signoff/compact
+
+# The feed points follow the outline, and the derivative has its own.
+em-mandevilla_lqm-compact: EM_CONFIG := signoff/mandevilla_lqm_compact.power.toml
 
 EM_SELF = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 

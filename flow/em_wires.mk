@@ -38,7 +38,7 @@ endef
 
 # ONE REVISION
 EM_WIRES_RUNS := mandevilla_lqm:build/signoff/full mandevilla_lqm-eco:build/signoff/eco \
-  mandevilla_lqm-eco-metal:build/signoff/eco_metal
+  mandevilla_lqm-eco-metal:build/signoff/eco_metal mandevilla_lqm-compact:build/signoff/compact
 
 .PHONY: $(foreach run,$(EM_WIRES_RUNS),em-wires-$(word 1,$(subst :, ,$(run)))) em-wires-bad
 

@@ -5,7 +5,7 @@
 CROSSTALK_DIR     := build/crosstalk
 CROSSTALK_REPORTS := build/reports/crosstalk
 CROSSTALK_REASONS := flow/crosstalk_reasons.txt
-CROSSTALK_NAMES   := mandevilla_lqm mandevilla_lqm-eco mandevilla_lqm-eco-metal
+CROSSTALK_NAMES   := mandevilla_lqm mandevilla_lqm-eco mandevilla_lqm-eco-metal mandevilla_lqm-compact
 CROSSTALK_EXTRACT  = openroad -no_init -no_splash -threads $(THREADS) -exit
 CROSSTALK_SESSIONS := $(foreach mode,func shift,$(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C,$(mode)_$(corner)))
 CROSSTALK_BASE_RUN := build/signoff/full
@@ -13,6 +13,11 @@ CROSSTALK_BASE_RUN := build/signoff/full
 crosstalk_run_mandevilla_lqm           := build/signoff/full
 crosstalk_run_mandevilla_lqm-eco       := build/signoff/eco
 crosstalk_run_mandevilla_lqm-eco-metal := build/signoff/eco_metal
+crosstalk_run_mandevilla_lqm-compact   := build/signoff/compact
+
+# The report marks the cells that a revision adds to its base. The derivative is laid out from its
+# own synthesis, so it is its own base.
+crosstalk_base_mandevilla_lqm-compact  := build/signoff/compact
 
 # Every run of this analysis takes four threads, whatever the rest of the flow uses.
 $(CROSSTALK_DIR)/%: override THREADS = 4
@@ -66,8 +71,8 @@ $(CROSSTALK_DIR)/$(1)/%/bound_summary.tsv: $(CROSSTALK_DIR)/$(1)/factors_final.t
 $(CROSSTALK_REPORTS)/$(1).txt: $(foreach session,$(CROSSTALK_SESSIONS),$(CROSSTALK_DIR)/$(1)/$(session)/bound_summary.tsv) \
   $(CROSSTALK_REASONS) flow/crosstalk.py
 	@mkdir -p $$(dir $$@)
-	@status=0; $(PYTHON) flow/crosstalk.py report --dir $(CROSSTALK_DIR)/$(1) --name $(1) --base $(CROSSTALK_BASE_RUN) \
-	  --reasons $(CROSSTALK_REASONS) --out $$@ || status=$$$$?; \
+	@status=0; $(PYTHON) flow/crosstalk.py report --dir $(CROSSTALK_DIR)/$(1) --name $(1) \
+	  --base $(or $(crosstalk_base_$(1)),$(CROSSTALK_BASE_RUN)) --reasons $(CROSSTALK_REASONS) --out $$@ || status=$$$$?; \
 	if [ $$$$status -gt 1 ]; then rm -f $$@; exit $$$$status; fi
 
 crosstalk-$(1): $(CROSSTALK_REPORTS)/$(1).txt

@@ -1081,12 +1081,16 @@ def report(arguments):
         out()
         out("Each failing endpoint is shown once, at its worst session, with the three nets whose capacitance the bound")
         out("changes most and their largest neighbours. No path is shown not to be real: the neighbours named switch in")
-        out("the mode shown, and the committed list names none of them. The fixes are proposals for the base.")
+        owner = "its own flow" if arguments.name.endswith("-compact") else "the base"
+        out(f"the mode shown, and the committed list names none of them. The fixes are proposals for {owner}.")
         out()
     out("Step-of-two logic")
     out("-----------------")
     if arguments.name == "mandevilla_lqm":
         out("The base has no step-of-two logic.")
+    elif arguments.name.endswith("-compact"):
+        out("The derivative is synthesized and laid out from the patched RTL, so the step-of-two logic is its own")
+        out("and every fix is made in its own flow.")
     elif eco_lines:
         out("Failing paths through cells that the base lacks or spare cells that this revision connects. These have")
         out("no fix in the base and are fixed in this revision's own stage or listed.")

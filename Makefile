@@ -255,3 +255,4 @@ include flow/crosstalk.mk
 include flow/views_correlate.mk
 include flow/views_sdc.mk
 include flow/compact.mk
+include flow/power_sources.mk

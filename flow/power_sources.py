@@ -16,7 +16,11 @@ def strap_segments(def_path):
     segments = {"VDD": [], "VSS": []}
     net = None
     in_special = False
-    with open(def_path) as handle:
+    try:
+        handle = open(def_path)
+    except OSError as error:
+        sys.exit(f"power_sources: cannot read the DEF: {error}")
+    with handle:
         for line in handle:
             if line.startswith("UNITS DISTANCE MICRONS"):
                 units = float(line.split()[3])
@@ -45,14 +49,9 @@ def strap_segments(def_path):
     return units, segments
 
 
-def main():
-    parser = argparse.ArgumentParser(
-        description="Print the [power] sources where the chip's TopMetal2 straps cross ours.")
-    parser.add_argument("def_file")
-    args = parser.parse_args()
-
-    units, segments = strap_segments(args.def_file)
-    print("# Written by flow/power_sources.py from the routed DEF; rerun it when the grid changes.")
+def power_table(def_path):
+    units, segments = strap_segments(def_path)
+    lines = ["[power]", "# Written by flow/power_sources.py from the routed DEF; rerun it when the grid changes."]
     for name in ("VDD", "VSS"):
         points = []
         for x, y_low, y_high in sorted(segments[name]):
@@ -63,11 +62,54 @@ def main():
                 y += CHIP_PITCH_UM
         if not points:
             sys.exit(f"power_sources: no chip strap crosses the {name} straps")
-        print(f"sources.{name} = [")
-        for point in points:
-            print(f"  {point},")
-        print("]")
+        lines.append(f"sources.{name} = [")
+        lines.extend(f"  {point}," for point in points)
+        lines.append("]")
+    return lines
+
+
+def table_lines(lines):
+    return [line.rstrip() for line in lines if line.strip() and not line.lstrip().startswith("#")]
+
+
+# The committed file is compared line by line with the one written from the DEF. Comments and
+# blank lines are left out, so the file's own header may differ.
+def check(def_path, committed_path, lines):
+    try:
+        with open(committed_path) as handle:
+            committed = table_lines(handle.read().splitlines())
+    except OSError as error:
+        sys.exit(f"power_sources: cannot read the committed file: {error}")
+    written = table_lines(lines)
+    if not committed:
+        sys.exit(f"power_sources: FAIL {committed_path} holds no table")
+    for number, (old, new) in enumerate(zip(committed, written), start=1):
+        if old != new:
+            print(f"power_sources: FAIL {committed_path} differs from the straps of {def_path} at table line "
+                  f"{number}: committed '{old.strip()}', written '{new.strip()}'")
+            return 1
+    if len(committed) != len(written):
+        print(f"power_sources: FAIL {committed_path} has {len(committed)} table lines, the straps of {def_path} "
+              f"give {len(written)}")
+        return 1
+    points = sum(1 for line in written if line.startswith("  ["))
+    print(f"power_sources: PASS {committed_path} matches the straps of {def_path}, {points} feed points")
+    return 0
+
+
+def main():
+    parser = argparse.ArgumentParser(
+        description="Print the [power] sources where the chip's TopMetal2 straps cross ours.")
+    parser.add_argument("def_file")
+    parser.add_argument("--check", metavar="TOML", help="compare with this committed file instead of printing")
+    args = parser.parse_args()
+
+    lines = power_table(args.def_file)
+    if args.check:
+        return check(args.def_file, args.check, lines)
+    print("\n".join(lines))
+    return 0
 
 
 if __name__ == "__main__":
-    main()
+    sys.exit(main())

@@ -23,6 +23,7 @@ endef
 $(eval $(call views_sdc,$(TOP),build/views,build/signoff/full))
 $(eval $(call views_sdc,$(TOP)-eco,build/eco/views,build/signoff/eco))
 $(eval $(call views_sdc,$(TOP)-eco-metal,build/eco_metal/views,build/signoff/eco_metal))
+$(eval $(call views_sdc,$(TOP)-compact,build/compact/views,build/signoff/compact))
 
 # BAD INPUTS
 # The base's slow functional SDC is checked twice more: with the maximum input

@@ -21,7 +21,7 @@ endif
 
 export TOP LANES THREADS
 
-.PHONY: check-clock signoff cases model-test all synth equivalence equivalence-place floorplan place check-floorplan check-floorplan-bad picture-place early bench ci ci-flow versions clean FORCE
+.PHONY: check-clock check-clock-bad signoff cases model-test all synth equivalence equivalence-place floorplan place check-floorplan check-floorplan-bad picture-place early bench ci ci-flow versions clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -167,6 +167,20 @@ $(CLOCK_TABLE): $(STAMPS)/clock_report.sha
 
 check-clock: $(CLOCK_TABLE)
 	$(PYTHON) flow/check_clock.py $(CLOCK_TABLE)
+
+# A copy of the table with the first clk_core port register 0.7 ns later at the fast corner must
+# be refused. Every pin of a passing table lies within 0.3 ns of the mean, so the moved one can't.
+CLOCK_BAD := $(FINISH_DIR)/reports/bad
+
+check-clock-bad: $(CLOCK_TABLE)
+	@mkdir -p $(CLOCK_BAD)
+	awk -F'\t' -v OFS='\t' '!moved && $$1 == "clk_core" && $$3 == "port" && $$4 == "fast" { $$5 += 0.7; $$6 += 0.7; moved = 1 } 1' \
+	  $(CLOCK_TABLE) > $(CLOCK_BAD)/clock_arrivals.tsv
+	@status=0; $(PYTHON) flow/check_clock.py $(CLOCK_BAD)/clock_arrivals.tsv > $(CLOCK_BAD)/check_clock.txt 2>&1 || status=$$?; \
+	if [ $$status -ne 1 ] || ! grep -q '^check_clock: FAIL: [0-9]* port clock pins of clk_core at fast lie outside the 0.3 ns bound' \
+	  $(CLOCK_BAD)/check_clock.txt; then \
+	  cat $(CLOCK_BAD)/check_clock.txt; echo "check-clock-bad: the late port register was not refused (exit $$status)"; exit 1; fi; \
+	grep '^check_clock: FAIL: ' $(CLOCK_BAD)/check_clock.txt; echo "check-clock-bad: the late port register was refused"
 
 # PICTURE OF THE PLACED LAYOUT
 $(eval $(call content_stamp,picture_place,$(PLACED_DEF) flow/picture.tcl,))

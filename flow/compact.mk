@@ -54,3 +54,23 @@ compact-early: $(ECO_RTL_FILES)
 # Power at the tree stage with the base sign-off's pin activities (flow/stages.mk).
 compact-power-estimate: $(ECO_RTL_FILES)
 	$(COMPACT_MAKE) power-estimate
+
+# HAND-OFF VIEWS
+# The derivative's views are written by the base's rules in its own make, from its own finished
+# layout into build/compact/views, the scan description and the path check included.
+.PHONY: compact-views compact-sim-checks compact-check-clock
+
+compact-views: $(ECO_RTL_FILES)
+	$(COMPACT_MAKE) views
+
+# SIMULATION CHECKS
+# Scan shift of the final netlist through every chain against its delivered description and the
+# stitching report of its own placement, and the four-state runs of the patched RTL and of that
+# netlist, with their bad inputs.
+compact-sim-checks: $(ECO_RTL_FILES)
+	$(COMPACT_MAKE) views-scan views-scan-bad
+	$(COMPACT_MAKE) sim-checks SIM_NETLIST=$(COMPACT_DIR)/views/$(TOP).v SCAN_DEF=$(COMPACT_DIR)/views/$(TOP)_scan.def
+
+# CLOCK ARRIVALS
+compact-check-clock: $(ECO_RTL_FILES)
+	$(COMPACT_MAKE) check-clock check-clock-bad

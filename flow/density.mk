@@ -20,3 +20,13 @@ $(DENSITY_DIR)/$(TOP)-eco-metal.txt: $(ECO_METAL_FINAL_GDS) flow/density.py
 
 density: $(DENSITY_DIR)/$(TOP).txt $(DENSITY_DIR)/$(TOP)-eco.txt $(DENSITY_DIR)/$(TOP)-eco-metal.txt
 	@cat $^
+
+# The compact derivative is built by its own make (flow/compact.mk), so its GDS is read as it is.
+.PHONY: compact-density
+
+$(DENSITY_DIR)/$(TOP)-compact.txt: build/compact/finish/$(TOP).gds flow/density.py
+	@mkdir -p $(DENSITY_DIR)
+	$(GDS_PYTHON) flow/density.py $< --name $(TOP)-compact --out $@ > /dev/null
+
+compact-density: $(DENSITY_DIR)/$(TOP)-compact.txt
+	@cat $<

@@ -24,6 +24,7 @@ endef
 $(eval $(call views_correlate,$(TOP),build/views,build/signoff/full))
 $(eval $(call views_correlate,$(TOP)-eco,build/eco/views,build/signoff/eco))
 $(eval $(call views_correlate,$(TOP)-eco-metal,build/eco_metal/views,build/signoff/eco_metal))
+$(eval $(call views_correlate,$(TOP)-compact,build/compact/views,build/signoff/compact))
 
 # BAD INPUTS
 # The base's slow corner is timed four more times: with the fast model in place

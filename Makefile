@@ -212,7 +212,8 @@ early: $(PLACED_DEF)
 # WHOLE SIGN-OFF
 # Builds the three revisions from the RTL to the GDS and the hand-off views, runs the project's
 # own checks on each, then the sign-off command on the base, the placement ECO revision and the
-# metal-only ECO revision.
+# metal-only ECO revision. The compact derivative follows in its own make (flow/compact.mk), with
+# its own checks, its sign-off run and its reliability checks.
 signoff: gds picture views check-floorplan check-floorplan-bad check-clock sim-checks equivalence-place eco-room \
   eco-room-bad eco-equivalence eco-equivalence-bad eco-patch-equivalence eco-gds check-frozen eco-sim-checks views-eco \
   eco-metal-patch-equivalence eco-metal-bad eco-metal-gds eco-metal-diff-bad eco-metal-si-check eco-metal-si-hold-bad \
@@ -226,6 +227,10 @@ signoff: gds picture views check-floorplan check-floorplan-bad check-clock sim-c
 	signoff run $(ECO_METAL_CONFIG) $(SIGNOFF_ARGS) --out build/signoff/eco_metal
 	$(call reliability_checks,$(TOP)-eco-metal)
 	$(MAKE) --no-print-directory em-bad crosstalk-bad views-correlate-bad views-sdc-bad views-paths-bad views-model-bad views-spef-bad
+	$(MAKE) --no-print-directory compact-gds compact-views compact-check-floorplan compact-equivalence compact-equivalence-final \
+	  compact-sim-checks compact-check-clock compact-density power-sources power-sources-bad
+	signoff run $(COMPACT_CONFIG) $(SIGNOFF_ARGS) --out build/signoff/compact
+	$(call reliability_checks,$(COMPACT_NAME))
 	@if [ -s $(RELIABILITY_FAILED) ]; then echo "signoff: reliability checks failed:"; cat $(RELIABILITY_FAILED); exit 1; fi
 
 # RELIABILITY CHECKS

@@ -251,9 +251,12 @@ def trace_chains(netlist):
             if clock not in (None, source[0]):
                 raise TraceError(f"chain {index} mixes {clock} and {source[0]} at {flop}")
             clock = source[0]
+            # Repair may put a pair of inverters on the enable's tree, so only the parity counts.
             enable = source_port(netlist, netlist.pin_net(flop, "SCE"), {"scan_en"}, enable_memo)
-            if enable != ("scan_en", 0):
+            if enable is None or enable[0] != "scan_en":
                 raise TraceError(f"the scan enable of {flop} in chain {index} does not come from scan_en")
+            if enable[1] % 2:
+                raise TraceError(f"the scan enable of {flop} in chain {index} is scan_en inverted")
         chains.append({"index": index, "clock": clock, "flops": flops})
         index += 1
     if not chains:

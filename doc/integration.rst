@@ -265,10 +265,14 @@ a chip TopMetal2 pitch of 180 um, with one VDD and one VSS strap in each
 pitch. The drop of the chip grid down to those crossings adds to ours and
 must come out of the chip's own share of the supply budget.
 
-The feed points are listed under ``[power]`` in the sign-off configuration.
+The feed points are listed under ``[power]`` in one file for each outline:
+signoff/mandevilla_lqm.power.toml for the three revisions and
+signoff/mandevilla_lqm_compact.power.toml for the compact derivative.
 ``flow/power_sources.py`` writes them from the routed DEF, and must be run
-again when the grid or the outline changes. At the 180 um pitch there are
-198 VDD points and 165 VSS points. In run r26 (release 1.4) the static drop
+again when the grid or the outline changes. ``make power-sources`` writes
+both again from their routed DEFs and fails on any difference. At the 180 um
+pitch there are 198 VDD points and 165 VSS points on the base outline, and
+155 of each on the compact outline. In run r26 (release 1.4) the static drop
 inside the block was 2.50 mV (0.21%) on VSS, the worse rail, in all three
 revisions, at 36.84 mW (base), 36.89 mW (placement ECO) and 36.94 mW
 (metal-only ECO) on the workload at the typical corner. Release 1.3 drew
@@ -313,7 +317,8 @@ The views are made from the finished layout by ``make views`` and land in
 ``build/views``, those of the placement ECO by ``make views-eco`` in
 ``build/eco/views`` and those of the metal-only ECO by
 ``make views-eco-metal`` in ``build/eco_metal/views``, with the same file
-names. They are built files and are
+names. The compact derivative's views are made by ``make compact-views`` in
+``build/compact/views``. They are built files and are
 not committed.
 
 .. list-table::

@@ -21,12 +21,16 @@ $(DENSITY_DIR)/$(TOP)-eco-metal.txt: $(ECO_METAL_FINAL_GDS) flow/density.py
 density: $(DENSITY_DIR)/$(TOP).txt $(DENSITY_DIR)/$(TOP)-eco.txt $(DENSITY_DIR)/$(TOP)-eco-metal.txt
 	@cat $^
 
-# The compact derivative is built by its own make (flow/compact.mk), so its GDS is read as it is.
+# The compact derivative's report is made in its own make (flow/compact.mk), where FINAL_GDS
+# is the derivative's.
 .PHONY: compact-density
 
-$(DENSITY_DIR)/$(TOP)-compact.txt: build/compact/finish/$(TOP).gds flow/density.py
+ifeq ($(OUTLINE),compact)
+$(DENSITY_DIR)/$(TOP)-compact.txt: $(FINAL_GDS) flow/density.py
 	@mkdir -p $(DENSITY_DIR)
 	$(GDS_PYTHON) flow/density.py $< --name $(TOP)-compact --out $@ > /dev/null
+endif
 
-compact-density: $(DENSITY_DIR)/$(TOP)-compact.txt
-	@cat $<
+compact-density: $(ECO_RTL_FILES)
+	$(COMPACT_MAKE) $(DENSITY_DIR)/$(TOP)-compact.txt
+	@cat $(DENSITY_DIR)/$(TOP)-compact.txt

@@ -21,7 +21,7 @@ endif
 
 export TOP LANES THREADS
 
-.PHONY: check-clock signoff cases model-test all synth equivalence equivalence-place floorplan place check-floorplan check-floorplan-bad picture-place early bench ci ci-flow versions clean FORCE
+.PHONY: check-clock check-clock-bad signoff cases model-test all synth equivalence equivalence-place floorplan place check-floorplan check-floorplan-bad picture-place early bench ci ci-flow versions clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -168,6 +168,20 @@ $(CLOCK_TABLE): $(STAMPS)/clock_report.sha
 check-clock: $(CLOCK_TABLE)
 	$(PYTHON) flow/check_clock.py $(CLOCK_TABLE)
 
+# A copy of the table with the first clk_core port register 0.7 ns later at the fast corner must
+# be refused. Every pin of a passing table lies within 0.3 ns of the mean, so the moved one can't.
+CLOCK_BAD := $(FINISH_DIR)/reports/bad
+
+check-clock-bad: $(CLOCK_TABLE)
+	@mkdir -p $(CLOCK_BAD)
+	awk -F'\t' -v OFS='\t' '!moved && $$1 == "clk_core" && $$3 == "port" && $$4 == "fast" { $$5 += 0.7; $$6 += 0.7; moved = 1 } 1' \
+	  $(CLOCK_TABLE) > $(CLOCK_BAD)/clock_arrivals.tsv
+	@status=0; $(PYTHON) flow/check_clock.py $(CLOCK_BAD)/clock_arrivals.tsv > $(CLOCK_BAD)/check_clock.txt 2>&1 || status=$$?; \
+	if [ $$status -ne 1 ] || ! grep -q '^check_clock: FAIL: [0-9]* port clock pins of clk_core at fast lie outside the 0.3 ns bound' \
+	  $(CLOCK_BAD)/check_clock.txt; then \
+	  cat $(CLOCK_BAD)/check_clock.txt; echo "check-clock-bad: the late port register was not refused (exit $$status)"; exit 1; fi; \
+	grep '^check_clock: FAIL: ' $(CLOCK_BAD)/check_clock.txt; echo "check-clock-bad: the late port register was refused"
+
 # PICTURE OF THE PLACED LAYOUT
 $(eval $(call content_stamp,picture_place,$(PLACED_DEF) flow/picture.tcl,))
 $(PLACE_DIR)/placed.png: $(STAMPS)/picture_place.sha
@@ -198,7 +212,8 @@ early: $(PLACED_DEF)
 # WHOLE SIGN-OFF
 # Builds the three revisions from the RTL to the GDS and the hand-off views, runs the project's
 # own checks on each, then the sign-off command on the base, the placement ECO revision and the
-# metal-only ECO revision.
+# metal-only ECO revision. The compact derivative follows in its own make (flow/compact.mk), with
+# its own checks, its sign-off run and its reliability checks.
 signoff: gds picture views check-floorplan check-floorplan-bad check-clock sim-checks equivalence-place eco-room \
   eco-room-bad eco-equivalence eco-equivalence-bad eco-patch-equivalence eco-gds check-frozen eco-sim-checks views-eco \
   eco-metal-patch-equivalence eco-metal-bad eco-metal-gds eco-metal-diff-bad eco-metal-si-check eco-metal-si-hold-bad \
@@ -212,6 +227,10 @@ signoff: gds picture views check-floorplan check-floorplan-bad check-clock sim-c
 	signoff run $(ECO_METAL_CONFIG) $(SIGNOFF_ARGS) --out build/signoff/eco_metal
 	$(call reliability_checks,$(TOP)-eco-metal)
 	$(MAKE) --no-print-directory em-bad crosstalk-bad views-correlate-bad views-sdc-bad views-paths-bad views-model-bad views-spef-bad
+	$(MAKE) --no-print-directory compact-gds compact-views compact-check-floorplan compact-equivalence compact-equivalence-final \
+	  compact-sim-checks compact-check-clock compact-density power-sources power-sources-bad
+	signoff run $(COMPACT_CONFIG) $(SIGNOFF_ARGS) --out build/signoff/compact
+	$(call reliability_checks,$(COMPACT_NAME))
 	@if [ -s $(RELIABILITY_FAILED) ]; then echo "signoff: reliability checks failed:"; cat $(RELIABILITY_FAILED); exit 1; fi
 
 # RELIABILITY CHECKS
@@ -256,3 +275,4 @@ include flow/crosstalk.mk
 include flow/views_correlate.mk
 include flow/views_sdc.mk
 include flow/compact.mk
+include flow/power_sources.mk

@@ -7,7 +7,7 @@ than the base's, because the columns keep their size and the lost height
 falls on the strip below them. The base's floorplan, resized, would need
 about 75% in its regions and stops on the SSB region's width (design review,
 REL-16). We therefore laid the derivative out again from the base's data
-flow and tried fourteen floorplans in its own make, each run from the
+flow and tried seventeen floorplans in its own make, each run from the
 floorplan toward global route, on one synthesis of the patched RTL.
 A trial was judged by:
 
@@ -150,6 +150,24 @@ that the trial did not reach or that was not noted.
      - +0.073 / +0.188, +0.099
      - pass, worst +0.284 (+0.203 at fast)
      - 0, and 0 after hold repair
+   * - T15
+     - after T14's sign-off (run r28): the reset synchronizers fenced by their pins, lanes at 0.64 to leave the north of the middle span free
+     - +0.845
+     - +0.239 / +0.126, +0.100
+     - pass
+     - 2 on 2 (the profile foot, and the top of lanes 3 and 4)
+   * - T16
+     - a region for the correlator's control, power and read-back registers (36,428 um2 of cells) in the gap between the guard and the SSB unit
+     - n/a
+     - n/a
+     - n/a
+     - not run: the gap gives 269 by 113 um, and the region needs about 61,000 um2 at 0.60
+   * - T17
+     - T14 with the reset synchronizers fenced by their pins only
+     - +0.665
+     - -0.026 / +0.172, +0.019
+     - fail, the delay line's group +0.436 after the balance and sizing
+     - not run
 
 In T10, T13b and T14 the route stage also ran its hold repair and a second
 global route. Global route timing (setup and hold at slow, hold at fast) was

@@ -15,6 +15,22 @@ mandevilla_lqm,setup_slack_ns,0.851603
 mandevilla_lqm,synth_cells,33811
 mandevilla_lqm,timed_endpoints,31063
 mandevilla_lqm,wire_length_um,2.6549e+06
+mandevilla_lqm-compact,bench_cycles,41194
+mandevilla_lqm-compact,bench_guard_latency_cycles,6
+mandevilla_lqm-compact,bench_pass_cycles,9170
+mandevilla_lqm-compact,cell_area_um2,760364
+mandevilla_lqm-compact,core_area_um2,1.71232e+06
+mandevilla_lqm-compact,die_area_um2,1.77338e+06
+mandevilla_lqm-compact,excepted_endpoints,4562
+mandevilla_lqm-compact,exceptions,16
+mandevilla_lqm-compact,hold_slack_ns,0.089378
+mandevilla_lqm-compact,max_delays_ns,7.272
+mandevilla_lqm-compact,period_ns,7.272
+mandevilla_lqm-compact,power_mw,37.0782
+mandevilla_lqm-compact,setup_slack_ns,0.304551
+mandevilla_lqm-compact,synth_cells,34016
+mandevilla_lqm-compact,timed_endpoints,31069
+mandevilla_lqm-compact,wire_length_um,3.04352e+06
 mandevilla_lqm-eco,bench_cycles,41194
 mandevilla_lqm-eco,bench_guard_latency_cycles,6
 mandevilla_lqm-eco,bench_pass_cycles,9170

@@ -319,12 +319,12 @@ Compact derivative review
      - The locked die goal (1,773,600 um2) lies 35 um2 above an unrounded 2:1 die, less than one site column, so a 2:1 grid rounded up (245 rows by 3,859 sites) gives 1,776,572 um2, and the patch's cells push an outline sized from the derivative's own netlist further over.
      - high
      - The floorplan script fixes the outline by rows and sites, 245 by 3,852 (die 1869.12 x 948.78 um, 1,773,384 um2), and the starting utilization is read from it (60.14%).
-     - The die item of the derivative's floorplan check, which refuses a copy of the placed DEF one site column wider (1,773,839 um2, ``make check-floorplan-die-bad``); the sign-off's ``die_area_um2`` goal, FILL(die_area_um2 and verdict of the derivative's sign-off, run r28)
+     - The die item of the derivative's floorplan check, which refuses a copy of the placed DEF one site column wider (1,773,839 um2, ``make check-floorplan-die-bad``); the sign-off's ``die_area_um2`` goal, which the derivative meets at 1,773,384 um2 (run r28)
    * - REL-18
      - The ``[power]`` feed points were the base's, in the common configuration that every configuration includes. 43 VDD and 10 VSS points lie off the derivative's TopMetal1 straps, so its IR check would fail, and rewriting them would move the released revisions' IR figures.
      - high
      - One ``[power]`` file for each outline: signoff/mandevilla_lqm.power.toml for the three revisions with the base's points unchanged, and signoff/mandevilla_lqm_compact.power.toml with 155 points of each supply on the derivative's own straps.
-     - The derivative's ``ir`` check, FILL(run r28: VDD and VSS drop of the derivative); the three revisions' IR figures unchanged from release 1.4 (VDD 0.185%, VSS 0.208%), FILL(run r29: IR figures of the three revisions)
+     - The derivative's ``ir`` check, 0.212% on VDD and 0.210% on VSS from its own 155 points of each supply (run r28); the three revisions' IR figures unchanged from release 1.4 (VDD 0.185%, VSS 0.208%), FILL(run r29: IR figures of the three revisions)
    * - REL-19
      - With the derivative's misses listed in signoff/pending, release runs of ``signoff run --release`` on all four configurations can't pass, since a release run opens no pending item.
      - medium

@@ -808,7 +808,7 @@ utilization is read from the derivative's first netlist:
      - 60.14%, rising to 62.87% placed with the spares and 64.95% after the
        clock tree, repair and hold buffers (run r27)
    * - Utilization routed
-     - FILL(routed utilization from the derivative's sign-off, run r28)
+     - 65.49% (run r28), against 56.0% in the base
 
 Floorplan
 ~~~~~~~~~
@@ -1022,8 +1022,7 @@ Of the grid points, 29 fell on no free row and 3 in port fences.
 The regions cover most of the derivative's rows, so only three clusters fall
 outside a region or fence (two in the south strip between the guard and SSB
 regions, one beside the bridge region), against 26 in the base. The spares
-draw FILL(spare power on the derivative's workload, from its
-sign-off power table, run r28).
+draw 0.0002 mW of leakage on the derivative's workload (run r28).
 
 Timing budget
 -------------

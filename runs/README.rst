@@ -280,7 +280,7 @@ Records of the runs that decided something are beside this table.
      - r26-release-1.4.rst
    * - r27
      - 8bbae84 (first trial), 2f928c0 (final floorplan), 0fde99e (check)
-     - compact derivative: floorplan trials T1 to T14 toward global route, T14 through detailed route
+     - compact derivative: floorplan trials T1 to T17 toward global route, T14 through detailed route
      - +0.58 after detailed placement, +0.073 at the tree stage, +0.531 routed (T14, func, slow)
      - 0
      - +0.099 at the tree stage, +0.047 routed (T14, fast)
@@ -288,3 +288,13 @@ Records of the runs that decided something are beside this table.
      - 0 (router's check)
      - 757,360 std cells routed, 65.31% (1,268 spares); power estimate 37.94 mW at the tree stage
      - r27-compact-floorplan.rst
+   * - r28
+     - 2e75659 (first sign-off), f60d691 (reset bypass), c70eff6 (recorded run)
+     - compact derivative: GDS, views, own checks and sign-off (SIGNOFF FAIL, four misses listed in signoff/pending)
+     - +0.539 (func), +0.305 (shift, recovery from the reset pin); crosstalk setup bound -1.772
+     - 0
+     - +0.089 (fast); crosstalk hold bound -0.437 (slow)
+     - 0
+     - 0 (sign-off DRC)
+     - 760,364 std cells, 65.49% routed; power 37.078 mW against 37.0
+     - r28-compact-closure.rst

@@ -347,8 +347,8 @@ In the base 46 pins found no activity in the file. In the derivative
 activity. Among them are the spare and tie cells, whose nets the base's file
 doesn't know, so the spares read 0.191 mW where the base's read 0.0003 mW.
 The estimate compares trials with each other. It is not the derivative's
-power, which is FILL(power on the derivative's own workload activity, from
-its sign-off, run r28).
+power, which is 37.078 mW on its own workload activity (run r28), against the
+goal of 37.0 mW.
 
 Failed and not checked
 ----------------------

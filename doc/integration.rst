@@ -97,6 +97,54 @@ base GDS with one cell moved by 4.8 um (Activ, GatPoly, Cont, Metal1, pSD
 and NWell), and on one with the Metal1 shape of the kit's two-cut Via1 drawn
 over a single Via1 where it leaves the Metal1 already there (Metal1 alone).
 
+Compact derivative
+~~~~~~~~~~~~~~~~~~
+
+``mandevilla_lqm-compact`` is the block for a chip with a smaller slot for
+each instance: the placement ECO's function (the step-of-two rule) in an
+outline sized at 60% starting utilization, laid out again from its own
+synthesis (specification, Compact derivative; runs r27 and r28).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Base and ECO revisions
+     - Compact derivative
+   * - Die
+     - 2007.84 x 1016.82 um (2,041,612 um2)
+     - 1869.12 x 948.78 um (1,773,384 um2), the same core-to-die margins
+   * - Pins, order, layers, clocks, modes, port budgets
+     - as given in these notes
+     - the same; the north pins lie closer together (5.9 um against 8.2 um
+       apart) over the narrower span between the SRAM columns
+   * - SRAM columns
+     - 35 um from the west and east edges, 60 um channels
+     - 35 um from the west edge and 45 um from the east edge, 50 um
+       channels, wider inner corridors
+   * - Supply feed points for IR
+     - signoff/mandevilla_lqm.power.toml, 198 VDD and 165 VSS points
+     - signoff/mandevilla_lqm_compact.power.toml, 155 of each, on its own
+       TopMetal1 straps at the same pitch
+   * - Power on the workload
+     - 36.84 mW (base), 36.89 mW (placement ECO)
+     - 37.08 mW, over the 37.0 mW goal
+   * - Spare fabric
+     - 2,083 cells, with a guard bank for the step-of-two change
+     - 1,268 cells, no guard bank (the change is in its RTL), four spare
+       flops by the backoff unit's control registers and 63 general clusters
+   * - Status
+     - signed off (release 1.4, unchanged in 1.5)
+     - not signed off: power, the slew of two SRAM data pins, EM at the
+       clock root and the crosstalk bounds are open (signoff/pending)
+
+Its register map is the placement ECO's. Its views carry the same kinds of
+files as each revision's, in ``build/compact/views`` (``make compact-views``),
+with the derivative's own chain description and timing models; the models
+differ from the revisions' in every number, so a chip taking it must time
+it with its own files. Until the open items close, take it for floorplan
+and timing trials of the smaller slot only.
+
 Placement and pins
 ------------------
 

@@ -329,7 +329,7 @@ Compact derivative review
      - With the derivative's misses listed in signoff/pending, release runs of ``signoff run --release`` on all four configurations can't pass, since a release run opens no pending item.
      - medium
      - In that case the release runs cover the three revisions only, the derivative's views are still made, and the README says that the derivative is not signed off.
-     - FILL(release 1.5 record: the configurations that the release runs covered and the README's statement on the derivative)
+     - The release runs of release 1.5 cover the base, the placement ECO and the metal-only ECO (run r29), and the README and the integration notes state that the derivative is not signed off, with its four open items listed in signoff/pending
 
 The same review asked that the derivative's placed netlist be proved against
 the patched RTL in CI (``make ci-compact``), and that each floorplan trial be

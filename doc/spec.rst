@@ -962,6 +962,11 @@ before the balance to -0.182 to +0.238 ns at the slow corner, and every
 register lay within 0.3 ns of its clock's mean (+0.284 ns worst at slow,
 +0.203 ns at fast).
 
+In shift mode ``scan_mode`` takes the core reset straight from its pin. The
+derivative's synchronizer and bypass settle 760 um south of the pin, so the
+route stage sizes the buffers on that bypass, with ``scan_mode`` held at 1,
+until its recovery keeps 0.3 ns (one buffer in run r28).
+
 The floorplan check (``make compact-check-floorplan``) holds the placed
 derivative to these settings.
 

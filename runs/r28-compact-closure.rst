@@ -151,8 +151,10 @@ tolerance of 10 ps, the delivered SDC within the check's tolerance).
 Not checked or open
 -------------------
 
-- The kit's full DRC deck ran on T14's layout (0 markers in 1,041 s); its run
-  on this layout is in the release record.
+- The kit's full DRC deck (862 rules, with the extra rules) passed with no
+  marker on this layout in 1,175 s (``signoff run
+  signoff/mandevilla_lqm_compact_drc_extra.toml --only drc``), and on T14's
+  in 1,041 s. It runs outside ``make signoff``, as for the revisions.
 - The derivative's power, slew, EM and crosstalk misses are open, listed in
   signoff/pending. The cause common to most of them is the correlator's
   shared logic, which has no room where the base keeps it.

@@ -324,7 +324,7 @@ Compact derivative review
      - The ``[power]`` feed points were the base's, in the common configuration that every configuration includes. 43 VDD and 10 VSS points lie off the derivative's TopMetal1 straps, so its IR check would fail, and rewriting them would move the released revisions' IR figures.
      - high
      - One ``[power]`` file for each outline: signoff/mandevilla_lqm.power.toml for the three revisions with the base's points unchanged, and signoff/mandevilla_lqm_compact.power.toml with 155 points of each supply on the derivative's own straps.
-     - The derivative's ``ir`` check, 0.212% on VDD and 0.210% on VSS from its own 155 points of each supply (run r28); the three revisions' IR figures unchanged from release 1.4 (VDD 0.185%, VSS 0.208%), FILL(run r29: IR figures of the three revisions)
+     - The derivative's ``ir`` check, 0.212% on VDD and 0.210% on VSS from its own 155 points of each supply (run r28); the three revisions' IR figures unchanged from release 1.4 (VDD 0.185%, VSS 0.208%), and again in run r29: VDD 0.185%, 0.185% and 0.185%, VSS 0.208% on each revision
    * - REL-19
      - With the derivative's misses listed in signoff/pending, release runs of ``signoff run --release`` on all four configurations can't pass, since a release run opens no pending item.
      - medium

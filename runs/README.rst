@@ -298,3 +298,13 @@ Records of the runs that decided something are beside this table.
      - 0 (sign-off DRC)
      - 760,364 std cells, 65.49% routed; power 37.078 mW against 37.0
      - r28-compact-closure.rst
+   * - r29
+     - 9d2fb6e (clean checkout, flow of record)
+     - release 1.5: make signoff of four configurations from an empty build folder, 111 minutes; release runs of the three revisions
+     - +0.852 / +0.830 / +0.714 (revisions, func, slow); +0.305 (derivative)
+     - 0
+     - +0.095 / +0.096 / +0.092 (fast); +0.089 (derivative)
+     - 0
+     - 0
+     - three revisions' DEFs byte for byte those of release 1.4; derivative 37.078 mW, open and listed
+     - r29-release-1.5.rst

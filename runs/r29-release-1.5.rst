@@ -63,7 +63,14 @@ Release runs
 
 ``signoff run --release`` runs on the three revisions only, since the
 derivative has open items and a release run opens none (design review,
-REL-19). Their verdicts are added below once run.
+REL-19). From release commit 7f17471 on the clean build, each with its own ``--out``::
+
+    SIGNOFF PASS mandevilla_lqm: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS mandevilla_lqm-eco: 32 passed; not applicable: rebuilt, levels
+    SIGNOFF PASS mandevilla_lqm-eco-metal: 32 passed; not applicable: rebuilt, levels
+
+The lock and record checks passed in each (383, 450 and 514 s). The derivative
+was not run with ``--release``.
 
 CI from a fresh clone of 9d2fb6e with an empty HOME and an empty build
 folder, ``THREADS=4 .ci/run``: exit 0 in 217 s, the derivative's part

@@ -14,6 +14,7 @@ CLOCK_VIAS_ARGS := --tech-lef $(CLOCK_VIAS_KIT)/sg13g2_stdcell/lef/sg13g2_tech.l
 define clock_vias_stage
 $(eval $(call content_stamp,$(1),$(2).def $(5) flow/clock_vias.py flow/clock_vias.tcl,LABEL=$(4)))
 $(3).def: export VIA_PLAN := $(dir $(3))reports/clock_vias_plan.tsv
+$(3).def: export VIA_KEPT := $(dir $(3))reports/clock_vias_kept.tsv
 $(3).def: $(STAMPS)/$(1).sha $(5)
 	@mkdir -p $(dir $(3))reports
 	$(PYTHON) flow/clock_vias.py plan --def-in $(2).def $(CLOCK_VIAS_ARGS) $(if $(5),--keep-metal1 $(5)) \

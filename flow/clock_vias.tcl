@@ -41,7 +41,7 @@ close $plan
 
 # The wire of a net is read op by op and written again with the new vias. Junctions
 # refer to the ids that the new wire gives its points and vias.
-proc rewrite_wire {net changes extra} {
+proc decode_wire {net} {
   set wire [$net getWire]
   if {$wire eq "NULL"} {
     error "clock_vias: [$net getName] has no wire"
@@ -100,9 +100,12 @@ proc rewrite_wire {net changes extra} {
     }
     lappend paths $item
   }
+  return $paths
+}
 
+proc encode_wire {net paths changes extra} {
   set encoder [odb::dbWireEncoder]
-  $encoder begin $wire
+  $encoder begin [$net getWire]
   set ids [dict create]
   set patches $extra
   set done 0
@@ -214,6 +217,7 @@ proc old_metal {old new x y} {
 
 # REWRITE
 set done 0
+set originals [dict create]
 foreach net_name [lsort -unique [concat [dict keys $changes] [dict keys $metal1_patches]]] {
   set net_changes [expr {[dict exists $changes $net_name] ? [dict get $changes $net_name] : {}}]
   set extra [expr {[dict exists $metal1_patches $net_name] ? [dict get $metal1_patches $net_name] : {}}]
@@ -224,13 +228,70 @@ foreach net_name [lsort -unique [concat [dict keys $changes] [dict keys $metal1_
   if {[$net getSigType] ne "CLOCK"} {
     error "clock_vias: $net_name is not a clock net"
   }
-  set count [rewrite_wire $net $net_changes $extra]
+  set paths [decode_wire $net]
+  dict set originals $net_name $paths
+  set count [encode_wire $net $paths $net_changes $extra]
   if {$count != [llength $net_changes]} {
     error "clock_vias: $net_name took $count of its [llength $net_changes] planned vias"
   }
   incr done $count
 }
+
+# ANTENNAS
+# A second cut brings more metal around the via, which can take a net of a small clock buffer
+# over its antenna ratio. Such a net gets its own wire back with every via single, and its
+# vias leave the plan for the list of vias kept single.
+set antenna_file $report_dir/clock_vias_antennas.rpt
+set reverted {}
+if {[check_antennas -report_file $antenna_file] > 0} {
+  set report [open $antenna_file]
+  set net_name ""
+  foreach line [split [read $report] "\n"] {
+    if {[regexp {^Net: (\S+)} $line -> name]} {
+      set net_name $name
+    } elseif {[string match "*VIOLATED*" $line] && $net_name ni $reverted} {
+      lappend reverted $net_name
+    }
+  }
+  close $report
+  if {[llength $reverted] == 0} {
+    error "clock_vias: antenna violations in $antenna_file, but no violating net could be read"
+  }
+  foreach net_name $reverted {
+    if {![dict exists $originals $net_name]} {
+      error "clock_vias: $net_name breaks an antenna rule, but the stage did not change it"
+    }
+    set net [$block findNet $net_name]
+    encode_wire $net [dict get $originals $net_name] {} {}
+    incr done [expr {-[llength [expr {[dict exists $changes $net_name] ? [dict get $changes $net_name] : {}}]]}]
+  }
+  set remaining [check_antennas -report_file $antenna_file]
+  if {$remaining > 0} {
+    error "clock_vias: $remaining antenna violations after $reverted took their single vias back"
+  }
+
+  # The plan keeps the other nets' rows, and the reverted vias join the kept list.
+  set plan [open $::env(VIA_PLAN)]
+  set rows [split [string trimright [read $plan] "\n"] "\n"]
+  close $plan
+  set plan [open $::env(VIA_PLAN) w]
+  set kept [open $::env(VIA_KEPT) a]
+  foreach line $rows {
+    set fields [split $line "\t"]
+    if {[lindex $fields 0] in $reverted && ![string match "#*" $line]} {
+      lassign $fields net_name cut x y old new rank
+      if {$new ne "patch"} {
+        puts $kept [join [list $net_name $cut $x $y $old "antenna ratio of the net with two cuts" 1] "\t"]
+      }
+      continue
+    }
+    puts $plan $line
+  }
+  close $plan
+  close $kept
+}
 puts "clock_vias: $done of $planned planned vias take two cuts, [llength [concat {*}[dict values $metal1_patches]]] base Metal1 shapes put back"
+puts "clock_vias: [llength $reverted] nets kept their single vias for their antenna ratio: $reverted"
 
 # OUTPUTS
 write_db $::env(OUT_DB)

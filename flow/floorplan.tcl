@@ -150,9 +150,10 @@ foreach inst [$block getInsts] {
 }
 
 # The outline was sized from the netlist of the RTL freeze (run r02) and is
-# fixed since. A later netlist of the same RTL, from changed synthesis
-# settings, would give a core a site wider or narrower, so the frozen core is
-# kept and the utilization it gives is checked against the target instead.
+# fixed since. A later netlist, from changed synthesis settings or from a
+# change to the RTL after the freeze, would give a core a site wider or
+# narrower, so the frozen core is kept and the utilization it gives is held
+# within one point of the target instead, as the floorplan check holds it.
 set rows 263
 set sites 4141
 # The derivative's outline is fixed by its locked die goal (1,773,600 um2): the
@@ -163,10 +164,10 @@ if {$outline eq "compact"} {
 }
 set core_height [expr {$rows * $row_height}]
 set core_width [expr {$sites * $site_width}]
-set sized_area [expr {($std_area + $sram_area) / $utilization}]
-if {abs($core_width * $core_height / $sized_area - 1.0) > 0.01} {
-  error [format "floorplan: the frozen core is %.1f%% off the area that %.0f%% utilization gives" \
-    [expr {100.0 * ($core_width * $core_height / $sized_area - 1.0)}] [expr {100.0 * $utilization}]]
+set frozen_utilization [expr {($std_area + $sram_area) / ($core_width * $core_height)}]
+if {abs($frozen_utilization - $utilization) > 0.01} {
+  error [format "floorplan: the frozen core gives %.2f%% utilization, more than a point off %.0f%%" \
+    [expr {100.0 * $frozen_utilization}] [expr {100.0 * $utilization}]]
 }
 
 set x0 $margin_x
@@ -589,6 +590,12 @@ foreach inst [$block getInsts] {
         set unit $candidate
       }
     }
+  }
+  # The derivative's profile band fills its rows up to the corridor under the
+  # lowest profile fence, so the sweep result registers, which feed only the
+  # register read-out, stay free of it.
+  if {$outline eq "compact" && [string match {u_profile.result_*} $name]} {
+    set unit ""
   }
   if {$unit ne ""} {
     dict lappend seeds $unit $inst

@@ -37,9 +37,11 @@ if {[info exists ::env(LAYOUT_SETTINGS)] && $::env(LAYOUT_SETTINGS) ne ""} {
   source $::env(LAYOUT_SETTINGS)
 }
 set_routing_layers -signal Metal2-Metal5
-set_global_routing_layer_adjustment Metal2 0.65
+# The ECO routes the base's own wires again, so it keeps the reserves of the
+# base's routing stage (flow/route.tcl).
+set_global_routing_layer_adjustment Metal2 0.55
 set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4-Metal5 0.1
+set_global_routing_layer_adjustment Metal4-Metal5 0.15
 
 set cell_budget 400                  ;# cells added, moved or resized
 set overflow_limit 10                ;# gcell edge tracks over adjusted capacity

@@ -3,7 +3,7 @@ Mandevilla-LQM design review
 
 The architecture plan was reviewed before design work by readers who had
 only the requirements and the plan, each working concrete failing cases
-through it. Seven later reviews followed:
+through it. Eight later reviews followed:
 
 - the specification (SR-1 to SR-5),
 - the power recovery of release 1.1 (PR-1 to PR-3),
@@ -11,7 +11,8 @@ through it. Seven later reviews followed:
 - the reliability analyses of release 1.3 (REL-1 to REL-5),
 - the closure work on the clock tree and the guard bank (REL-6 to REL-10),
 - the hand-off work of release 1.4 (REL-11 to REL-15),
-- the compact derivative of release 1.5 (REL-16 to REL-19).
+- the compact derivative of release 1.5 (REL-16 to REL-19),
+- the function changes of release 1.6 (FN-1 to FN-4).
 
 Every finding below changed the plan, the specification or the flow, and
 each is covered by a testbench run (``+test=NAME``), a make target or a flow
@@ -334,3 +335,36 @@ Compact derivative review
 The same review asked that the derivative's placed netlist be proved against
 the patched RTL in CI (``make ci-compact``), and that each floorplan trial be
 judged by its power estimate at the tree stage (run r27).
+
+Function review of release 1.6
+------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - FN-1
+     - Lag k0+j of a pass correlated rs[n-k0-j] while P summed rs[n-k0], a window up to T-1 samples later, so every lag but k0 was divided by the power of other samples. A feedback path of gain 0.5 at lag 346, with the downlink resuming 35 samples before the end of lag 327's reference window, read LOOP_GAIN 0x003C (0.23) and released the floor; a pause near a pass's start read 1.79 for the same gain.
+     - high
+     - Lag k0+j now takes the samples N+j to m+j, so every lag of a pass correlates the same reference samples and P is each lag's own power (specification, Sweep and pass). The lanes' taps start and end their sums on marks that travel down the delay line with the samples, the pass closes T-1 samples after its last one, and the shadow line and the preload are gone.
+     - ``+test=dr1_power`` (its loop-gain cases: the resume, the pause and a 64-sample pass with a third of the steady power as PMIN); run r30
+   * - FN-2
+     - PEAK_LAG, PEAK_MAG and PEAK_POWER were cleared at every sweep start and showed the running peak, so with the enable held at 1 the completed sweep's lag stood for about 20 cycles: 3 of 87 back-to-back reads returned the path's lag.
+     - high
+     - The three registers load with LOOP_GAIN at E+96 of a complete sweep and hold until the next one completes; the running peak is internal (specification, Peak and loop gain).
+     - ``+test=dr4_stop`` (its held sweeps: five sweeps read back to back with the enable held)
+   * - FN-3
+     - The noise was (En >> 7) - rsrp, where rsrp holds (127/128)^2 of the signal power and En >> 7 holds 127/128, so about A^2/129 of the signal stayed in the noise: a 21 dB burst read SSB_NOISE twice the true noise and 17.9 dB, and no burst could read much above 21 dB.
+     - high
+     - The noise also takes out rsrp >> 7, which leaves about A^2/16,500 of the signal in the noise, and the SINR reads within 0.3 dB of the bursts' up to the register's 24 dB (specification, SSB measurement).
+     - ``+test=ssb`` (its noise sets: bursts at 21, 18 and 26 dB and a clean burst)
+   * - FN-4
+     - Removing the shadow line changes what the plan's reference buffer and correlator hold: the second head read now serves only a pass's first sample, and the sweep's last pass needs T-1 samples after its last one.
+     - medium
+     - The shadow head is read for a pass's first sample only (specification, Reference buffer), and the sweep takes T-1 more samples to close its last pass, in place of the T samples of preload (specification, Throughput).
+     - The bench's sweep, stop and dump runs on the new timing; the layout run r30

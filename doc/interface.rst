@@ -197,17 +197,17 @@ otherwise.
      - 16
    * - 0x22
      - ``PEAK_LAG``
-     - 9:0 lag of the peak
+     - 9:0 lag of the last complete sweep's peak
      - RO
      - 0
    * - 0x23
      - ``PEAK_MAG``
-     - 23:0 ``mag`` of the peak
+     - 23:0 ``mag`` of that peak
      - RO
      - 0
    * - 0x24
      - ``PEAK_POWER``
-     - 26:0 P of the peak's pass
+     - 26:0 P of that peak's pass
      - RO
      - 0
    * - 0x25
@@ -297,7 +297,11 @@ otherwise.
      - 0
 
 ``GLOBAL_STATUS`` bit 3 is set from the completing edge t+1 to edge t+48 of
-a good burst. Bit 4 mirrors ``IN_STATUS.overrun``.
+a good burst. Bit 4 mirrors ``IN_STATUS.overrun``. ``PEAK_LAG``,
+``PEAK_MAG``, ``PEAK_POWER`` and ``LOOP_GAIN`` load together at edge E+96 of
+a complete sweep (*Mandevilla-LQM specification*, section Peak and loop
+gain) and hold until the next sweep completes, so they can be read at any
+time while the correlator runs.
 
 Access timing
 -------------
@@ -334,7 +338,7 @@ Where requests meet
    * - Requests
      - Outcome
    * - ``PROF_DATA_I`` read against a dump
-     - The read waits while dump busy is set (from edge a(m)+1 of a pass's last sample to E+T), then returns the dumped value. A read that issues at a(m)+1 itself goes first and returns the old value.
+     - The read waits while dump busy is set (from edge a(m')+1 of a pass's closing sample to E+T), then returns the dumped value. A read that issues at a(m')+1 itself goes first and returns the old value.
    * - ``IN_STATUS`` W1C write against a new overrun at the same edge
      - The new overrun wins; the bit reads 1.
    * - WC write to ``SSB_COUNT``, ``CORR_REPEATS`` or the ``CORR_STATUS`` counts against an increment at the same edge
@@ -342,7 +346,7 @@ Where requests meet
    * - Write to ``PASS_LEN``, ``WINDOW`` or ``IN_CTRL`` during a sweep
      - The register changes at once; the sweep keeps the values latched at its start, and the next sweep takes the new ones.
    * - Write to ``CORR_CTRL.enable`` = 0 during a sweep
-     - The sweep stops at edge L+2; a pass already complete still goes to the profile.
+     - The sweep stops at edge L+2; a pass that has closed still goes to the profile, and a pass that has not closed is discarded.
    * - Write to ``GUARD_TABLE``, ``GUARD_CTRL`` during traffic
      - Used by the guard from edge L+2 on.
    * - Write to ``BP_i`` during a sweep

@@ -32,7 +32,7 @@ Units
      - Reference buffer (three 256x32 SRAM banks), head reads, reference scaling
      - clk_core
    * - ``lqm_corr`` (``u_corr``), ``lqm_corr_lane`` (``u_corr.g_lane[N].u_lane``)
-     - Sweep and pass control, delay and shadow lines, LANES lanes, dump
+     - Sweep and pass control, delay line, LANES lanes, dump
      - clk_core
    * - ``lqm_profile`` (``u_profile``)
      - Lag profile (three 256x48 SRAM banks), peak search, loop-gain division, read-out
@@ -117,7 +117,7 @@ synchronizer. In the RTL ``scan_out`` is tied low and ``scan_in`` is unused.
 
 Clock gates (``sg13g2_slgcp_1`` behind ``lqm_clock_gate``, test enable from
 ``scan_en``) stop the correlator lanes when no sweep or result is in
-progress, the delay and shadow lines between samples, the SSB unit between
+progress, the delay line between samples, the SSB unit between
 bursts, the profile unit when it is idle, and each register bank except on a
 write to it. Gating never changes a value that the model gives.
 
@@ -171,13 +171,13 @@ most one access per edge:
    * - a(n)+2
      - main head read r[n - main lag]
    * - a(n)+3
-     - shadow head read r[n - shadow lag]
+     - shadow head read r[n - shadow lag], for the first sample of a pass only
    * - a(n)+3, a(n)+4
      - read data of the main and shadow heads in the wrappers' registers
    * - a(n)+4, a(n)+5
      - main and shadow heads scaled to 8 bits (``scale8`` with ``fwd_shift``)
    * - a(n)+6
-     - delay line and shadow line shift
+     - delay line shift
 
 The main head read follows the write by one edge, so lag 0 reads the word
 that was just written and needs no bypass. Because strobes are at least four
@@ -186,17 +186,22 @@ edges apart, the next write comes at a(n)+5 or later.
 Sweep and pass
 --------------
 
-Lag k of the profile is the complex correlation
+Lag k of the profile is the complex correlation of the donor against the
+scaled reference ``rs``::
 
-    c[k] = sum over the pass of d[n] * conj(rs[n-k])
+    c[k] = sum over the lag's samples of d[n] * conj(rs[n-k])
 
-where ``rs`` is the scaled reference. With ``d = dI + j dQ`` and
-``rs = rI + j rQ`` each product is ``(dI rI + dQ rQ) + j (dQ rI - dI rQ)``.
-The lanes together hold T = 4 x LANES taps. A *pass* accumulates one group of
-T adjacent lags, k0 to k0+T-1, over ``PASS_LEN`` samples. A *sweep* steps the
-first lag of the pass through the window ``WINDOW.first`` to ``WINDOW.last``
-in steps of T, in ceil((last - first + 1) / T) passes. Lags above the window's
-last lag are computed and discarded.
+With ``d = dI + j dQ`` and ``rs = rI + j rQ`` each product is
+``(dI rI + dQ rQ) + j (dQ rI - dI rQ)``. The lanes together hold
+T = 4 x LANES taps. A *pass* accumulates one group of T adjacent lags, k0 to
+k0+T-1. Its samples are the ``PASS_LEN`` samples N to m = N + PASS_LEN - 1,
+and lag k0+j takes the samples N+j to m+j. Every lag of a pass therefore
+correlates the same reference samples, rs[N-k0] to rs[m-k0], and the pass
+*closes* with sample m' = m + T - 1, which gives its last lag its last
+product. A *sweep* steps the first lag of the pass through the window
+``WINDOW.first`` to ``WINDOW.last`` in steps of T, in
+ceil((last - first + 1) / T) passes. Lags above the window's last lag are
+computed and discarded.
 
 Sweep start
 ~~~~~~~~~~~
@@ -209,67 +214,77 @@ Result sequence). At that edge the correlator:
 - latches ``PASS_LEN``, ``WINDOW.first`` and ``WINDOW.last`` (the first lag
   is clamped to 767, the last lag to 767 and then raised to the first lag if
   it is below it), and ``IN_CTRL.fwd_shift`` and ``IN_CTRL.don_shift``;
-- clears ``PEAK_LAG``, ``PEAK_MAG`` and ``PEAK_POWER`` and the internal
-  peak-valid flag;
+- clears the running peak and its valid flag (see Peak and loop gain);
 - clears the pass index in ``CORR_STATUS`` and sets its active bit.
 
-Samples n to n+T-1 are the *preload*: they only fill the shadow line with the
-first pass's lags. Sample n+T is the first sample of the first pass. Passes
-then follow back to back, each ``PASS_LEN`` samples long, with no sample lost
-between them. The sweep ends after the last sample of its last pass.
+Sample n only starts the sweep, because its donor sample was scaled before
+the sweep latched ``don_shift``. Sample n+1 is the first sample of the first
+pass. Passes then follow back to back, each ``PASS_LEN`` samples long, with
+no sample lost between them. The
+T-1 samples after a pass's last sample are thus the first samples of the
+next pass and the last samples of the pass's upper lags. After the last pass
+the sweep takes T-1 more samples, which only close that pass, and the sweep
+ends at the control edge of its closing sample, where the active bit clears.
 
-Delay line and shadow line
-~~~~~~~~~~~~~~~~~~~~~~~~~~
+Delay line
+~~~~~~~~~~
 
-After the shift at a(n)+6 of a sample n that belongs to a pass with first
-lag k0, tap j of the delay line holds rs[n-k0-j] (j = 0 to T-1), and the
-donor register that feeds the lanes holds d[n]. The shadow line meanwhile
-follows the next pass's lags, k0+T, so that at the first sample of the next
-pass the delay line takes the shadow line's contents and the passes run back
-to back. The shadow line needs T-1 samples to fill, which is why a sweep
-starts with a preload and why ``PASS_LEN`` is at least 64.
+The delay line has T taps and shifts at a(n)+6 of every sample n that the
+sweep takes. Tap 0 takes the head sample of n, which is rs[n-k0] for the
+first lag k0 of the pass that n belongs to, and tap j takes tap j-1. After
+the shift, tap j holds rs[s-k0] of the sample s = n-j and its pass, which is
+the reference term of lag k0+j at sample n. A pass's samples thus move down
+the line one tap a sample: the lower taps take up the next pass while the
+upper taps finish the last one. Each tap also carries two marks with its
+sample, set at tap 0 for a pass's first and last sample, which start and end
+the lag's sum in the lanes.
 
-The main head read of a sample uses the first lag of the pass that the
-sample belongs to, and the shadow head read uses that lag plus T. During the
-preload both heads read with the first pass's lag. The first
-sample of each pass is the exception: it reads with the lags of the pass
-before it, because the decision whether to repeat that pass (below) is not
-known at its read. At its shift the line then takes either the shadow line
-and shadow head (a new pass) or its own contents and main head (a repeated
-pass). In both cases the rule for tap j above holds.
+The main head read of a sample uses the first lag of the pass that the sample
+belongs to. The first sample of each pass is the exception: it reads with the
+lag of the pass before it, because the decision whether to repeat that pass
+(below) is not known at its read, and it takes a shadow head read at that lag
+plus T as well. At its shift tap 0 then takes the shadow head (a new pass) or
+the main head (a repeated pass). The first pass's first sample takes the
+shadow head, which reads the sweep's first lag. Only a pass's first sample reads the
+shadow head, and the samples that close a sweep's last pass give tap 0 a
+head sample that no lag uses.
 
 Lanes
 ~~~~~
 
 Lane L owns taps 4L to 4L+3. In the four cycles after each shift it forms one
 8 x 8 complex product a cycle, tap 4L+t at edge a(n)+7+t, and adds it to the
-tap's accumulator at edge a(n)+8+t. The first sample of a pass loads the
-accumulator with its product instead of adding. Accumulators are 28 bits for
-I and for Q, which holds 2,048 products of at most 2^15 without overflow.
-The donor sample and the lane control reach the lanes through registered
-repeaters, and every lane works in the same cycles.
+tap's accumulator at edge a(n)+8+t. A tap whose sample carries a first mark
+loads the accumulator with its product instead of adding. A tap whose sample
+carries a last mark has completed its lag: at edge a(n)+12 its accumulator is
+copied into the tap's dump register as 24-bit I and Q (accumulator bits
+27:4). Accumulators are 28 bits for I and for Q, which holds 2,048 products
+of at most 2^15 without overflow. The donor sample and the lane control reach
+the lanes through registered repeaters, and every lane works in the same
+cycles.
 
 Forward power and pass validity
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The forward power of a pass is summed at the head of the delay line over the
-same reference samples that the pass correlates::
+pass's samples::
 
-    P = sum over the pass of (rI[n-k0]^2 + rQ[n-k0]^2)        (27 bits)
+    P = sum over n = N to m of (rI[n-k0]^2 + rQ[n-k0]^2)        (27 bits)
 
-A pass is good when P >= ``PMIN``. The decision is taken at edge a(m)+8,
-where m is the pass's last sample:
+These are the reference samples that every lag of the pass correlates, so P
+is the forward power of each of its lags. A pass is good when P >= ``PMIN``.
+The decision is taken at edge a(m)+8, where m is the pass's last sample:
 
-- A good pass is complete. Its results go to the profile and the peak
-  search, the pass index in ``CORR_STATUS`` increments, and the next sample
-  starts the next pass. After the last pass the sweep is complete and the
-  active bit clears at this edge.
+- A good pass goes on to close, and its results then go to the profile and
+  the peak search (Result sequence). The pass index in ``CORR_STATUS``
+  increments at the decision, after a stop too, and the next sample starts
+  the next pass. After the last pass the next T-1 samples only close it.
 - A pass with P < ``PMIN`` is repeated with the same lags, starting with the
   next sample. Its results are discarded and ``CORR_REPEATS`` increments. A
   pass may be repeated twice. When its third attempt also has P < ``PMIN``
   the sweep ends as invalid: the active bit clears and the skip count in
-  ``CORR_STATUS`` increments at this edge, and the estimate and the floor
-  keep their values.
+  ``CORR_STATUS`` increments at this edge, and the estimate, the peak
+  registers and the floor keep their values.
 
 A repeat gives an idle gap in the downlink the chance to end within the same
 sweep, so that one empty pass does not discard a whole sweep.
@@ -279,48 +294,47 @@ Stopping a sweep
 
 A sample n is taken by the sweep at its control edge a(n)+1 when the sweep
 is active and ``CORR_CTRL.enable`` is seen at 1 there. When the enable is seen
-at 0 at any edge while a sweep is active, the sweep stops at that edge. The
-pass in progress and its partial sums are discarded, and no further sample is
-taken. A pass whose last sample was
-taken before the stop is complete, and its results go through the result
-sequence as usual. When that pass was the last of the sweep the sweep is
-complete, and the loop gain and the floor update. A pass that fails its
-decision after the stop is dropped with no repeat, and neither
-``CORR_REPEATS`` nor the skip count changes. The next sweep starts only after every pending result
-has been written, and it clears the peak at its start.
+at 0 at any edge while a sweep is active, the sweep stops at that edge, and
+no further sample is taken. Every pass that has not closed is discarded with
+its partial sums, a pass that has passed its decision included. A pass whose
+closing sample was taken before the stop is complete, and its results go
+through the result sequence as usual. A pass that fails its decision at the
+stop's edge or after it is dropped with no repeat, and neither
+``CORR_REPEATS`` nor the skip count changes. A stopped sweep is not complete,
+so the estimate, the peak registers and the floor keep their values. The
+next sweep starts only after every pending result has been written.
 
 Result sequence
 ~~~~~~~~~~~~~~~
 
-When the last sample m of a pass is taken, the pass's results become
-*pending* at edge a(m)+1. With E = a(m)+12:
+When the closing sample m' of a good pass is taken, the pass's results
+become *pending* at edge a(m')+1. With E = a(m')+12:
 
 .. list-table::
    :header-rows: 1
 
    * - Edge
      - Action
-   * - a(m)+1
+   * - a(m')+1
      - results pending; profile reads wait from here (``dump busy``)
-   * - a(m)+8
-     - pass decision (good, repeat, or invalid sweep); for a repeat or an invalid sweep the results are dropped, and dump busy and pending clear, here
    * - E
-     - every tap's accumulator is captured into the dump line as 24-bit I and Q (accumulator bits 27:4)
+     - the last lag's accumulator is copied into its dump register; the lower lags were copied at their own last samples (Lanes)
    * - E+1 to E+T
      - one profile write an edge, in descending lag order, from lag k0+T-1 down to k0; lags above the window's last lag are skipped but keep their slot
    * - E+T
      - dump busy clears
    * - E+80
-     - peak update
+     - running peak update
    * - E+96
-     - after the last pass of a complete sweep: ``LOOP_GAIN``
+     - after the last pass of a complete sweep: ``LOOP_GAIN``, ``PEAK_LAG``, ``PEAK_MAG`` and ``PEAK_POWER``
    * - E+97
      - after the last pass of a complete sweep: attenuation floor; pending clears
 
 For every other good pass, pending clears at E+80. At E+97 of a complete
 sweep the sweep count in ``CORR_STATUS`` increments and its last-valid bit is
-set. An invalid sweep clears the last-valid bit at its final decision. Lag k is stored in bank
-(k mod 3) at address (k div 3), with I in bits 47:24 and Q in bits 23:0.
+set. An invalid sweep clears the last-valid bit at its final decision. Lag k
+is stored in bank (k mod 3) at address (k div 3), with I in bits 47:24 and Q
+in bits 23:0. A pass's results are written while the next pass runs.
 
 Peak and loop gain
 ~~~~~~~~~~~~~~~~~~
@@ -330,16 +344,18 @@ The magnitude of a stored result (I, Q) is::
     a = |I|, b = |Q|
     mag = max(a, b) + (min(a, b) >> 2) + (min(a, b) >> 3)      (24 bits)
 
-Within a pass the winner is the written lag with the largest ``mag``, and on
-a tie the smaller lag. Across passes, whose forward power differs with the
-downlink load, the peak is the lag with the largest mag/P. At E+80 the pass
-winner (mag w, power Pw, lag kw) replaces the held peak (mag p, power Pp)
-when the peak-valid flag is clear or when::
+The lags of a pass share one P, so within a pass the winner is the written
+lag with the largest ``mag``, and on a tie the smaller lag. Across passes,
+whose forward power differs with the downlink load, the peak is the lag with
+the largest mag/P. The correlator keeps a *running peak* (mag p, power Pp,
+lag and a valid flag) during a sweep. At E+80 the pass winner (mag w, power
+Pw, lag kw) replaces the running peak when its valid flag is clear or
+when::
 
     w * Pp > p * Pw
 
-(exact products, 51 bits). A tie keeps the held peak. The cross products are
-formed by a serial multiplier in the profile unit, once a pass.
+(exact products, 51 bits). A tie keeps the running peak. The cross products
+are formed by a serial multiplier in the profile unit, once a pass.
 
 At E+96 of a complete sweep the loop-gain estimate, 8.8 fixed point, is::
 
@@ -347,17 +363,20 @@ At E+96 of a complete sweep the loop-gain estimate, 8.8 fixed point, is::
               = 0xFFFF                            when p >= CMIN and Pp = 0
               = min(floor(p * 4096 / Pp), 0xFFFF) otherwise
 
-The factor 4096 is 256 for the fraction times 16 for the four low
-accumulator bits that the profile does not store. A peak below ``CMIN`` means
-that no path stands out of the noise, so the estimate reads 0 and the floor
-is released, instead of holding a stale value. Only the forward power
-decides whether a sweep is valid.
+and ``PEAK_LAG``, ``PEAK_MAG`` and ``PEAK_POWER`` load the running peak's
+lag, p and Pp at the same edge. These four registers give the last complete
+sweep and hold it until the next sweep completes, while the running peak of a
+sweep in progress stays internal. The factor 4096 is 256 for the fraction
+times 16 for the four low accumulator bits that the profile does not store. A
+peak below ``CMIN`` means that no path stands out of the noise, so the
+estimate reads 0 and the floor is released, instead of holding a stale
+value. Only the forward power decides whether a sweep is valid.
 
 At E+97 the backoff unit turns the estimate into the floor. The floor is the
 largest ``BP_VAL[i]`` over the eight breakpoints whose ``BP_GAIN[i]`` is at
 most ``LOOP_GAIN``, and 0 when there is none. The table is read at this edge
-only. An invalid or stopped-early sweep leaves ``LOOP_GAIN`` and the floor
-as they were.
+only. An invalid or stopped sweep leaves ``LOOP_GAIN``, the peak registers
+and the floor as they were.
 
 Profile read-out
 ~~~~~~~~~~~~~~~~
@@ -478,7 +497,15 @@ Per burst, over REs n = 0 to 126 with values (I, Q)::
     CI = sum d(n) I,   CQ = sum d(n) Q                    (23 bits, signed)
     En = sum (I^2 + Q^2)                                  (38 bits)
     rsrp  = (CI >> 7)^2 + (CQ >> 7)^2                      (arithmetic shifts)
-    noise = max((En >> 7) - rsrp, 0)
+    noise = max((En >> 7) - rsrp - (rsrp >> 7), 0)
+
+For a burst of amplitude A, CI >> 7 is 127 A / 128, so rsrp holds
+(127/128)^2 of the signal power A^2 where En >> 7 holds 127/128 of it. The
+term rsrp >> 7 takes out that difference to within A^2 / 16,500. The noise
+then reads 126/128 of the RE noise power, plus that remainder and about A
+from the floor of the shifts (about 12,000 in all at A = 8,000). The SINR is
+therefore within 0.3 dB of the bursts' SINR up to the 24 dB that the SINR
+register can hold.
 
 The averages use an IIR with shift ``alpha``, taken at the completing edge
 t+1 of each burst. The first result update after
@@ -703,7 +730,7 @@ The mix comes from the data flow:
 
 The spares draw 0.0003 mW (leakage) on the workload. They are counted
 apart from the logic cells, and the size target of about 32,000 cells is
-the logic's. The floorplan keeps 6,060 um2 in the guard region for the bank,
+the logic's. The floorplan keeps 6,450 um2 in the guard region for the bank,
 its tie cells and the leaf flops (6,033 um2 used), and adds it to the guard
 group's area before it sizes the region at 46.5%. The region grows east
 from 553 to 632 um, and the room for the placement ECO stays. The spare
@@ -980,7 +1007,7 @@ general clusters on the 140 um grid like every other unit region (six in run
 r27), and keeps the four spare flops beside the backoff unit's control
 registers. The floorplan reserves 2,000 um2 in the guard group's area for
 those flops, their ties and the clusters whose grid points fall in the
-region, in place of the base's 6,060 um2, and sizes the region at 0.52 with
+region, in place of the base's 6,450 um2, and sizes the region at 0.52 with
 it. They take 1,731 um2, and the region is 52.7% full with its spares after
 placement.
 
@@ -1057,6 +1084,7 @@ Throughput
 
 A pass of 2,048 samples at 30.72 Msps lasts 2048 x 137.5 / 30.72 = 9,167
 clk_core cycles. The passes run back to back, so a sweep of N passes takes
-N x 9,167 cycles plus the preload of T samples. The bench's workload run
+N x 9,167 cycles plus T samples, the start sample and the T-1 samples that
+close its last pass. The bench's workload run
 measures the mean cycles per pass over four passes, which must not exceed
 9,200.

@@ -29,6 +29,7 @@ module lqm_corr #(
   output logic [3:0]  fwd_shift_sweep,
   output logic [3:0]  don_shift_sweep,
   output logic        sweep_start,
+  output logic        first_read,
 
   output logic        dump_valid,
   output logic [9:0]  dump_lag,
@@ -54,9 +55,10 @@ module lqm_corr #(
   localparam logic [9:0] MAX_LAG  = 10'd767;
   localparam logic [9:0] TAPS_LAG = 10'(TAPS);
 
-  localparam logic [6:0] STEP_DECIDE   = 7'd7;           // seen at a(m)+8
-  localparam logic [6:0] STEP_CAPTURE  = 7'd9;           // lanes capture two repeater stages later, at E
-  localparam logic [6:0] STEP_E        = 7'd11;          // seen at E = a(m)+12
+  localparam logic [2:0] STEP_DECIDE   = 3'd7;           // seen at a(m)+8
+  localparam logic [4:0] CLOSE_COUNT   = 5'(TAPS - 2);   // samples after the last one, seen at m+T-1
+  localparam logic [6:0] STEP_SHIFT    = 7'd9;           // dump shifts start two repeater stages later
+  localparam logic [6:0] STEP_E        = 7'd11;          // seen at E = a(m')+12
   localparam logic [6:0] STEP_DUMP_END = 7'(11 + TAPS);  // seen at E+T
   localparam logic [6:0] STEP_PEAK     = 7'd91;          // seen at E+80
   localparam logic [6:0] STEP_FLOOR    = 7'd108;         // seen at E+97
@@ -156,30 +158,37 @@ module lqm_corr #(
 
   // SWEEP AND PASS CONTROL
   logic        take;
-  logic        preload;
-  logic [4:0]  preload_count;
+  logic        line_sample;
   logic [10:0] pass_position;
   logic [9:0]  pass_lag;        // first lag of the current pass
   logic [1:0]  attempt;
   logic        repeat_pass;
   logic        first_sample;
   logic        last_sample;
-  logic [6:0]  result_step;     // edges since a(m)+1 while results are pending
+  logic        decision_wait;
+  logic [2:0]  decision_step;   // edges since a(m)+1 while the decision waits
   logic        decide;
   logic        good;
   logic        running;
   logic        final_pass;
+  logic        close_wait;
+  logic        close_good;
+  logic [4:0]  close_count;     // samples taken since the pass's last sample
+  logic        close;
+  logic [6:0]  result_step;     // edges since a(m')+1 while results are pending
   logic [26:0] power_sum;
 
   // The sample after a pass's last one is taken before that pass is decided. It starts the
-  // next pass or the repeat either way, and is left unused when the decision ends the sweep.
+  // next pass or the repeat either way, and after the sweep's last pass it only closes it.
   assign take         = smp_valid && enable && active;
+  assign line_sample  = take;
   assign first_sample = pass_position == 11'd0;
   assign last_sample  = pass_position == sweep_last_position;
-  assign decide       = pending && result_step == STEP_DECIDE;
+  assign decide       = decision_wait && decision_step == STEP_DECIDE;
   assign good         = power_sum >= power_min;
   assign running      = active && enable;
   assign final_pass   = {1'b0, pass_lag} + {1'b0, TAPS_LAG} > {1'b0, sweep_last_lag};
+  assign close        = take && close_wait && close_good && close_count == CLOSE_COUNT;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n)
@@ -188,34 +197,28 @@ module lqm_corr #(
       active <= 1'b1;
     else if (!enable)
       active <= 1'b0;
-    else if (decide && (good ? final_pass : attempt == 2'd2))
+    else if (close && pass_final)
+      active <= 1'b0;
+    else if (decide && !good && attempt == 2'd2)
       active <= 1'b0;
 
+  // The start sample only starts the sweep, because its donor was scaled before the sweep's
+  // settings were latched. The next sample is position 0 of the first pass.
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      preload       <= 1'b0;
-      preload_count <= '0;
       pass_position <= '0;
       main_lag      <= '0;
       shadow_lag    <= '0;
     end else if (start) begin
-      preload       <= 1'b1;
-      preload_count <= 5'd1;
-      pass_position <= '0;
+      pass_position <= 11'd0;
       main_lag      <= first_clamped;
       shadow_lag    <= first_clamped;
     end else if (take) begin
-      if (preload) begin
-        preload_count <= preload_count + 5'd1;
-        if (preload_count == 5'(TAPS - 1))
-          preload <= 1'b0;
-      end else begin
-        pass_position <= last_sample ? 11'd0 : pass_position + 11'd1;
-        // A pass's first sample keeps the lags of the pass before, whose decision is still open.
-        if (!first_sample) begin
-          main_lag   <= pass_lag;
-          shadow_lag <= pass_lag + TAPS_LAG;
-        end
+      pass_position <= last_sample ? 11'd0 : pass_position + 11'd1;
+      // A pass's first sample keeps the lags of the pass before, whose decision is still open.
+      if (!first_sample) begin
+        main_lag   <= pass_lag;
+        shadow_lag <= pass_lag + TAPS_LAG;
       end
     end
 
@@ -245,35 +248,73 @@ module lqm_corr #(
     else
       sweep_start <= start;
 
-  // SAMPLE PIPELINE
-  // stage_*[k] is high in the cycle after edge a(n)+k.
-  logic [5:1] stage_taken;
-  logic [6:1] stage_pass;
-  logic [5:1] stage_first;
+  // DECISION AND CLOSING
+  // A pass is decided at a(m)+8 and closes T-1 samples after its last one, when its last lag
+  // has its last product. A stop takes no further sample, so an open pass never closes.
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      decision_wait <= 1'b0;
+      decision_step <= '0;
+    end else if (take && last_sample) begin
+      decision_wait <= 1'b1;
+      decision_step <= 3'd1;
+    end else if (decision_wait) begin
+      decision_step <= decision_step + 3'd1;
+      if (decide)
+        decision_wait <= 1'b0;
+    end
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      stage_taken <= '0;
-      stage_pass  <= '0;
-      stage_first <= '0;
+      close_wait  <= 1'b0;
+      close_good  <= 1'b0;
+      close_count <= '0;
+    end else if (start) begin
+      close_wait  <= 1'b0;
+      close_good  <= 1'b0;
+    end else if (take && last_sample) begin
+      close_wait  <= 1'b1;
+      close_good  <= 1'b0;
+      close_count <= '0;
     end else begin
-      stage_taken <= {stage_taken[4:1], start || take};
-      stage_pass  <= {stage_pass[5:1], take && !preload};
-      stage_first <= {stage_first[4:1], take && !preload && first_sample};
+      if (decide)
+        close_good <= good;
+      if (take && close_wait) begin
+        close_count <= close_count + 5'd1;
+        if (close_count == CLOSE_COUNT)
+          close_wait <= 1'b0;
+      end
     end
+
+  // SAMPLE PIPELINE
+  // stage_*[k] is high in the cycle after edge a(n)+k.
+  logic [6:1] stage_line;
+  logic [5:1] stage_first;
+  logic [5:1] stage_last;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      stage_line  <= '0;
+      stage_first <= '0;
+      stage_last  <= '0;
+    end else begin
+      stage_line  <= {stage_line[5:1], line_sample};
+      stage_first <= {stage_first[4:1], take && first_sample};
+      stage_last  <= {stage_last[4:1], take && last_sample};
+    end
+
+  assign first_read = stage_first[1];
 
   // DONOR AND LANE CONTROL REPEATERS
   logic       donor_clk;
   logic [7:0] donor_i;
   logic [7:0] donor_q;
   logic       lane_start;
-  logic       lane_first;
-  logic       lane_capture;
   logic       lane_shift;
 
   lqm_clock_gate u_donor_gate (
     .clk         (clk),
-    .enable      (stage_pass[3]),
+    .enable      (stage_line[3]),
     .test_enable (scan_en),
     .gated_clk   (donor_clk)
   );
@@ -286,21 +327,17 @@ module lqm_corr #(
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      lane_start   <= 1'b0;
-      lane_first   <= 1'b0;
-      lane_capture <= 1'b0;
-      lane_shift   <= 1'b0;
+      lane_start <= 1'b0;
+      lane_shift <= 1'b0;
     end else begin
-      lane_start   <= stage_pass[3];
-      if (stage_pass[3])
-        lane_first <= stage_first[3];
-      lane_capture <= pending && result_step == STEP_CAPTURE;
-      lane_shift   <= pending && result_step > STEP_CAPTURE && result_step < 7'(STEP_CAPTURE + TAPS);
+      lane_start <= stage_line[3];
+      lane_shift <= pending && result_step > STEP_SHIFT && result_step < 7'(STEP_SHIFT + TAPS);
     end
 
-  // DELAY LINE AND SHADOW LINE
+  // DELAY LINE
+  // The marks travel with their samples, so each tap starts and ends its lag's sum on the
+  // samples of its own pass while the lower taps already run the next one.
   logic              line_clk;
-  logic              shadow_clk;
   logic              transfer;
   logic signed [7:0] head_i;
   logic signed [7:0] head_q;
@@ -308,37 +345,30 @@ module lqm_corr #(
   logic [7:0]        line_q [TAPS];
   logic [7:0]        line_next_i [TAPS];
   logic [7:0]        line_next_q [TAPS];
-  logic [7:0]        shadow_i [TAPS-1];
-  logic [7:0]        shadow_q [TAPS-1];
+  logic [TAPS-1:0]   mark_first;
+  logic [TAPS-1:0]   mark_last;
   logic [14:0]       square_i;
   logic [14:0]       square_q;
 
+  // A new pass takes the shadow head, a repeated pass the main head.
   assign transfer = stage_first[5] && !repeat_pass;
   assign head_i   = transfer ? shadow_head_i : main_head_i;
   assign head_q   = transfer ? shadow_head_q : main_head_q;
 
-  // A new pass takes the shadow line and shadow head, a repeated pass its own line and main head.
   always_comb begin
     line_next_i[0] = head_i;
     line_next_q[0] = head_q;
     for (int tap = 1; tap < TAPS; tap++) begin
-      line_next_i[tap] = transfer ? shadow_i[tap - 1] : line_i[tap - 1];
-      line_next_q[tap] = transfer ? shadow_q[tap - 1] : line_q[tap - 1];
+      line_next_i[tap] = line_i[tap - 1];
+      line_next_q[tap] = line_q[tap - 1];
     end
   end
 
   lqm_clock_gate u_line_gate (
     .clk         (clk),
-    .enable      (stage_pass[5]),
+    .enable      (stage_line[5]),
     .test_enable (scan_en),
     .gated_clk   (line_clk)
-  );
-
-  lqm_clock_gate u_shadow_gate (
-    .clk         (clk),
-    .enable      (stage_taken[5]),
-    .test_enable (scan_en),
-    .gated_clk   (shadow_clk)
   );
 
   always_ff @(posedge line_clk) begin
@@ -348,14 +378,14 @@ module lqm_corr #(
     square_q <= 15'(head_q * head_q);
   end
 
-  always_ff @(posedge shadow_clk) begin
-    shadow_i[0] <= shadow_head_i;
-    shadow_q[0] <= shadow_head_q;
-    for (int tap = 1; tap < TAPS - 1; tap++) begin
-      shadow_i[tap] <= shadow_i[tap - 1];
-      shadow_q[tap] <= shadow_q[tap - 1];
+  always_ff @(posedge line_clk or negedge rst_n)
+    if (!rst_n) begin
+      mark_first <= '0;
+      mark_last  <= '0;
+    end else begin
+      mark_first <= {mark_first[TAPS-2:0], stage_first[5]};
+      mark_last  <= {mark_last[TAPS-2:0], stage_last[5]};
     end
-  end
 
   // FORWARD POWER
   // The sum is cleared at the line shift of a pass's first sample, one edge before that sample
@@ -365,7 +395,7 @@ module lqm_corr #(
 
   lqm_clock_gate u_power_gate (
     .clk         (clk),
-    .enable      (stage_pass[6] || stage_first[5]),
+    .enable      (stage_line[6] || stage_first[5]),
     .test_enable (scan_en),
     .gated_clk   (power_clk)
   );
@@ -398,13 +428,13 @@ module lqm_corr #(
       .donor_i      (donor_i),
       .donor_q      (donor_q),
       .sample_start (lane_start),
-      .sample_first (lane_first),
-      .dump_capture (lane_capture),
       .dump_shift   (lane_shift),
       .next_tap_i   (line_next_i[4*lane]),
       .next_tap_q   (line_next_q[4*lane]),
       .tap_i        (lane_tap_i),
       .tap_q        (lane_tap_q),
+      .tap_first    (mark_first[4*lane +: 4]),
+      .tap_last     (mark_last[4*lane +: 4]),
       .dump_in_i    (chain_i[lane]),
       .dump_in_q    (chain_q[lane]),
       .dump_out_i   (chain_i[lane + 1]),
@@ -432,17 +462,12 @@ module lqm_corr #(
       pending     <= 1'b0;
       dump_busy   <= 1'b0;
       result_step <= '0;
-    end else if (take && !preload && last_sample) begin
+    end else if (close) begin
       pending     <= 1'b1;
       dump_busy   <= 1'b1;
       result_step <= 7'd1;
     end else if (pending) begin
       result_step <= result_step + 7'd1;
-      if (decide && !good) begin
-        pending     <= 1'b0;
-        dump_busy   <= 1'b0;
-        result_step <= '0;
-      end
       if (result_step == STEP_DUMP_END)
         dump_busy <= 1'b0;
       if ((result_step == STEP_PEAK && !pass_final) || (result_step == STEP_FLOOR)) begin
@@ -546,13 +571,16 @@ module lqm_corr #(
     end
 
   // CHECKS
-  // Passes are at least 64 samples long, so a pass ends only after the previous one has left
-  // the result sequence, and a first sample reaches its line shift only after the decision
-  // that chooses between the shadow line and a repeat.
+  // Passes are at least 64 samples long, so a pass closes only after the previous one has left
+  // the result sequence and after its own decision, and a first sample reaches its line shift
+  // only after the decision that chooses between a new pass and a repeat.
   single_pending: assert property (@(posedge clk) disable iff (!rst_n)
-    !(take && !preload && last_sample && pending));
+    !(close && pending));
+
+  decided_before_close: assert property (@(posedge clk) disable iff (!rst_n)
+    !(take && close_wait && close_count == CLOSE_COUNT && decision_wait));
 
   decided_before_shift: assert property (@(posedge clk) disable iff (!rst_n)
-    !(stage_first[5] && pending && result_step <= STEP_DECIDE));
+    !(stage_first[5] && decision_wait));
 
 endmodule

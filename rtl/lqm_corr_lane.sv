@@ -7,14 +7,14 @@ module lqm_corr_lane (
   input  logic [7:0]  donor_i,       // from the central repeater
   input  logic [7:0]  donor_q,
   input  logic        sample_start,  // high in the cycle after a(n)+4
-  input  logic        sample_first,  // held from a(n)+4 to the next sample
-  input  logic        dump_capture,  // high in the cycle after E-2
   input  logic        dump_shift,    // high in the cycles after E-1 to E+T-3
 
   input  logic [7:0]  next_tap_i,    // input of tap 0, loaded at the line shift
   input  logic [7:0]  next_tap_q,
   input  logic [31:0] tap_i,         // tap t in bits 8t+7:8t
   input  logic [31:0] tap_q,
+  input  logic [3:0]  tap_first,     // marks of the taps' samples, from a(n)+6
+  input  logic [3:0]  tap_last,
 
   input  logic [23:0] dump_in_i,
   input  logic [23:0] dump_in_q,
@@ -24,37 +24,37 @@ module lqm_corr_lane (
 
   // CONTROL REPEATERS
   logic       start_local;
-  logic       first_local;
-  logic       capture_local;
   logic       shift_local;
   logic [3:0] multiply_phase;  // bit t: tap t multiplies at the next edge
   logic [3:0] add_phase;       // bit t: tap t accumulates at the next edge
-  logic       first_hold;
+  logic       capture_phase;   // high in the cycle after a(n)+11
+  logic [3:0] first_mask;
+  logic [3:0] last_mask;
+  logic [3:0] capture_mask;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       start_local    <= 1'b0;
-      first_local    <= 1'b0;
-      capture_local  <= 1'b0;
       shift_local    <= 1'b0;
       multiply_phase <= '0;
       add_phase      <= '0;
-      first_hold     <= 1'b0;
+      capture_phase  <= 1'b0;
     end else begin
       start_local    <= sample_start;
-      first_local    <= sample_first;
-      capture_local  <= dump_capture;
       shift_local    <= dump_shift;
       multiply_phase <= {multiply_phase[2:0], start_local};
       add_phase      <= multiply_phase;
-      if (multiply_phase[0])
-        first_hold <= first_local;
+      capture_phase  <= add_phase[3];
     end
 
+
   // CLOCK GATES
-  logic donor_clk;
-  logic product_clk;
-  logic dump_clk;
+  logic       donor_clk;
+  logic       product_clk;
+  logic [3:0] capture;
+  logic [3:0] dump_clk;
+
+  assign capture = capture_mask & {4{capture_phase}};
 
   lqm_clock_gate u_donor_gate (
     .clk         (clk),
@@ -70,12 +70,14 @@ module lqm_corr_lane (
     .gated_clk   (product_clk)
   );
 
-  lqm_clock_gate u_dump_gate (
-    .clk         (clk),
-    .enable      (capture_local || shift_local),
-    .test_enable (scan_en),
-    .gated_clk   (dump_clk)
-  );
+  for (genvar tap = 0; tap < 4; tap++) begin : g_dump_gate
+    lqm_clock_gate u_dump_gate (
+      .clk         (clk),
+      .enable      (capture[tap] || shift_local),
+      .test_enable (scan_en),
+      .gated_clk   (dump_clk[tap])
+    );
+  end
 
   // DONOR
   logic signed [7:0] donor_hold_i;
@@ -116,6 +118,18 @@ module lqm_corr_lane (
     reference_q <= select_q;
   end
 
+  // MARKS
+  // The marks are taken at a(n)+7 and used by the adds up to a(n)+11. The last marks move on to
+  // the capture mask at a(n)+11, because the next sample's marks can arrive at that edge.
+  always_ff @(posedge reference_clk or negedge rst_n)
+    if (!rst_n) begin
+      first_mask <= '0;
+      last_mask  <= '0;
+    end else if (multiply_phase[0]) begin
+      first_mask <= tap_first;
+      last_mask  <= tap_last;
+    end
+
   // MULTIPLY
   // The four real products are summed in the accumulate stage, because one 8 x 8 multiply
   // fills most of a cycle.
@@ -149,8 +163,17 @@ module lqm_corr_lane (
     .gated_clk   (accumulator_clk)
   );
 
-  assign addend_i = first_hold ? 28'sd0 : accumulator_i[0];
-  assign addend_q = first_hold ? 28'sd0 : accumulator_q[0];
+  always_ff @(posedge accumulator_clk or negedge rst_n)
+    if (!rst_n)
+      capture_mask <= '0;
+    else if (add_phase[3])
+      capture_mask <= last_mask;
+
+  logic first_add;
+
+  assign first_add = |(add_phase & first_mask);
+  assign addend_i  = first_add ? 28'sd0 : accumulator_i[0];
+  assign addend_q  = first_add ? 28'sd0 : accumulator_q[0];
 
   always_ff @(posedge accumulator_clk) begin
     for (int tap = 0; tap < 3; tap++) begin
@@ -162,13 +185,14 @@ module lqm_corr_lane (
   end
 
   // DUMP
-  // Tap 3 is the lane's output end, so the chain leaves in descending lag order.
+  // Each tap is captured after the add of its lag's last sample, and tap 3 is the lane's output
+  // end, so the chain leaves in descending lag order.
   logic [23:0] dump_i [4];
   logic [23:0] dump_q [4];
 
   for (genvar tap = 0; tap < 4; tap++) begin : g_dump
-    always_ff @(posedge dump_clk)
-      if (capture_local) begin
+    always_ff @(posedge dump_clk[tap])
+      if (capture[tap]) begin
         dump_i[tap] <= accumulator_i[tap][27:4];
         dump_q[tap] <= accumulator_q[tap][27:4];
       end else if (tap == 0) begin
@@ -187,5 +211,8 @@ module lqm_corr_lane (
   // Samples are at least four edges apart, so one tap at most is in each stage.
   one_multiply: assert property (@(posedge clk) disable iff (!rst_n)
     (multiply_phase & (multiply_phase - 4'd1)) == 4'd0);
+
+  capture_apart_from_shift: assert property (@(posedge clk) disable iff (!rst_n)
+    !((|capture) && shift_local));
 
 endmodule

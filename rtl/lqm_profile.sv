@@ -328,7 +328,7 @@ module lqm_profile (
   assign winner_ahead = !cross_sum[27] && (cross_sum != '0 || cross_low_set);
   assign replace_peak = winner_valid && (!peak_valid || winner_ahead);
 
-  // PEAK
+  // RUNNING PEAK
   always_ff @(posedge work_clk or negedge rst_n)
     if (!rst_n) begin
       peak_valid <= 1'b0;
@@ -386,15 +386,39 @@ module lqm_profile (
         loop_gain <= gain_next;
     end
 
+  // SWEEP RESULT
+  // The peak registers that software reads load with the estimate, so they always give the
+  // last complete sweep while the running peak of the next one stays internal.
+  logic        result_clk;
+  logic [9:0]  result_lag;
+  logic [23:0] result_mag;
+  logic [26:0] result_power;
+
+  lqm_clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (gain_load),
+    .test_enable (scan_en),
+    .gated_clk   (result_clk)
+  );
+
+  always_ff @(posedge result_clk or negedge rst_n)
+    if (!rst_n) begin
+      result_lag   <= '0;
+      result_mag   <= '0;
+      result_power <= '0;
+    end else if (gain_load) begin
+      result_lag   <= peak_lag;
+      result_mag   <= peak_mag;
+      result_power <= peak_power;
+    end
+
   // REGISTER READ
-  // The peak registers clear at the edge after sweep_start, so they read as 0 while it is high
-  // to match a clear at the sweep start edge itself.
   always_comb
     case (bus_addr)
       ADDR_CMIN:        register_value = {8'd0, cmin};
-      ADDR_PEAK_LAG:    register_value = sweep_start ? '0 : {22'd0, peak_lag};
-      ADDR_PEAK_MAG:    register_value = sweep_start ? '0 : {8'd0, peak_mag};
-      ADDR_PEAK_POWER:  register_value = sweep_start ? '0 : {5'd0, peak_power};
+      ADDR_PEAK_LAG:    register_value = {22'd0, result_lag};
+      ADDR_PEAK_MAG:    register_value = {8'd0, result_mag};
+      ADDR_PEAK_POWER:  register_value = {5'd0, result_power};
       ADDR_LOOP_GAIN:   register_value = {16'd0, loop_gain};
       ADDR_PROF_ADDR:   register_value = {22'd0, prof_addr};
       ADDR_PROF_DATA_Q: register_value = {{8{prof_data_q[23]}}, prof_data_q};

@@ -17,6 +17,7 @@ module lqm_refbuf (
   input  logic [3:0]  fwd_shift_sweep,
   input  logic [9:0]  main_lag,
   input  logic [9:0]  shadow_lag,
+  input  logic        first_read,     // high in the cycle after a(n)+1 of a pass's first sample
 
   output logic        ref_full,
   output logic [9:0]  fill,
@@ -85,14 +86,19 @@ module lqm_refbuf (
   endfunction
 
   // SAMPLE TIMING
-  // read_step[k] is high in the cycle after edge a(n)+k.
+  // read_step[k] and shadow_step[k] are high in the cycle after edge a(n)+k. Only a pass's
+  // first sample reads the shadow head.
   logic [4:1] read_step;
+  logic [4:2] shadow_step;
 
   always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n)
-      read_step <= '0;
-    else
-      read_step <= {read_step[3:1], smp_valid};
+    if (!rst_n) begin
+      read_step   <= '0;
+      shadow_step <= '0;
+    end else begin
+      read_step   <= {read_step[3:1], smp_valid};
+      shadow_step <= {shadow_step[3:2], first_read};
+    end
 
   // WRITE POSITION AND FILL
   logic [1:0] write_bank;    // position of the next sample
@@ -124,8 +130,8 @@ module lqm_refbuf (
   // The main read has one cycle from the lag update to the macro pins, which is too little for
   // the division by three. Both candidate positions are therefore prepared a sample ahead, since
   // the main lag either stays or takes the shadow lag of the sample before (the next pass).
-  // Only a sweep start moves the lags elsewhere. The main read of the sweep's first sample can
-  // then fetch a wrong word, which is harmless because no preload sample uses its main head.
+  // Only a sweep start moves the lags elsewhere. The main read of the sweep's start sample can
+  // then fetch a wrong word, which is harmless because that sample only starts the sweep.
   logic [9:0] main_lag_split;
   logic [9:0] shadow_lag_split;
   logic [9:0] main_lag_before;
@@ -170,7 +176,7 @@ module lqm_refbuf (
   for (genvar bank = 0; bank < 3; bank++) begin : g_bank
     assign bank_select[bank] = (smp_valid && write_bank == 2'(bank))
                             || (read_step[1] && main_position[9:8] == 2'(bank))
-                            || (read_step[2] && shadow_position[9:8] == 2'(bank));
+                            || (shadow_step[2] && shadow_position[9:8] == 2'(bank));
 
     lqm_sram_256x32 u_bank (
       .clk   (clk),
@@ -195,7 +201,7 @@ module lqm_refbuf (
     end else begin
       if (read_step[1])
         main_read_bank <= main_position[9:8];
-      if (read_step[2])
+      if (shadow_step[2])
         shadow_read_bank <= shadow_position[9:8];
     end
 
@@ -225,7 +231,7 @@ module lqm_refbuf (
 
   lqm_clock_gate u_shadow_head_gate (
     .clk         (clk),
-    .enable      (read_step[4]),
+    .enable      (shadow_step[4]),
     .test_enable (scan_en),
     .gated_clk   (shadow_head_clk)
   );

@@ -317,19 +317,21 @@ module lqm_ssb (
   logic [30:0] noise_avg;
   logic [30:0] rsrp_burst;
   logic [30:0] noise_burst;
-  logic [31:0] noise_diff;
+  logic [32:0] noise_diff;
   logic [31:0] rsrp_step;
   logic [31:0] noise_step;
   logic [30:0] rsrp_next;
   logic [30:0] noise_next;
 
-  assign noise_diff = {1'b0, energy[37:7]} - {1'b0, rsrp_burst};
+  // rsrp holds (127/128)^2 of the signal power and En >> 7 holds 127/128 of it, so the noise
+  // takes out rsrp / 128 more to leave no signal term.
+  assign noise_diff = {2'b0, energy[37:7]} - {2'b0, rsrp_burst} - {9'd0, rsrp_burst[30:7]};
 
   always_ff @(posedge work_clk) begin
     if (ssb_busy && busy_count == STEP_RSRP)
       rsrp_burst <= 31'(square_i + square_q);
     if (ssb_busy && busy_count == STEP_NOISE)
-      noise_burst <= noise_diff[31] ? 31'd0 : noise_diff[30:0];
+      noise_burst <= noise_diff[32] ? 31'd0 : noise_diff[30:0];
     if (ssb_busy && busy_count == STEP_IIR_DIFF) begin
       rsrp_step  <= $signed({1'b0, rsrp_burst} - {1'b0, rsrp_avg}) >>> alpha_burst;
       noise_step <= $signed({1'b0, noise_burst} - {1'b0, noise_avg}) >>> alpha_burst;

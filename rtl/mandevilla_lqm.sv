@@ -94,6 +94,7 @@ module mandevilla_lqm #(
 
   logic [9:0]  main_lag;
   logic [9:0]  shadow_lag;
+  logic        first_read;
   logic [3:0]  fwd_shift_sweep;
   logic [3:0]  don_shift_sweep;
   logic        sweep_start;
@@ -256,6 +257,7 @@ module mandevilla_lqm #(
     .fwd_shift_sweep (fwd_shift_sweep),
     .main_lag        (main_lag),
     .shadow_lag      (shadow_lag),
+    .first_read      (first_read),
     .ref_full        (ref_full),
     .fill            (),
     .main_head_i     (main_head_i),
@@ -290,6 +292,7 @@ module mandevilla_lqm #(
     .don_shift       (don_shift),
     .main_lag        (main_lag),
     .shadow_lag      (shadow_lag),
+    .first_read      (first_read),
     .fwd_shift_sweep (fwd_shift_sweep),
     .don_shift_sweep (don_shift_sweep),
     .sweep_start     (sweep_start),

@@ -46,7 +46,7 @@ DONE = 2
 
 SSB_LATENCY = 47       # results update at t+48, the busy bit is set at t+1
 DECISION_DELAY = 7     # a(m)+8 from the control edge a(m)+1
-DUMP_DELAY = 4         # E = a(m)+12
+DUMP_DELAY = 11        # E = a(m')+12 from the control edge of the closing sample
 PEAK_OFFSET = 80
 GAIN_OFFSET = 96
 FLOOR_OFFSET = 97
@@ -110,18 +110,15 @@ def sss_sequence(nid1, nid2):
 
 
 class _Pass:
-    __slots__ = ("k0", "attempt", "index", "count", "acc_i", "acc_q", "power",
-                 "waiting", "stopped")
+    __slots__ = ("first", "k0", "attempt", "index", "count", "power", "stopped")
 
-    def __init__(self, taps, k0=None, attempt=0, index=0):
+    def __init__(self, first, k0=None, attempt=0, index=0):
+        self.first = first
         self.k0 = k0
         self.attempt = attempt
         self.index = index
         self.count = 0
-        self.acc_i = [0] * taps
-        self.acc_q = [0] * taps
         self.power = 0
-        self.waiting = []
         self.stopped = False
 
 
@@ -278,9 +275,9 @@ class Lqm:
         self._latched_fwd = 8
         self._latched_don = 8
         self._passes = 0
-        self._preload = 0
         self._current = None
         self._decided = None
+        self._closing = None
         self._decision_edge = None
         self._control_edge = None
         self._control_sample = 0
@@ -289,6 +286,9 @@ class Lqm:
         self.peak_lag = 0
         self.peak_mag = 0
         self.peak_power = 0
+        self._peak_lag = 0      # running peak of the sweep in progress
+        self._peak_mag = 0
+        self._peak_power = 0
         self._peak_valid = 0
         self.loop_gain = 0
         self.prof_addr = 0
@@ -567,18 +567,20 @@ class Lqm:
         self._latched_fwd = min(self.fwd_shift, 8)
         self._latched_don = min(self.don_shift, 8)
         self._passes = -(-(last - first + 1) // self.taps)
-        self.peak_lag = 0
-        self.peak_mag = 0
-        self.peak_power = 0
+        self._peak_lag = 0
+        self._peak_mag = 0
+        self._peak_power = 0
         self._peak_valid = 0
         self.pass_index = 0
         self.active = 1
-        self._preload = self.taps - 1
-        self._current = None
+        # The start sample's donor was scaled before don_shift was latched, so the first
+        # pass takes the next sample.
+        self._current = _Pass(sample + 1, first, 0, 0)
+        self._closing = None
 
         # The buffer is scaled on the way out, so the new shift applies to old samples too.
         shift = self._latched_fwd
-        low = max(0, sample - FILL_FULL - self.taps)
+        low = max(0, sample - LAG_MAX)
         for n in range(low, len(self._reference_i)):
             self._scaled_i[n] = scale8(self._reference_i[n], shift)
             self._scaled_q[n] = scale8(self._reference_q[n], shift)
@@ -586,87 +588,90 @@ class Lqm:
     def _stop(self):
         self.active = 0
         self._current = None
-        self._preload = 0
+        self._closing = None
         if self._decided is not None:
             self._decided.stopped = True
 
     def _take(self, sample, edge):
-        if self._preload:
-            self._preload -= 1
-            if not self._preload:
-                self._current = _Pass(self.taps, self._latched_first, 0, 0)
-            return
+        closing = self._closing
+        if closing is not None and sample == closing.first + self._latched_len + self.taps - 2:
+            self._closing = None
+            self._close(closing, edge)
         current = self._current
-        if current.k0 is None:
-            current.waiting.append(sample)
-        else:
-            self._accumulate(current, sample)
+        if current is None:
+            return
         current.count += 1
         if current.count == self._latched_len:
-            self.pending = 1
-            self.dump_busy = 1
             self._decided = current
             self._decision_edge = edge + DECISION_DELAY
             # The next sample belongs to the next pass or to a repeat, decided later.
-            self._current = _Pass(self.taps)
-
-    def _accumulate(self, current, sample):
-        d_i = self._donor_i[sample]
-        d_q = self._donor_q[sample]
-        rs_i = self._scaled_i
-        rs_q = self._scaled_q
-        acc_i = current.acc_i
-        acc_q = current.acc_q
-        head = sample - current.k0
-        for tap in range(self.taps):
-            r_i = rs_i[head - tap]
-            r_q = rs_q[head - tap]
-            acc_i[tap] += d_i * r_i + d_q * r_q
-            acc_q[tap] += d_q * r_i - d_i * r_q
-        current.power += rs_i[head] * rs_i[head] + rs_q[head] * rs_q[head]
-
-    def _resolve(self, current, k0, attempt, index):
-        current.k0 = k0
-        current.attempt = attempt
-        current.index = index
-        for sample in current.waiting:
-            self._accumulate(current, sample)
-        current.waiting = []
+            self._current = _Pass(sample + 1)
 
     def _decide(self, edge):
         done = self._decided
         following = self._current
         self._decided = None
         self._decision_edge = None
+        rs_i = self._scaled_i
+        rs_q = self._scaled_q
+        head = done.first - done.k0
+        done.power = sum(rs_i[n] * rs_i[n] + rs_q[n] * rs_q[n]
+                         for n in range(head, head + self._latched_len))
         if done.power >= self.pmin:
             self.pass_index = (self.pass_index + 1) & 0xFF
-            final = done.index == self._passes - 1
-            self._start_dump(done, edge + DUMP_DELAY, final)
-            if final:
-                self.active = 0
+            if done.stopped:
+                return
+            self._closing = done
+            if done.index == self._passes - 1:
                 self._current = None
-            elif following is not None:
-                self._resolve(following, done.k0 + self.taps, 0, done.index + 1)
+            else:
+                following.k0 = done.k0 + self.taps
+                following.index = done.index + 1
             return
-        self.pending = 0
-        self.dump_busy = 0
         if done.stopped:
             return
         if done.attempt < 2:
             self.corr_repeats = (self.corr_repeats + 1) & 0xFFFF
-            self._resolve(following, done.k0, done.attempt + 1, done.index)
+            following.k0 = done.k0
+            following.attempt = done.attempt + 1
+            following.index = done.index
         else:
             self.active = 0
             self._current = None
             self.skip_count = (self.skip_count + 1) & 0xFF
             self.last_valid = 0
 
+    # A good pass closes with its sample m' = m + T - 1, which gives its last lag its last product.
+    def _close(self, done, edge):
+        final = done.index == self._passes - 1
+        if final:
+            self.active = 0
+        self.pending = 1
+        self.dump_busy = 1
+        self._start_dump(done, edge + DUMP_DELAY, final)
+
     # RESULT SEQUENCE
 
     def _start_dump(self, done, dump_edge, final):
         taps = self.taps
         last = self._latched_last
-        dump = [(done.acc_i[tap] >> 4, done.acc_q[tap] >> 4) for tap in range(taps)]
+        d_i = self._donor_i
+        d_q = self._donor_q
+        rs_i = self._scaled_i
+        rs_q = self._scaled_q
+        samples = range(done.first, done.first + self._latched_len)
+        dump = []
+        for tap in range(taps):
+            acc_i = 0
+            acc_q = 0
+            for n in samples:
+                r_i = rs_i[n - done.k0]
+                r_q = rs_q[n - done.k0]
+                don_i = d_i[n + tap]
+                don_q = d_q[n + tap]
+                acc_i += don_i * r_i + don_q * r_q
+                acc_q += don_q * r_i - don_i * r_q
+            dump.append((acc_i >> 4, acc_q >> 4))
         winner = None
         for tap in range(taps):
             if done.k0 + tap > last:
@@ -693,16 +698,19 @@ class Lqm:
         elif offset == PEAK_OFFSET:
             mag, lag = self._dump_winner
             power = self._dump_pass.power
-            if not self._peak_valid or mag * self.peak_power > self.peak_mag * power:
-                self.peak_lag = lag
-                self.peak_mag = mag
-                self.peak_power = power
+            if not self._peak_valid or mag * self._peak_power > self._peak_mag * power:
+                self._peak_lag = lag
+                self._peak_mag = mag
+                self._peak_power = power
                 self._peak_valid = 1
             if not self._dump_final:
                 self.pending = 0
                 self._dump_edge = None
         elif offset == GAIN_OFFSET:
-            self.loop_gain = loop_gain(self.peak_mag, self.peak_power, self.cmin)
+            self.loop_gain = loop_gain(self._peak_mag, self._peak_power, self.cmin)
+            self.peak_lag = self._peak_lag
+            self.peak_mag = self._peak_mag
+            self.peak_power = self._peak_power
         elif offset == FLOOR_OFFSET:
             floor = 0
             for gain, value in zip(self.bp_gain, self.bp_val):
@@ -758,7 +766,7 @@ class Lqm:
         self._ssb_result = None
         self.ssb_busy = 0
         rsrp = (corr_i >> 7) ** 2 + (corr_q >> 7) ** 2
-        noise = max((energy >> 7) - rsrp, 0)
+        noise = max((energy >> 7) - rsrp - (rsrp >> 7), 0)
         if self._ssb_first_avg:
             self.ssb_rsrp = rsrp
             self.ssb_noise = noise

@@ -2,19 +2,18 @@ import cmath
 import random
 
 from lqm_vectors import *
+from loop_gain import LoopGainCases
 
 PASS_SAMPLES = 128
 BREAKPOINTS = [(40, 10), (80, 20), (120, 30), (150, 35), (200, 40), (0xFFFF, 0), (0xFFFF, 0), (0xFFFF, 0)]
 DEC_START = 8
 SHIFT = 6
 TIE_LAG = 7
-TIE_SEED = 7003   # gives an odd tied magnitude, which the first cross-product step reads
+TIE_SEED = 7055   # gives an odd tied magnitude, which the first cross-product step reads
 BASE_SIGMA = 4.0 * 64   # 4 after the shift of 6
 
 
-def main():
-    args = arguments("Forward power steps of 10 and 20 dB between passes, with the echo in a low-power pass, "
-                     "and a pass that ties with the held peak")
+def build(args):
     scenario = Scenario("dr1_power", args, seed=7001)
     cfg = scenario.cfg
     traffic = scenario.traffic
@@ -22,13 +21,13 @@ def main():
     first, last = 1, 4 * taps
 
     # SAMPLE SCHEDULE
-    falls = traffic.strobe_falls(DEC_START, 6000)
+    falls = traffic.strobe_falls(DEC_START, 14000)
 
     def accept(n):
         return falls[n] + 1
 
     def ends(start):
-        return [start + taps + PASS_SAMPLES * (index + 1) - 1 for index in range(4)]
+        return [closing_sample(start, PASS_SAMPLES, taps, index) for index in range(4)]
 
     first_ends = ends(768)
     stop_one = accept(first_ends[-1]) + 30
@@ -50,12 +49,17 @@ def main():
     fourth_start = next(n for n in range(third_ends[-1], len(falls)) if accept(n) >= enable_four + 1)
     fourth_ends = ends(fourth_start)
 
+    # LOOP GAIN AFTER A PAUSE OR RESUME
+    # The forward and donor samples after sweep 4 belong to the loop gain cases.
+    loop = LoopGainCases(scenario, falls, fourth_ends[-1] + 1, accept(fourth_ends[-1]) + 600)
+
     # FORWARD POWER BY PASS
     # The level of a sample follows the pass whose head reads it, so each
-    # pass's P comes from one level. Sweep 1 has 10, 0, 20 and 10 dB with the
-    # echo in the 0 dB pass; sweep 2 has 0, 20, 10 and 20 dB with the echo in
-    # the first pass. Sweep 3 has an echo in every pass, with gains within 4%
-    # of each other, so the peak moves on close cross products.
+    # pass's P, and every product of its lags, comes from one level. Sweep 1
+    # has 10, 0, 20 and 10 dB with the echo in the 0 dB pass; sweep 2 has 0,
+    # 20, 10 and 20 dB with the echo in the first pass. Sweep 3 has an echo in
+    # every pass, with gains within 4% of each other, so the peak moves on
+    # close cross products.
     plans = [(768, [10, 0, 20, 10], taps + 9), (second_start, [0, 20, 10, 20], 3),
              (third_start, [20, 10, 0, 10], None)]
     close = [(index * taps + 5 + 2 * index, gain) for index, gain in enumerate((0.40, 0.41, 0.395, 0.405))]
@@ -68,7 +72,7 @@ def main():
     def level(g):
         start, levels, _ = plan_of(g)
         for index in range(4):
-            head = start + taps + PASS_SAMPLES * index - index * taps
+            head = start + 1 + PASS_SAMPLES * index - (first + index * taps)
             if g < head + PASS_SAMPLES:
                 return levels[index]
         return levels[-1]
@@ -77,38 +81,47 @@ def main():
     # Pass 2 of sweep 4 repeats pass 0 at lags 2T higher. The donor repeats
     # after two passes, and the reference after two passes less 2T samples, so
     # both passes have the same products and the same P, and pass 2's winner
-    # ties with the held peak, which must stay. Pass 1 has no donor, and its
-    # reference is zero outside what it shares with pass 0, so its P is lower.
-    tie_first = fourth_start + taps
+    # ties with the running peak, which must stay. Offsets count from the
+    # first sample of pass 0, the one after the start sample. Pass p takes the
+    # donor at p L to p L + L + T - 2 and the reference at p L - 1 - p T
+    # onwards, for L reference samples. The donor is zero over pass 1's range,
+    # and so over the first T-1 samples of pass 0's too, whose copies pass 1
+    # would read. Pass 1's reference is zero outside what it shares with passes
+    # 0 and 2, so its P is lower.
+    tie_first = fourth_start + 1
     tie_period = 2 * PASS_SAMPLES - 2 * taps
     tie_rng = random.Random(TIE_SEED)
 
     def tie_fwd(g):
         offset = g - tie_first
-        if -taps <= offset <= -2 or PASS_SAMPLES - 1 <= offset < tie_period - taps:
+        if PASS_SAMPLES - 1 <= offset < tie_period - 1:
             return 0, 0
-        if tie_period - taps <= offset <= tie_period + PASS_SAMPLES - 2:
+        if tie_period - 1 <= offset <= tie_period + PASS_SAMPLES - 2:
             return stream.fwd[g - tie_period]
         return gaussian_pair(tie_rng, BASE_SIGMA * 10)
 
     def tie_don(g, history):
         offset = g - tie_first
-        if 0 <= offset < PASS_SAMPLES:
+        if taps - 1 <= offset < PASS_SAMPLES:
             value = 0.5 * cmath.exp(0.3j) * complex(*history[g - TIE_LAG])
             value += complex(tie_rng.gauss(0, 300), tie_rng.gauss(0, 300))
             return clip16(value.real), clip16(value.imag)
-        if 2 * PASS_SAMPLES <= offset < 3 * PASS_SAMPLES:
+        if 2 * PASS_SAMPLES + taps - 1 <= offset < 3 * PASS_SAMPLES:
             return stream.don[g - 2 * PASS_SAMPLES]
         return 0, 0
 
     data_rng = random.Random(7002)
 
     def fwd(g):
+        if g >= loop.base:
+            return loop.fwd(g)
         if g >= fourth_start - taps:
             return tie_fwd(g)
         return gaussian_pair(data_rng, BASE_SIGMA * 10 ** (level(g) / 20))
 
     def don(g, history):
+        if g >= loop.base:
+            return loop.don(g, history)
         if g >= fourth_start - taps:
             return tie_don(g, history)
         lag = plan_of(g)[2]
@@ -136,7 +149,7 @@ def main():
                 Read(PEAK_POWER, label=f"{label} power"), Read(LOOP_GAIN, label=f"{label} gain"),
                 Read(GUARD_STATUS, label=f"{label} guard")]
 
-    # Running peak after each pass of sweep 1
+    # The peak registers hold the last complete sweep while the running peak moves.
     for end in first_ends[:3]:
         cfg.add(WaitCore(accept(end) + 100), Read(PEAK_LAG), Read(PEAK_MAG), Read(PEAK_POWER))
     cfg.add(Write(CORR_CTRL, 0, launch=stop_one), Poll(CORR_STATUS, lambda value: value >> 24 == 1),
@@ -155,12 +168,17 @@ def main():
     cfg.add(Write(CORR_CTRL, 1, launch=enable_four), WaitCore(accept(fourth_ends[-1]) + 20), Write(CORR_CTRL, 0),
             Poll(CORR_STATUS, lambda value: value >> 24 == 4), *results("four"))
 
+
+    # LOOP GAIN CASES
+    # The loop gain cases clear the sweep and repeat counts and set their own shifts and breakpoints.
+    cfg.add(*loop.operations())
+
     scenario.watch(CORR_STATUS)
-    scenario.run(limit=30000)
+    scenario.run(limit=60000)
 
     # MODEL ANSWERS AGAINST A DIRECT CORRELATION
     sweep_starts = starts(scenario.watches[CORR_STATUS])
-    scenario.expect(sweep_starts == [accept(768) + 1, accept(second_start) + 1, accept(third_start) + 1,
+    scenario.expect(sweep_starts[:4] == [accept(768) + 1, accept(second_start) + 1, accept(third_start) + 1,
                                      accept(fourth_start) + 1], f"sweep starts {sweep_starts}")
     samples = accepted_samples(scenario)
     profiles = []
@@ -195,6 +213,14 @@ def main():
     scenario.expect(tied[1][2] < tied[0][2] and tied[0][1] & 1, f"sweep 4 needs P1 < P0 and an odd magnitude {tied}")
     scenario.expect(got == peak == tied[0] and cfg.value("four gain") == gain, f"four: peak {got}, direct {peak}")
 
+    return scenario, loop.check()
+
+
+def main():
+    args = arguments("Forward power steps of 10 and 20 dB between passes, with the echo in a low-power pass, "
+                     "a pass that ties with the held peak, and the loop gain when the downlink pauses or resumes "
+                     "near the ends of a pass")
+    scenario, _ = build(args)
     scenario.write(args.out)
     print(f"dr1_power: {scenario.core_cycles} core cycles, {scenario.cfg_cycles} cfg cycles")
 

@@ -25,6 +25,9 @@ def main():
     # A: echo. B: forward samples all zero, so its pass fails three times and
     # the sweep is skipped. C: echo again. D: the first attempt of pass 1 reads
     # zeros at the head and is repeated. E: donor noise only, peak below CMIN.
+    # A good sweep ends with the closing sample m' = m + T - 1 of its last
+    # pass, and the next one waits for E+97 = a(m')+109. The skipped sweep ends
+    # at the decision a(m)+8 of its third attempt.
     falls = traffic.strobe_falls(DEC_START, 6000)
 
     def accept(n):
@@ -50,19 +53,21 @@ def main():
 
     sweep = {}
     sweep["A"] = 768
-    end_a = sweep["A"] + taps + 2 * PASS_SAMPLES - 1
+    end_a = closing_sample(sweep["A"], PASS_SAMPLES, taps, 1)
     sweep["B"] = next_start(accept(end_a) + 109)
-    end_b = sweep["B"] + taps + 3 * PASS_SAMPLES - 1
+    end_b = last_sample(sweep["B"], PASS_SAMPLES, 2)
     sweep["C"] = next_start(accept(end_b) + 8)
-    raise_c = write_after_decision(sweep["C"] + taps + PASS_SAMPLES - 1)
-    end_c = sweep["C"] + taps + 2 * PASS_SAMPLES - 1
+    raise_c = write_after_decision(last_sample(sweep["C"], PASS_SAMPLES, 0))
+    end_c = closing_sample(sweep["C"], PASS_SAMPLES, taps, 1)
     sweep["D"] = next_start(accept(end_c) + 109)
-    lower_d = write_after_decision(sweep["D"] + taps + 2 * PASS_SAMPLES - 1)
-    end_d = sweep["D"] + taps + 3 * PASS_SAMPLES - 1
+    lower_d = write_after_decision(last_sample(sweep["D"], PASS_SAMPLES, 1))
+    end_d = closing_sample(sweep["D"], PASS_SAMPLES, taps, 2)
     sweep["E"] = next_start(accept(end_d) + 109)
-    end_e = sweep["E"] + taps + 2 * PASS_SAMPLES - 1
+    end_e = closing_sample(sweep["E"], PASS_SAMPLES, taps, 1)
+    # D's pass 1 has first lag T, so its head reads the reference T samples before its own.
     idle_b = range(sweep["B"], end_b + 1)
-    idle_d = range(sweep["D"] + PASS_SAMPLES, sweep["D"] + 2 * PASS_SAMPLES)
+    pass_one_first = last_sample(sweep["D"], PASS_SAMPLES, 0) + 1
+    idle_d = range(pass_one_first - taps, pass_one_first + PASS_SAMPLES - taps)
     quiet_e = range(sweep["E"], end_e + 1)
 
     data_rng = random.Random(8002)
@@ -104,7 +109,7 @@ def main():
 
     cfg.add(*results("A", accept(end_a) + 115))
     for attempt in range(3):
-        cfg.add(WaitCore(accept(sweep["B"] + taps + PASS_SAMPLES * (attempt + 1) - 1) + 20),
+        cfg.add(WaitCore(accept(last_sample(sweep["B"], PASS_SAMPLES, attempt)) + 20),
                 Read(CORR_REPEATS), Read(GUARD_STATUS), Read(CORR_STATUS))
     cfg.add(*results("B", accept(end_b) + 12))
 

@@ -37,7 +37,7 @@ def main():
     def accept(index, n):
         return epochs[index][n] + 1
 
-    sweep_end = 768 + taps + PASS_SAMPLES * passes - 1
+    sweep_end = closing_sample(768, PASS_SAMPLES, taps, passes - 1)
 
     data_rng = random.Random(9002)
     traffic.dec = DecStream(lambda g: gaussian_pair(data_rng, 5000.0),

@@ -11,7 +11,7 @@ READ_LAGS = (0, 7)
 OVERRUN_FALLS = [300, 301, 306, 308, 313, 316, 317, 330, 331, 332, 333, 334, 340, 344, 348, 360, 362, 364]
 OVERRUN_TAKEN = 11
 FULL_SCALE_SAMPLES = 640
-PEAK_WAIT = 40   # cfg cycles from pass 0 seen decided to past its peak update at E+80
+PEAK_WAIT = 100   # cfg cycles from pass 0 seen decided to past its running peak update at E+80
 
 
 def log_uniform(rng):
@@ -110,19 +110,24 @@ def main():
 
     cfg.add(Poll(CORR_STATUS, lambda value: (after_sweep(value), value >> 24 & 0xFF >= len(SHIFTS) + 1)[1],
                  label="sweeps"),
-            Write(CORR_CTRL, 0), Read(IN_STATUS, label="overrun end"), Read(IN_STROBES), Read(REF_STATUS))
+            Write(CORR_CTRL, 0), Read(IN_STATUS, label="overrun end"), Read(IN_STROBES), Read(REF_STATUS),
+            Read(PEAK_LAG, label="held lag"), Read(PEAK_MAG, label="held mag"))
 
     def start_full_scale():
         full_scale["on"] = True
         full_scale["count"] = scenario.model_reg(CORR_STATUS) >> 24
         full_scale["from"] = scenario.core_cycle
 
+    # The peak registers keep the last one-pass sweep while the running peak
+    # takes pass 0. The enable is cleared once the last pass has closed, since
+    # a stop before that would discard it.
     big_lags = [lag for lag, _ in relations] + [0, 2 * taps]
     cfg.add(Call(start_full_scale), Write(IN_CTRL, 0x808), Write(PASS_LEN, FULL_SCALE_SAMPLES),
             Write(WINDOW, window_word(0, 3 * taps - 1)), Write(CMIN, 16), Wait(30), Write(CORR_CTRL, 1),
             Poll(CORR_STATUS, lambda value: value >> 8 & 0xFF == 1), Wait(PEAK_WAIT),
             Read(PEAK_LAG, label="first lag"), Read(PEAK_MAG, label="first mag"),
-            Poll(CORR_STATUS, lambda value: value >> 8 & 0xFF == 3, label="full scale"), Write(CORR_CTRL, 0),
+            Poll(CORR_STATUS, lambda value: value >> 8 & 0xFF == 3 and not value & 1, label="full scale"),
+            Write(CORR_CTRL, 0),
             Poll(CORR_STATUS, lambda value: value >> 24 == full_scale["count"] + 1), Read(PEAK_LAG, label="big lag"), Read(PEAK_MAG, label="big mag"),
             Read(PEAK_POWER, label="big power"), Read(LOOP_GAIN, label="big gain"))
     for lag in big_lags:
@@ -157,9 +162,15 @@ def main():
     profile, peak, gain = expected_sweep(samples, start, taps, FULL_SCALE_SAMPLES, 0, 3 * taps - 1, 8, 8)
     _, first, _ = expected_sweep(samples, start, taps, FULL_SCALE_SAMPLES, 0, 3 * taps - 1, 8, 8, passes=1)
     value = cfg.value
-    # Pass 0 alone holds the peak here, with I positive and above 2^20.
-    scenario.expect((value("first lag"), value("first mag")) == first[:2] and first[0] == relations[0][0]
-                    and profile[first[0]][0] >= 1 << 20, f"peak after pass 0 {first}")
+    # Pass 0 alone holds the running peak here, with I positive and above 2^20.
+    scenario.expect((value("first lag"), value("first mag")) == (value("held lag"), value("held mag")),
+                    "the peak registers moved during the full-scale sweep")
+    scenario.expect(first[0] == relations[0][0] and profile[first[0]][0] >= 1 << 20, f"peak after pass 0 {first}")
+    n0 = next(n for n, (edge, _, _) in enumerate(samples) if edge + 1 == start)
+    running = samples[n0 + FULL_SCALE_SAMPLES + taps - 1][0] + 92
+    read_at = next(read["core_cycle"] for read in cfg.reads if read["label"] == "first lag")
+    scenario.expect(read_at > running and (value("held lag"), value("held mag")) != first[:2],
+                    f"the read at core cycle {read_at} does not follow the running peak update at {running}")
     scenario.expect((value("big lag"), value("big mag"), value("big power")) == peak and value("big gain") == gain,
                     f"full-scale peak {peak}, loop gain {gain}")
     for lag in big_lags:

@@ -92,7 +92,6 @@ SSB_ENERGY = 0x57
 DEC_STEP = 1536     # 30.72 / 137.5 = 1536 / 6875
 TAP_STEP = 6144     # 122.88 / 137.5 = 6144 / 6875
 RATE_DEN = 6875
-SAMPLE_CYCLES = RATE_DEN / DEC_STEP
 
 
 def window_word(first, last):
@@ -597,11 +596,13 @@ def magnitude(word):
 def expected_sweep(samples, start_edge, taps, pass_len, first, last, fwd_shift, don_shift, cmin=16, passes=None):
     """Profile, peak and loop gain of a sweep whose passes are all good.
 
-    The sweep starts at control edge start_edge. The reference scaling uses
-    the shifts latched at the start. Returns (profile dict, (lag, mag, power),
-    loop gain).
+    The sweep starts at the control edge start_edge of its start sample, and
+    the next sample is the first of pass 0. Lag k0+j of a pass with samples N
+    to m takes the donor samples N+j to m+j against the reference samples
+    N-k0 to m-k0. The scaling uses the shifts latched at the start. Returns
+    (profile dict, (lag, mag, power), loop gain).
     """
-    n0 = next(n for n, (edge, _, _) in enumerate(samples) if edge + 1 == start_edge)
+    n0 = next(n for n, (edge, _, _) in enumerate(samples) if edge + 1 == start_edge) + 1
     count = passes if passes is not None else -(-(last - first + 1) // taps)
     donor = [tuple(scale8(value, don_shift) for value in sample[2]) for sample in samples]
     reference = [tuple(scale8(value, fwd_shift) for value in sample[1]) for sample in samples]
@@ -609,15 +610,15 @@ def expected_sweep(samples, start_edge, taps, pass_len, first, last, fwd_shift, 
     peak = None
     for index in range(count):
         k0 = first + index * taps
-        start = n0 + taps + index * pass_len
+        start = n0 + index * pass_len
         power = sum(reference[n - k0][0] ** 2 + reference[n - k0][1] ** 2 for n in range(start, start + pass_len))
         winner = None
         for tap in range(taps):
             lag = k0 + tap
             acc_i = acc_q = 0
             for n in range(start, start + pass_len):
-                d_i, d_q = donor[n]
-                r_i, r_q = reference[n - lag]
+                d_i, d_q = donor[n + tap]
+                r_i, r_q = reference[n - k0]
                 acc_i += d_i * r_i + d_q * r_q
                 acc_q += d_q * r_i - d_i * r_q
             if lag > last:
@@ -641,6 +642,19 @@ def expected_pass(samples, start_edge, taps, pass_len, k0, fwd_shift, don_shift)
     """Profile words of lags k0..k0+T-1 of a one-pass sweep."""
     profile, _, _ = expected_sweep(samples, start_edge, taps, pass_len, k0, k0 + taps - 1, fwd_shift, don_shift)
     return [profile[k0 + tap] for tap in range(taps)]
+
+
+def last_sample(start, pass_len, index):
+    """Last sample m of pass index of a sweep started by sample start, with no repeat.
+
+    The start sample only starts the sweep, so pass 0 takes start+1 onwards.
+    """
+    return start + pass_len * (index + 1)
+
+
+def closing_sample(start, pass_len, taps, index):
+    """Sample m' = m + T - 1 that closes pass index."""
+    return last_sample(start, pass_len, index) + taps - 1
 
 
 def floor_of(gain, breakpoints):

@@ -193,7 +193,7 @@ def main():
         return plan["falls"][n - plan["base"]] + 1
 
     def invalid_sweep_events(first_sample):
-        ends = [first_sample + taps + 63 + 64 * attempt for attempt in range(3)]
+        ends = [last_sample(first_sample, 64, attempt) for attempt in range(3)]
         decisions = [rise_of_accept(end) + 8 for end in ends]
         following = ends[2] + 1
         while rise_of_accept(following) < decisions[2]:

@@ -66,22 +66,24 @@ def main():
 
     # A PROFILE READ WAITING FOR A DUMP
     # One-pass sweeps follow each other, and the next starts at the first
-    # sample whose accept edge is 109 or more edges after the last sample of
-    # the one before. The read is launched a few edges after a pass's last
-    # sample, so it waits for the dump. The cfg reset drops its request, and
+    # sample whose accept edge is 109 or more edges after the closing sample
+    # m' of the one before. The read is launched a few edges after a pass's
+    # closing sample, so it waits for the dump. The cfg reset drops its request, and
     # the write raised at the release must not be acknowledged by the old read.
-    pass_ends = []
+    closes = []
+    sweep_starts = []
     start = 768
-    while len(pass_ends) < 60:
-        pass_ends.append(start + taps + PASS_SAMPLES - 1)
-        start = pass_ends[-1] + 1
-        while accept(start) < accept(pass_ends[-1]) + 109:
+    while len(closes) < 60:
+        sweep_starts.append(start)
+        closes.append(closing_sample(start, PASS_SAMPLES, taps, 0))
+        start = closes[-1] + 1
+        while accept(start) < accept(closes[-1]) + 109:
             start += 1
     waiting = []
 
     def waiting_read(index):
         def schedule():
-            edge = next(accept(n) + 3 + index for n in pass_ends
+            edge = next(accept(n) + 3 + index for n in closes
                         if accept(n) + 3 + index > scenario.core_cycle + 60 and reachable(accept(n) + 3 + index))
             m = latest_raise_for(edge)
             cfg.reset_at(m + 3 + index % 2, RESET_CYCLES)
@@ -105,7 +107,7 @@ def main():
     landed = [offset for offset, value, _ in outcomes if cfg.value(f"meet {offset}") == value]
     lost = [offset for offset, value, _ in outcomes if cfg.value(f"meet {offset}") != value]
     scenario.expect(landed and lost, f"writes landed at offsets {landed}, lost at {lost}")
-    predicted = [accept(n - taps - PASS_SAMPLES + 1) + 1 for n in pass_ends]
+    predicted = [accept(n) + 1 for n in sweep_starts]
     observed = starts(scenario.watches[CORR_STATUS])
     scenario.expect(observed == predicted[:len(observed)], "sweep starts differ from the schedule")
     dump_wait = 13 + taps

@@ -2,6 +2,7 @@ import cmath
 import math
 
 from lqm_vectors import *
+from ssb_noise import SsbNoiseSets
 
 RESULTS = (SSB_RSRP, SSB_NOISE, SSB_SINR, SSB_COUNT, SSB_CORR_I, SSB_CORR_Q, SSB_ENERGY)
 
@@ -24,12 +25,13 @@ def burst_result(elements, nid1, nid2):
     corr_q = sum(d * q for d, (i, q) in zip(sequence, elements))
     energy = sum(i * i + q * q for i, q in elements)
     rsrp = (corr_i >> 7) ** 2 + (corr_q >> 7) ** 2
-    noise = max((energy >> 7) - rsrp, 0)
+    noise = max((energy >> 7) - rsrp - (rsrp >> 7), 0)
     return corr_i, corr_q, energy, rsrp, noise
 
 
 def main():
-    args = arguments("SSB measurement: cell IDs, IIR settings, counters and the cut, drop and stop cases")
+    args = arguments("SSB measurement: cell IDs, IIR settings, counters, the cut, drop and stop cases, and the noise "
+                     "and SINR at 18, 21 and 26 dB")
     scenario = Scenario("ssb", args, seed=4001)
     cfg = scenario.cfg
     traffic = scenario.traffic
@@ -159,12 +161,14 @@ def main():
     # SINR AT THE SATURATION BOUNDARY
     # I = -64 d(n) gives rsrp 4096 with no noise, because the arithmetic shift
     # of a negative sum rounds away from zero. Q on pairs of REs of opposite
-    # d adds energy only, which sets the noise to 0, 15, 16 or 17, so that
-    # rsrp * 256 / noise lands just above, on and just below 65536.
+    # d adds energy only. Above En >> 7 = 4128 (rsrp and its 32 correction)
+    # that sets the noise to 0, 15, 16 or 17, so that rsrp * 256 / noise lands
+    # just above, on and just below 65536.
     sequence = sss_sequence(5, 1)
     plus = [n for n in range(127) if sequence[n] > 0]
     minus = [n for n in range(127) if sequence[n] < 0]
-    for label, extra in (("b23", []), ("b24", [(40, 1), (38, 1)]), ("b25", [(32, 3)]), ("b26", [(56, 1)])):
+    boundary = {"b23": 0, "b24": 15, "b25": 16, "b26": 17}
+    for label, extra in (("b23", []), ("b24", [(50, 2), (8, 1)]), ("b25", [(32, 5)]), ("b26", [(72, 1)])):
         elements = [(-64 * d, 0) for d in sequence]
         pairs = 0
         for value, count in extra:
@@ -175,8 +179,12 @@ def main():
         t = traffic.burst(t + 250, elements)
         good(label, elements, (5, 1), 0)
         cfg.add(WaitCore(t + 50), *results(label))
+        scenario.expect(burst_result(elements, 5, 1)[3:] == (4096, boundary[label]), f"{label}: boundary burst")
 
-    scenario.run(limit=20000)
+    # NOISE AND SINR AGAINST THE BURSTS' OWN
+    noise_sets = SsbNoiseSets(scenario, t + 400)
+
+    scenario.run(limit=60000)
 
     # MODEL ANSWERS AGAINST THE FORMULAS
     rsrp_avg = noise_avg = 0
@@ -201,6 +209,7 @@ def main():
     scenario.expect(cfg.value("count after clear") & 0xFF == 0, "good count after the WC collision")
     print(f"ssb: counts at the end good {count & 0xFF}, cut {count >> 8 & 0xFF}, dropped {count >> 16 & 0xFF}; "
           f"stopped burst count 0x{cfg.value('stopped'):06X}")
+    noise_sets.check()
     scenario.write(args.out)
     print(f"ssb: {scenario.core_cycles} core cycles, {scenario.cfg_cycles} cfg cycles")
 

@@ -30,12 +30,14 @@ def main():
     def accept(n):
         return falls[n] + 1
 
+    # Each pass closes with its sample m' = m + T - 1, and a sweep ends with the
+    # closing sample of its last pass. The next sweep waits for E+97 = a(m')+109.
     first_passes = -(-768 // taps)
-    first_end = 768 + taps + PASS_SAMPLES * first_passes - 1
-    second_start = first_end + 1
-    while accept(second_start) < accept(first_end) + 109:
+    first_closes = [closing_sample(768, PASS_SAMPLES, taps, index) for index in range(first_passes)]
+    second_start = first_closes[-1] + 1
+    while accept(second_start) < accept(first_closes[-1]) + 109:
         second_start += 1
-    second_ends = [second_start + taps + PASS_SAMPLES * (index + 1) - 1 for index in range(second_passes)]
+    second_closes = [closing_sample(second_start, PASS_SAMPLES, taps, index) for index in range(second_passes)]
 
     data_rng = random.Random(6002)
 
@@ -57,43 +59,43 @@ def main():
             Read(GUARD_STATUS))
 
     # PROFILE READS AGAINST DUMPS
-    # Offset 0 issues the SRAM read at a(m)+1 and goes first; later offsets
-    # wait for the dump, and 12+T is the first that does not. An offset that no
-    # cfg edge can launch is moved to the next pass. Offsets up to 0 return the
-    # old word, so they are placed in the second sweep, over lags the first wrote.
+    # Offsets count from the closing sample m' of a pass. Offset 0 issues the
+    # SRAM read at a(m')+1 and goes first; later offsets wait for the dump, and
+    # 12+T is the first that does not. An offset that no cfg edge can launch is
+    # moved to the next pass. Offsets up to 0 return the old word, so they are
+    # placed in the second sweep, over lags the first wrote.
     meets = []
 
-    def meet_reads(ends, first_lag, wanted, sweep):
+    def meet_reads(closes, first_lag, wanted, sweep):
         wanted = deque(wanted)
         exact = {0, 11 + taps, 12 + taps}
-        for index, end in enumerate(ends):
+        for index, close in enumerate(closes):
             if not wanted:
                 break
             offset = wanted[0]
-            if not reachable(accept(end) + offset):
+            if not reachable(accept(close) + offset):
                 if offset in exact:
                     continue
-                while not reachable(accept(end) + offset):
+                while not reachable(accept(close) + offset):
                     offset += 1
             wanted.popleft()
             lag = first_lag + index * taps + (index * 5) % taps
             label = f"meet {sweep} {index}"
             meets.append((lag, offset, label, sweep))
-            cfg.add(WaitCore(accept(end) - 60), Write(PROF_ADDR, lag),
-                    Read(PROF_DATA_I, launch=accept(end) + offset, label=label),
+            cfg.add(WaitCore(accept(close) - 60), Write(PROF_ADDR, lag),
+                    Read(PROF_DATA_I, launch=accept(close) + offset, label=label),
                     Read(PROF_DATA_Q, label=f"{label} q"), Read(PEAK_LAG), Read(PEAK_MAG), Read(PEAK_POWER))
         if wanted:
             raise RuntimeError(f"sweep: no pass left for read offsets {list(wanted)}")
 
-    first_ends = [768 + taps + PASS_SAMPLES * (index + 1) - 1 for index in range(first_passes)]
-    meet_reads(first_ends[2:], 2 * taps, [1, 6, 12, 11 + taps, 12 + taps, 40, 2, 11 + taps, 12 + taps], 1)
+    meet_reads(first_closes[2:], 2 * taps, [1, 6, 12, 11 + taps, 12 + taps, 40, 2, 11 + taps, 12 + taps], 1)
     cfg.add(Write(WINDOW, window_word(SECOND_FIRST, second_last)), Read(WINDOW),
             Read(LOOP_GAIN, label="gain 0"))
-    meet_reads(second_ends, SECOND_FIRST, [-1, 0, -2, 1], 2)
+    meet_reads(second_closes, SECOND_FIRST, [-1, 0, -2, 1], 2)
     cfg.add(Read(LOOP_GAIN, label="gain 1"), Read(GUARD_STATUS, label="floor 1"))
 
-    # STOP AFTER THE LAST SAMPLE, THEN RESULTS
-    cfg.add(Write(CORR_CTRL, 0, launch=accept(second_ends[-1]) + 30),
+    # STOP AFTER THE CLOSING SAMPLE, THEN RESULTS
+    cfg.add(Write(CORR_CTRL, 0, launch=accept(second_closes[-1]) + 30),
             Poll(CORR_STATUS, lambda value: value >> 24 == 2, label="second done"),
             Read(PEAK_LAG, label="peak lag"), Read(PEAK_MAG, label="peak mag"),
             Read(PEAK_POWER, label="peak power"), Read(LOOP_GAIN, label="gain 2"),

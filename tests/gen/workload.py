@@ -65,12 +65,13 @@ def main():
 
     # PASS TIMING POLLS
     # CORR_STATUS is polled without a break, so that each pass index change is
-    # seen within one access. The enable is cleared as soon as the last pass
-    # is seen complete, so the next sweep does not start and clear the peak.
+    # seen within one access. The enable is cleared as soon as the sweep is
+    # seen inactive after its last pass, that is once the last pass has closed,
+    # so the next sweep does not start over the results.
     sweep = {"done": False, "stopping": False}
 
     def status_seen(value):
-        if value >> 8 & 0xFF == 4 and not sweep["stopping"]:
+        if value >> 8 & 0xFF == 4 and not value & 1 and not sweep["stopping"]:
             sweep["stopping"] = True
             cfg.insert_front(Write(CORR_CTRL, 0))
         if value >> 24 & 0xFF:
@@ -107,7 +108,7 @@ def main():
             index = value >> 8 & 0xFF
             ends.append(cycle)
     scenario.expect(len(ends) == 4, f"pass index changed {len(ends)} times in the sweep")
-    pass_cycles = (ends[3] - start - taps * SAMPLE_CYCLES) / 4
+    pass_cycles = (ends[3] - start) / 4
     _, peak, gain = expected_sweep(accepted_samples(scenario), starts(scenario.watches[CORR_STATUS])[0], taps,
                                    2048, 0, 4 * taps - 1, 8, 8, cmin=64)
     got = (cfg.value("peak_lag"), cfg.value("peak_mag"), cfg.value("peak_power"))

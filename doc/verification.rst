@@ -14,9 +14,18 @@ Testbench
 Each run is a scenario script in ``tests/gen`` that drives the model through
 a four-phase register master of its own and writes two vector files into
 ``tests/cases`` (``make cases`` rebuilds them). The scripts also check the
-model's answers against the specification's formulas, computed apart. The
-bench has twelve runs, each with a watchdog, and all of them take about 2 s
-in the simulator.
+model's answers against the specification's formulas, computed apart, and
+the cases written for a fault also check the figure that the fault spoiled
+against its physical value (a path's gain, a burst's noise). The bench has
+twelve runs, each with a watchdog, which is as many as the sign-off's bench
+check takes. In the bench checks of this release it built and ran them in
+6.2 to 8.6 s, 2.1 to 2.6 s of which were simulation.
+
+A scenario that covers more than one subject runs its parts one after the
+other on the same traffic, each part from the state that the one before
+leaves. The cases for the faults of release 1.6 are such parts, kept in
+``tests/gen/loop_gain.py``, ``peak_hold.py`` and ``ssb_noise.py`` and called
+by the run whose subject they share (see Fault runs of release 1.6).
 
 .. list-table::
    :header-rows: 1
@@ -30,7 +39,7 @@ in the simulator.
    * - ``guard``
      - the guard at full rate through every threshold crossing, hysteresis, both clamps and the attack and decay settings; latency probes
    * - ``ssb``
-     - bursts over several cell IDs and smoothing shifts, a cut burst, a first RE in mid-burst, a burst one cycle after the last (DR-6)
+     - bursts over several cell IDs and smoothing shifts, a cut burst, a first RE in mid-burst, a burst one cycle after the last (DR-6); then 40 bursts at each of 21, 18 and 26 dB of SINR, where the noise must read 126/128 of the RE noise and the SINR lie within 0.3 dB of the bursts' wherever the register can hold it, and a clean burst at which the quotient clamps (FN-3)
    * - ``regs``
      - every register from reset, reserved bits, unmapped addresses, W1C and WC rules
    * - ``ingress``
@@ -40,18 +49,47 @@ in the simulator.
    * - ``reset_cfg``
      - clk_cfg reset alone, in the cycle the core takes a request and during a profile read that waits for a dump (DR-5, SR-3)
    * - ``dr1_power``
-     - forward power steps of 10 and 20 dB between passes, and an exact tie across passes (DR-1)
+     - forward power steps of 10 and 20 dB between passes, and an exact tie across passes (DR-1); then three one-pass sweeps over a feedback path of gain 0.5, with the downlink resuming 16 samples before the end of the pass's reference samples, pausing 27 samples after their start, and a 64-sample pass with ``PMIN`` at a third of its steady power, where the estimate must read 0x0080 and the floor 16 (FN-1)
    * - ``dr2_idle``
      - echo, idle and echo sweeps, a repeated pass, a peak below ``CMIN`` and ``PMIN`` writes between a decision and the next shift (DR-2, SR-1, SR-2)
    * - ``dr3_fill``
      - the 744 to 767 window enabled in the first cycle after reset and after a mid-traffic core reset (DR-3)
    * - ``dr4_stop``
-     - stops with a dump queued and right after a sweep's last sample, and a re-enable during a dump (DR-4, SR-4)
+     - stops with a dump queued, right after a sweep's closing sample, at the control edge of the closing sample and between a pass's last sample and its decision, and a re-enable during a dump (DR-4, SR-4); then five two-pass sweeps with the enable held at 1 and ``PEAK_LAG`` read back to back, with the other results between, where each result must keep the last complete sweep's value and change only at E+96 of a complete sweep (FN-2)
 
 Results
 -------
 
-The figures below are from the mutant and coverage run on commit 971b1cd.
+In the bench checks of this release all twelve runs pass on the RTL of
+release 1.6. The guard latency is 6 cycles. In the workload's
+``CORR_STATUS`` polls the testbench sees the sweep start at core cycle 3,462
+and the pass index change at 12,637, 21,812, 30,987 and 40,140, which is
+9,170 cycles a pass. The testbench prints ``FIGURE pass_cycles 9148``,
+because it takes a preload of T samples off the sweep's time before it
+divides by four, while since release 1.6 only the start sample comes ahead
+of the first pass. Its figure is therefore low by
+T-1 samples over four passes (21 cycles at five lanes). Both figures are
+within the 9,200 cycles of the specification (Throughput).
+
+The sign-off's coverage and mutant checks on the RTL of commit 64f4b30
+pass (coverage 3 of 3 items, mutants 2 of 2). Five mutants of the default
+draw survive there: the bridge ``held_load`` and ``winner_power`` mutants
+(numbers 6 and 106), argued below, and three that we judge equivalent from
+reading the RTL, not from a proof:
+
+- 23, bit 6 of the address held at 1 in the SSB unit's decode of
+  ``SSB_NOISE``: the unit answers only for addresses 0x50 to 0x57, which
+  all have bit 6 set.
+- 28, bit 5 of the profile's sequence count held at 1 in its clock gate's
+  enable: the gate then opens on more edges, and every register behind it
+  holds its value when its own load condition is off.
+- 101, the condition of lane 3's mark load inverted for ``last_mask``:
+  the mask then loads at the other edges of the reference clock, the last of
+  which (a(n)+9) still takes the marks of sample n, so the capture mask that
+  it feeds at a(n)+11 is the same.
+
+The figures below are from the mutant and coverage run on commit 971b1cd,
+before the change, and the numbers in the table are that run's draws.
 
 - All twelve runs pass on the RTL. The workload measures 9,170 cycles a pass
   and a guard latency of 6 cycles.
@@ -77,6 +115,7 @@ seeds 1 and 2. We looked for a legal stimulus for each and found none.
   (``make mutant-proof-profile-alone``, run r08). That harness does show a
   ``winner_power`` that never loads, and shows the mutant itself when
   decisions may come 82 edges apart. It stays a survivor, argued below.
+  These proofs ran on the pass timing before release 1.6.
 - The reasons for the other mutants below come from reading the RTL, not
   from a proof.
 
@@ -97,10 +136,7 @@ specified clocks exclude it, and the bench does not test it.
      - The core acknowledge falls within three clk_core cycles of the request falling, and the first IDLE edge with a new request comes two clk_cfg cycles later. The load would also capture the same held values.
    * - default
      - ``winner_power`` loads on every cycle but the pass's
-     - ``pass_power`` changes only at a good decision, and the next one comes at least 256 edges later, after the value has been used (E+40 to E+80).
-   * - seed 1
-     - SSB divider overflow flag stuck at 0
-     - The quotient differs only when RSRP is at least 2^23 while the noise is at most RSRP/256, which the SSS correlation bound excludes.
+     - ``pass_power`` changes only at a good decision, at a(m)+8 of a pass's last sample m, and its value is used from E+40 to E+80, with E = a(m')+12 of the closing sample m' = m+T-1. The next decision comes ``PASS_LEN`` samples after the previous one, at least 4 x (64 - T + 1) + 8 edges after a(m') (188 at five lanes, 140 at eight), so after E+80.
    * - seed 2
      - a profile SRAM read enable forced high during writes
      - Read data is used only in the cycle after a read, never on a write edge.
@@ -110,6 +146,101 @@ specified clocks exclude it, and the bench does not test it.
    * - seed 2
      - the profile clock gate always open
      - Every register behind it holds its value whenever its enable is off.
+
+The seed 1 mutant of the SSB divider's overflow flag was argued from the
+noise floor that the noise formula had before release 1.6, where the noise
+kept about rsrp/129 of the signal and so never fell to rsrp/256. The noise
+now keeps far less, and above 24.08 dB the quotient needs more than 16 bits,
+as in the 26 dB set of ``ssb`` (RSRP 62,905,576, noise 176,273). Without the
+flag the restoring steps still end at all ones there, because a remainder
+that reaches the divisor stays above it, unless it outgrows its 31 bits and
+wraps below the divisor. For RSRP near 63,000,000 only a few noise values do
+that, so the noise sets end with one clean burst that gives such a pair (RSRP
+62,995,969, noise 115,010). In a run of this release a copy of the RTL with
+the flag held at 0 in the SSB divider read ``SSB_SINR`` 0xFFFD for 0xFFFF
+there (core cycle 35,541) and failed ``ssb``, and passed its other reads.
+The mutant draws have not been run again since the change, and the seed 2
+argument about the correlator's two control registers rests on the control
+logic before the change, which release 1.6 rewrote.
+
+Fault runs of release 1.6
+-------------------------
+
+The three faults of release 1.6 (FN-1 to FN-3) are covered by cases that we
+wrote from the specification while the RTL was being changed, with every
+expected value from the model. Each set of cases runs after the traffic of
+the run that shares its subject:
+
+- ``dr1_power`` ends with the loop gain cases (``loop_gain.py``). The samples
+  after the closing sample of its fourth sweep belong to them. They set
+  ``IN_CTRL`` to 0x808, breakpoints of gain 64i and floor 8i, and their own
+  ``PASS_LEN``, ``PMIN`` and ``WINDOW``, and clear the sweep and repeat
+  counts. Each case starts at least its path lag plus 2T samples after the
+  last sample that the sweep before it reads, so that its pass and its path
+  read samples of its own, and each case draws its forward samples from a
+  seed of its own, so its gain does not depend on where the host puts it.
+- ``dr4_stop`` ends with the held sweeps (``peak_hold.py``), which start
+  after sweep 6 has been stopped before its decision. ``PEAK_LAG`` then holds
+  sweep 4's lag (23 at five lanes), and every read before the first held
+  sweep completes must return it.
+- ``ssb`` ends with the noise sets (``ssb_noise.py``), 400 cycles after its
+  last boundary burst. They clear the enable and ``SSB_COUNT`` before each
+  set, so that the set's first burst loads the averages.
+
+Besides the model's answers against a direct computation from the
+specification, each set of cases checks the figure that its fault spoiled
+against the physical value:
+
+- The loop gain cases need the peak at the path's lag, an estimate within 3%
+  of 0x0080 and a floor of 16. An exact gain of 0.5 reads 0x007F or 0x0080,
+  because the profile and the division both truncate, and the seeds were
+  chosen to read 0x0080 in all three cases at five and at eight lanes.
+- The held sweeps need every ``PEAK_LAG`` read after the first sweep's E+96
+  to return the path's lag 36 (97 of 121 reads at five lanes), the host's
+  value before it, and ``PEAK_LAG``, ``PEAK_MAG``, ``PEAK_POWER`` and
+  ``LOOP_GAIN`` to change only at E+96 of the five complete sweeps, with E
+  found from the accept edges of their closing samples.
+- The noise sets need the noise within 5% of 126/128 of the RE noise power
+  plus the signal that the formula keeps (A^2/16,520, and about A from the
+  floor of CI >> 7, together about 11,800 at A = 8,000), RSRP within 2% of
+  (127/128)^2 A^2, the SINR within 0.3 dB at 21 and 18 dB, and 0xFFFF at
+  26 dB.
+
+We ran this release's vectors on the RTL of release 1.5 (commit 33dbced) and
+on the RTL of release 1.6. On the old RTL each host run fails in its own part
+already, because its pass timing (FN-1, FN-4) or noise formula (FN-3) is the
+old one: ``dr1_power`` from core cycle 4,227, ``dr4_stop`` from 4,229 and
+``ssb`` from 517. The table gives the reads of the fault cases alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cases
+     - Model (expected)
+     - RTL of release 1.5
+     - RTL of release 1.6
+   * - loop gain (``dr1_power``)
+     - ``LOOP_GAIN`` 0x0080 and floor 16 in every case; ``PEAK_POWER`` 52,326, 117,688 and 218,694
+     - case A 0x002F and floor 0, with ``PEAK_POWER`` 140,306; case B 0x01BC and floor 48, with 33,966; case C 0x00BF, with 146,775, and floor 16; ``PEAK_LAG`` and ``PEAK_MAG`` as expected; in cases A and B the profile reads at the first lag and the lag below the path differ; first mismatch at case A's ``PEAK_POWER`` read, core cycle 27,035
+     - passes
+   * - held sweeps (``dr4_stop``)
+     - ``PEAK_LAG`` 23 up to the first E+96 (core cycle 22,899), then 36 on every read
+     - ``PEAK_LAG`` 0 or 7 on the 24 reads before the first E+96, and 36 on only 3 of the 97 reads after it, 0 or the running peak's lag (2, 13 or 17) on the others; ``PEAK_MAG``, ``PEAK_POWER`` and ``LOOP_GAIN`` differ after each sweep start; first mismatch at the first ``PEAK_LAG`` read, core cycle 22,164
+     - passes
+   * - noise sets (``ssb``)
+     - ``SSB_NOISE`` 507,853, 992,802 and 176,273; ``SSB_SINR`` 20.93 dB, 18.03 dB and 0xFFFF; 115,010 and 0xFFFF for the clean burst
+     - ``SSB_NOISE`` 999,514, 1,486,161 and 667,723; ``SSB_SINR`` 17.99, 16.28 and 19.74 dB; 607,166 and 20.16 dB for the clean burst; RSRP and counts as expected; first mismatch at the 21 dB set's ``SSB_NOISE`` read, core cycle 17,689
+     - passes
+
+The bench runs at five lanes only. ``model/test_faults.py``, which
+``make model-test`` runs, builds ``dr1_power`` and ``dr4_stop`` on the model
+at eight lanes and checks the loop gain cases and the held sweeps, with the
+path of the held sweeps at lag 32 and at lag 12. These checks run on the
+model alone, not on the RTL. On the model of release 1.5 at eight lanes,
+case A read 0x0047, case B's pass was repeated and still running at the stop
+that follows its closing sample, so its sweep never completed and the run
+ended with its operations unfinished, and the held sweeps with the path at
+lag 32 returned 32 on 2 of the 102 reads after the first E+96.
 
 ECO revision
 ------------
@@ -133,7 +264,12 @@ the next sample sets it to its own magnitude, odd or even. The state then
 climbs from the floor to 63. The first cases meet the envelope that the base
 part's last ramp leaves (93179) while the mixed table is written. The table
 gives the cycle of the state update for ``LANES`` = 5, and ``dfe_atten``
-shows it three cycles later.
+shows it three cycles later. The pass timing of release 1.6 leaves these
+cycles as they were, because a sweep still takes T samples besides its
+passes (the start sample and the T-1 that close the last pass), so every
+floor update falls on the same edge. The core vectors of ``eco_guard`` that
+``make cases-eco`` writes in this release are those of release 1.5, word for
+word.
 
 .. list-table::
    :header-rows: 1
@@ -183,21 +319,30 @@ shows it three cycles later.
 
 Results on the ECO revision:
 
-- All twelve ECO runs pass on the patched RTL, and all twelve base runs pass
-  on the base RTL. The ECO workload measures 9,170 cycles a pass and a guard
-  latency of 6 cycles, as the base does. ``eco_guard``, ``eco_workload``,
-  ``eco_reset_core`` and ``eco_regs`` fail on the base RTL.
-- The sign-off command's design, bench and coverage checks pass with the ECO
-  design description (``design_eco.json``): 100% of lines (1,019) and 97.98%
-  of branches (486 of 496). The runs take about 2.4 s together.
-- Mutants with the default draw on the ECO revision: 29 of 30 over all
-  modules (one proved equivalent) and 19 of 20 in control logic. The two
-  survivors are the bridge ``held_load`` and ``winner_power`` mutants of the
-  base's default draw, for the reasons given above. A mutant in the
-  carry-save row was drawn and is caught by ``eco_guard``.
+- In the bench checks of this release, with the ECO design description
+  (``design_eco.json``), all twelve ECO runs pass on the patched RTL of
+  release 1.6, in 6.1 to 8.7 s with 2.2 to 2.7 s of simulation. The ECO
+  workload gives the base's figures: 9,170 cycles a pass from its polls,
+  ``FIGURE pass_cycles 9148`` and a guard latency of 6 cycles.
+- Before release 1.6, all twelve ECO runs passed on the patched RTL and all
+  twelve base runs on the base RTL. The ECO workload measured 9,170 cycles a
+  pass and a guard latency of 6 cycles, as the base did. ``eco_guard``,
+  ``eco_workload``, ``eco_reset_core`` and ``eco_regs`` failed on the base
+  RTL.
+- Before release 1.6, the sign-off command's design, bench and coverage
+  checks passed with the ECO design description (``design_eco.json``): 100%
+  of lines (1,019) and 97.98% of branches (486 of 496). The runs took about
+  2.4 s together.
+- Mutants with the default draw on the ECO revision, before release 1.6: 29
+  of 30 over all modules (one proved equivalent) and 19 of 20 in control
+  logic. The two survivors are the bridge ``held_load`` and ``winner_power``
+  mutants of the base's default draw, for the reasons given above. A mutant
+  in the carry-save row was drawn and is caught by ``eco_guard``.
 - Seven hand faults of the ECO logic are kept in ``tests/faults`` as patches
   on the patched copy. Four of them passed the guard scenario before these
-  cases. Each fails the ECO bench now:
+  cases. Each fails the ECO bench, and in a run of this release on the
+  patched RTL of release 1.6 each failed the same runs at the same first
+  mismatch as before:
 
 .. list-table::
    :header-rows: 1

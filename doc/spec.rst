@@ -679,10 +679,12 @@ The mix comes from the data flow:
   The corridors and channels have no rows or are blocked and stay empty, and
   the port fences and the guard region take no general cluster.
 - The guard bank holds the pending step-of-two change. That patch mapped onto
-  the spare types took 369 gates on the base of release 1.1 and 376 on the
+  the spare types took 369 gates on the base of release 1.1, 376 on the
   base with spares (81 inv, 110 nand2, 64 nor2, 35 a21oi, 19 a22oi, 34 o21ai,
-  22 xnor2, 11 xor2), because the mapping reuses base logic. Each type gets
-  a quarter more than the larger count, rounded up, so that a second try of
+  22 xnor2, 11 xor2) and 357 on the base of release 1.6 (80 inv, 79 nand2,
+  60 nor2, 38 a21oi, 20 a22oi, 47 o21ai, 18 xnor2, 15 xor2), because the
+  mapping reuses base logic. Each type gets a quarter more than the largest
+  count, rounded up, so that a second try of
   the mapping still finds cells, and the metal-only stage checks that share
   against the patch it maps. On top come 44 buffers (one for each of the 36
   ``thr`` and ``env`` nets that feed the carry-save row, whose drivers the
@@ -727,6 +729,10 @@ The mix comes from the data flow:
        83 xor2, 97 xnor2, 73 mux2, 113 buf_2, 93 delay cells, 73 scan flops)
      - 499
      - 22,684 (3.4% of the standard-cell area)
+
+On the base of release 1.6 the bank holds 26 gates more than in the table
+(4 a21oi, 1 a22oi, 16 o21ai and 5 xor2), and the fabric 2,104 cells: 1,595
+gates and flops, 509 tie cells and 22,816 um2 (run r30).
 
 The spares draw 0.0003 mW (leakage) on the workload. They are counted
 apart from the logic cells, and the size target of about 32,000 cells is

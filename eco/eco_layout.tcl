@@ -44,7 +44,7 @@ set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
 
 set cell_budget 400                  ;# cells added, moved or resized
-set overflow_limit 10                ;# gcell edge tracks over adjusted capacity
+set overflow_limit 40                ;# gcell edge tracks over adjusted capacity
 set leaf_limit 8                     ;# Liberty fanout limit, clock leaves included
 set fillers {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
@@ -859,10 +859,12 @@ file delete $congestion_file
 puts "eco: wires of [clear_wires $routed] nets cleared"
 global_route -end_incremental -congestion_report_file $congestion_file
 
-# Unlike the routing stage, the ECO goes on to detailed routing with a little overflow left,
-# and the rule check after it decides. The patch packs the guard region, and one version of
-# it left one gcell edge a track over its adjusted capacity. A free site beside each new cell
-# did not clear that edge, and it pushed some new cells 50 um away from their nets.
+# Unlike the routing stage, the ECO goes on to detailed routing with some overflow left,
+# and the rule check after it decides. The patch packs the guard region: one version of it
+# left one gcell edge a track over its adjusted capacity, and on the base of release 1.6 it
+# left 31 tracks over on 25 edges around the loop registers, which the detailed route cleared
+# with no rule violation. A free site beside each new cell did not clear such edges, and it
+# pushed some new cells 50 um away from their nets.
 set overflow [check_overflow $congestion_file]
 estimate_parasitics -global_routing
 set timing(global_route) [report_timing_stage global_route]

@@ -23,18 +23,19 @@ set spare_cluster {
 
 # GUARD BANK
 # The step-of-two patch mapped onto the spare types took 369 gates on the base
-# of release 1.1 and 376 on the base with spares (81 inv, 110 nand2, 64 nor2,
-# 35 a21oi, 19 a22oi, 34 o21ai, 22 xnor2 and 11 xor2), because the mapping
-# reuses base logic that the layout stages change. Each type gets a quarter
-# more than the larger count, rounded up, so that a second try of the mapping
-# still finds cells. On top of that come one buffer for each of the 36 loop
+# of release 1.1, 376 on the base with spares (81 inv, 110 nand2, 64 nor2,
+# 35 a21oi, 19 a22oi, 34 o21ai, 22 xnor2 and 11 xor2) and 357 on the base of
+# release 1.6 (80 inv, 79 nand2, 60 nor2, 38 a21oi, 20 a22oi, 47 o21ai,
+# 18 xnor2 and 15 xor2), because the mapping reuses base logic that the layout
+# stages change. Each type gets a quarter more than the largest count, rounded
+# up, so that a second try of the mapping still finds cells. On top of that come one buffer for each of the 36 loop
 # nets whose load the patch raises, eight more buffers, 24 delay cells for
 # hold, four multiplexers, and four scan flops beside the control registers
 # of the backoff unit, two of which must lie within the ECO clock leaf's
 # reach. The metal-only stage checks the quarter against the patch it maps.
 set spare_bank {
-  sg13g2_inv_1 102 sg13g2_nand2_1 138 sg13g2_nor2_1 80 sg13g2_a21oi_1 44 sg13g2_a22oi_1 24
-  sg13g2_o21ai_1 43 sg13g2_xnor2_1 28 sg13g2_xor2_1 14 sg13g2_mux2_1 4 sg13g2_buf_2 44
+  sg13g2_inv_1 102 sg13g2_nand2_1 138 sg13g2_nor2_1 80 sg13g2_a21oi_1 48 sg13g2_a22oi_1 25
+  sg13g2_o21ai_1 59 sg13g2_xnor2_1 28 sg13g2_xor2_1 19 sg13g2_mux2_1 4 sg13g2_buf_2 44
   sg13g2_dlygate4sd3_1 24
 }
 
@@ -46,7 +47,7 @@ set spare_stronger {
   sg13g2_a21oi_1 sg13g2_a21oi_2 sg13g2_buf_2 sg13g2_buf_4
 }
 set spare_bank_share 1.25                ;# bank over mapping, each type, at least
-set spare_bank_reserve 6060.0            ;# um2 kept in the guard region for the bank and its ties
+set spare_bank_reserve 6450.0            ;# um2 kept in the guard region for the bank and its ties
 set spare_leaf_flops 4
 set spare_bank_clusters {10 3}           ;# columns and rows over the loop registers
 set spare_bank_margin 80.0               ;# um beside the loop registers

@@ -18,7 +18,7 @@ gds = "build/eco_metal/finish/mandevilla_lqm.gds"
 start = "build/finish/8_finish.def"
 keep = ["base_layers", "clock_tree", "pins", "pin_order", "outline"]
 layers = ["TopMetal1"]
-except = ["spare_guard_leaf_0_3_sdfrbpq_1"]
+except = ["spare_core_10_14_sdfrbpq_1"]
 reason = "the spare flop that becomes step2_en joins the ECO's clock leaf as a new sink, which a metal-only change must add to the tree"
 
 # GOALS

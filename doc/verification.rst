@@ -454,7 +454,10 @@ Structural simulations
 - The four-state simulation (``tests/four_state``) runs one short sweep from
   reset on the RTL and on the placed netlist and fails on any unknown control
   output. It was seen to fail on an unknown tap input and on a bind-in fault
-  that lets a pass start before the buffer is full.
+  that lets a sweep start before the buffer is full and takes every pass as
+  good. Since release 1.6 an early start alone no longer reaches an output,
+  because the unknown forward power fails the decision and the next pass
+  loads its sums afresh, so the fault also holds the decision good.
 - Both run on each revision's final netlist, the one of its views, against
   the chain description delivered with it and its own chain report: the
   base (``make views-sim-checks``), the placement ECO after its crosstalk

@@ -815,6 +815,17 @@ def plan(args):
                 if (base_x, base_y) == (x, y) and base_via["cut"] == "Via1" and base_via["cuts"] > 1 and (
                         taken is None or taken[2][0]["name"] != base_name):
                     replaced.append((net["name"], "Metal1", x, y, base_name, "patch", 0))
+        # Where that routing moved a base two-cut Via1 of a clock net elsewhere, its Metal1 is
+        # put back too: on a gate's output pin its enclosure reaches past the pin.
+        for name in sorted(clocks):
+            if name not in base["nets"]:
+                continue
+            present = {(x, y) for x, y, via_name in design["nets"][name]["vias"]
+                       if (design["vias"].get(via_name) or tech["vias"][via_name])["cut"] == "Via1"}
+            for base_x, base_y, base_name in base["nets"][name]["vias"]:
+                base_via = base["vias"].get(base_name) or tech["vias"][base_name]
+                if base_via["cut"] == "Via1" and base_via["cuts"] > 1 and (base_x, base_y) not in present:
+                    replaced.append((name, "Metal1", base_x, base_y, base_name, "patch", 0))
 
     with open(args.plan, "w") as handle:
         handle.write(f"# written by flow/clock_vias.py from {args.def_in}\n")

@@ -187,8 +187,8 @@ module lqm_corr_lane (
   // DUMP
   // Each tap is captured after the add of its lag's last sample, and tap 3 is the lane's output
   // end, so the chain leaves in descending lag order.
-  logic [23:0] dump_i [4];
-  logic [23:0] dump_q [4];
+  logic [3:0][23:0] dump_i;
+  logic [3:0][23:0] dump_q;
 
   for (genvar tap = 0; tap < 4; tap++) begin : g_dump
     always_ff @(posedge dump_clk[tap])

@@ -197,17 +197,16 @@ source [file join [file dirname [info script]] outline.tcl]
 report_gated_offsets clk_core slow $sram_masters
 if {$outline eq "compact"} {
   balance_gated_branches_checked clk_core slow 0.1 400 $sram_masters
+  # The delay line's gates (over 300 registers each) hang on the taps next to
+  # the clock pin and still came 0.29 ns late in one floorplan, so the
+  # branches of gates left off the mean are sized as the fence feeds are.
+  estimate_parasitics -placement
+  set gated_drivers [gated_tree_drivers clk_core slow 0.1 $sram_masters]
+  set gated_sizes [size_drivers_to_mean $gated_drivers clk_core slow 0.1 0.2 3 $sram_masters]
+  puts "cts: [llength $gated_drivers] tree cells behind gates off the mean sized: $gated_sizes"
 } else {
   balance_gated_branches clk_core slow 0.1 150 $sram_masters
 }
-# Some gates find no tap that suits them: in one floorplan of the derivative
-# the delay line's gates (over 300 registers each) came 0.29 ns late, and in
-# the base of the present RTL a lane's donor registers 0.33 ns late. So the
-# branches of gates left off the mean are sized as the fence feeds are.
-estimate_parasitics -placement
-set gated_drivers [gated_tree_drivers clk_core slow 0.1 $sram_masters]
-set gated_sizes [size_drivers_to_mean $gated_drivers clk_core slow 0.1 0.2 3 $sram_masters]
-puts "cts: [llength $gated_drivers] tree cells behind gates off the mean sized: $gated_sizes"
 estimate_parasitics -placement
 report_gated_offsets clk_core slow $sram_masters
 report_gated_offsets clk_core fast $sram_masters

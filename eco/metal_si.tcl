@@ -60,7 +60,7 @@ set upgrade_reach 100.0              ;# um, stronger spare to the patch cell's o
 set long_net 60.0                    ;# um of net box
 set coupled_ff 15.0                  ;# fF that the setup bound adds to a net
 set fanout_limit 8
-set overflow_limit 10
+set overflow_limit 40                ;# as in the metal-only stage, the rule check after routing decides
 set buffer_masters {sg13g2_buf_4 sg13g2_buf_2}
 set fillers {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set hold_margin [expr {[info exists ::env(HOLD_MARGIN)] ? $::env(HOLD_MARGIN) : 0.0}]

@@ -302,7 +302,10 @@ global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin -sequence {size} -skip_last_gasp -skip_pin_swap -skip_cell_moves -skip_size_down
 puts "si_repair: [restore_unchanged] unchanged cells put back after sizing"
 set held [lock_unchanged]
-repair_timing -setup -setup_margin $setup_margin -sequence {size buffer} -skip_last_gasp -skip_pin_swap -skip_cell_moves -skip_size_down
+# The placement ECO's rounds size only (SI_SETUP_SEQUENCE), because their buffers count against
+# the ECO's 400 cells: on the base of release 1.6 its first round inserted 685.
+set setup_sequence [expr {[info exists ::env(SI_SETUP_SEQUENCE)] ? $::env(SI_SETUP_SEQUENCE) : {size buffer}}]
+repair_timing -setup -setup_margin $setup_margin -sequence $setup_sequence -skip_last_gasp -skip_pin_swap -skip_cell_moves -skip_size_down
 proc repair_hold {} {
   unset_case_analysis [get_ports {scan_en scan_mode}]
   repair_timing -hold -hold_margin $::hold_margin -hold_missed_only -skip_cell_moves -skip_size_down

@@ -274,10 +274,10 @@ The tester shifts both clocks at 25 MHz (40 ns in the shift constraints).
 - A synchronizer's first stage is always followed on its chain by its second
   stage, and no chain ends on such a flop or on one without a reset.
 - The tied spare flops (``spare_*_sdfrbpq_1``, every input on a tie cell)
-  are on no chain: 73 in the base and the placement ECO, 72 in the
-  metal-only ECO. There ``spare_guard_leaf_0_3_sdfrbpq_1`` becomes
-  ``step2_en`` and is the 565th flop of chain 0. In the placement ECO the new
-  ``u_backoff.step2_en`` register is the 613th flop of chain 0.
+  are on no chain: 72 in the base and the placement ECO, 71 in the
+  metal-only ECO. There ``spare_core_10_14_sdfrbpq_1`` becomes ``step2_en``
+  and joins chain 0. In the placement ECO the new ``u_backoff.step2_en``
+  register joins chain 0 too (run r30).
 - The six SRAMs have no test access of their own. Their BIST pins are tied
   low, with the bit mask at all ones and ``A_DLY`` high, so the tester
   reaches them only through the functional logic: their enables, address

@@ -410,7 +410,8 @@ same ECO synthesis:
        Complete.
 
 In the metal-only revision the new register keeps the spare flop's instance
-name (``spare_guard_leaf_0_3_sdfrbpq_1``). The patched netlist that
+name (``spare_core_10_14_sdfrbpq_1`` on the base of release 1.6). The
+patched netlist that
 ``make eco-metal-patch-equivalence`` reads names it
 ``u_backoff.step2_en``, as the ECO synthesis does. The sign-off comparison
 of the final netlist, which handles renamed registers, proves all 6,515

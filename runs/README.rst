@@ -308,3 +308,13 @@ Records of the runs that decided something are beside this table.
      - 0
      - three revisions' DEFs byte for byte those of release 1.4; derivative 37.078 mW, open and listed
      - r29-release-1.5.rst
+   * - r30
+     - 77dcb9c
+     - release 1.6: the function changes laid out again (base, both ECOs, derivative to GDS and views); sign-off runs of the three revisions
+     - +1.003 / +1.005 / +0.409 (revisions, func, slow)
+     - 0
+     - +0.102 / +0.104 / +0.102 (fast)
+     - up to 5 tracks left to the detailed router (base), 40 (ECOs)
+     - 0
+     - base 749,157 um2 cells placed; power 35.83 / 35.89 / 35.91 mW
+     - r30-release-1.6.rst

@@ -1,20 +1,20 @@
 name,figure,value
 mandevilla_lqm,bench_cycles,41194
 mandevilla_lqm,bench_guard_latency_cycles,6
-mandevilla_lqm,bench_pass_cycles,9170
-mandevilla_lqm,cell_area_um2,767941
+mandevilla_lqm,bench_pass_cycles,9148
+mandevilla_lqm,cell_area_um2,749157
 mandevilla_lqm,core_area_um2,1.97603e+06
 mandevilla_lqm,die_area_um2,2.04161e+06
-mandevilla_lqm,excepted_endpoints,4560
+mandevilla_lqm,excepted_endpoints,4872
 mandevilla_lqm,exceptions,16
-mandevilla_lqm,hold_slack_ns,0.095151
+mandevilla_lqm,hold_slack_ns,0.102484
 mandevilla_lqm,max_delays_ns,7.272
 mandevilla_lqm,period_ns,7.272
-mandevilla_lqm,power_mw,36.8371
-mandevilla_lqm,setup_slack_ns,0.851603
-mandevilla_lqm,synth_cells,33811
-mandevilla_lqm,timed_endpoints,31063
-mandevilla_lqm,wire_length_um,2.6549e+06
+mandevilla_lqm,power_mw,35.8263
+mandevilla_lqm,setup_slack_ns,1.00315
+mandevilla_lqm,synth_cells,33330
+mandevilla_lqm,timed_endpoints,30813
+mandevilla_lqm,wire_length_um,2.63294e+06
 mandevilla_lqm-compact,bench_cycles,41194
 mandevilla_lqm-compact,bench_guard_latency_cycles,6
 mandevilla_lqm-compact,bench_pass_cycles,9170
@@ -33,35 +33,35 @@ mandevilla_lqm-compact,timed_endpoints,31069
 mandevilla_lqm-compact,wire_length_um,3.04352e+06
 mandevilla_lqm-eco,bench_cycles,41194
 mandevilla_lqm-eco,bench_guard_latency_cycles,6
-mandevilla_lqm-eco,bench_pass_cycles,9170
-mandevilla_lqm-eco,cell_area_um2,770724
+mandevilla_lqm-eco,bench_pass_cycles,9148
+mandevilla_lqm-eco,cell_area_um2,752579
 mandevilla_lqm-eco,core_area_um2,1.97603e+06
 mandevilla_lqm-eco,die_area_um2,2.04161e+06
-mandevilla_lqm-eco,eco_cells_added_or_moved,302
-mandevilla_lqm-eco,excepted_endpoints,4562
+mandevilla_lqm-eco,eco_cells_added_or_moved,353
+mandevilla_lqm-eco,excepted_endpoints,4874
 mandevilla_lqm-eco,exceptions,16
-mandevilla_lqm-eco,hold_slack_ns,0.095564
+mandevilla_lqm-eco,hold_slack_ns,0.104401
 mandevilla_lqm-eco,max_delays_ns,7.272
 mandevilla_lqm-eco,period_ns,7.272
-mandevilla_lqm-eco,power_mw,36.8932
-mandevilla_lqm-eco,setup_slack_ns,0.829989
-mandevilla_lqm-eco,synth_cells,34016
-mandevilla_lqm-eco,timed_endpoints,31069
-mandevilla_lqm-eco,wire_length_um,2.67203e+06
+mandevilla_lqm-eco,power_mw,35.8886
+mandevilla_lqm-eco,setup_slack_ns,1.00514
+mandevilla_lqm-eco,synth_cells,33700
+mandevilla_lqm-eco,timed_endpoints,30819
+mandevilla_lqm-eco,wire_length_um,2.65209e+06
 mandevilla_lqm-eco-metal,bench_cycles,41194
 mandevilla_lqm-eco-metal,bench_guard_latency_cycles,6
-mandevilla_lqm-eco-metal,bench_pass_cycles,9170
-mandevilla_lqm-eco-metal,cell_area_um2,767941
+mandevilla_lqm-eco-metal,bench_pass_cycles,9148
+mandevilla_lqm-eco-metal,cell_area_um2,749157
 mandevilla_lqm-eco-metal,core_area_um2,1.97603e+06
 mandevilla_lqm-eco-metal,die_area_um2,2.04161e+06
-mandevilla_lqm-eco-metal,excepted_endpoints,4562
+mandevilla_lqm-eco-metal,excepted_endpoints,4874
 mandevilla_lqm-eco-metal,exceptions,16
-mandevilla_lqm-eco-metal,hold_slack_ns,0.091581
+mandevilla_lqm-eco-metal,hold_slack_ns,0.102483
 mandevilla_lqm-eco-metal,max_delays_ns,7.272
 mandevilla_lqm-eco-metal,metal_only_cell_changes,0
 mandevilla_lqm-eco-metal,period_ns,7.272
-mandevilla_lqm-eco-metal,power_mw,36.9353
-mandevilla_lqm-eco-metal,setup_slack_ns,0.713919
-mandevilla_lqm-eco-metal,synth_cells,34016
-mandevilla_lqm-eco-metal,timed_endpoints,31069
-mandevilla_lqm-eco-metal,wire_length_um,2.69292e+06
+mandevilla_lqm-eco-metal,power_mw,35.9083
+mandevilla_lqm-eco-metal,setup_slack_ns,0.408873
+mandevilla_lqm-eco-metal,synth_cells,33700
+mandevilla_lqm-eco-metal,timed_endpoints,30819
+mandevilla_lqm-eco-metal,wire_length_um,2.67347e+06

@@ -173,6 +173,8 @@ Clocks and resets
 - ``rst_core_n`` and ``rst_cfg_n`` may assert at any time. Each is released
   through a synchronizer in its own domain, and either can be asserted alone.
 - ``scan_mode`` and ``scan_en`` must be 0 in functional mode.
+- ``clk_cfg`` may stop only between transfers, with ``cfg_req`` and
+  ``cfg_ack`` low.
 
 The register port crosses from clk_cfg to clk_core and back through the
 bridge's synchronizers. The chip must keep clk_core running whenever it makes

@@ -137,7 +137,7 @@ otherwise.
      - 0
    * - 0x02
      - ``GLOBAL_STATUS``
-     - 0 reference full, 1 sweep active, 2 correlator busy, 3 SSB busy, 4 overrun
+     - 0 reference full, 1 sweep active, 2 correlator busy (``CORR_STATUS`` bit 1), 3 SSB busy, 4 overrun
      - RO
      - 0
    * - 0x08
@@ -257,7 +257,7 @@ otherwise.
      - 0
    * - 0x50
      - ``SSB_CTRL``
-     - 8:0 ``nid1``, 10:9 ``nid2``, 14:12 ``alpha``, 16 ``enable``
+     - 8:0 ``nid1``, 10:9 ``nid2``, 14:12 ``alpha``, 16 ``enable``; values of ``nid1`` above 335 and of ``nid2`` above 2, outside TS 38.211, give the specification's sequence formula as written
      - RW
      - 0x2000
    * - 0x51
@@ -296,8 +296,8 @@ otherwise.
      - RO
      - 0
 
-``GLOBAL_STATUS`` bit 3 is set from the completing edge t+1 to edge t+48 of
-a good burst. Bit 4 mirrors ``IN_STATUS.overrun``. ``PEAK_LAG``,
+``GLOBAL_STATUS`` bit 3 is set at the completing edge t+1 of a good burst
+and clears at edge t+48. Bit 4 mirrors ``IN_STATUS.overrun``. ``PEAK_LAG``,
 ``PEAK_MAG``, ``PEAK_POWER`` and ``LOOP_GAIN`` load together at edge E+96 of
 a complete sweep (*Mandevilla-LQM specification*, section Peak and loop
 gain) and hold until the next sweep completes, so they can be read at any

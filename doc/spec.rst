@@ -92,6 +92,9 @@ Clocks, resets and modes
      - 20 ns, asynchronous to clk_core
      - 40 ns
 
+``clk_cfg`` may run at 50 MHz or slower: timing is closed at 20 ns, and the
+bridge works at any slower rate.
+
 Each reset input asserts asynchronously and deasserts through a two-flop
 reset synchronizer (``lqm_reset_sync``) in its own domain. When ``rst_core_n``
 rises before edge e, the core logic leaves reset after edge e+1, so edge e+2
@@ -510,7 +513,7 @@ register can hold.
 The averages use an IIR with shift ``alpha``, taken at the completing edge
 t+1 of each burst. The first result update after
 a core reset, or after any edge at which the enable was seen at 0, loads the
-averages directly. A burst that completed before the enable was cleared still
+averages directly, while an update at that edge itself still averages. A burst that completed before the enable was cleared still
 updates its results at t+48. Otherwise::
 
     avg = avg + ((x - avg) >> alpha)         (signed difference, arithmetic shift)
@@ -553,7 +556,7 @@ clk_core side
 ~~~~~~~~~~~~~
 
 The request passes through a two-flop synchronizer. At the first edge L at
-which the synchronized request is 1, the core acknowledge is 0 and no access
+which the synchronized request is seen at 1, the core acknowledge is 0 and no access
 is in flight, the core launches the access on its internal bus:
 
 - A write takes effect at edge L+1.

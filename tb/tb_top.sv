@@ -442,9 +442,9 @@ module tb_top;
   endtask
 
   // Pass timing from the CORR_STATUS polls of the workload. The sweep start is
-  // seen as the active bit rising, and the preload of T samples at the
-  // decimated rate (6875/1536 core cycles a sample) is taken off, because it
-  // belongs to the sweep and not to its first pass.
+  // seen as the active bit rising, and the start sample at the decimated rate
+  // (6875/1536 core cycles a sample) is taken off, because it belongs to the
+  // sweep and not to its first pass.
   task automatic take_marked_read(longint m);
     logic [31:0] value;
     value = cfg_rdata;
@@ -530,7 +530,7 @@ module tb_top;
   // END OF RUN
   initial begin
     longint sweep_cycles;
-    real    preload;
+    real    start_sample;
     int     pass_cycles;
     string  scenario;
     wait (loaded);
@@ -555,8 +555,8 @@ module tb_top;
         mismatch($sformatf("pass timing: %0d pass index changes seen after the sweep start, 4 needed", pass_changes));
       end else begin
         sweep_cycles = pass_end_cycle[4] - sweep_start_cycle;
-        preload      = real'(4 * lanes) * 6875.0 / 1536.0;
-        pass_cycles  = int'((real'(sweep_cycles) - preload) / 4.0 + 0.5);
+        start_sample = 6875.0 / 1536.0;
+        pass_cycles  = int'((real'(sweep_cycles) - start_sample) / 4.0 + 0.5);
         $display("pass index changes at core cycles %0d %0d %0d %0d, sweep start at %0d",
                  pass_end_cycle[1], pass_end_cycle[2], pass_end_cycle[3], pass_end_cycle[4], sweep_start_cycle);
         $display("FIGURE pass_cycles %0d", pass_cycles);

@@ -59,7 +59,7 @@ $(1)/summary.txt: $(foreach session,$(SI_SESSIONS),$(1)/$(session)/bound_summary
 	$(PYTHON) flow/si_repair.py summary --dir $(1) --label $(2) --out $$@
 endef
 
-# Three rounds, each bounded on the layout that the round before wrote. A round times the nets
+# Four rounds, each bounded on the layout that the round before wrote. A round times the nets
 # that it adds on estimates without their coupling, which the next round then sees.
 $(eval $(call content_stamp,si,$(ROUTED_DEF) flow/si_repair.tcl flow/si_repair.py flow/crosstalk.py flow/crosstalk.tcl \
   flow/crosstalk_extract.tcl flow/spare_check.tcl flow/spare_mix.tcl flow/outline.tcl flow/compact_routing.tcl flow/bank_cells.tcl $(SI_REASONS) $(FUNC_SDC) $(LAYOUT_SETTINGS),THREADS=$(THREADS)))
@@ -77,7 +77,8 @@ endef
 define si_stage
 $(eval $(call si_round,$(1),$(2),1,$(3),$(2)/7_si_round1))
 $(eval $(call si_round,$(1),$(2),2,$(2)/7_si_round1,$(2)/7_si_round2))
-$(eval $(call si_round,$(1),$(2),3,$(2)/7_si_round2,$(4)))
+$(eval $(call si_round,$(1),$(2),3,$(2)/7_si_round2,$(2)/7_si_round3))
+$(eval $(call si_round,$(1),$(2),4,$(2)/7_si_round3,$(4)))
 $(eval $(call si_bound,$(2)/check,$(4)))
 endef
 
@@ -85,7 +86,7 @@ $(eval $(call si_stage,si,$(SI_DIR),$(ROUTE_DIR)/7_route,$(SI_BASE)))
 
 si-repair: $(SI_DEF)
 
-si-check: $(foreach round,1 2 3,$(SI_DIR)/round$(round)/summary.txt) $(SI_DIR)/check/summary.txt
+si-check: $(foreach round,1 2 3 4,$(SI_DIR)/round$(round)/summary.txt) $(SI_DIR)/check/summary.txt
 	@cat $(SI_DIR)/check/summary.txt
 
 # BAD INPUT

@@ -85,6 +85,19 @@ def corners(arguments):
     for corner in crosstalk.CORNERS:
         spef.write(os.path.join(out, f"nominal_{corner}.spef"), UNITS[corner])
     coupling = sum(value for net in spef.nets for _, _, value in net["coupling"])
+    # Each net's coupling and total wire capacitance at C_UNIT 1, in fF, for the round's choice of
+    # nets to space (flow/si_repair.tcl). Nets under 1 fF of coupling are left out.
+    rows = []
+    for net in spef.nets:
+        coupled = sum(value for _, _, value in net["coupling"]) * 1000.0
+        if coupled >= 1.0:
+            rows.append((net["name"], coupled, net["total"] * 1000.0))
+    if not rows:
+        crosstalk.refuse(f"{spef.path} has no net with 1 fF of coupling")
+    with open(os.path.join(out, "coupled_nets.tsv"), "w") as handle:
+        handle.write("net\tcoupling_ff\ttotal_ff\n")
+        for name, coupled, total in sorted(rows):
+            handle.write(f"{name}\t{coupled:.3f}\t{total:.3f}\n")
     print(f"si_repair: {len(spef.nets)} nets, {coupling * 1000:.1f} fF coupled, "
           f"{time.time() - started:.1f} s")
 

@@ -92,6 +92,84 @@ proc report_bound {stage} {
 
 report_bound bound
 
+# SPACING
+# The worst paths of the bound run through long nets that are mostly coupling, whose drivers
+# are already the largest of their kind (nand4_1 and nand3b_1 have no stronger size), so that
+# sizing and buffering gain little on them. A net that the repairs below leave within the setup
+# margin at any corner, with at least 10 fF of coupling that is at least 30% of its wire, gets
+# twice the layers' spacing and is routed again, up to 100 nets a round, worst slack first.
+# Coupling is read from the round's extraction (coupled_nets.tsv, flow/si_repair.py). A spaced
+# net keeps its rule in later rounds. The placement ECO spaces none of its own (SI_SPACING_COUNT),
+# because 100 spaced nets in its crowded guard region left 788 tracks of global-route overflow.
+set spacing_rule si_spacing
+set spacing_coupling 10.0                ;# fF at the extraction's C_UNIT of 1
+set spacing_share 0.3                    ;# of the net's wire capacitance
+set spacing_count [expr {[info exists ::env(SI_SPACING_COUNT)] ? $::env(SI_SPACING_COUNT) : 100}]
+
+proc choose_spaced_nets {} {
+  set file $::bound_dir/coupled_nets.tsv
+  if {![file exists $file]} {
+    error "si_repair: $file is missing"
+  }
+  set coupled [dict create]
+  set channel [open $file]
+  if {[gets $channel header] < 0 || $header ne "net\tcoupling_ff\ttotal_ff"} {
+    error "si_repair: $file has no header line"
+  }
+  set rows 0
+  while {[gets $channel line] >= 0} {
+    if {[llength [set fields [split $line \t]]] != 3} {
+      error "si_repair: cannot read the line '$line' of $file"
+    }
+    lassign $fields name coupling total
+    incr rows
+    if {$coupling >= $::spacing_coupling && $total > 0 && $coupling / $total >= $::spacing_share} {
+      dict set coupled $name $coupling
+    }
+  }
+  close $channel
+  if {$rows == 0} {
+    error "si_repair: $file lists no net"
+  }
+  set nets [dict create]
+  foreach net [$::block getNets] {
+    if {[$net getSigType] eq "SIGNAL" && [$net getNonDefaultRule] eq "NULL"} {
+      dict set nets [string map {\\ ""} [$net getName]] $net
+    }
+  }
+  set candidates {}
+  foreach pin [get_pins -hierarchical *] {
+    if {[get_property $pin direction] ne "output"} {
+      continue
+    }
+    set net [get_property $pin net]
+    if {$net in {"" NULL}} {
+      continue
+    }
+    set name [string map {\\ ""} [get_full_name $net]]
+    if {![dict exists $coupled $name] || ![dict exists $nets $name]} {
+      continue
+    }
+    set slack [get_property $pin slack_max]
+    if {![string is double -strict $slack] || $slack >= $::setup_margin} {
+      continue
+    }
+    lappend candidates [list $slack [dict get $coupled $name] $name]
+  }
+  set chosen {}
+  set channel [open ${::prefix}_spaced_nets.tsv w]
+  puts $channel "net\tbound_slack_ns\tcoupling_ff"
+  foreach candidate [lrange [lsort -real -index 0 [lsort -real -decreasing -index 1 [lsort -index 2 $candidates]]] \
+    0 [expr {$::spacing_count - 1}]] {
+    lassign $candidate slack coupling name
+    lappend chosen [dict get $nets $name]
+    puts $channel "$name\t$slack\t$coupling"
+  }
+  close $channel
+  puts "si_repair: [llength $chosen] of [llength $candidates] coupled nets within the setup margin spaced"
+  return $chosen
+}
+
 # LAYOUT SNAPSHOT
 # Cells are compared by name, place and master. A net whose pins or cells changed is routed again.
 proc cell_snapshot {} {
@@ -148,6 +226,9 @@ proc clear_changed_wires {} {
           list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]])} {
       dict set touched $net 1
     }
+  }
+  foreach net $::spaced_nets {
+    dict set touched $net 1
   }
   set cleared 0
   foreach net [dict keys $touched] {
@@ -218,8 +299,10 @@ proc restore_unchanged {} {
 # Tracks over the adjusted capacity at the incremental global route are left to the detailed
 # router, as in the metal-only stage. Its rule check below is the gate: the placement ECO's
 # crowded guard region left one track over and routed clean, and on the base of release 1.6
-# its first round left 46 tracks over around the loop registers.
-set overflow_limit 60                    ;# gcell edge tracks
+# its first round left 46 tracks over around the loop registers. The global router counts a
+# spaced net's neighbour tracks as used in every gcell that it crosses: 100 spaced nets left
+# 90 tracks over on the base and routed with no violation.
+set overflow_limit 150                   ;# gcell edge tracks
 
 proc check_overflow {file} {
   set overflow 0
@@ -294,6 +377,17 @@ set nets_start [net_snapshot]
 remove_fillers
 global_route -start_incremental
 
+proc repair_hold {} {
+  unset_case_analysis [get_ports {scan_en scan_mode}]
+  repair_timing -hold -hold_margin $::hold_margin -hold_missed_only -skip_cell_moves -skip_size_down
+  set_case_analysis 0 [get_ports {scan_en scan_mode}]
+}
+
+# Hold is repaired first as well. A setup repair removes the wires of every net that it tries,
+# and those nets are then timed on estimates without their coupling, so that a hold end behind
+# them no longer shows its bound: one SRAM data pin was left 0.26 ns short that way.
+repair_hold
+
 # Drivers are sized first, with every cell free, since the repair sizes no locked cell. The
 # buffering that follows runs with the unchanged cells locked, since it otherwise moved some
 # neighbours of the new cells. No cell is sized down, so that no driver gets weaker.
@@ -306,11 +400,6 @@ set held [lock_unchanged]
 # the ECO's 400 cells: on the base of release 1.6 its first round inserted 685.
 set setup_sequence [expr {[info exists ::env(SI_SETUP_SEQUENCE)] ? $::env(SI_SETUP_SEQUENCE) : {size buffer}}]
 repair_timing -setup -setup_margin $setup_margin -sequence $setup_sequence -skip_last_gasp -skip_pin_swap -skip_cell_moves -skip_size_down
-proc repair_hold {} {
-  unset_case_analysis [get_ports {scan_en scan_mode}]
-  repair_timing -hold -hold_margin $::hold_margin -hold_missed_only -skip_cell_moves -skip_size_down
-  set_case_analysis 0 [get_ports {scan_en scan_mode}]
-}
 repair_hold
 
 # The timing repairs keep no slew limit on the nets that they make: one hold buffer drove two
@@ -323,6 +412,14 @@ unlock $held
 moved_check "the repairs"
 spare_compare $spares_start "after the repairs"
 report_bound repaired
+
+if {$spacing_count > 0 && [$block findNonDefaultRule $spacing_rule] eq "NULL"} {
+  create_ndr -name $spacing_rule -spacing {Metal2:Metal5 *2}
+}
+set spaced_nets [expr {$spacing_count > 0 ? [choose_spaced_nets] : {}}]
+foreach net $spaced_nets {
+  assign_ndr -ndr $spacing_rule -net [$net getName]
+}
 
 # PLACEMENT
 set held [lock_unchanged]

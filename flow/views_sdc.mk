@@ -29,7 +29,9 @@ $(eval $(call views_sdc,$(TOP)-compact,build/compact/views,build/signoff/compact
 # The base's slow functional SDC is checked twice more: with the maximum input
 # delay of the DFE inputs raised from 2.9 to 3.0 ns, and with the helper's
 # source line of the sign-off SDC put back at its top. The copies are made here
-# and never reach the views.
+# and never reach the views. The raised delay must show as 100 ps within the
+# check's 1 ps, since the check's own session can take another reference
+# register than the sign-off's (100.069 ps on the base of release 1.6).
 VIEWS_SDC_BAD  := $(VIEWS_SDC_DIR)/bad
 VIEWS_SDC_BASE := build/views/$(TOP)_func_slow.sdc
 
@@ -46,7 +48,7 @@ views-sdc-bad:
 	    --modes func --corners slow --delivered func_slow=$(VIEWS_SDC_BAD)/$$case.sdc > $(VIEWS_SDC_BAD)/$$case.log 2>&1 \
 	    || status=$$?; \
 	  case $$case in \
-	    delayed) expected='slow func: [0-9]* figures differ by more than 1 ps, worst 100\.000 ps on the setup slack of dfe_'; \
+	    delayed) expected='slow func: [0-9]* figures differ by more than 1 ps, worst \(99\|100\)\.[0-9]* ps on the setup slack of dfe_'; \
 	      also='slow func: the timer holds [0-9]* constraints of the sign-off SDC that the delivered one lacks';; \
 	    helper) expected='slow func: helper\.sdc: source is not a plain SDC command'; \
 	      also='slow func: the delivered SDC loaded the sign-off helper';; \

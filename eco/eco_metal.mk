@@ -107,9 +107,11 @@ eco-metal-bad: $(ECO_METAL_PATCH_JSON) $(FINAL_DEF) $(BASE_SPEF)
 
 # CROSSTALK REPAIR
 # The spare layout is bounded as the base is (flow/si_repair.mk) and repaired in up to three
-# rounds, each on the layout of the round before, by connections alone: stronger spares and
-# bank buffers against the setup bound, bank delay cells against the hold bound. A round
-# whose bounds are met edits nothing. The bounds of the last round's layout are the check.
+# rounds, each on the layout of the round before, by connections and wires alone: stronger
+# spares and bank buffers against the setup bound, twice the spacing on coupled nets of the
+# failing paths, bank delay cells against the hold bound. A round whose bounds are met edits
+# nothing. The bounds of the last round's layout are the check. Two more rounds gained 0.13 ns
+# and used up the bank's delay cells within reach.
 # $(call eco_metal_si_round,ROUND,INPUT_BASE,OUTPUT_BASE,TOUCHED_NETS)
 define eco_metal_si_round
 $(eval $(call si_bound,$(ECO_METAL_SI_DIR)/round$(1),$(2)))

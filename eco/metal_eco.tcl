@@ -686,9 +686,10 @@ set timing(connected) [report_timing_stage connected]
 # Every net whose pins changed loses its wires and is routed again: the patch's nets, the base
 # nets that gained or lost pins, and the tie nets that the used spares left.
 set congestion_file $report_dir/metal_global_route_congestion.rpt
-# As in the placement ECO, the rule check after the detailed route is the gate: on the base
-# of release 1.6 the spares' new nets left 25 tracks over around the guard bank.
-set overflow_limit 40                ;# gcell edge tracks over adjusted capacity
+# As in the placement ECO, the rule check after the detailed route is the gate. On the base
+# with the crosstalk repair's spaced nets the spares' new nets left 49 tracks over around the
+# guard bank, and routed with no violation.
+set overflow_limit 100               ;# gcell edge tracks over adjusted capacity
 
 proc end_edits {nets} {
   file delete $::congestion_file

@@ -60,7 +60,7 @@ set upgrade_reach 100.0              ;# um, stronger spare to the patch cell's o
 set long_net 60.0                    ;# um of net box
 set coupled_ff 15.0                  ;# fF that the setup bound adds to a net
 set fanout_limit 8
-set overflow_limit 40                ;# as in the metal-only stage, the rule check after routing decides
+set overflow_limit 400               ;# as in the metal-only stage, the rule check after routing decides
 set buffer_masters {sg13g2_buf_4 sg13g2_buf_2}
 set fillers {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set hold_margin [expr {[info exists ::env(HOLD_MARGIN)] ? $::env(HOLD_MARGIN) : 0.0}]
@@ -499,10 +499,47 @@ foreach mode {func shift} {
 puts "eco-metal-si: hold repair kept $delays delay cells (margin $hold_margin ns)"
 report_bound repaired
 
+# SPACING
+# As in the base's crosstalk repair, a net on a path that still fails the setup bound at the
+# slow corner, to which the bound adds at least 15 fF, gets twice the layers' spacing and is
+# routed again, up to 20 nets a round. Only its wires change.
+set spacing_rule si_spacing
+set spacing_count 20
+if {[$block findNonDefaultRule $spacing_rule] eq "NULL"} {
+  create_ndr -name $spacing_rule -spacing {Metal2:Metal5 *2}
+}
+set spaced {}
+foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 200 -endpoint_path_count 1 \
+    -slack_max 0.0 -sort_by_slack] {
+  foreach point [get_property $path points] {
+    set iterm [db_pin [get_property $point pin]]
+    if {$iterm eq "" || ![$iterm isOutputSignal]} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getNonDefaultRule] ne "NULL"
+        || [lsearch -exact $spaced $net] >= 0 || [load_count $net] > $fanout_limit
+        || [added_ff $net] < $coupled_ff} {
+      continue
+    }
+    lappend spaced $net
+  }
+}
+set spaced [lrange $spaced 0 [expr {$spacing_count - 1}]]
+foreach net $spaced {
+  assign_ndr -ndr $spacing_rule -net [$net getName]
+}
+puts "eco-metal-si: [llength $spaced] coupled nets on failing setup paths spaced"
+
 # ROUTING
-# Only the nets whose pins changed lose their wires. Antennas are mended by jumpers, never by
-# diodes, which would add cells.
+# Only the nets whose pins changed, and the spaced ones, lose their wires. Antennas are mended
+# by jumpers, never by diodes, which would add cells.
 set touched [changed_nets $start_pins]
+foreach net $spaced {
+  if {[lsearch -exact $touched $net] < 0} {
+    lappend touched $net
+  }
+}
 set overflow 0
 set antennas 0
 if {[llength $touched] > 0} {

@@ -367,13 +367,14 @@ At E+96 of a complete sweep the loop-gain estimate, 8.8 fixed point, is::
               = min(floor(p * 4096 / Pp), 0xFFFF) otherwise
 
 and ``PEAK_LAG``, ``PEAK_MAG`` and ``PEAK_POWER`` load the running peak's
-lag, p and Pp at the same edge. These four registers give the last complete
-sweep and hold it until the next sweep completes, while the running peak of a
-sweep in progress stays internal. The factor 4096 is 256 for the fraction
-times 16 for the four low accumulator bits that the profile does not store. A
-peak below ``CMIN`` means that no path stands out of the noise, so the
-estimate reads 0 and the floor is released, instead of holding a stale
-value. Only the forward power decides whether a sweep is valid.
+lag, p and Pp at the same edge. The running peak of a sweep in progress
+stays internal, and the four registers give software the last complete
+sweep (*Mandevilla-LQM interface*, section Register map). The factor 4096 is
+256 for the fraction times 16 for the four low accumulator bits that the
+profile does not store. A peak below ``CMIN`` means that no path stands
+out of the noise, so the estimate reads 0 and the floor is released, instead
+of holding a stale value. Only the forward power decides whether a sweep is
+valid.
 
 At E+97 the backoff unit turns the estimate into the floor. The floor is the
 largest ``BP_VAL[i]`` over the eight breakpoints whose ``BP_GAIN[i]`` is at
@@ -600,12 +601,13 @@ behind it is in reset.
 Floorplan
 ---------
 
-The size is held by the lane count. Each lane costs about 2,800 logic cells,
-and at LANES 5 the netlist has 31,990 logic cells against the 32,000 planned,
-while six lanes gave 34,701 (run r01). The limit on the synthesized count
-(64,000 cells) is a ceiling that allows for synthesis settings moving the
-count by about half, so the planned size is held by the LANES choice and the
-count in the README's table, which comes from every synthesis run.
+The size is held by the lane count. Each lane costs about 2,800 logic
+cells. The first synthesis gave 34,701 logic cells at six lanes, and five
+lanes come nearest the 32,000 planned (31,990 logic cells in the netlist of
+RTL freeze), so LANES is 5. The limit on the synthesized count (64,000
+cells) is a ceiling that allows for synthesis settings moving the count by
+about half, so the planned size is held by the LANES choice. The count of
+every synthesis run is given in *Mandevilla-LQM*, section Targets.
 
 The outline follows from the first netlist at the chosen LANES with every
 flop counted as a scan flop: core area = (standard-cell area + SRAM area) /
@@ -637,7 +639,7 @@ flop counted as a scan flop: core area = (standard-cell area + SRAM area) /
   each SRAM's Metal4 supply pins. Signals use Metal1 to Metal5 only, and
   TopMetal2 is left to the chip grid.
 
-The outline was fixed at RTL freeze from the five-lane netlist (run r02):
+The outline, fixed at RTL freeze from the five-lane netlist, is:
 
 .. list-table::
    :header-rows: 1
@@ -653,7 +655,7 @@ The outline was fixed at RTL freeze from the five-lane netlist (run r02):
    * - SRAMs (three 256x32, three 256x48)
      - 361,015 um2
    * - Utilization at the outline
-     - 52.0%, rising to 56.0% with the clock tree, repair and hold buffers (run r04)
+     - 52.0%
 
 Spare cells
 ~~~~~~~~~~~
@@ -681,26 +683,55 @@ The mix comes from the data flow:
   group. In the SRAM columns they go only into the bank fences, as members.
   The corridors and channels have no rows or are blocked and stay empty, and
   the port fences and the guard region take no general cluster.
-- The guard bank holds the pending step-of-two change. That patch mapped onto
-  the spare types took 369 gates on the base of release 1.1, 376 on the
-  base with spares (81 inv, 110 nand2, 64 nor2, 35 a21oi, 19 a22oi, 34 o21ai,
-  22 xnor2, 11 xor2) and 357 on the base of release 1.6 (80 inv, 79 nand2,
-  60 nor2, 38 a21oi, 20 a22oi, 47 o21ai, 18 xnor2, 15 xor2), because the
-  mapping reuses base logic. Each type gets a quarter more than the largest
-  count, rounded up, so that a second try of
-  the mapping still finds cells, and the metal-only stage checks that share
-  against the patch it maps. On top come 44 buffers (one for each of the 36
-  ``thr`` and ``env`` nets that feed the carry-save row, whose drivers the
-  change may not resize, and eight more), 24 delay cells for hold and four
-  multiplexers. The bank lies in 30 clusters over the state, group-select
-  and envelope registers, widened by 80 um on each side (x 169 to 493 um),
-  inside the guard region as members of its group.
+- The guard bank holds the pending step-of-two change. The mapping of the
+  patch onto the spare types reuses base logic, so its count of each type
+  depends on the base it maps onto. Each spare type in the bank holds a
+  quarter more than the largest count that a mapping of the patch has taken
+  (table below), rounded up, so that a second try of the mapping still finds
+  cells. The metal-only stage checks that share against the patch it maps.
+  On top come 44 buffers (one for each of the 36 ``thr`` and ``env`` nets
+  that feed the carry-save row, whose drivers the change may not resize,
+  and eight more), 24 delay cells for hold and four multiplexers. The bank
+  lies in 30 clusters over the state, group-select and envelope registers,
+  widened by 80 um on each side (x 136 to 527 um), inside the guard region
+  as members of its group.
 - Four spare flops sit at the middle of the backoff unit's control
   registers. The tree stage fails unless two spare flops lie within 100 um
   of the ECO clock leaf's driver, and sizes that leaf with the farthest of
   them on it.
 
-.. list-table:: Spare cells of the base (run r14)
+.. list-table:: Guard bank against the patch's mapping
+   :header-rows: 1
+
+   * - Type
+     - Largest mapping
+     - Bank
+   * - inv
+     - 81
+     - 102
+   * - nand2
+     - 110
+     - 138
+   * - nor2
+     - 64
+     - 80
+   * - a21oi
+     - 38
+     - 48
+   * - a22oi
+     - 20
+     - 25
+   * - o21ai
+     - 47
+     - 59
+   * - xnor2
+     - 22
+     - 28
+   * - xor2
+     - 15
+     - 19
+
+.. list-table:: Spare cells of the base
    :header-rows: 1
 
    * - Zone
@@ -708,9 +739,9 @@ The mix comes from the data flow:
      - Tie cells
      - Area (um2)
    * - Guard bank
-     - 545
-     - 150
-     - 5,750
+     - 571
+     - 165
+     - 6,124
    * - ECO leaf flops
      - 4
      - 4
@@ -723,27 +754,23 @@ The mix comes from the data flow:
      - 165
      - 55
      - 2,654
-   * - Free rows (26 clusters)
-     - 390
-     - 130
-     - 6,274
+   * - Free rows (25 clusters)
+     - 375
+     - 125
+     - 6,033
    * - All
-     - 1,584 (240 inv, 276 nand2, 218 nor2, 113 a21oi, 93 a22oi, 112 o21ai,
-       83 xor2, 97 xnor2, 73 mux2, 113 buf_2, 93 delay cells, 73 scan flops)
-     - 499
-     - 22,684 (3.4% of the standard-cell area)
-
-On the base of release 1.6 the bank holds 26 gates more than in the table
-(4 a21oi, 1 a22oi, 16 o21ai and 5 xor2), and the fabric 2,104 cells: 1,595
-gates and flops, 509 tie cells and 22,816 um2 (run r30).
+     - 1,595 (238 inv, 274 nand2, 216 nor2, 116 a21oi, 93 a22oi, 127 o21ai,
+       87 xor2, 96 xnor2, 72 mux2, 112 buf_2, 92 delay cells, 72 scan flops)
+     - 509
+     - 22,816 (3.4% of the standard-cell area)
 
 The spares draw 0.0003 mW (leakage) on the workload. They are counted
 apart from the logic cells, and the size target of about 32,000 cells is
 the logic's. The floorplan keeps 6,450 um2 in the guard region for the bank,
-its tie cells and the leaf flops (6,033 um2 used), and adds it to the guard
-group's area before it sizes the region at 46.5%. The region grows east
-from 553 to 632 um, and the room for the placement ECO stays. The spare
-stage fails when the bank outgrows the reserve.
+its tie cells and the leaf flops (6,407 um2 used), and adds it to the guard
+group's area before it sizes the region at 46.5%. The reserve widens the
+region to the east, to x 649 um, so the room for the placement ECO stays.
+The spare stage fails when the bank outgrows the reserve.
 
 Room for the ECO
 ~~~~~~~~~~~~~~~~
@@ -760,9 +787,9 @@ item on the routed database and fails when one is missing.
      - Reserved
      - Why
    * - Guard region density
-     - placed at 46.5% with the guard bank's area reserved, 47.0% after the
-       tree and repairs with the bank's 703 spare cells counted
-     - 400 more cells of the other cells' average size leave it at 53.6%,
+     - placed at 46.5% with the guard bank's area reserved, 47.9% after the
+       tree and repairs with the region's 744 spare cells counted
+     - 400 more cells of the other cells' average size leave it at 54.4%,
        within the 55% that keeps the new cells next to the loop
    * - Clock leaf
      - the leaf of the first control register by name
@@ -771,19 +798,20 @@ item on the routed database and fails when one is missing.
        and the driver is sized with the farthest of them on the leaf
      - the new ``step2_en`` flop shares that gate and joins that leaf, the
        one the patch takes as its clock model, without a change to the tree;
-       with the farthest spare flop on it (71 um away) the leaf reads 62 ps of
-       slew at the typical corner and moves by 0.016 ns, within 150 ps and
-       the tree's 0.1 ns skew target (run r14)
+       with the spare flop on it (49.6 um from the driver) the leaf reads
+       61 ps of slew at the typical corner and moves by 0.007 ns, within
+       150 ps and the tree's 0.1 ns skew target
    * - Scan chains
-     - six clk_core chains of 913 flops and one of 914, chain 0 passing the
-       control registers
+     - seven clk_core chains of 892 flops, chain 0 passing the control
+       registers
      - the new flop joins chain 0 and the chains stay within one flop
    * - Guard loop setup slack
      - at least 2.2 ns in the base (synthesis margin and placement reserve)
-     - the step-of-two compare and its select add about 1.2 ns to the loop
+     - the step-of-two compare and its select lengthen the loop (ECO
+       revision)
    * - Routing
      - the global route is clean from 0.1 to 0.2 of reserve on Metal4 and
-       Metal5, and Metal2 to Metal5 are 39% to 84% used over the region
+       Metal5, and Metal2 to Metal5 are 40% to 83% used over the region
        (adjustments counted as used)
      - the patch's nets route in the region without touching other wires
 
@@ -794,12 +822,12 @@ which is why the guard's output has a pipeline stage of its own.
 Compact derivative
 ------------------
 
-Release 1.5 adds ``mandevilla_lqm-compact``, the same block in a smaller
-outline at 60% starting utilization. Its RTL is the frozen base RTL with the
-step-of-two patch that make already applies for the ECO revisions (ECO
-revision), and nothing else changes in it. The derivative is synthesized on
-its own and laid out by the base's stages with ``OUTLINE=compact``, in a make
-of its own whose folders all lie under ``build/compact`` (flow/compact.mk).
+``mandevilla_lqm-compact`` is the same block in a smaller outline at 60%
+starting utilization. Its RTL is the base RTL with the step-of-two patch
+that make applies for the ECO revisions (ECO revision), and nothing else.
+The derivative is synthesized on its own and laid out by the base's stages
+with ``OUTLINE=compact``, in a make of its own whose folders all lie under
+``build/compact`` (flow/compact.mk).
 Pin order, clocks, constraints, SRAMs and the grid rules are the base's.
 Where a stage differs between the two outlines, the difference is a block
 of the stage's script that the outline selects.
@@ -841,10 +869,7 @@ utilization is read from the derivative's first netlist:
    * - SRAMs (three 256x32, three 256x48)
      - 361,015 um2
    * - Utilization at the outline
-     - 60.14%, rising to 62.87% placed with the spares and 64.95% after the
-       clock tree, repair and hold buffers (run r27)
-   * - Utilization routed
-     - 65.49% (run r28), against 56.0% in the base
+     - 60.14%
 
 Floorplan
 ~~~~~~~~~
@@ -855,9 +880,8 @@ width whatever the outline, so the 68 um of core height that the derivative
 loses all falls on the logic below the columns. In the base that south strip
 is about 165 um high and holds the guard and SSB regions. The core shrinks by
 13%, but the logic area outside the columns shrinks by about 19%, and the
-base's regions would need about 75% density. We kept the data flow of the
-base and designed the arrangement again for the outline, in fourteen trials
-to global route (run r27).
+base's regions would need about 75% density. We keep the data flow of the
+base and arrange the regions afresh for the outline.
 
 The banks are stacked as in the base, three at each side, flush with the
 north edge and unrotated (R0). Every signal pin of both SRAM types lies on
@@ -868,9 +892,7 @@ differ from the base:
 
 - Channels between stacked banks are 50 um instead of 60 um.
 - Bank fences are five rows (18.9 um) instead of six. With the 6 um before
-  the pins that leaves 25 um of each channel for the bank's wires. After
-  routing the fences were 0.46 to 0.70 full, against 0.41 to 0.51 for the
-  base's six rows (run r27).
+  the pins that leaves 25 um of each channel for the bank's wires.
 - The lowest fence of each column stands one row lower, and that row is kept
   free for the nets that turn under the bank.
 
@@ -881,11 +903,11 @@ fence a corridor of six rows separates the fence from the logic.
 The corridors beside the columns carry every net between the upper banks'
 fences and the logic, because the SRAMs block Metal1 to Metal3 and most of
 Metal4. In the derivative more of those nets turn at the feet of the columns,
-where the global route's guides showed the profile column full: at 70 um
-inner and 35 um outer its corridors carried 90 Metal2 and 177 Metal4
-crossings for about 87 and 174 tracks. The widths below are measured from
-the SRAM to the core edge or to the first row of the logic (the die margin
-adds 10 um to an outer corridor):
+where the global route's guides show the profile column full at 70 um inner
+and 35 um outer, with 90 Metal2 and 177 Metal4 crossings for about 87 and
+174 tracks. The widths below are measured from the SRAM to the core edge or
+to the first row of the logic (the die margin adds 10 um to an outer
+corridor):
 
 .. list-table::
    :header-rows: 1
@@ -897,22 +919,22 @@ adds 10 um to an outer corridor):
    * - Reference (west)
      - 35 um (base 35 um)
      - 65 um (base 55 um)
-     - at 60 um the guides at the foot used 47 of 50 Metal2 and 83 of 100
-       Metal4 tracks, and the global route overflowed on the horizontal
+     - at 60 um the guides at the foot use 47 of 50 Metal2 and 83 of 100
+       Metal4 tracks, and the global route overflows on the horizontal
        edges at the foot
    * - Profile (east)
      - 45 um (base 35 um)
      - 115 um (base 55 um)
      - the read data of the upper banks and the register read-back cross the
        foot toward the lanes and the bridge, and at 70 and 100 um the inner
-       corridor beside the lowest bank overflowed. At 45 um from the east
+       corridor beside the lowest bank overflows. At 45 um from the east
        edge the column's inner edge lies clear of a TopMetal1 strap (1228.08
-       to 1232.08 um), whose via stacks in the rows below took a track from
+       to 1232.08 um), whose via stacks in the rows below take a track from
        the gcells where the corridor's nets turn
 
 The logic regions keep the base's data flow. Each region is filled to the
 density in the table, and the space between regions is left to the cells of
-no unit and to buffers. Boxes are in um, from the floorplan of run r27:
+no unit and to buffers. Boxes are in um:
 
 .. list-table::
    :header-rows: 1
@@ -965,43 +987,37 @@ no unit and to buffers. Boxes are in um, from the floorplan of run r27:
      - each port register within 50 um of its pin
 
 Four lanes stand two by two in the order of the delay line (lane 1 beside
-lane 0, then east, up and back west), so that each lane is about square. As
-tall strips in the narrower middle span (656 um wide in the first trial,
-against 795 um in the base) a lane's gated clock branch and its own wires
-ran over 540 um. The final span is 576 um wide. The lanes
-reach down to the guard's corridor, because the SSB unit moved to the east
-side under the profile band and leaves the middle span free. The regions near
-the column feet are held at 0.58 to 0.60, where the global route overflowed
-at higher densities, and the guard at 0.52, since its threshold table
-overflowed by one or two tracks at 0.55 and 0.58.
+lane 0, then east, up and back west). The middle span is 576 um wide, so
+each lane is about square, which keeps a lane's gated clock branch and its
+wires short. The SSB unit sits at the east side under the profile band,
+which leaves the middle span free for the lanes down to the guard's
+corridor. The regions near the column feet are held at 0.58 to 0.60,
+because the global route overflows there at higher densities, and the guard
+at 0.52, because its threshold table overflows by one or two tracks at 0.55
+and 0.58.
 
 The derivative's routing keeps less reserve than the base's: 0.55 on Metal2
 as in the base, 0.4 on Metal3 (base 0.5), which no cell pin uses, and 0.1 on
 Metal4 and Metal5 (base 0.15), the low end of the range that routed clean on
 the base (flow/compact_routing.tcl). At the foot of each column about 300
 nets cross the column's inner edge within 120 um, some 90% of the horizontal
-tracks, and with the base's reserve the global route overflowed there in
-every floorplan tried.
+tracks, and with the base's reserve the global route overflows there.
 
 The clock tree follows the base's rules with one change in how the gated
 branches are balanced. In the base, a gate whose registers arrive off the
 clock's mean is moved to another tap of the ungated tree within 150 um. In
-the derivative the nearest early taps of lane 4's gates lay 278 and 356 um
-away, so the search reaches 400 um. Moves over that distance made some groups
-worse, so each move is timed before it stands, with one gate to a tap, and is
-undone unless it brings the group nearer the mean. The gates of the delay
-and shadow lines (350 and 304 registers) came 0.29 ns late even on the
-earliest taps, so the
-tree buffers behind every gate still off the mean are then sized as the
-fence feeds are. In run r27 the gated groups went from -0.232 to +0.462 ns
-before the balance to -0.182 to +0.238 ns at the slow corner, and every
-register lay within 0.3 ns of its clock's mean (+0.284 ns worst at slow,
-+0.203 ns at fast).
+the derivative the nearest early taps of lane 4's gates lie 278 and 356 um
+away, so the search reaches 400 um. Moves over that distance can make a
+group worse, so each move is timed before it stands, with one gate to a
+tap, and is undone unless it brings the group nearer the mean. The gates of
+the delay line come late even on the earliest taps, so the tree buffers
+behind every gate still off the mean are then sized as the fence feeds are.
+The clock check holds every register within 0.3 ns of its clock's mean.
 
 In shift mode ``scan_mode`` takes the core reset straight from its pin. The
 derivative's synchronizer and bypass settle 760 um south of the pin, so the
 route stage sizes the buffers on that bypass, with ``scan_mode`` held at 1,
-until its recovery keeps 0.3 ns (one buffer in run r28).
+until its recovery keeps 0.3 ns.
 
 The floorplan check (``make compact-check-floorplan``) holds the placed
 derivative to these settings.
@@ -1010,24 +1026,23 @@ Spare cells of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The derivative carries the base's general fabric and no guard bank. The bank
-was sized for the step-of-two change, which the derivative's RTL already
+is sized for the step-of-two change, which the derivative's RTL already
 holds, so it has no purpose there. In its place the guard region takes
-general clusters on the 140 um grid like every other unit region (six in run
-r27), and keeps the four spare flops beside the backoff unit's control
-registers. The floorplan reserves 2,000 um2 in the guard group's area for
-those flops, their ties and the clusters whose grid points fall in the
-region, in place of the base's 6,450 um2, and sizes the region at 0.52 with
-it. They take 1,731 um2, and the region is 52.7% full with its spares after
-placement.
+general clusters on the 140 um grid like every other unit region (six), and
+keeps the four spare flops beside the backoff unit's control registers. The
+floorplan reserves 2,000 um2 in the guard group's area for those flops,
+their ties and the clusters whose grid points fall in the region, in place
+of the base's 6,450 um2, and sizes the region at 0.52 with it. They take
+1,731 um2.
 
 Everything else is as in the base (Floorplan, Spare cells): the same 15-cell
 cluster at each grid point on a free row, clusters in unit regions joining
 the region's group, clusters in the columns only in the bank fences, none in
 corridors, channels or port fences, and the tree stage's check that two spare
-flops lie within 100 um of the ECO clock leaf's driver (six did in run r27).
-Of the grid points, 29 fell on no free row and 3 in port fences.
+flops lie within 100 um of the ECO clock leaf's driver. Of the grid points,
+29 fall on no free row and 3 in port fences.
 
-.. list-table:: Spare cells of the derivative (run r27)
+.. list-table:: Spare cells of the derivative
    :header-rows: 1
 
    * - Zone
@@ -1062,8 +1077,8 @@ Of the grid points, 29 fell on no free row and 3 in port fences.
 
 The regions cover most of the derivative's rows, so only three clusters fall
 outside a region or fence (two in the south strip between the guard and SSB
-regions, one beside the bridge region), against 26 in the base. The spares
-draw 0.0002 mW of leakage on the derivative's workload (run r28).
+regions, one beside the bridge region), against 25 in the base. The spares
+draw 0.0002 mW of leakage on the derivative's workload.
 
 Timing budget
 -------------
@@ -1094,6 +1109,10 @@ Throughput
 A pass of 2,048 samples at 30.72 Msps lasts 2048 x 137.5 / 30.72 = 9,167
 clk_core cycles. The passes run back to back, so a sweep of N passes takes
 N x 9,167 cycles plus T samples, the start sample and the T-1 samples that
-close its last pass. The bench's workload run
-measures the mean cycles per pass over four passes, which must not exceed
-9,200.
+close its last pass.
+
+The bench's workload run polls ``CORR_STATUS``. It counts the core cycles
+from the first poll that reads the active bit set to the fourth change of
+the pass index, takes off the start sample (one decimated sample period,
+6875/1536 core cycles), and divides by four. The result, printed as
+``FIGURE pass_cycles``, must not exceed 9,200 cycles.

@@ -18,14 +18,13 @@ model's answers against the specification's formulas, computed apart, and
 the cases written for a fault also check the figure that the fault spoiled
 against its physical value (a path's gain, a burst's noise). The bench has
 twelve runs, each with a watchdog, which is as many as the sign-off's bench
-check takes. In the bench checks of this release it built and ran them in
-6.2 to 8.6 s, 2.1 to 2.6 s of which were simulation.
+check takes.
 
 A scenario that covers more than one subject runs its parts one after the
 other on the same traffic, each part from the state that the one before
-leaves. The cases for the faults of release 1.6 are such parts, kept in
+leaves. The cases for FN-1 to FN-3 are such parts, kept in
 ``tests/gen/loop_gain.py``, ``peak_hold.py`` and ``ssb_noise.py`` and called
-by the run whose subject they share (see Fault runs of release 1.6).
+by the run whose subject they share (see Fault cases).
 
 .. list-table::
    :header-rows: 1
@@ -60,116 +59,95 @@ by the run whose subject they share (see Fault runs of release 1.6).
 Results
 -------
 
-In the bench checks of this release all twelve runs pass on the RTL of
-release 1.6. The guard latency is 6 cycles. In the workload's
-``CORR_STATUS`` polls the testbench sees the sweep start at core cycle 3,462
-and the pass index change at 12,637, 21,812, 30,987 and 40,140, which is
-9,170 cycles a pass. The testbench prints ``FIGURE pass_cycles 9148``,
-because it takes a preload of T samples off the sweep's time before it
-divides by four, while since release 1.6 only the start sample comes ahead
-of the first pass. Its figure is therefore low by
-T-1 samples over four passes (21 cycles at five lanes). Both figures are
-within the 9,200 cycles of the specification (Throughput).
-
-The sign-off's coverage and mutant checks on the RTL of commit 64f4b30
-pass (coverage 3 of 3 items, mutants 2 of 2). Five mutants of the default
-draw survive there: the bridge ``held_load`` and ``winner_power`` mutants
-(numbers 6 and 106), argued below, and three that we judge equivalent from
-reading the RTL, not from a proof:
-
-- 23, bit 6 of the address held at 1 in the SSB unit's decode of
-  ``SSB_NOISE``: the unit answers only for addresses 0x50 to 0x57, which
-  all have bit 6 set.
-- 28, bit 5 of the profile's sequence count held at 1 in its clock gate's
-  enable: the gate then opens on more edges, and every register behind it
-  holds its value when its own load condition is off.
-- 101, the condition of lane 3's mark load inverted for ``last_mask``:
-  the mask then loads at the other edges of the reference clock, the last of
-  which (a(n)+9) still takes the marks of sample n, so the capture mask that
-  it feeds at a(n)+11 is the same.
-
-The figures below are from the mutant and coverage run on commit 971b1cd,
-before the change, and the numbers in the table are that run's draws.
-
-- All twelve runs pass on the RTL. The workload measures 9,170 cycles a pass
-  and a guard latency of 6 cycles.
-- Coverage: 100% of lines (1,012) and 97.96% of branches (481 of 491).
-- Mutants with the default draw: 29 of 30 over all modules (one proved
-  equivalent) and 19 of 20 in control logic.
-
-Two mutants of the default draw survive, and five more of the draws with
-seeds 1 and 2. We looked for a legal stimulus for each and found none.
-
-- The bridge ``held_load`` mutant is proved equal to the unchanged RTL at the
-  bridge's ports (``make mutant-proofs``, run r08). The proof runs from a
-  reset of both domains with the top's reset derivation, both resets free
-  afterwards, and at least two clk_core edges in every clk_cfg period, which
-  the specified clocks (7.272 ns and 20 ns) give. With slower core clocking
-  the mutant can be seen.
-- The ``winner_power`` mutant is not proved. Its proof over the ingress,
-  correlator and profile units ran out of its 1,200 s budget without an
-  answer, and the target fails on it. A run with a 3,600 s budget also ended
-  without an answer. A third attempt holds the profile unit alone, with its
-  pass inputs driven to the specified timing (good decisions at least 256
-  edges apart), and also ended without an answer after 1,189 s of 1,800 s
-  (``make mutant-proof-profile-alone``, run r08). That harness does show a
-  ``winner_power`` that never loads, and shows the mutant itself when
-  decisions may come 82 edges apart. It stays a survivor, argued below.
-  These proofs ran on the pass timing before release 1.6.
-- The reasons for the other mutants below come from reading the RTL, not
-  from a proof.
-
-The same bridge proof without the clock-ratio assumption found a trace that
-the unchanged RTL follows too: after a clk_cfg reset, with clk_core stopped
-for several clk_cfg cycles, a new request can be acknowledged with the
-previous transfer's stale acknowledge before the core runs it. The
-specified clocks exclude it, and the bench does not test it.
+The sign-off's bench, coverage and mutant checks on the release RTL give
+these figures:
 
 .. list-table::
    :header-rows: 1
 
-   * - Draw
-     - Mutant
+   * - Check
+     - Result
+   * - Bench
+     - all twelve runs pass, guard latency 6 cycles
+   * - Workload
+     - ``FIGURE pass_cycles 9169``, within the 9,200 cycles of the specification (Throughput)
+   * - Coverage
+     - 100% of lines (1,046 of 1,046) and 98.20% of branches (490 of 499)
+   * - Mutants of the default draw, all modules
+     - 28 of 30 caught, one more proved equivalent
+   * - Mutants of the default draw, control logic
+     - 18 of 20 caught
+
+In the workload's ``CORR_STATUS`` polls the sweep starts at core cycle 3,462
+and the pass index changes at 12,637, 21,812, 30,987 and 40,140. The
+testbench turns this span into the pass figure by the rule of the
+specification (Throughput).
+
+Four mutants of the default draw survive, two over all modules and two in
+control logic. We looked for a legal stimulus for each and found none.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
      - Why no legal stimulus shows it
-   * - default
-     - bridge ``held_load`` ignores the synchronized acknowledge
+   * - 6 (all modules)
+     - ``~ack_seen`` stuck at 1 in the logic of ``u_bridge.held_load`` (``rtl/lqm_cfg_bridge.sv``, line 106), so the load ignores the synchronized acknowledge
      - The core acknowledge falls within three clk_core cycles of the request falling, and the first IDLE edge with a new request comes two clk_cfg cycles later. The load would also capture the same held values.
-   * - default
-     - ``winner_power`` loads on every cycle but the pass's
+   * - 28 (all modules)
+     - ``u_profile.sequence_count[5]`` stuck at 1 in the clock gate enable ``u_profile.work_enable`` (``rtl/lqm_profile.sv``, line 127)
+     - The gate then opens on more edges, and every register behind it holds its value when its own load condition is off.
+   * - 101 (control)
+     - lane 3's ``multiply_phase[0]`` condition inverted for ``last_mask`` (``rtl/lqm_corr_lane.sv``, line 128)
+     - The mask then loads at the other edges of the lane's gated reference clock, the last of which (a(n)+9) still takes the marks of sample n, so the capture mask that it feeds at a(n)+11 is the same.
+   * - 105 (control)
+     - ``u_corr.pass_good`` inverted as the condition in the logic of ``u_profile.winner_power`` (``rtl/lqm_profile.sv``, line 272), so ``winner_power`` loads on every cycle but the pass's
      - ``pass_power`` changes only at a good decision, at a(m)+8 of a pass's last sample m, and its value is used from E+40 to E+80, with E = a(m')+12 of the closing sample m' = m+T-1. The next decision comes ``PASS_LEN`` samples after the previous one, at least 4 x (64 - T + 1) + 8 edges after a(m') (188 at five lanes, 140 at eight), so after E+80.
-   * - seed 2
-     - a profile SRAM read enable forced high during writes
-     - Read data is used only in the cycle after a read, never on a write edge.
-   * - seed 2
-     - lost reset of two correlator control registers
-     - Both are recomputed from reset-held inputs at every edge, and a reset lasts at least two edges.
-   * - seed 2
-     - the profile clock gate always open
-     - Every register behind it holds its value whenever its enable is off.
 
-The seed 1 mutant of the SSB divider's overflow flag was argued from the
-noise floor that the noise formula had before release 1.6, where the noise
-kept about rsrp/129 of the signal and so never fell to rsrp/256. The noise
-now keeps far less, and above 24.08 dB the quotient needs more than 16 bits,
-as in the 26 dB set of ``ssb`` (RSRP 62,905,576, noise 176,273). Without the
-flag the restoring steps still end at all ones there, because a remainder
-that reaches the divisor stays above it, unless it outgrows its 31 bits and
-wraps below the divisor. For RSRP near 63,000,000 only a few noise values do
-that, so the noise sets end with one clean burst that gives such a pair (RSRP
-62,995,969, noise 115,010). In a run of this release a copy of the RTL with
-the flag held at 0 in the SSB divider read ``SSB_SINR`` 0xFFFD for 0xFFFF
-there (core cycle 35,541) and failed ``ssb``, and passed its other reads.
-The mutant draws have not been run again since the change, and the seed 2
-argument about the correlator's two control registers rests on the control
-logic before the change, which release 1.6 rewrote.
+- Mutant 6 is proved equal to the unchanged RTL at the bridge's ports
+  (``make mutant-proofs``). The proof runs from a reset of both domains with
+  the top's reset derivation, both resets free afterwards, and at least two
+  clk_core edges in every clk_cfg period, which the specified clocks
+  (7.272 ns and 20 ns) give. With slower core clocking the mutant can be
+  seen.
+- Mutant 105 is not proved. Its proof over the ingress, correlator and
+  profile units gives no answer within 3,600 s, so ``make mutant-proofs``,
+  which allows it 1,200 s, fails on it. The proof over the profile unit
+  alone, with its pass inputs driven to the specified timing (good
+  decisions at least 256 edges apart), ends without an answer after 1,189 s
+  of its 1,800 s budget (``make mutant-proof-profile-alone``). That harness
+  does show a ``winner_power`` that never loads, and it shows the mutant
+  itself when decisions may come 82 edges apart. These proofs have not been
+  run on the present pass timing.
+- The reasons for mutants 28 and 101 come from reading the RTL, not from a
+  proof.
 
-Fault runs of release 1.6
--------------------------
+The bridge proof without the clock-ratio assumption finds a trace that the
+unchanged RTL follows too: after a clk_cfg reset, with clk_core stopped for
+several clk_cfg cycles, a new request can be acknowledged with the previous
+transfer's stale acknowledge before the core runs it. The specified clocks
+exclude it, and the bench does not test it.
 
-The three faults of release 1.6 (FN-1 to FN-3) are covered by cases that we
-wrote from the specification while the RTL was being changed, with every
-expected value from the model. Each set of cases runs after the traffic of
-the run that shares its subject:
+The noise sets of ``ssb`` end with one clean burst so that a fault in the
+SSB divider's overflow flag shows. Above 24.08 dB the quotient needs more
+than 16 bits, as in the 26 dB set (RSRP 62,905,576, noise 176,273). Without
+the flag the restoring steps still end at all ones there, because a
+remainder that reaches the divisor stays above it, unless it outgrows its
+31 bits and wraps below the divisor. For RSRP near 63,000,000 only a few
+noise values do that, and the clean burst gives such a pair (RSRP
+62,995,969, noise 115,010). A copy of the RTL with the flag held at 0 reads
+``SSB_SINR`` 0xFFFD for 0xFFFF there (core cycle 35,541) and fails ``ssb``,
+and passes its other reads.
+
+The mutant draws with seeds 1 and 2 have not been run on the present RTL.
+
+Fault cases
+-----------
+
+The faults FN-1 to FN-3 are covered by cases written from the
+specification, with every expected value from the model. Each set of cases
+runs after the traffic of the run that shares its subject:
 
 - ``dr1_power`` ends with the loop gain cases (``loop_gain.py``). The samples
   after the closing sample of its fourth sweep belong to them. They set
@@ -193,7 +171,7 @@ against the physical value:
 
 - The loop gain cases need the peak at the path's lag, an estimate within 3%
   of 0x0080 and a floor of 16. An exact gain of 0.5 reads 0x007F or 0x0080,
-  because the profile and the division both truncate, and the seeds were
+  because the profile and the division both truncate, and the seeds are
   chosen to read 0x0080 in all three cases at five and at eight lanes.
 - The held sweeps need every ``PEAK_LAG`` read after the first sweep's E+96
   to return the path's lag 36 (97 of 121 reads at five lanes), the host's
@@ -206,41 +184,25 @@ against the physical value:
   (127/128)^2 A^2, the SINR within 0.3 dB at 21 and 18 dB, and 0xFFFF at
   26 dB.
 
-We ran this release's vectors on the RTL of release 1.5 (commit 33dbced) and
-on the RTL of release 1.6. On the old RTL each host run fails in its own part
-already, because its pass timing (FN-1, FN-4) or noise formula (FN-3) is the
-old one: ``dr1_power`` from core cycle 4,227, ``dr4_stop`` from 4,229 and
-``ssb`` from 517. The table gives the reads of the fault cases alone.
+All three sets pass on the RTL. The reads that the model expects are:
 
 .. list-table::
    :header-rows: 1
 
    * - Cases
-     - Model (expected)
-     - RTL of release 1.5
-     - RTL of release 1.6
+     - Expected reads
    * - loop gain (``dr1_power``)
      - ``LOOP_GAIN`` 0x0080 and floor 16 in every case; ``PEAK_POWER`` 52,326, 117,688 and 218,694
-     - case A 0x002F and floor 0, with ``PEAK_POWER`` 140,306; case B 0x01BC and floor 48, with 33,966; case C 0x00BF, with 146,775, and floor 16; ``PEAK_LAG`` and ``PEAK_MAG`` as expected; in cases A and B the profile reads at the first lag and the lag below the path differ; first mismatch at case A's ``PEAK_POWER`` read, core cycle 27,035
-     - passes
    * - held sweeps (``dr4_stop``)
      - ``PEAK_LAG`` 23 up to the first E+96 (core cycle 22,899), then 36 on every read
-     - ``PEAK_LAG`` 0 or 7 on the 24 reads before the first E+96, and 36 on only 3 of the 97 reads after it, 0 or the running peak's lag (2, 13 or 17) on the others; ``PEAK_MAG``, ``PEAK_POWER`` and ``LOOP_GAIN`` differ after each sweep start; first mismatch at the first ``PEAK_LAG`` read, core cycle 22,164
-     - passes
    * - noise sets (``ssb``)
      - ``SSB_NOISE`` 507,853, 992,802 and 176,273; ``SSB_SINR`` 20.93 dB, 18.03 dB and 0xFFFF; 115,010 and 0xFFFF for the clean burst
-     - ``SSB_NOISE`` 999,514, 1,486,161 and 667,723; ``SSB_SINR`` 17.99, 16.28 and 19.74 dB; 607,166 and 20.16 dB for the clean burst; RSRP and counts as expected; first mismatch at the 21 dB set's ``SSB_NOISE`` read, core cycle 17,689
-     - passes
 
 The bench runs at five lanes only. ``model/test_faults.py``, which
 ``make model-test`` runs, builds ``dr1_power`` and ``dr4_stop`` on the model
 at eight lanes and checks the loop gain cases and the held sweeps, with the
 path of the held sweeps at lag 32 and at lag 12. These checks run on the
-model alone, not on the RTL. On the model of release 1.5 at eight lanes,
-case A read 0x0047, case B's pass was repeated and still running at the stop
-that follows its closing sample, so its sweep never completed and the run
-ended with its operations unfinished, and the held sweeps with the path at
-lag 32 returned 32 on 2 of the 102 reads after the first E+96.
+model alone, not on the RTL.
 
 ECO revision
 ------------
@@ -248,7 +210,7 @@ ECO revision
 The ECO revision runs the same bench on the patched RTL (``make eco-rtl``)
 with vectors of its own. ``make cases-eco`` runs every scenario with the
 model's step-of-two rule and writes ``eco_<scenario>`` beside the base
-vectors, which stay byte for byte as they were. In the ECO vectors the
+vectors, and leaves the base vectors unchanged. In the ECO vectors the
 workload, ``reset_core`` and ``reset_cfg`` set ``step2_en`` with their guard
 settings, so the sustained four-pass run at full tap rate steps by two as
 well. ``regs`` expects bit 16 of ``GUARD_CTRL`` to be stored. The other
@@ -264,12 +226,7 @@ the next sample sets it to its own magnitude, odd or even. The state then
 climbs from the floor to 63. The first cases meet the envelope that the base
 part's last ramp leaves (93179) while the mixed table is written. The table
 gives the cycle of the state update for ``LANES`` = 5, and ``dfe_atten``
-shows it three cycles later. The pass timing of release 1.6 leaves these
-cycles as they were, because a sweep still takes T samples besides its
-passes (the start sample and the T-1 that close the last pass), so every
-floor update falls on the same edge. The core vectors of ``eco_guard`` that
-``make cases-eco`` writes in this release are those of release 1.5, word for
-word.
+shows it three cycles later.
 
 .. list-table::
    :header-rows: 1
@@ -319,30 +276,16 @@ word.
 
 Results on the ECO revision:
 
-- In the bench checks of this release, with the ECO design description
-  (``design_eco.json``), all twelve ECO runs pass on the patched RTL of
-  release 1.6, in 6.1 to 8.7 s with 2.2 to 2.7 s of simulation. The ECO
-  workload gives the base's figures: 9,170 cycles a pass from its polls,
-  ``FIGURE pass_cycles 9148`` and a guard latency of 6 cycles.
-- Before release 1.6, all twelve ECO runs passed on the patched RTL and all
-  twelve base runs on the base RTL. The ECO workload measured 9,170 cycles a
-  pass and a guard latency of 6 cycles, as the base did. ``eco_guard``,
-  ``eco_workload``, ``eco_reset_core`` and ``eco_regs`` failed on the base
-  RTL.
-- Before release 1.6, the sign-off command's design, bench and coverage
-  checks passed with the ECO design description (``design_eco.json``): 100%
-  of lines (1,019) and 97.98% of branches (486 of 496). The runs took about
-  2.4 s together.
-- Mutants with the default draw on the ECO revision, before release 1.6: 29
-  of 30 over all modules (one proved equivalent) and 19 of 20 in control
-  logic. The two survivors are the bridge ``held_load`` and ``winner_power``
-  mutants of the base's default draw, for the reasons given above. A mutant
-  in the carry-save row was drawn and is caught by ``eco_guard``.
-- Seven hand faults of the ECO logic are kept in ``tests/faults`` as patches
-  on the patched copy. Four of them passed the guard scenario before these
-  cases. Each fails the ECO bench, and in a run of this release on the
-  patched RTL of release 1.6 each failed the same runs at the same first
-  mismatch as before:
+- With the ECO design description (``design_eco.json``) all twelve ECO runs
+  pass on the patched RTL. The ECO workload gives the same ``CORR_STATUS``
+  polls and guard latency as the base.
+- The base RTL fails ``eco_guard``, ``eco_workload``, ``eco_reset_core`` and
+  ``eco_regs``.
+- The sign-off's coverage and mutant checks have not been run with the ECO
+  design description on the present patched RTL.
+
+Seven hand faults of the ECO logic are kept in ``tests/faults`` as patches
+on the patched copy. Each fails the ECO bench at the first mismatch below:
 
 .. list-table::
    :header-rows: 1
@@ -409,36 +352,29 @@ same ECO synthesis:
      - sign-off ``equiv``: the final netlist against the ECO synthesis.
        Complete.
 
-In the metal-only revision the new register keeps the spare flop's instance
-name (``spare_core_10_14_sdfrbpq_1`` on the base of release 1.6). The
-patched netlist that
-``make eco-metal-patch-equivalence`` reads names it
-``u_backoff.step2_en``, as the ECO synthesis does. The sign-off comparison
-of the final netlist, which handles renamed registers, proves all 6,515
-registers' next states against the ECO synthesis with the spare name in
-place (run r15). The other spare cells of the base (2,083, all tied) drive
-nothing, and none of them is a compare point.
+In the metal-only revision the new register keeps the name of the spare
+flop that it was (integration notes, Scan test). The patched netlist that
+``make eco-metal-patch-equivalence`` reads names it ``u_backoff.step2_en``,
+as the ECO synthesis does. The sign-off comparison of the final netlist,
+which handles renamed registers, proves every register's next state against
+the ECO synthesis with the spare name in place. The spare cells that the
+revision does not join are tied and drive nothing, and none of them is a
+compare point.
 
 ``make eco-equivalence-bad`` runs the ECO proof on the patched RTL with the
 step of two wrapping at 62 (``eco_clamp_62``), which must be refuted: it is,
-in about 3.5 minutes. The compare fault (``eco_compare_ge``) was tried first
-as the bad input and ended with no answer after 8 minutes, because the tool
-finds no relation between the registers without a reset. These proofs run in
-``make signoff``.
+in about 3.5 minutes. The compare fault (``eco_compare_ge``) is not used as
+the bad input, because the proof finds no relation between the registers
+without a reset and gives no answer. These proofs run in ``make signoff``.
 
 The sign-off command's ``rtl`` check compares the final netlist with the RTL
 directly. It proves every output, clock, reset and macro input, and leaves a
 few hundred register next-state points (lane and SSB products, and in some
 runs a profile bank address) to 64 random runs of 20,000 cycles, in which no
-difference was found. Over the recorded runs on the netlist of the current
-synthesis settings (r07 to r16, and the release check of 1.1) this was 174
-to 339 of 20,695 points in the base, 173 to 338 of 20,698 in the placement
-ECO and 171 to 173 of 20,653 in the metal-only ECO. The count moves from run
-to run on byte-identical layouts, and its cause was not looked into. The
-metal-only revision's comparison counts 45 points fewer than the placement
-ECO's, and that was not looked into either. The table above,
-not this check, closes each revision's chain from the RTL to the final
-netlist.
+difference is found. The number of such points can differ between runs on
+byte-identical layouts, and its cause has not been looked into. The table
+above, not this check, closes each revision's chain from the RTL to the
+final netlist.
 
 Structural simulations
 ----------------------
@@ -455,10 +391,10 @@ Structural simulations
 - The four-state simulation (``tests/four_state``) runs one short sweep from
   reset on the RTL and on the placed netlist and fails on any unknown control
   output. It was seen to fail on an unknown tap input and on a bind-in fault
-  that lets a sweep start before the buffer is full and takes every pass as
-  good. Since release 1.6 an early start alone no longer reaches an output,
-  because the unknown forward power fails the decision and the next pass
-  loads its sums afresh, so the fault also holds the decision good.
+  that lets a sweep start before the buffer is full and holds every decision
+  good. The fault must hold the decision too, because with an early start
+  alone the unknown forward power fails the decision and the next pass loads
+  its sums afresh.
 - Both run on each revision's final netlist, the one of its views, against
   the chain description delivered with it and its own chain report: the
   base (``make views-sim-checks``), the placement ECO after its crosstalk
@@ -468,10 +404,11 @@ Structural simulations
   (``make sim-checks``), with a description traced from that netlist. The
   bad inputs run on each of them.
 - The floorplan check follows every chain from ``scan_in`` to ``scan_out``
-  and fails on a flop that is on no chain. The 73 spare flops are known by
-  their name (``spare_*``) and must have every input on a tie cell; they are
-  counted apart. ``make check-floorplan-bad`` renames one spare flop in a
-  copy of the placed DEF, and the check fails on it as a flop on no chain.
+  and fails on a flop that is on no chain. The 72 spare flops of the base
+  are known by their name (``spare_*``) and must have every input on a tie
+  cell; they are counted apart. ``make check-floorplan-bad`` renames one
+  spare flop in a copy of the placed DEF, and the check fails on it as a
+  flop on no chain.
 - The compact derivative's floorplan check (``make compact-check-floorplan``)
   takes its targets from the derivative's settings in the floorplan script:
   utilization within one point of its 60% setting, 50 um channels, bank

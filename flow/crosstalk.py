@@ -979,6 +979,10 @@ def report(arguments):
             if not checks:
                 refuse(f"{revision.dir}/{name}/bound_paths_{side}.json holds no path")
             out(f"  {name} {word}")
+            # The bound must move the endpoint slack of the worst coupled path in the list, read from
+            # the pin tables (the paths' own slacks are rounded to 1 ps). The worst setup path of a
+            # layout can be an SRAM output's short net with no coupling, whose slack no bound moves.
+            effect_checked = False
             for index, check in enumerate(checks):
                 bound = check["slack"] * 1e9
                 row = data["pins"].get(check["endpoint"])
@@ -989,11 +993,13 @@ def report(arguments):
                 if index < 5:
                     out(f"    {bound:8.3f} {nominal if nominal is not None else float('nan'):8.3f} "
                         f"{coupling / total if total else 0.0:6.1%}  {check['endpoint']} from {check['startpoint']}")
-                if index == 0 and coupling * unit * 1000.0 >= COUPLED_FF:
-                    bound_wns = float(data["bound"][("bound", "wns", side)])
-                    nominal_wns = float(data["bound"][("nominal", "wns", side)])
-                    if abs(bound_wns - nominal_wns) < UNCHANGED_NS:
-                        revision.fail(f"{name}: the {word} bound did not take effect, its WNS is {bound_wns:.6f} ns as at "
+                bound_row = data["bound_pins"].get(check["endpoint"])
+                bound_slack = bound_row["slack_" + side] if bound_row else None
+                if (not effect_checked and nominal is not None and bound_slack is not None
+                        and coupling * unit * 1000.0 >= COUPLED_FF):
+                    effect_checked = True
+                    if abs(bound_slack - nominal) < UNCHANGED_NS:
+                        revision.fail(f"{name}: the {word} bound did not take effect, its slack is {bound_slack:.6f} ns as at "
                                       f"factor 1, on a path to {check['endpoint']} with {coupling * unit * 1000:.1f} fF of coupling")
                 if bound < 0:
                     failing.append((name, side, check, unit, table, data))

@@ -318,3 +318,23 @@ Records of the runs that decided something are beside this table.
      - 0
      - base 749,157 um2 cells placed; power 35.83 / 35.89 / 35.91 mW
      - r30-release-1.6.rst
+   * - r31
+     - de97a8a (clean checkout) and trials on copies
+     - release 1.6's flow built again from an empty folder: all three final DEFs byte for byte those of r30; crosstalk repair trials (spacing, hold first, a fourth round)
+     - +1.003 / +1.005 / +0.409 (revisions, func, slow)
+     - 0
+     - +0.102 / +0.104 / +0.102 (fast)
+     - up to 5 (base), 40 (ECOs)
+     - 0
+     - crosstalk base -0.732, placement ECO -0.755, metal-only -2.057 ns; ECO models and SDC pass
+     - r31-clean-rebuild-and-spacing.rst
+   * - r32
+     - 44fbc02 from an empty folder, then cfaa817 in the same folder
+     - release 1.6: make signoff of four configurations; the three revisions signed off by the command, stopped at the crosstalk analysis's bad input, rest of the recipe after its fix
+     - +1.025 / +1.025 / +0.295 (revisions, func, slow); +0.340 (derivative)
+     - 0
+     - +0.099 / +0.100 / +0.098 (fast); +0.086 (derivative)
+     - up to 36 (base rounds), 212 (metal-only rounds), each routed with 0 violations
+     - 0
+     - crosstalk base +0.187, placement ECO -0.071, metal-only -2.110 ns; power 35.90 / 35.96 / 36.01 / 37.26 mW
+     - r32-release-1.6-clean.rst

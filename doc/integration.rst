@@ -4,8 +4,8 @@ Mandevilla-LQM integration notes
 The chip carries two instances of ``mandevilla_lqm``, one per carrier path.
 The block is hardened once for each revision and delivered as GDS, LEF,
 Liberty (slow, typical and fast corners), the final netlist, SPEF and the
-constraints of both modes at each corner. These notes give what the chip level must
-provide around the block.
+constraints of both modes at each corner. These notes give what the chip
+level must provide around the block.
 
 Revisions
 ---------
@@ -22,46 +22,46 @@ can be placed in the same slot of the chip floorplan.
      - Made by
      - Views
    * - Base
-     - the attenuation command steps by one; ``GUARD_CTRL`` bit 16 is
-       reserved, reads 0 and ignores writes
-     - the flow from the RTL, with a spare-cell fabric (2,083 cells) and a
-       crosstalk repair after routing
+     - The attenuation command steps by one. ``GUARD_CTRL`` bit 16 is
+       reserved, reads 0 and ignores writes.
+     - The flow from the RTL, with a spare-cell fabric (specification,
+       Spare cells) and a crosstalk repair after routing
      - ``make views``, in ``build/views``
    * - Placement ECO (``step2_en``)
-     - with ``GUARD_CTRL.step2_en`` (bit 16) set, the command steps by two
-       when the envelope exceeds its threshold by half again; the bit resets
-       to 0, and with it clear the block behaves as the base revision
-     - 287 new cells in the guard region of the finished base, and 6 more
-       from its crosstalk repair
+     - With ``GUARD_CTRL.step2_en`` (bit 16) set, the command steps by two
+       when the envelope exceeds its threshold by half again. The bit resets
+       to 0, and with it clear the block behaves as the base revision.
+     - New cells in the guard region of the finished base, with crosstalk
+       rounds that size drivers only
      - ``make views-eco``, in ``build/eco/views``
    * - Metal-only ECO (``step2_en``)
-     - the same as the placement ECO, from the same patched RTL
-     - the base's spare cells, joined by changes to metal and vias alone
-       (375 gates, 9 buffers and one flop for the patch, and 36 bank
-       buffers from its crosstalk rounds)
+     - The same as the placement ECO, from the same patched RTL
+     - The base's spare cells, joined by changes to metal and vias alone,
+       with bank buffers and delay cells joined by its crosstalk rounds
      - ``make views-eco-metal``, in ``build/eco_metal/views``
 
 Take the base revision until the operator has approved the step-of-two
 rule. If the approval comes before the chip's base layers are released,
-either ECO revision can be taken, and the placement ECO is the better one:
-it has more setup margin (+0.830 ns against +0.714 ns, the metal-only
-revision's worst path being its guard loop) and meets the crosstalk bounds,
-which the metal-only revision's guard loop misses by 1.8 ns at the slow
-corner (Reliability; run r26). It needs every mask again. If the approval comes after the
-base layers are released, only the metal-only revision can be taken,
-because it reuses every base mask, and its crosstalk figure is open. Both instances
-should take the same revision, so that software sees the same register map
-on both carrier paths. The ECO revisions' timing differs from the base's
-only inside the guard loop: the models and the port timing below are the
-same for all three.
+either ECO revision can be taken, and we recommend the placement ECO. It has
+more setup margin at the slow corner (1.025 ns against 0.295 ns for the
+metal-only revision, whose worst path is its guard loop) and a smaller
+crosstalk miss (a bound slack of -0.071 ns), but it needs every mask again.
+If the approval comes after the base layers are released, only the
+metal-only revision can be taken, because it reuses every base mask. Its
+guard loop misses the crosstalk setup bound at the slow corner by 2.110 ns
+(Reliability, Crosstalk).
+
+Both instances must take the same revision, so that software sees the same
+register map on both carrier paths. Each revision must be timed with its
+own views, because its models, SPEF and constraints come from that
+revision's layout.
 
 Masks of the metal-only revision
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make mask-diff`` compares the base GDS with the metal-only revision's,
-layer by layer (run r25, on the revision with its crosstalk rounds and
-its two-cut clock vias). Only these layers differ, so only their masks are
-cut again:
+layer by layer. Only Via1 to Metal5 differ, so only their masks are cut
+again:
 
 .. list-table::
    :header-rows: 1
@@ -69,41 +69,46 @@ cut again:
    * - Layer (GDS)
      - Shapes that differ
    * - Via1 (19/0)
-     - 866
+     - 2666
    * - Metal2 (10/0)
-     - 2,809
+     - 7894
    * - Via2 (29/0)
-     - 3,039
+     - 10442
    * - Metal3 (30/0)
-     - 2,116
+     - 8139
    * - Via3 (49/0)
-     - 1,468
+     - 6247
    * - Metal4 (50/0)
-     - 1,352
+     - 6010
    * - Via4 (66/0)
-     - 1,227
+     - 5598
    * - Metal5 (67/0)
-     - 557
+     - 2606
 
 Every layer below Metal1 (wells, active, poly, implants, contacts), Metal1
 itself, TopVia1, TopMetal1, TopVia2 and TopMetal2 are identical to the
-base's. The revision holds 331 more Metal1 shapes than the base, the
-enclosures of its added Via1 cuts, and the flat Metal1 is still the same
-because each lies inside Metal1 that the base already has. The revision's clock via stage takes only two-cut vias whose Metal1
-lies inside the pins and the base's Metal1, and puts a base via's Metal1
-back where the revision's routing replaced it. The check fails when any
-layer outside Via1 to Metal5 differs, Metal1 and the TopMetal layers included. It was seen to fail on a
-base GDS with one cell moved by 4.8 um (Activ, GatPoly, Cont, Metal1, pSD
-and NWell), and on one with the Metal1 shape of the kit's two-cut Via1 drawn
-over a single Via1 where it leaves the Metal1 already there (Metal1 alone).
+base's. The revision's Metal1 holds 2,316,348 shapes against the base's
+2,316,014. The added shapes are the enclosures of its added Via1 cuts, and
+the flat Metal1 is the same because each lies inside Metal1 that the base
+already has. The revision's clock via stage
+takes only two-cut vias whose Metal1 lies inside the pins and the base's
+Metal1, and puts a base via's Metal1 back where the revision's routing
+replaced it.
+
+The check fails when any layer outside Via1 to Metal5 differs, Metal1 and
+the TopMetal layers included. ``make mask-diff-bad`` gives it two bad
+inputs, which it must refuse: a base GDS with one cell moved by 4.8 um
+(Activ, GatPoly, Cont, Metal1, pSD and NWell differ), and one with the
+Metal1 shape of the kit's two-cut Via1 drawn over a single Via1 where it
+leaves the Metal1 already there (Metal1 alone differs).
 
 Compact derivative
 ~~~~~~~~~~~~~~~~~~
 
 ``mandevilla_lqm-compact`` is the block for a chip with a smaller slot for
-each instance: the placement ECO's function (the step-of-two rule) in an
-outline sized at 60% starting utilization, laid out again from its own
-synthesis (specification, Compact derivative; runs r27 and r28).
+each instance. It has the placement ECO's function (the step-of-two rule) in
+an outline sized at 60% starting utilization, and is laid out again from its
+own synthesis (specification, Compact derivative).
 
 .. list-table::
    :header-rows: 1
@@ -116,7 +121,7 @@ synthesis (specification, Compact derivative; runs r27 and r28).
      - 1869.12 x 948.78 um (1,773,384 um2), the same core-to-die margins
    * - Pins, order, layers, clocks, modes, port budgets
      - as given in these notes
-     - the same; the north pins lie closer together (5.9 um against 8.2 um
+     - the same, with the north pins closer together (5.9 um against 8.2 um
        apart) over the narrower span between the SRAM columns
    * - SRAM columns
      - 35 um from the west and east edges, 60 um channels
@@ -127,23 +132,30 @@ synthesis (specification, Compact derivative; runs r27 and r28).
      - signoff/mandevilla_lqm_compact.power.toml, 155 of each, on its own
        TopMetal1 straps at the same pitch
    * - Power on the workload
-     - 36.84 mW (base), 36.89 mW (placement ECO)
-     - 37.08 mW, over the 37.0 mW goal
+     - given in *Mandevilla-LQM*, section Targets
+     - 37.26 mW at the typical corner, over the 37.0 mW goal
    * - Spare fabric
-     - 2,083 cells, with a guard bank for the step-of-two change
-     - 1,268 cells, no guard bank (the change is in its RTL), four spare
-       flops by the backoff unit's control registers and 63 general clusters
+     - general clusters and a guard bank for the step-of-two change
+       (specification, Spare cells)
+     - general clusters and four spare flops by the backoff unit's control
+       registers, with no guard bank because the change is in its RTL
+       (specification, Spare cells of the derivative)
    * - Status
-     - signed off (release 1.4, unchanged in 1.5)
-     - not signed off: power, the slew of two SRAM data pins, EM at the
-       clock root and the crosstalk bounds are open (signoff/pending)
+     - The base is signed off. The placement ECO and the metal-only ECO pass
+       the sign-off command but are not signed off, because each misses a
+       crosstalk bound (Reliability, Crosstalk).
+     - Not signed off. Its power, EM on its clock tree (1.53 on the single
+       Via1 cut of the clock root ``clknet_0_clk_core``, and three trunk nets
+       up to 1.40) and the crosstalk setup bound (-2.520 ns at slow on 382
+       endpoints) are open (*Mandevilla-LQM*, section Status). The hold
+       bound is met, at 0.115 ns at slow.
 
 Its register map is the placement ECO's. Its views carry the same kinds of
-files as each revision's, in ``build/compact/views`` (``make compact-views``),
-with the derivative's own chain description and timing models; the models
-differ from the revisions' in every number, so a chip taking it must time
-it with its own files. Until the open items close, take it for floorplan
-and timing trials of the smaller slot only.
+files as each revision's, in ``build/compact/views`` (``make
+compact-views``), with the derivative's chain description and timing
+models. The models differ from the revisions' in every number, so a chip
+taking it must time it with these files. Until the open items close, take
+it for floorplan and timing trials of the smaller slot only.
 
 Placement and pins
 ------------------
@@ -161,15 +173,12 @@ Clocks and resets
 -----------------
 
 - ``clk_core`` (137.5 MHz) and ``clk_cfg`` (50 MHz) are asynchronous. Both run
-  at 25 MHz in scan shift. The block builds its own clock trees from the
-  pins, and the Liberty view gives their insertion delay.
-- The clock trees of release 1.3 are those of release 1.2: the tree builder
-  sizes every level from the placement, so a base that is placed again can
-  get other upper-level buffers, and the block's power moved by up to 0.58
-  mW between three bases (run r20). Upper levels set by a rule from the
-  floorplan kept their masters on two placements but not the clock power
-  (0.35 mW apart), and are not in this release (run r21). The insertion
-  delay in the views is that of the delivered layouts.
+  at 25 MHz in scan shift.
+- The block builds its own clock trees from the pins. The tree builder sizes
+  every level from the placement, so each placed layout (the base and the
+  compact derivative) has its own tree, and the views of each delivered
+  layout give its insertion delay. The ECO revisions keep the base's tree,
+  with ``step2_en`` as one more sink.
 - ``rst_core_n`` and ``rst_cfg_n`` may assert at any time. Each is released
   through a synchronizer in its own domain, and either can be asserted alone.
 - ``scan_mode`` and ``scan_en`` must be 0 in functional mode.
@@ -182,13 +191,12 @@ register requests on clk_cfg after a clk_cfg reset, with at least two
 clk_core edges in every clk_cfg period, as the specified clocks (7.272 ns and
 20 ns) give. If clk_core is stopped for several clk_cfg cycles after a
 clk_cfg reset, the bridge can acknowledge a new request with the previous
-transfer's stale acknowledge before the core has carried out the request, so
-the processor can take the acknowledge, and with a read its data, before
-the core has carried the request out. This follows from the bridge proof without the clock-ratio
-assumption (verification notes, Results). The testbench does not
-exercise that case. A chip that gates or stops clk_core must therefore make
-no register request after a clk_cfg reset until clk_core runs again, or
-reset both domains together.
+transfer's stale acknowledge. The processor can then take the acknowledge,
+and with a read its data, before the core has carried out the request. The
+bridge proof without the clock-ratio assumption finds this case (verification
+notes, Results), and the testbench does not exercise it. A chip that gates
+or stops clk_core must therefore make no register request after a clk_cfg
+reset until clk_core runs again, or reset both domains together.
 
 Scan test
 ---------
@@ -210,27 +218,15 @@ The tester shifts both clocks at 25 MHz (40 ns in the shift constraints).
    * - 0
      - ``scan_in[0]``, ``scan_out[0]``
      - clk_core
-     - 913
-     - 914
-     - 914
-   * - 1, 2
-     - ``scan_in[1]`` and ``[2]``, ``scan_out[1]`` and ``[2]``
+     - 892
+     - 893
+     - 893
+   * - 1 to 6
+     - ``scan_in[1]`` to ``[6]``, ``scan_out[1]`` to ``[6]``
      - clk_core
-     - 913
-     - 913
-     - 913
-   * - 3
-     - ``scan_in[3]``, ``scan_out[3]``
-     - clk_core
-     - 914
-     - 914
-     - 914
-   * - 4 to 6
-     - ``scan_in[4]`` to ``[6]``, ``scan_out[4]`` to ``[6]``
-     - clk_core
-     - 913
-     - 913
-     - 913
+     - 892
+     - 892
+     - 892
    * - 7
      - ``scan_in[7]``, ``scan_out[7]``
      - clk_cfg
@@ -267,8 +263,8 @@ The tester shifts both clocks at 25 MHz (40 ns in the shift constraints).
      - straight from the pins
 
 - ``scan_en`` drives the scan enable of every flop and the test enable of
-  every clock gate (70 ``sg13g2_slgcp_1``), so all gated clocks run while
-  it is 1.
+  every clock gate (``sg13g2_slgcp_1``), so all gated clocks run while it
+  is 1.
 - ``scan_mode`` takes ``rst_core_n`` and ``rst_cfg_n`` past their
   synchronizers to every flop's clear. The tester must hold both high while
   it shifts. The constraints time functional mode and shift only, so
@@ -276,13 +272,13 @@ The tester shifts both clocks at 25 MHz (40 ns in the shift constraints).
 - A synchronizer's first stage is always followed on its chain by its second
   stage, and no chain ends on such a flop or on one without a reset.
 - The tied spare flops (``spare_*_sdfrbpq_1``, every input on a tie cell)
-  are on no chain: 72 in the base and the placement ECO, 71 in the
-  metal-only ECO. There ``spare_core_10_14_sdfrbpq_1`` becomes ``step2_en``
-  and joins chain 0. In the placement ECO the new ``u_backoff.step2_en``
-  register joins chain 0 too (run r30).
+  are on no chain. There are 72 in the base and the placement ECO and 71 in
+  the metal-only ECO, where ``spare_core_10_14_sdfrbpq_1`` becomes
+  ``step2_en`` and joins chain 0. In the placement ECO the new
+  ``u_backoff.step2_en`` register joins chain 0.
 - The six SRAMs have no test access of their own. Their BIST pins are tied
   low, with the bit mask at all ones and ``A_DLY`` high, so the tester
-  reaches them only through the functional logic: their enables, address
+  reaches them only through the functional logic. Their enables, address
   and data come from chain flops, and their read data registers are on the
   chains. Shift writes random data into them.
 - The block provides no memory test of the SRAM arrays, and none of the
@@ -295,12 +291,12 @@ The tester shifts both clocks at 25 MHz (40 ns in the shift constraints).
 
 The description holds each chain as one ORDERED segment from its
 ``scan_in`` pin to its ``scan_out`` pin, with every flop's ``SCD`` and ``Q``
-pins, and one partition for each clock (``clk_core`` with MAXBITS 914,
-``clk_cfg`` with 121). The layout is stitched in this order, so a chip
-tool must keep it. ``make views`` traces the description
-from the views' netlist and holds every flop and pin to the finished
-layout. The scan shift simulation of each revision's final netlist reads
-it and fails unless every flop holds the bit of its described place
+pins, and one partition for each clock (``clk_core`` with MAXBITS 892 in the
+base and 893 in the ECO revisions, ``clk_cfg`` with 121). The layout is
+stitched in this order, so a chip tool must keep it. ``make views`` traces
+the description from the views' netlist and holds every flop and pin to the
+finished layout. The scan shift simulation of each revision's final netlist
+reads it and fails unless every flop holds the bit of its described place
 (verification notes, Structural simulations).
 
 Power
@@ -315,6 +311,11 @@ a chip TopMetal2 pitch of 180 um, with one VDD and one VSS strap in each
 pitch. The drop of the chip grid down to those crossings adds to ours and
 must come out of the chip's own share of the supply budget.
 
+The worst static drop inside the block is on VDD in every revision. It is
+2.83 mV (0.23608%) in the base and the placement ECO and 2.84 mV (0.23675%)
+in the metal-only ECO, at each revision's workload power at the typical
+corner.
+
 The feed points are listed under ``[power]`` in one file for each outline:
 signoff/mandevilla_lqm.power.toml for the three revisions and
 signoff/mandevilla_lqm_compact.power.toml for the compact derivative.
@@ -322,23 +323,16 @@ signoff/mandevilla_lqm_compact.power.toml for the compact derivative.
 again when the grid or the outline changes. ``make power-sources`` writes
 both again from their routed DEFs and fails on any difference. At the 180 um
 pitch there are 198 VDD points and 165 VSS points on the base outline, and
-155 of each on the compact outline. In run r26 (release 1.4) the static drop
-inside the block was 2.50 mV (0.21%) on VSS, the worse rail, in all three
-revisions, at 36.84 mW (base), 36.89 mW (placement ECO) and 36.94 mW
-(metal-only ECO) on the workload at the typical corner. Release 1.3 drew
-36.84, 36.89 and 36.93 mW, release 1.2 36.79, 36.85 and
-36.88 mW, release 1.1 36.50 mW and 36.55 mW, and release 1.0, with a clock
-tree of buf_8 and buf_16 alone, 39.44 mW and 39.49 mW.
+155 of each on the compact outline.
 
-The electromigration check (``make em``) times the power of each revision
-at every corner in both modes, on the sign-off run's layout and
-parasitics. Functional mode takes the workload's activity, and scan shift
-toggles every register output and input every other cycle of the 25 MHz
-shift clock. Its typical functional figures lie 1.2% above the sign-off's
-own. The leakage is the timing models' figure, over every instance with the
-timer's default activity, and the workload's leakage lies within 0.7% of
-it. The figures are from run r26. The specification's 37.0 mW is judged
-on the sign-off's own power figure, given above.
+The electromigration check (``make em``) times the power of each revision at
+every corner in both modes, on the sign-off run's layout and parasitics.
+Functional mode takes the workload's activity, and scan shift toggles every
+register output and input every other cycle of the 25 MHz shift clock. Its
+typical functional power is 1.26% higher than the sign-off's. The leakage
+is the timing models' figure, over every instance with the timer's default
+activity. The specification's 37.0 mW is judged on the sign-off's own power
+figure (*Mandevilla-LQM*, section Targets).
 
 .. list-table:: Power of the base / placement ECO / metal-only ECO
    :header-rows: 1
@@ -348,17 +342,17 @@ on the sign-off's own power figure, given above.
      - Scan shift (mW)
      - Leakage (uW)
    * - slow
-     - 30.95 / 31.00 / 31.03
-     - 29.05 / 29.13 / 29.14
-     - 48.31 / 48.48 / 48.41
+     - 30.16 / 30.21 / 30.25
+     - 29.01 / 29.08 / 29.12
+     - 47.773 / 47.940 / 47.865
    * - typ
-     - 37.27 / 37.33 / 37.37
-     - 35.37 / 35.46 / 35.46
-     - 10.48 / 10.51 / 10.48
+     - 36.35 / 36.41 / 36.46
+     - 35.27 / 35.36 / 35.39
+     - 10.355 / 10.393 / 10.364
    * - fast
-     - 45.83 / 45.90 / 45.95
-     - 44.27 / 44.38 / 44.37
-     - 23.25 / 23.34 / 23.27
+     - 44.66 / 44.73 / 44.78
+     - 44.17 / 44.28 / 44.31
+     - 22.979 / 23.068 / 23.002
 
 Hand-off views
 --------------
@@ -368,8 +362,7 @@ The views are made from the finished layout by ``make views`` and land in
 ``build/eco/views`` and those of the metal-only ECO by
 ``make views-eco-metal`` in ``build/eco_metal/views``, with the same file
 names. The compact derivative's views are made by ``make compact-views`` in
-``build/compact/views``. They are built files and are
-not committed.
+``build/compact/views``. They are built files and are not committed.
 
 .. list-table::
    :header-rows: 1
@@ -418,60 +411,55 @@ How they are made
 
 - The netlist session writes the netlist and a DEF with the same net names,
   and the open tool extracts that DEF once, as the sign-off extracts its
-  layout: the same LEF files, the kit's rules and 20 ohm a via on Via1 to
-  Via4. The extraction is written once for each corner with the capacitance
-  unit scaled as the sign-off scales it: 1.12 at slow, 1.0 at typical and
-  0.88 at fast. The router's own extraction, used up to release 1.3, takes
-  the two cuts of a clock via in parallel where the sign-off takes the via
-  as one cut, and left the fast model's clk_core insertion 23 ps short of
-  the signed-off timing once the clock vias had two cuts (run r26). The
-  delivered SPEF is therefore pessimistic on the two-cut vias, as the
-  sign-off is (780 ohm against 610 ohm on the trunk
-  ``clknet_5_23__f__00448_``).
+  layout, with the same LEF files, the kit's rules and 20 ohm a via on Via1
+  to Via4. The extraction is written once for each corner with the
+  capacitance unit scaled as the sign-off scales it (1.12 at slow, 1.0 at
+  typical and 0.88 at fast).
+- The router's own extraction is not used, because it takes the two cuts of
+  a clock via in parallel and would leave the fast model's clk_core
+  insertion short of the signed-off timing. The extraction takes a two-cut
+  via as one cut, as the sign-off does, so the delivered SPEF is pessimistic
+  on the two-cut clock vias.
 - Each timing model is written in a session of its own, with only that
   corner's Liberty files, the database, that corner's SPEF and
-  ``constraints/mandevilla_lqm_views.sdc``. A fast model written from a
-  session with both corners loaded took the slow minimum period of the
-  clocks (6.96 ns for 3.06 ns on clk_core), so corners are never mixed.
+  ``constraints/mandevilla_lqm_views.sdc``. Corners are never mixed in one
+  session, because the writer then gives the fast model the slow minimum
+  period of the clocks.
 - The model writer takes the capturing clock's latency off the setup arcs
   of ``rst_core_n`` and ``rst_cfg_n``, although the constraints bound both
   resets with ``set_max_delay -ignore_clock_latency``. Setting the
-  synchronizers' clock latency to zero in the writer's session gave correct
-  reset arcs but a zero minimum insertion on both clocks (run r19). The
-  writer's model is therefore kept in ``reports/written``, and
-  ``flow/views_model.py`` adds to each row of those setup tables the model's
-  own maximum insertion of the capturing clock at the row's clock
-  transition. It refuses a reset pin without a setup arc and a correction
-  that changes nothing, and the model says in a comment at its head that it
-  was corrected and by which step.
+  synchronizers' clock latency to zero in the writer's session gives correct
+  reset arcs but a zero minimum insertion on both clocks. The writer's model
+  is therefore kept in ``reports/written``, and ``flow/views_model.py`` adds
+  to each row of those setup tables the model's own maximum insertion of the
+  capturing clock at the row's clock transition. It refuses a reset pin
+  without a setup arc and a correction that changes nothing, and the model
+  says in a comment at its head that it was corrected and by which step.
 - The writer gives the block no leakage. The same session reports the power
   of every instance of the database with that corner's Liberty and the
   timer's default activity, and the step adds the total as
   ``cell_leakage_power`` in the model's leakage unit (1 pW).
 - The view SDC is the functional SDC read without its ``set_driving_cell``
   lines, because a model writer can count the driver of the clock port into
-  every arc. With our router the models came out the same either way at the
-  slow and fast corners.
-- A trial route left 33 internal nets with the name of an output port bit
-  (``cfg_ack`` and ``cfg_rdata``), which the netlist writer renamed and the
-  SPEF did not. The clock tree stage now keeps each port on its own net. The
-  views still rename any such net before the netlist and the SPEF are
-  written, so a timer that reads the pair always annotates the right nets.
+  every arc.
+- The clock tree stage keeps each output port on its own net, and the views
+  rename any internal net that carries a port's name before the netlist and
+  the SPEF are written, so that a timer reading the pair annotates the right
+  nets.
 - The abstract blocks every layer that the block uses, so the chip can only
   cross it on TopMetal2. The pins carry the router's antenna figures.
 - The SDC files are written by ``flow/views_sdc.py`` from the sign-off SDC
   of each mode, with the clocks, uncertainty, derates, case analysis,
   drivers, loads, port delays and every exception with its reason. The
-  sign-off SDC takes its port budgets from a helper of the sign-off command,
-  which picks the register nearest the mean clock arrival at the corner
-  being timed. The views name that register with ``-reference_pin``, so
-  there is one SDC for each mode and corner. The register is found in an
+  sign-off SDC takes its port budgets from a budget script of the sign-off
+  command, which picks the register nearest the mean clock arrival at the
+  corner being timed. The views name that register with ``-reference_pin``,
+  so there is one SDC for each mode and corner. The register is found in an
   OpenROAD session for each mode and corner, on the layout extracted with
   the sign-off's LEF files and rules and timed with the sign-off's Liberty,
-  and names the same register as the sign-off's own session (run r24). With the
-  views' SPEF the pick at slow was another register, 0.8 ps from the
-  sign-off's mean arrival, and with the kit's Liberty as well one 2.8 ps
-  from it.
+  so that it is the register of the sign-off's own session. With the views'
+  SPEF or the kit's Liberty the pick can be another register a few
+  picoseconds from the mean.
 - ``VIEWS_FROM`` can name another folder that holds a finished layout
   (``8_finish.odb``, ``8_finish.def`` and the GDS). The default is the
   output folder of the finishing stage.
@@ -480,19 +468,18 @@ Using the timing models
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 - The arcs include the block's clock insertion, so the chip must time the
-  block with propagated clocks. With ideal clocks OpenSTA took the
-  insertion out of the arcs (the fast early clock-to-output of
-  ``dfe_atten[0]`` fell from 0.82 ns to 0.26 ns).
+  block with propagated clocks. With ideal clocks OpenSTA takes the
+  insertion out of the arcs.
 - The models carry the 5% derates in their setup and hold arcs, and give
   clock-to-output without them, so the chip's own derates count once on
   those arcs. Every arc is compared with the signed-off timing by
-  ``make views-correlate`` (see Reliability).
+  ``make views-correlate`` (Reliability, Model correlation).
 - The setup arcs of ``rst_core_n`` and ``rst_cfg_n`` already carry the
-  capturing clock's maximum insertion (see How they are made), and the chip
+  capturing clock's maximum insertion (How they are made), and the chip
   adds no margin to them. Because the latest register of the domain sets
   that insertion, not the synchronizers, the arcs are pessimistic against
-  the block's own timing by up to 0.38 ns at slow, 0.22 ns at typical and
-  0.12 ns at fast (run r24).
+  the block's own timing by up to 0.460 ns at slow, 0.291 ns at typical and
+  0.186 ns at fast.
 - Each model gives the block's leakage as ``cell_leakage_power``, with the
   figures listed under Power.
 - ``scan_en`` and ``scan_mode`` are held at 0 in functional mode and have no
@@ -533,42 +520,36 @@ Checks
 - No file of the views may name an absolute path of the machine that built
   it (under ``/opt``, ``/work``, ``/var``, ``/tmp``, ``/home``, ``/root``,
   ``/usr`` and the like, or the kit's, the flow's, the project's or the
-  home folder). The plain copies of the sign-off SDC that the views held up
-  to release 1.3 named the helper's path, and ``make views-paths-bad``
-  shows the check refusing such a copy.
+  home folder). ``make views-paths-bad`` shows the check refusing a plain
+  copy of the sign-off SDC, which names the budget script's path.
 
-Each check was seen to fail on bad input. The LEF check found a pin moved to
-Metal3, an output moved to the south edge and VDD moved to TopMetal2. The
-Liberty check found a missing hold arc and the slow and fast models swapped.
-The SPEF check found the 33 flop outputs left without parasitics by the
-netlist and SPEF of a trial finishing stage, and the typical SPEF given as
-the slow one (``make views-spef-bad``). The correction step refused a
-written model whose ``rst_cfg_n`` had lost its setup arcs, and one whose
-clk_core insertion was zero, so that nothing would change
-(``make views-model-bad``).
+Each check refuses bad input. The LEF check refuses a pin moved to Metal3,
+an output moved to the south edge and VDD moved to TopMetal2. The Liberty
+check refuses a missing hold arc and the slow and fast models swapped. The
+SPEF check refuses a netlist and SPEF that leave flop outputs without
+parasitics, and the typical SPEF given as the slow one (``make
+views-spef-bad``). The correction step refuses a written model whose
+``rst_cfg_n`` has lost its setup arcs, and one whose clk_core insertion is
+zero, so that nothing would change (``make views-model-bad``).
 
-The figures below come from ``make views``, ``make views-eco`` and
-``make views-eco-metal`` with the per-corner SPEFs in runs r19, r20 and
-r23, which gave the same figures for the three revisions and for the layouts
-before and after the crosstalk repair. The
-clock-to-output is the arrival at the pins with the constraints' loads and
-5% on-chip variation.
+The clock-to-output below is the arrival at the pins with the constraints'
+loads and 5% on-chip variation, from the views of each revision.
 
-.. list-table::
+.. list-table:: Clock-to-output of the base / placement ECO / metal-only ECO
    :header-rows: 1
 
    * - Corner
      - ``dfe_atten`` late / early (ns)
      - ``cfg_rdata`` late / early (ns)
    * - slow
-     - 2.356 / 2.043
-     - 1.233 / 0.933
+     - 2.211 / 1.910, 2.212 / 1.911, 2.208 / 1.908
+     - 1.257 / 0.909, 1.257 / 0.909, 1.257 / 0.909
    * - typ
-     - 1.476 / 1.271
-     - 0.783 / 0.600
+     - 1.398 / 1.199, 1.399 / 1.200, 1.396 / 1.197
+     - 0.792 / 0.582, 0.792 / 0.582, 0.792 / 0.582
    * - fast
-     - 0.979 / 0.843
-     - 0.524 / 0.404
+     - 0.937 / 0.803, 0.937 / 0.804, 0.935 / 0.802
+     - 0.528 / 0.391, 0.528 / 0.391, 0.528 / 0.391
 
 Constraints against the sign-off
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -577,49 +558,52 @@ Constraints against the sign-off
 SDC after that revision's sign-off run. Both OpenSTA sessions read the run's
 final netlist, the Liberty that the run timed the corner with and the run's
 parasitics of that corner, so the SDC is the only difference. The sign-off
-SDC is read with its helper and the tree marked as built, and the delivered
-SDC with nothing else loaded. In both modes at the three corners, every
-port's worst setup and hold slack, every clock's period and uncertainty and
-the block's worst setup and hold slack must agree within 1 ps. The
-constraints as OpenSTA writes them back must also agree, apart from the
-reference registers, and the delivered file must hold only SDC commands
-and must not load the helper. The targets read the views and the run as
-they are and never rebuild them, and the reports are in
+SDC is read with its budget script and the tree marked as built, and the
+delivered SDC with nothing else loaded. In both modes at the three corners,
+every port's worst setup and hold slack, every clock's period and
+uncertainty and the block's worst setup and hold slack must agree within
+1 ps. The constraints as OpenSTA writes them back must also agree, apart from
+the reference registers, and the delivered file must hold only SDC commands
+and must not load the budget script. The targets read the views and the run
+as they are and never rebuild them, and the reports are in
 ``build/reports/views-sdc``.
 
-OpenSTA has no layout, so there the helper counts the six SRAM clock pins
-among the registers and can take another register near the mean arrival
+OpenSTA has no layout, so there the budget script counts the six SRAM clock
+pins among the registers and can take another register near the mean arrival
 than the sign-off. The differences below come from that. The delivered
-registers are those of the sign-off's own sessions in every mode and corner
-of the three revisions (run r24).
+reference registers are those of the sign-off's sessions in every mode,
+corner and revision.
 
-.. list-table::
+.. list-table:: Worst difference against the sign-off SDC
    :header-rows: 1
 
    * - Revision
      - func slow / typ / fast (ps)
      - shift slow / typ / fast (ps)
    * - Base
-     - 0.000 / 0.024 / 0.010
-     - 0.000 / 0.027 / 0.012
+     - 0.089 / 0.048 / 0.025
+     - 0.092 / 0.054 / 0.027
    * - Placement ECO
-     - 0.042 / 0.038 / 0.000
-     - 0.046 / 0.042 / 0.000
+     - 0.067 / 0.040 / 0.057
+     - 0.069 / 0.042 / 0.058
    * - Metal-only ECO
-     - 0.285 / 0.059 / 0.009
-     - 0.287 / 0.062 / 0.012
+     - 0.052 / 0.042 / 0.043
+     - 0.054 / 0.046 / 0.046
 
 ``make views-sdc-bad`` checks the base's slow functional SDC twice more.
-With the maximum input delay of the DFE inputs raised from 2.9 to 3.0 ns,
-132 figures differed by 100 ps. With the helper's ``source`` line put back
-at its top, every slack agreed, and the file was refused as not plain SDC
-and for loading the helper.
+With the maximum input delay of a DFE input raised from 2.9 to 3.0 ns, the
+check must find figures that differ by 99 to 101 ps on the setup slack of a
+DFE port, and constraints of the sign-off SDC that the delivered one lacks.
+The range allows for the check's session picking another reference
+register than the sign-off's. With the line that sources the budget script
+put back at its top, the file must be refused as not plain SDC and for
+loading that script.
 
 What is not checked
 ~~~~~~~~~~~~~~~~~~~
 
 - The views are read back by the checks above and are only as good as the
-  layouts they come from, which passed the whole sign-off runs of r23.
+  layouts they come from.
 - The GDS is not checked here. Its rule and layout-versus-schematic checks
   belong to sign-off.
 - The models are written with the kit's cell Liberty, and the sign-off
@@ -641,8 +625,7 @@ Three analyses of our own run after each revision's sign-off in
 timing (``make views-correlate``). Each reads what the sign-off of that
 revision wrote and fails when a file is missing. Their reports are in
 ``build/reports/em``, ``build/reports/crosstalk`` and
-``build/reports/views-correlate``, one file a revision. The figures below are
-from run r26 unless a table names another run.
+``build/reports/views-correlate``, one file a revision.
 
 Electromigration
 ~~~~~~~~~~~~~~~~
@@ -676,62 +659,63 @@ less than 0.01% failures in 11 years at 105 C.
 - The 125 C figures come from Black's equation with n = 2 and
   Ea = 0.9 eV (a factor of 0.50), and every ratio rests on that rule.
 - Cut figures are read per via, as the specification writes them. Read per
-  cut area instead, a Via1 cut would allow 14 uA at 105 C; the reports give that
-  reading too, and it is not judged.
+  cut area instead, a Via1 cut would allow 14 uA at 105 C. The reports give
+  that reading too, and it is not judged.
 - The kit gives no RMS, peak or bidirectional limit. Each direction's
   average current of a signal or clock wire is judged against the DC
   limit, RMS against 5 K of self-heating (1.01 mA on one Via1 cut, 1.30 mA
   on two, 2.65 mA on a 0.2 um Metal2 wire), and peak against 5 K of
   adiabatic heating in one edge. The DC limit read as an RMS limit is
   reported beside it.
-- Grid currents are the sign-off IR run's, scaled by 1.13 to the fast
-  corner's functional current (34.72 mA in the base), the highest over three
-  corners and scan shift.
+- Grid currents are the sign-off IR run's, scaled by 1.1308 to the fast
+  corner's functional current (33.833 mA), the highest over three corners
+  and scan shift.
 
-.. list-table:: Worst ratio to the limit (run r26)
+.. list-table:: Worst ratio to the limit
    :header-rows: 1
 
    * - Item
      - Base
      - Placement ECO
      - Metal-only ECO
-   * - Supply wires (a cell's Metal1 supply pin)
-     - 0.85
-     - 0.85
-     - 0.85
+   * - Supply wires
+     - 0.7545
+     - 0.7550
+     - 0.7543
    * - Supply vias, per cut
-     - 0.16
-     - 0.16
-     - 0.16
-   * - Clock vias (two Via1 cuts at a buf_16 trunk driver, RMS)
-     - 0.76
-     - 0.76
-     - 0.76
-   * - Clock wires (Metal5 near the same driver, RMS)
-     - 0.39
-     - 0.39
-     - 0.39
+     - 0.1738
+     - 0.1738
+     - 0.1745
+   * - Clock vias (RMS)
+     - 0.96
+     - 0.97
+     - 0.96
+   * - Clock wires near a driver (RMS)
+     - 0.42
+     - 0.42
+     - 0.42
    * - Data and scan wires and vias
-     - 0.73
-     - 0.68
-     - 0.76
+     - 0.83
+     - 0.83
+     - 0.83
 
 Every clock via takes a second cut wherever one of the kit's two-cut vias
-fits the rules, after each revision's last routing. A single Via1 cut
-under the same trunk driver read 0.98. The vias left single are nearly all
-at the flops' clock pins, where the current is one pin's. Read against the
-DC limit the clock vias would be up to 4.95, on 150 trunks and 346 leaves.
-A chip team that holds RMS to the DC limit must widen the clock wires near
-the drivers to about 1 um and give their vias five cuts.
+fits the rules, after each revision's last routing. The vias left single are
+nearly all at the flops' clock pins, where the current is one pin's. With
+RMS read against the DC limit, 147 clock trunk nets and 385 clock leaf nets
+of the base would exceed it, the worst at 5.30 (``clknet_3_3_0__00448_``)
+and 3.13 (``clknet_leaf_0_clk_core``). A chip team that holds RMS to the DC
+limit must widen the clock wires near the drivers and give their vias more
+cuts.
 
-The report gives the worst clock via and the worst clock wire near a
-driver apart, each with the reading that binds it, so that a change to the
-clock vias can be judged before and after. Cut counts are read from the via
+The report gives the worst clock via and the worst clock wire near a driver
+apart, each with the reading that binds it, so that a change to the clock
+vias can be judged before and after. Cut counts are read from the via
 definitions that the layout uses (the DEF's own and the technology LEF's).
-``make em`` on the release 1.3 layouts, rebuilt from commit d97436b, gave
-the same figures for all three revisions:
+The ten worst clock wires in the report are all on trunk nets, so the table
+has no leaf wire.
 
-.. list-table:: Worst clock vias and wires near a driver (RMS binds in each)
+.. list-table:: Worst clock vias and wires near a driver (base)
    :header-rows: 1
 
    * - Element
@@ -741,45 +725,36 @@ the same figures for all three revisions:
      - Bound
      - Ratio
    * - Trunk via
-     - ``clknet_5_23__f__00448_`` (buf_16)
-     - Via1, 1 cut
-     - 0.990 mA
-     - 1.011 mA
-     - 0.98
-   * - Trunk wire
-     - ``clknet_5_23__f__00448_`` (buf_16)
-     - Metal5, 0.20 um
-     - 0.990 mA
-     - 2.539 mA
-     - 0.39
-   * - Leaf via
-     - ``clknet_leaf_0_clk_core`` (buf_16)
-     - Via1, 1 cut
-     - 0.880 mA
-     - 1.011 mA
+     - ``clknet_1_0__f_clk_core`` (``clkbuf_1_0__f_clk_core``, sg13g2_buf_16)
+     - Via1, 2 cuts
+     - 1.128 mA
+     - 1.299 mA
      - 0.87
-   * - Leaf wire
-     - ``clknet_leaf_0_clk_core`` (buf_16)
-     - Metal4, 0.20 um
-     - 0.880 mA
-     - 2.555 mA
-     - 0.34
-
-The single cuts bind. The wires near the same drivers carry the same
-current at less than 0.4 of their bound.
+   * - Trunk wire
+     - ``clknet_3_3_0__00448_`` (``clkbuf_3_3_0__00448_``, sg13g2_buf_16)
+     - Metal5, 0.20 um
+     - 1.060 mA
+     - 2.539 mA
+     - 0.42
+   * - Leaf via
+     - ``clknet_leaf_0_clk_core`` (``clkbuf_leaf_0_clk_core``, sg13g2_buf_16)
+     - Via1, 2 cuts
+     - 1.253 mA
+     - 1.299 mA
+     - 0.96
 
 Crosstalk
 ~~~~~~~~~
 
 The sign-off counts each coupling once, to ground. The bounds count each
 coupling twice for setup and not at all for hold, and 3 and -1 wherever the
-neighbour may switch faster than the victim, which is about 90% of the
-pairs. Launch clock and data take one set of parasitics and the capture
-clock the other, in one session a mode and corner, with the sign-off's
-constraints, OCV and uncertainty. Every coupling is kept. No neighbour is
-listed as quiet, because the guard table may be written during traffic.
+neighbour may switch faster than the victim. Launch clock and data take one
+set of parasitics and the capture clock the other, in one session a mode and
+corner, with the sign-off's constraints, OCV and uncertainty. Every coupling
+is kept. No neighbour is listed as quiet, because the guard table may be
+written during traffic.
 
-.. list-table:: Worst slack under the bounds, ns (sign-off / bound, run r26)
+.. list-table:: Worst slack under the bounds, ns (sign-off / bound)
    :header-rows: 1
 
    * - Check
@@ -787,71 +762,80 @@ listed as quiet, because the guard table may be written during traffic.
      - Placement ECO
      - Metal-only ECO
    * - Setup, func slow
-     - +0.852 / +0.320
-     - +0.830 / +0.287
-     - +0.714 / -1.829 (open)
+     - 1.025 / 0.187, none failing
+     - 1.025 / -0.071, 1 endpoint failing
+     - 0.295 / -2.110, 24 endpoints failing
    * - Setup, func typical and fast
-     - +2.645 / +2.404, +2.920 / +2.773
-     - +2.645 / +2.403, +2.920 / +2.773
-     - +2.640 / +1.928, +2.916 / +2.769
+     - 2.529 / 2.217 and 2.890 / 2.705
+     - 2.530 / 2.235 and 2.890 / 2.705
+     - 2.531 / 1.721 and 2.891 / 2.704
    * - Setup, shift slow
-     - +2.088 / +1.059
-     - +2.074 / +0.853
-     - +2.083 / +0.856
+     - 1.970 / 0.960
+     - 1.970 / 0.944
+     - 1.969 / 0.908
    * - Hold, slow / typical / fast
-     - +0.178 / +0.108 / +0.074
-     - +0.185 / +0.111 / +0.072
-     - +0.106 / +0.060 / +0.035
+     - 0.154 / 0.100 / 0.060
+     - 0.155 / 0.100 / 0.060
+     - -0.028 / -0.004 / 0.002
 
-The base and the placement ECO meet every bound after the flow's crosstalk
-repair, which extracts the routed layout with its couplings, times it
-against the bounds and strengthens drivers or adds hold delays before
-finishing (597 cells in the base, 6 more in the placement ECO). The
-metal-only revision may change metal only. Its stage repairs its own bounds
-in three rounds after the spare layout, by joining bank buffers into long
-patch nets, giving a patch cell a stronger spare of its function where the
-bank holds one, and adding bank delay cells where the hold bound fails. On
-release 1.4's base it joined 36 buf_2 (33, 3 and none in its three
-rounds); the bank holds no stronger spares, and no hold bound failed. The
-loop, through the guard bank's size-1 gates, stays 1.8 ns short of the
-setup bound at the slow corner on 22 endpoints (run r26; 2.2 ns in release
-1.3). Wider spacing does not fit the guard region's routing and a
-coupling-aware spare assignment gained at most 0.5 ns (run r18), and guard
-banks with drive-2 and drive-4 spares left 0.71 to 1.17 ns on a placement
-of their own and changed the base before the clock tree (run r22). It is
-listed in signoff/pending. The chip team should take the metal-only revision
-only with that figure in view, or take the placement ECO.
+The crosstalk repair of the base runs after routing, in four rounds. Each
+round extracts the layout with its couplings and times it against the
+bounds. It adds hold delays on the bounds first, then strengthens drivers
+and adds buffers for setup. Up to 100 coupled nets a round that are still
+within the setup margin get twice the layers' spacing (a non-default rule)
+and are routed again. The spacing is needed because the base's worst setup
+paths under the bound, the backoff unit's register read-out and floor, run
+through single-size complex gates (nand3b_1, nand4_1) that drive long,
+heavily coupled wires between the guard region and the middle span, and
+sizing and buffering gain nothing more on them.
+
+The placement ECO's rounds size drivers only and space no nets. Buffers
+would count against its 400 cells, and spacing in its crowded guard region
+makes the bound worse. The metal-only revision may change metal only. Its
+stage repairs the bounds in three rounds after the spare layout. It
+joins bank buffers into long patch nets, gives a patch cell a stronger spare
+of its function where the bank holds one, gives up to 20 coupled nets a
+round twice the spacing and adds bank delay cells where the hold bound
+fails. Only wires and vias change. The derivative's rounds space no nets,
+because the rule has not been tried on its denser routing.
+
+Each bound that a revision misses is listed among the open items
+(*Mandevilla-LQM*, section Status). In the metal-only revision the worst
+path is the guard loop through the guard bank's size-1 gates, on nets that
+are mostly coupling, and the bank holds no stronger spares. The chip team
+should take the metal-only revision only with that miss in view, or take
+the placement ECO.
 
 Model correlation
 ~~~~~~~~~~~~~~~~~
 
 Each model is timed in a wrapper against the flat netlist with the
 parasitics that the sign-off extracted at that corner, at nine conditions a
-corner: clock and data transitions from 0 to 2.5 ns (the tables' first and
-last index), loads from 0 to 298 fF (1.2 pF on ``cfg_rdata``), and the
-constraints' drivers and loads. The tolerance is the larger of 10 ps and 2%
-of the arc, which covers the two cell Liberty revisions and extraction
-engines. Every arc is within it or pessimistic, the reset setup arcs
-included, and the model's leakage must lie within 2% of the flat netlist's.
-The check refused the slow model corrected with the fast model's insertion
-(``rst_cfg_n`` 0.92 ns optimistic) and the slow model given the fast
-leakage (``make views-correlate-bad``, run r24).
+corner. These are clock and data transitions from 0 to 2.5 ns (the tables'
+first and last index), loads from 0 to 298 fF (1.2 pF on ``cfg_rdata``),
+and the constraints' drivers and loads. The tolerance is the larger of
+10 ps and 2% of the arc, which covers the two cell Liberty revisions and
+extraction engines. Every arc must be within it or pessimistic, the reset
+setup arcs included, and the model's leakage must lie within 2% of the flat
+netlist's. The check passes on the models of all three revisions. It
+refuses the slow model corrected with the fast model's insertion and the
+slow model given the fast leakage (``make views-correlate-bad``).
 
-.. list-table:: Worst arc of each corner (all three revisions, runs r23 and r24)
+.. list-table:: Worst arc of each corner (base)
    :header-rows: 1
 
    * - Corner
      - Arc
      - Model / flat (ns)
    * - slow
-     - ``clk_cfg`` fall, minimum insertion
-     - 0.5365 / 0.5269, 9.6 ps optimistic against 10.5 ps
+     - ``dfe_sss_i[11]`` fall setup (clk_core)
+     - -0.398 / -0.393, 5.1 ps optimistic against a 10 ps tolerance
    * - typ
-     - ``clk_cfg`` fall, minimum insertion
-     - 0.3392 / 0.3322, 7.0 ps optimistic against 10 ps
+     - ``dfe_sss_i[13]`` fall setup (clk_core)
+     - -0.258 / -0.255, 3.5 ps optimistic against a 10 ps tolerance
    * - fast
-     - ``clk_cfg`` rise, minimum insertion
-     - 0.2402 / 0.2360, 4.2 ps optimistic against 10 ps
+     - ``dfe_sss_i[13]`` fall setup (clk_core)
+     - -0.183 / -0.181, 1.9 ps optimistic against a 10 ps tolerance
 
 Density and fill
 ~~~~~~~~~~~~~~~~
@@ -864,50 +848,59 @@ Layout Rules (Rev. 0.4: AFil.g, GFil.g, M1.j, Mn.j, TM1.c, TM2.c and the
 800 um window rules). ``make density`` measures each revision's final GDS as
 drawn:
 
-.. list-table:: Density as drawn, percent of the outline (base, run r20)
+.. list-table:: Density as drawn, percent of the outline
    :header-rows: 1
 
    * - Layer
-     - Density
-     - 800 um windows
+     - Base
+     - 800 um windows (base)
+     - Placement ECO / metal-only ECO
      - Kit global minimum
    * - Activ
-     - 31.86
-     - 30.0 to 36.3
+     - 31.81
+     - 30.11 to 36.00
+     - 31.83 / 31.81
      - 35 (AFil.g)
    * - GatPoly
-     - 20.78
-     - 19.5 to 23.5
+     - 20.92
+     - 19.69 to 24.25
+     - 20.90 / 20.92
      - 15 (GFil.g)
    * - Metal1
-     - 26.68
-     - 25.8 to 29.6
+     - 26.50
+     - 26.03 to 29.62
+     - 26.54 / 26.50
      - 35 (M1.j)
    * - Metal2
-     - 12.67
-     - 8.5 to 16.2
+     - 12.57
+     - 8.00 to 16.21
+     - 12.61 / 12.68
      - 35 (Mn.j)
    * - Metal3
-     - 15.49
-     - 10.5 to 18.9
+     - 15.61
+     - 10.31 to 19.22
+     - 15.68 / 15.73
      - 35
    * - Metal4
-     - 15.52
-     - 12.0 to 20.4
+     - 15.58
+     - 11.55 to 20.87
+     - 15.62 / 15.69
      - 35
    * - Metal5
-     - 10.59
-     - 7.2 to 13.3
+     - 10.78
+     - 7.01 to 13.42
+     - 10.83 / 10.97
      - 35
    * - TopMetal1
      - 12.86
-     - 12.8 to 14.0
+     - 12.82 to 13.99
+     - 12.86 / 12.86
      - 25 (TM1.c)
    * - TopMetal2
      - 0
      - 0
+     - 0 / 0
      - 25 (TM2.c), the chip grid
 
-The placement ECO and metal-only revisions differ from the base by less
-than 0.2 points on every layer. Metal2 to Metal5 need about 20 points of
-fill, Metal1 8, Activ 3 and TopMetal1 12.
+In the base, Metal2 to Metal5 need 19.39 to 24.22 points of fill, Metal1
+8.50, Activ 3.19 and TopMetal1 12.14.

@@ -787,9 +787,9 @@ item on the routed database and fails when one is missing.
      - Reserved
      - Why
    * - Guard region density
-     - placed at 46.5% with the guard bank's area reserved, 47.9% after the
+     - placed at 46.5% with the guard bank's area reserved, 48.0% after the
        tree and repairs with the region's 744 spare cells counted
-     - 400 more cells of the other cells' average size leave it at 54.4%,
+     - 400 more cells of the other cells' average size leave it at 54.6%,
        within the 55% that keeps the new cells next to the loop
    * - Clock leaf
      - the leaf of the first control register by name
@@ -810,9 +810,9 @@ item on the routed database and fails when one is missing.
      - the step-of-two compare and its select lengthen the loop (ECO
        revision)
    * - Routing
-     - the global route is clean from 0.1 to 0.2 of reserve on Metal4 and
-       Metal5, and Metal2 to Metal5 are 40% to 83% used over the region
-       (adjustments counted as used)
+     - 0.1 to 0.2 of reserve on Metal4 and Metal5 at the global route, and
+       Metal2 to Metal5 are 43% to 84% used over the region (adjustments
+       counted as used), with three gcells over capacity on Metal2
      - the patch's nets route in the region without touching other wires
 
 Pins are given in the interface notes. The tap pins are at the west end of

@@ -421,3 +421,130 @@ proc gated_tree_drivers {clock corner tolerance masters_left_out} {
   }
   return $drivers
 }
+
+# LEAVES OFF THE MEAN
+# The drivers of the ungated tree's register clock nets, among the clock's own tree buffers,
+# where one of the registers lies more than tolerance from the clock's mean.
+proc off_mean_leaf_drivers {clock corner tolerance masters_left_out} {
+  set mean [dict get [clock_register_offsets $clock $corner $masters_left_out] mean]
+  set drivers {}
+  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+    if {[get_property [get_cells -of_objects $pin] ref_name] in $masters_left_out} {
+      continue
+    }
+    if {abs([clock_rise_arrival $pin $clock $corner] - $mean) <= $tolerance} {
+      continue
+    }
+    set driver [clock_net_driver [[sta::sta_to_db_pin $pin] getNet]]
+    if {$driver ne "" && [regexp {^clkbuf_} [$driver getName]] && [lsearch -exact $drivers $driver] < 0} {
+      lappend drivers $driver
+    }
+  }
+  return $drivers
+}
+
+proc leaf_offset {leaf clock corner mean} {
+  set pins [clock_pins_below $leaf]
+  if {[llength $pins] == 0} {
+    return 0.0
+  }
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [clock_rise_arrival $pin $clock $corner]}]
+  }
+  expr {$sum / [llength $pins] - $mean}
+}
+
+# CHECKED LEAF MOVES
+# Each leaf buffer of the clock's ungated tree whose registers still lie more than tolerance
+# from the mean is moved, as the gates are, to a tap of the ungated tree within radius microns,
+# worst first. A leaf inside a bank fence may move, but no fenced buffer is a tap. A move stands
+# only if the leaf's registers, timed again, come at least 20 ps nearer to the clock's mean.
+proc balance_leaves_checked {clock corner tolerance radius masters_left_out} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set mean [dict get [clock_register_offsets $clock $corner $masters_left_out] mean]
+  set taps {}
+  set leaves {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^clkbuf_} [$inst getName]] || ![string match "*_$clock" [$inst getName]]} {
+      continue
+    }
+    set net [[$inst findITerm X] getNet]
+    if {$net eq "NULL" || [clock_gate_above $net] ne ""} {
+      continue
+    }
+    if {[regexp {^clkbuf_leaf_} [$inst getName]]} {
+      set offset [leaf_offset $inst $clock $corner $mean]
+      if {abs($offset) > $tolerance} {
+        lappend leaves [list $inst [expr {abs($offset)}] $offset]
+      }
+    }
+    if {[clock_net_loads $net] >= $::cluster_size || [bank_of $inst] ne ""} {
+      continue
+    }
+    with_output_to_variable text {report_arrival -scene $corner -digits 4 [get_pins [$inst getName]/X]}
+    if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    lappend taps [list [$inst getName] $net [expr {($early + $late) / 2.0}] $x $y]
+  }
+  set used [dict create]
+  set old_nets {}
+  set moved 0
+  set refused 0
+  foreach item [lsort -real -decreasing -index 1 $leaves] {
+    lassign $item leaf size offset
+    set input [$leaf findITerm A]
+    set old_net [$input getNet]
+    set target [expr {[clock_rise_arrival [get_pins [$leaf getName]/A] $clock $corner] - $offset}]
+    lassign [$leaf getLocation] leaf_x leaf_y
+    set best ""
+    set best_error $size
+    foreach tap $taps {
+      lassign $tap name net arrival x y
+      if {[dict exists $used $name] || $net eq $old_net || $name eq [$leaf getName]
+          || [clock_net_loads $net] >= $::cluster_size} {
+        continue
+      }
+      set distance [expr {double(abs($x - $leaf_x) + abs($y - $leaf_y)) / $dbu}]
+      if {$distance > $radius} {
+        continue
+      }
+      set error [expr {abs($arrival + 0.0002 * $distance - $target)}]
+      if {$error < $best_error - 0.02} {
+        set best $tap
+        set best_error $error
+      }
+    }
+    if {$best eq ""} {
+      continue
+    }
+    $input disconnect
+    $input connect [lindex $best 1]
+    estimate_parasitics -placement
+    set after [leaf_offset $leaf $clock $corner $mean]
+    if {abs($after) < $size - 0.02} {
+      dict set used [lindex $best 0] 1
+      lappend old_nets [$old_net getName]
+      incr moved
+    } else {
+      $input disconnect
+      $input connect $old_net
+      estimate_parasitics -placement
+      incr refused
+    }
+  }
+  set removed 0
+  set ::clock_balance_removed [dict create]
+  foreach name [lsort -unique $old_nets] {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+      incr removed [clock_remove_unloaded $net]
+    }
+  }
+  puts [format "clock_balance: %s %d leaves moved to other taps, %d moves undone, %d tree buffers removed" \
+    $clock $moved $refused $removed]
+  return $moved
+}

@@ -40,7 +40,14 @@ set_routing_layers -signal Metal2-Metal5
 
 # Liberty limits every net to a fanout of 8, clock nets included.
 set cluster_size 8
-set max_skew 0.1
+# The tree builder keeps back about 145 ps of the skew limit for what cells, legalizing and
+# routing may add, so at 0.1 ns it builds every branch to the same arrival. In the compact
+# outline that padding took the tree two levels deeper than the base's (path depth 7 to 10,
+# 86 buffers with a single load) and drew 10.2 mW at the tree stage. The derivative's limit is
+# the one that the builder names as leaving room, 0.185 ns; its registers are then brought
+# within the skew check's bound by the leaf steps below (0.42 ns spread, 8.8 mW).
+source [file join [file dirname [info script]] outline.tcl]
+set max_skew [expr {$outline eq "compact" ? 0.185 : 0.1}]
 set hold_margin 0.1
 set sram_hold_extra 0.1
 set sdc_hold_uncertainty 0.05
@@ -193,7 +200,6 @@ puts "cts: [llength $feeds] tree cells below the fences sized: $feed_sizes"
 # registers stayed up to 0.35 ns late. The nearest early taps lay 278 and 356
 # um away, so the derivative searches 400 um, and each of its moves is timed
 # before it stands (flow/clock_balance.tcl).
-source [file join [file dirname [info script]] outline.tcl]
 report_gated_offsets clk_core slow $sram_masters
 if {$outline eq "compact"} {
   balance_gated_branches_checked clk_core slow 0.1 400 $sram_masters
@@ -211,6 +217,23 @@ estimate_parasitics -placement
 report_gated_offsets clk_core slow $sram_masters
 report_gated_offsets clk_core fast $sram_masters
 detailed_placement
+
+# LEAVES OFF THE MEAN
+# With skew on purpose in the derivative's tree, a few leaves of the ungated tree came off the
+# mean by more than 0.3 ns: 8 lane registers late and 4 bridge-read registers 0.38 ns early
+# behind a buf_2. Leaf drivers whose registers lie over 0.2 ns off are sized towards the mean,
+# and the leaves still off are moved to other taps, each move timed before it stands
+# (flow/clock_balance.tcl).
+if {$outline eq "compact"} {
+  set leaf_drivers [off_mean_leaf_drivers clk_core slow 0.2 $sram_masters]
+  set leaf_sizes [size_drivers_to_mean $leaf_drivers clk_core slow 0.15 0.2 3 $sram_masters]
+  puts "cts: [llength $leaf_drivers] leaf drivers of registers off the mean sized: $leaf_sizes"
+  estimate_parasitics -placement
+  balance_leaves_checked clk_core slow 0.2 400 $sram_masters
+  estimate_parasitics -placement
+  report_gated_offsets clk_core slow $sram_masters
+  detailed_placement
+}
 
 # ECO CLOCK LEAF
 # The ECO hangs its new control register on the leaf of the first control

@@ -3,8 +3,9 @@
 # outline at 60% starting utilization, laid out from its own synthesis to GDS by the base's
 # stages with OUTLINE=compact. A make of its own runs those stages with every folder and stamp
 # under build/compact, so the base's stamps and outputs stay as they are. Its crosstalk rounds
-# space no nets (SI_SPACING_COUNT, flow/si_repair.tcl): the rule has not been tried on its denser
-# routing, and a global route over the rounds' limit would stop the make.
+# space 50 coupled nets a round in the first three rounds and none in the fourth
+# (SI_SPACING_COUNT, SI_SPACING_ROUNDS, flow/si_repair.tcl), which keeps its denser routing
+# within the rounds' overflow limit.
 COMPACT_DIR    := build/compact
 COMPACT_CONFIG := signoff/$(TOP)_compact.toml
 COMPACT_NAME   := $(TOP)-compact
@@ -15,7 +16,7 @@ COMPACT_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) OUT
   PLACE_DIR=$(COMPACT_DIR)/place CTS_DIR=$(COMPACT_DIR)/cts ROUTE_DIR=$(COMPACT_DIR)/route \
   SI_DIR=$(COMPACT_DIR)/si VIAS_DIR=$(COMPACT_DIR)/vias FINISH_DIR=$(COMPACT_DIR)/finish \
   CHECK_DIR=$(COMPACT_DIR)/checks VIEWS_DIR=$(COMPACT_DIR)/views EARLY_DIR=build/signoff/compact_early \
-  POWER_DIR=$(COMPACT_DIR)/power SI_SPACING_COUNT=0
+  POWER_DIR=$(COMPACT_DIR)/power SI_SPACING_COUNT=50 SI_SPACING_ROUNDS=3
 
 .PHONY: compact-place compact-cts compact-route compact-gds compact-check-floorplan compact-equivalence \
   compact-early compact-power-estimate compact-picture-place equivalence-final check-floorplan-die-bad ci-compact

@@ -61,13 +61,14 @@ endef
 
 # Four rounds, each bounded on the layout that the round before wrote. A round times the nets
 # that it adds on estimates without their coupling, which the next round then sees.
-$(eval $(call content_stamp,si,$(ROUTED_DEF) flow/si_repair.tcl flow/si_repair.py flow/crosstalk.py flow/crosstalk.tcl \
-  flow/crosstalk_extract.tcl flow/spare_check.tcl flow/spare_mix.tcl flow/outline.tcl flow/compact_routing.tcl flow/bank_cells.tcl $(SI_REASONS) $(FUNC_SDC) $(LAYOUT_SETTINGS),THREADS=$(THREADS)))
+$(eval $(call content_stamp,si,$(ROUTED_DEF) flow/si_repair.tcl flow/reset_bypass.tcl flow/si_repair.py flow/crosstalk.py flow/crosstalk.tcl \
+  flow/crosstalk_extract.tcl flow/spare_check.tcl flow/spare_mix.tcl flow/outline.tcl flow/compact_routing.tcl flow/bank_cells.tcl $(SI_REASONS) $(FUNC_SDC) $(LAYOUT_SETTINGS),THREADS=$(THREADS) SI_SPACING_COUNT=$(SI_SPACING_COUNT) SI_SPACING_ROUNDS=$(SI_SPACING_ROUNDS)))
 
 # $(call si_round,STAMP,DIR,ROUND,INPUT_BASE,OUTPUT_BASE)
 define si_round
 $(eval $(call si_bound,$(2)/round$(3),$(4)))
 $(5).def: export BOUND_DIR := $(2)/round$(3)
+$(5).def: export SI_ROUND := $(3)
 $(5).def: $(STAMPS)/$(1).sha $(2)/round$(3)/factors_final.txt
 	$$(call layout_stage,flow/si_repair.tcl,$(4),$(5))
 	grep -h '^si_repair: ' $(5).log

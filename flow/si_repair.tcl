@@ -52,6 +52,7 @@ set_global_routing_layer_adjustment Metal2 0.55
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
 source [file join [file dirname [info script]] compact_routing.tcl]
+source [file join [file dirname [info script]] reset_bypass.tcl]
 
 # The new nets are timed on estimates without their coupling until they are routed. One round
 # without margins left the setup bound 0.12 ns and the hold bound 0.02 ns worse once extracted.
@@ -101,10 +102,17 @@ report_bound bound
 # Coupling is read from the round's extraction (coupled_nets.tsv, flow/si_repair.py). A spaced
 # net keeps its rule in later rounds. The placement ECO spaces none of its own (SI_SPACING_COUNT),
 # because 100 spaced nets in its crowded guard region left 788 tracks of global-route overflow.
+# The compact derivative spaces 50 a round in its first three rounds (SI_SPACING_ROUNDS, flow/
+# compact.mk): 100 a round left 233 tracks over in its second round, and spacing in its fourth
+# round left the hold bound 0.08 ns short on the nets routed again around the new rules.
 set spacing_rule si_spacing
 set spacing_coupling 10.0                ;# fF at the extraction's C_UNIT of 1
 set spacing_share 0.3                    ;# of the net's wire capacitance
 set spacing_count [expr {[info exists ::env(SI_SPACING_COUNT)] ? $::env(SI_SPACING_COUNT) : 100}]
+set spacing_rounds [expr {[info exists ::env(SI_SPACING_ROUNDS)] ? $::env(SI_SPACING_ROUNDS) : 4}]
+if {[info exists ::env(SI_ROUND)] && $::env(SI_ROUND) > $spacing_rounds} {
+  set spacing_count 0
+}
 
 proc choose_spaced_nets {} {
   set file $::bound_dir/coupled_nets.tsv
@@ -408,6 +416,14 @@ repair_hold
 report_check_types -max_slew -max_capacitance -max_fanout -violators > ${prefix}_limits_before.rpt
 repair_design
 repair_hold
+# The derivative's reset bypass is sized against the bounds as well: with its nets spaced, the
+# shift-mode recovery from the reset pin missed the bound by 0.42 ns through buf_1 stages of the
+# route stage's repairs that drive up to 190 fF (flow/reset_bypass.tcl).
+if {$outline eq "compact"} {
+  set resized [size_reset_bypass 0.3 {}]
+  puts [format "si_repair: %d buffers on the reset pin's bypass sized up, its recovery slack on the bound %.3f ns" \
+    $resized $::reset_bypass_slack]
+}
 unlock $held
 moved_check "the repairs"
 spare_compare $spares_start "after the repairs"

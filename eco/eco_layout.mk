@@ -37,7 +37,7 @@ $(ECO_LAYOUT_DEF): $(STAMPS)/eco_layout.sha
 # revision's 400.
 ECO_SI_DIR  := $(ECO_DIR)/si
 ECO_SI_BASE := $(ECO_SI_DIR)/9_si
-$(eval $(call content_stamp,eco_si,$(ECO_LAYOUT_DEF) flow/si_repair.tcl flow/si_repair.py flow/crosstalk.py flow/crosstalk.tcl \
+$(eval $(call content_stamp,eco_si,$(ECO_LAYOUT_DEF) flow/si_repair.tcl flow/reset_bypass.tcl flow/si_repair.py flow/crosstalk.py flow/crosstalk.tcl \
   flow/crosstalk_extract.tcl flow/spare_check.tcl flow/spare_mix.tcl flow/outline.tcl flow/compact_routing.tcl flow/bank_cells.tcl $(SI_REASONS) $(FUNC_SDC) $(LAYOUT_SETTINGS),THREADS=$(THREADS)))
 $(eval $(call si_stage,eco_si,$(ECO_SI_DIR),$(ECO_LAYOUT_DIR)/9_eco,$(ECO_SI_BASE)))
 ECO_SI_ROUNDS := $(foreach round,1 2 3,$(ECO_SI_DIR)/7_si_round$(round).def) $(ECO_SI_BASE).def

@@ -168,51 +168,15 @@ spare_compare $spares_start "after the hold repair"
 # COMPACT RESET PATH
 # The compact derivative's first sign-off (run r28) missed the shift-mode
 # recovery from the reset pin by 0.08 ns, through a chain of buf_1 that the
-# repairs had strung over 760 um of the middle span to the synchronizer. With
-# scan_mode held at 1, the buffer on that path with the most load for its
-# drive goes up a size until the path keeps 0.3 ns.
+# repairs had strung over 760 um of the middle span to the synchronizer. The
+# bypass's buffers are sized until the path keeps 0.3 ns (flow/reset_bypass.tcl).
 source [file join [file dirname [info script]] outline.tcl]
+source [file join [file dirname [info script]] reset_bypass.tcl]
 if {$outline eq "compact"} {
   global_route -start_incremental
-  set_case_analysis 1 [get_ports scan_mode]
-  estimate_parasitics -global_routing
-  set sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
-  set resized 0
-  for {set step 0} {$step < 20} {incr step} {
-    set path [lindex [find_timing_paths -path_delay max -from [get_ports rst_core_n] -sort_by_slack] 0]
-    if {$path eq "" || [get_property $path slack] >= 0.3} {
-      break
-    }
-    # The buffer on the path that drives the most load per drive goes one size up.
-    set worst ""
-    set worst_load 0.0
-    foreach point [get_property $path points] {
-      set pin [get_property $point pin]
-      if {[get_property $pin direction] ne "output"} {
-        continue
-      }
-      set cell [get_cells -of_objects $pin]
-      set index [lsearch -exact $sizes [get_property $cell ref_name]]
-      if {$index < 0 || $index == [llength $sizes] - 1} {
-        continue
-      }
-      set load [expr {[get_property [get_nets -of_objects $pin] capacitance] / ($index + 1)}]
-      if {$load > $worst_load} {
-        set worst $cell
-        set worst_load $load
-        set next [lindex $sizes [expr {$index + 1}]]
-      }
-    }
-    if {$worst eq ""} {
-      break
-    }
-    replace_cell $worst $next
-    estimate_parasitics -global_routing
-    incr resized
-  }
+  set resized [size_reset_bypass 0.3 {estimate_parasitics -global_routing}]
   puts [format "route: %d buffers on the reset pin's bypass sized up, its worst recovery slack %.3f ns" \
-    $resized [get_property [lindex [find_timing_paths -path_delay max -from [get_ports rst_core_n]] 0] slack]]
-  set_case_analysis 0 [get_ports scan_mode]
+    $resized $::reset_bypass_slack]
   puts "route: [adopt_bank_cells] repair cells moved into the bank fences"
   detailed_placement
   file delete $congestion_file

@@ -31,7 +31,7 @@ $(CTS_DEF): $(STAMPS)/cts.sha
 	  || { cat $(CTS_DIR)/reports/check_skew.txt; exit 1; }
 	tail -1 $(CTS_DIR)/reports/check_skew.txt
 
-$(eval $(call content_stamp,route,$(CTS_DEF) flow/route.tcl flow/spare_check.tcl flow/spare_mix.tcl flow/outline.tcl flow/compact_routing.tcl flow/bank_cells.tcl $(FUNC_SDC) $(RESERVE_SDC) $(LAYOUT_SETTINGS),))
+$(eval $(call content_stamp,route,$(CTS_DEF) flow/route.tcl flow/reset_bypass.tcl flow/spare_check.tcl flow/spare_mix.tcl flow/outline.tcl flow/compact_routing.tcl flow/bank_cells.tcl $(FUNC_SDC) $(RESERVE_SDC) $(LAYOUT_SETTINGS),))
 $(ROUTED_DEF): $(STAMPS)/route.sha
 	$(call layout_stage,flow/route.tcl,$(CTS_DIR)/6_cts,$(ROUTE_DIR)/7_route)
 

@@ -133,7 +133,7 @@ own synthesis (specification, Compact derivative).
        TopMetal1 straps at the same pitch
    * - Power on the workload
      - given in *Mandevilla-LQM*, section Targets
-     - 37.26 mW at the typical corner, over the 37.0 mW goal
+     - 35.71 mW at the typical corner (run r33), within the 37.0 mW goal
    * - Spare fabric
      - general clusters and a guard bank for the step-of-two change
        (specification, Spare cells)
@@ -144,11 +144,12 @@ own synthesis (specification, Compact derivative).
      - The base is signed off. The placement ECO and the metal-only ECO pass
        the sign-off command but are not signed off, because each misses a
        crosstalk bound (Reliability, Crosstalk).
-     - Not signed off. Its power, EM on its clock tree (1.53 on the single
-       Via1 cut of the clock root ``clknet_0_clk_core``, and three trunk nets
-       up to 1.40) and the crosstalk setup bound (-2.520 ns at slow on 382
-       endpoints) are open (*Mandevilla-LQM*, section Status). The hold
-       bound is met, at 0.115 ns at slow.
+     - Passes the sign-off command but is not signed off. EM on its clock
+       tree (1.19 on a single Via3 cut of the clock root net
+       ``clknet_0_clk_core``, and one clock leaf over 1.0) and the crosstalk
+       setup bound (-0.892 ns at slow on 281 endpoints, functional mode) are
+       open (*Mandevilla-LQM*, section Status). The hold bounds and shift
+       mode meet theirs (run r33).
 
 Its register map is the placement ECO's. Its views carry the same kinds of
 files as each revision's, in ``build/compact/views`` (``make
@@ -796,8 +797,11 @@ stage repairs the bounds in three rounds after the spare layout. It
 joins bank buffers into long patch nets, gives a patch cell a stronger spare
 of its function where the bank holds one, gives up to 20 coupled nets a
 round twice the spacing and adds bank delay cells where the hold bound
-fails. Only wires and vias change. The derivative's rounds space no nets,
-because the rule has not been tried on its denser routing.
+fails. Only wires and vias change. The derivative's rounds space up to 50 nets a
+round in their first three rounds and none in the fourth: 100 a round
+overflowed its denser global route, and spacing in the fourth round left
+the hold bound short. They also size the buffers of the reset pin's bypass
+until its shift-mode recovery keeps 0.3 ns on the bound.
 
 Each bound that a revision misses is listed among the open items
 (*Mandevilla-LQM*, section Status). In the metal-only revision the worst

@@ -1003,21 +1003,34 @@ the base (flow/compact_routing.tcl). At the foot of each column about 300
 nets cross the column's inner edge within 120 um, some 90% of the horizontal
 tracks, and with the base's reserve the global route overflows there.
 
-The clock tree follows the base's rules with one change in how the gated
-branches are balanced. In the base, a gate whose registers arrive off the
-clock's mean is moved to another tap of the ungated tree within 150 um. In
-the derivative the nearest early taps of lane 4's gates lie 278 and 356 um
-away, so the search reaches 400 um. Moves over that distance can make a
-group worse, so each move is timed before it stands, with one gate to a
-tap, and is undone unless it brings the group nearer the mean. The gates of
-the delay line come late even on the earliest taps, so the tree buffers
-behind every gate still off the mean are then sized as the fence feeds are.
-The clock check holds every register within 0.3 ns of its clock's mean.
+The clock tree follows the base's rules with three changes. First, the tree
+builder's skew limit is 0.185 ns, where the base's is 0.1 ns. The builder
+keeps back about 145 ps of the limit for what legalizing and routing may
+add, so at 0.1 ns it builds every branch to the same arrival. The lanes'
+dump registers hang behind four gates a lane, whose small branches sit deep
+in the tree, and at 0.1 ns the derivative's tree came two levels deeper than
+the base's, with 86 buffers that drive a single load. At 0.185 ns, the limit
+that the builder names as leaving room, the builder inserts 1,274 buffers
+against 1,403, and the sign-off's clock power is 8.52 mW against 9.91 mW
+(runs r33 and r32). Second, leaves of the ungated tree whose
+registers still lie over 0.2 ns off the clock's mean have their drivers
+sized towards it, and a leaf still off is moved to another tap of the
+ungated tree within 400 um, each move timed before it stands. Third, the
+gated branches are balanced as follows. In the base, a gate whose registers
+arrive off the clock's mean is moved to another tap of the ungated tree
+within 150 um. In the derivative the nearest early taps of lane 4's gates
+can lie over 270 um away, so the search reaches 400 um. Moves over that
+distance can make a group worse, so each move is timed before it stands,
+with one gate to a tap, and is undone unless it brings the group nearer the
+mean. The tree buffers behind every gate still off the mean are then sized
+as the fence feeds are. The clock check holds every register within 0.3 ns
+of its clock's mean.
 
 In shift mode ``scan_mode`` takes the core reset straight from its pin. The
-derivative's synchronizer and bypass settle 760 um south of the pin, so the
+derivative's synchronizer and bypass settle far south of the pin, so the
 route stage sizes the buffers on that bypass, with ``scan_mode`` held at 1,
-until its recovery keeps 0.3 ns.
+until its recovery keeps 0.3 ns, and each crosstalk round does the same
+against the crosstalk bounds.
 
 The floorplan check (``make compact-check-floorplan``) holds the placed
 derivative to these settings.

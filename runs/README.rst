@@ -338,3 +338,13 @@ Records of the runs that decided something are beside this table.
      - 0
      - crosstalk base +0.187, placement ECO -0.071, metal-only -2.110 ns; power 35.90 / 35.96 / 36.01 / 37.26 mW
      - r32-release-1.6-clean.rst
+   * - r33
+     - trials on copies of r32's derivative; 71c4a83 from an empty folder
+     - the derivative's power and crosstalk: tree skew limit and leaf steps, spacing in its rounds, reset bypass on the bounds; make signoff of four configurations in one go, 6,420 s
+     - +1.025 / +1.025 / +0.295 (revisions, func, slow); +0.536 (derivative)
+     - 0
+     - +0.099 / +0.100 / +0.098 (fast); +0.087 (derivative)
+     - up to 75 (derivative rounds), each routed with 0 violations
+     - 0
+     - revisions' DEFs byte for byte r32's; derivative SIGNOFF PASS, 35.714 mW, crosstalk -0.892 ns, EM 1.19 (open)
+     - r33-derivative-power-crosstalk.rst

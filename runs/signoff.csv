@@ -18,19 +18,19 @@ mandevilla_lqm,wire_length_um,2.67213e+06
 mandevilla_lqm-compact,bench_cycles,41194
 mandevilla_lqm-compact,bench_guard_latency_cycles,6
 mandevilla_lqm-compact,bench_pass_cycles,9169
-mandevilla_lqm-compact,cell_area_um2,756913
+mandevilla_lqm-compact,cell_area_um2,750909
 mandevilla_lqm-compact,core_area_um2,1.71232e+06
 mandevilla_lqm-compact,die_area_um2,1.77338e+06
 mandevilla_lqm-compact,excepted_endpoints,4874
 mandevilla_lqm-compact,exceptions,16
-mandevilla_lqm-compact,hold_slack_ns,0.085538
+mandevilla_lqm-compact,hold_slack_ns,0.087067
 mandevilla_lqm-compact,max_delays_ns,7.272
 mandevilla_lqm-compact,period_ns,7.272
-mandevilla_lqm-compact,power_mw,37.2615
-mandevilla_lqm-compact,setup_slack_ns,0.340045
+mandevilla_lqm-compact,power_mw,35.7144
+mandevilla_lqm-compact,setup_slack_ns,0.536325
 mandevilla_lqm-compact,synth_cells,33700
 mandevilla_lqm-compact,timed_endpoints,30819
-mandevilla_lqm-compact,wire_length_um,2.8931e+06
+mandevilla_lqm-compact,wire_length_um,2.93562e+06
 mandevilla_lqm-eco,bench_cycles,41194
 mandevilla_lqm-eco,bench_guard_latency_cycles,6
 mandevilla_lqm-eco,bench_pass_cycles,9169
